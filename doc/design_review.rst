@@ -1,0 +1,153 @@
+=====================
+qot design review
+=====================
+
+1 Findings
+==========
+
+The plan was reviewed before design work by working concrete cases through
+it. The findings that held are listed below with their failing case, severity,
+the fix taken into the specification and the test or run that covers them.
+Findings R12 to R15 come from a second review of the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 31 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - ``s_axi_aresetn`` carried the 1180 ps AXI budget into a synchronizer on
+       ``core_clk``, whose next edge comes 1176 ps after launch, so the path
+       failed by 39 ps before any wire. An AXI output from a core flop and an
+       AXI input-to-output path failed the same way.
+     - serious
+     - Both resets are asynchronous, bounded by a maximum delay into their
+       synchronizers and excluded from hold. Every AXI input and output has
+       its own ``axi_clk`` flop.
+     - early run of the constraints in CI; sign-off timing in ``func`` at the
+       slow and fast corners
+   * - R2
+     - The event ports' registered ready stayed high for two or three edges
+       after ``rst_n`` fell, so a transfer was taken at the edge at which the
+       port register was reset.
+     - serious
+     - ``enq_ready``, ``deq_ready`` and ``tlm_valid`` are gated by the
+       synchronized reset, and the specification defines the window in which
+       transfers are discarded. For AXI, see R15.
+     - ``test=reset_core``
+   * - R3
+     - If the divider's reset value closed the ``axi_clk`` gate, the register
+       domain saw no edge during its reset, its synchronous resets never acted
+       and a pending response survived the reset.
+     - serious
+     - The divider runs during the register reset and its phase is defined at
+       the start of the reset (R13). Both resets are required after a scan
+       test.
+     - ``test=reset_axi``; four-state reset check
+   * - R4
+     - A core reset cleared a total of 200,000 bytes in mid-traffic, and as
+       the old bytes drained the 24-bit total wrapped to 16,577,216, above any
+       threshold.
+     - serious
+     - Totals hold at 0 and at full scale, and each saturation is counted.
+     - ``test=totals_drain``
+   * - R5
+     - A core reset after 12 of 25 words of a packet cleared the ring, and the
+       next packet followed without a marker, so the receiver saw one packet
+       of 37 words.
+     - serious
+     - Headers have bit 63 set and entry words have it clear. A cut packet
+       ends without ``tlm_last``.
+     - ``test=telemetry_cut``
+   * - R6
+     - A full list held B at 1,500 and lowest C at 600. A group enqueuing
+       1,000 for new flow A and dequeuing 1,500 from B left C in the list when
+       unsplit and removed it when split by one bank, so a per-event bench
+       failed a correct design.
+     - serious
+     - The list is updated once per step, removing every old copy before
+       inserting the step's results. A split group is two steps.
+     - ``test=list_pattern`` with the four list-pattern cases, split and
+       unsplit, with and without a crossing
+   * - R7
+     - A list entry with its index took 69 bits against a 64-bit ring word,
+       and at a depth of 32 ten slots needed 330 of the 256 ring words.
+     - serious
+     - Entry words carry {flow, queue, count} in 59 bits. ``LIST_DEPTH`` is
+       limited to 16 to 24 and elaboration fails outside it.
+     - ``test=snapshot``; elaboration at 25, which must fail; cell count of
+       the first synthesis with its depth
+   * - R8
+     - The table macro's Liberty gives 1.345 pJ per clock edge, 4.6 mW per
+       macro ungated on top of the stated 1.5 mW, about three times the macro
+       current that the grid was planned for.
+     - serious
+     - The stated figures are kept and the analysis stays conservative. Every
+       macro clock is gated by its access.
+     - sign-off power and static drop on the routed block with the activity
+       of ``test=workload``
+   * - R9
+     - A 50 ps early clock tap for the macros left 30 ps of the 80 ps skew
+       for about 9,500 flops.
+     - minor
+     - No early tap. Skew covers every sink, macro clock pins included, and
+       macro hold is met by delay on their inputs.
+     - skew script on the routed block
+   * - R10
+     - The planned outline of 172 by 123 um held 11,950 um2 at 56.5%, not
+       53%.
+     - minor
+     - The core is sized from 22,550 um2 at 1.4 to 1 and corrected from the
+       first placed netlist.
+     - floorplan check in CI
+   * - R11
+     - The plan named Verilator as the only simulator of the bench, while the
+       team's simulator is another one and the sign-off runs the bench in
+       Verilator.
+     - minor
+     - The bench runs in both.
+     - bench runs in CI and in the sign-off
+   * - R12
+     - Flow X put 10,000 bytes into queue 3, which then paused. 24 flows of
+       other queues reached 20,000 bytes, pushed X out of the list and drained
+       to 128 bytes each. A 64-byte enqueue then crossed queue 3's threshold,
+       and the snapshot showed none of the flows of queue 3.
+     - serious
+     - A refresh pointer reads one table entry in every step whose dequeue
+       lane is free and sends the result to the list like any other, so an
+       idle table is swept in 1,024 cycles (``CTRL.REFRESH_EN``).
+     - ``test=refresh``; the same case in the model's tests
+   * - R13
+     - With the ``axi_clk`` gate held open during a register reset,
+       ``axi_clk`` and ``axi_phase`` ran at 850 MHz while timed at 425 MHz,
+       and a master using ``axi_phase`` as its enable was clocked too fast.
+     - serious
+     - The divider keeps dividing during the reset. Its toggle is forced to 0
+       only in the first cycle of the reset, which can delay one edge, never
+       advance one, and the register reset is stretched over two ``axi_clk``
+       edges.
+     - ``test=reset_axi``, which checks the spacing of ``axi_clk`` edges
+   * - R14
+     - After a core reset the scheduler sent the dequeue of packet P in the
+       first ready cycle, while P's enqueue still waited in the buffer
+       manager. The total saturated at 0, and the enqueue then left 64 bytes
+       and a table entry that nothing removed.
+     - serious
+     - A packet's dequeue must not be presented before its enqueue has been
+       accepted, also across a core reset. The checker
+       ``qot_event_order_check`` asserts it at the ports.
+     - checker bound in every bench run, ``test=reset_core`` and
+       ``test=workload`` among them
+   * - R15
+     - A core-clock reset gating ``s_axi_awready`` had -39 ps of slack, and an
+       ``axi_clk`` ready flop cleared only one ``axi_clk`` edge after the
+       reset, so a write was taken while the slave was being reset and lost.
+     - serious
+     - The AXI handshake output flops clear at the first ``axi_clk`` edge of
+       the reset and the rest of the register domain one edge later. A
+       transfer taken at that edge is performed and its response is lost.
+     - ``test=reset_axi``; ``test=registers``

@@ -1,0 +1,665 @@
+==========================
+qot block specification
+==========================
+
+1 Design
+========
+
+The queue-occupancy tracker ``qot`` watches the enqueue and dequeue events of one
+400G egress port and reports which flows fill a queue when it runs deep. It
+keeps a byte count for each flow that it holds in a table of 1,024 entries, a
+sorted list of the largest occupants, and a total for each of 32 queues. When
+an enqueue takes a queue's total across its threshold, the list is copied with
+a time stamp into a ring of ten snapshots, which drains on a 64-bit telemetry
+stream. Registers sit behind AXI4-Lite at half the core clock.
+
+The block is one flat level on ASAP7 with about 49,000 cells and nine SRAM
+macros. It closes at 850 MHz at SS, 0.63 V, 100 C with OCV, and for hold at FF
+as well. What is seen at the ports and registers is specified in the qot
+interface specification, and this document gives the architecture, floorplan,
+clocking and budgets behind it.
+
+The data flow runs as follows. Each event port registers its event and hashes
+the 37-bit key {queue, flow} to a 10-bit table index. The events accepted in
+one cycle form a group, which the issue unit steers through a crossbar to the
+eight banks of the table. Each bank reads its entry, adds or subtracts, and
+writes back, forwarding the new word to the next operation on the same row.
+The per-queue totals are updated at issue. The banks' results return through a
+second crossbar on two lanes to the list, which takes both results in one
+update. A crossing copies the list into a shadow register, which writes it to
+the ring one word a cycle, and the ring is read out on the telemetry port.
+
+2 Units
+=======
+
+Each unit is one module in its own file. The cell counts below are estimates
+for ``LIST_DEPTH`` 24 before scan insertion and repair. They will be corrected
+from the cell count of the first synthesis, which is kept in the run records.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 60 16
+
+   * - Unit
+     - Function
+     - Cells
+   * - ``qot_ingress`` (two)
+     - port register, hash of the key to the table index
+     - 1,000
+   * - ``qot_issue``
+     - group buffer, split and merge flags, refresh pointer, crossbar to the
+       eight banks, table clearing after reset
+     - 2,500
+   * - ``qot_bank`` (eight)
+     - read, add or subtract, saturation, write back and forwarding around a
+       ``qot_table_ram`` wrapper of ``fakeregfile_128x64``
+     - 8,000
+   * - ``qot_result``
+     - crossbar from eight banks to two result lanes
+     - 1,500
+   * - ``qot_topk``
+     - sorted list of ``LIST_DEPTH`` entries, two results per update
+     - 16,000
+   * - ``qot_qstats``
+     - per-queue totals, crossing detection, per-queue collision counters
+     - 7,000
+   * - ``qot_snapshot``
+     - shadow, ring writer and reader, telemetry output, around a
+       ``qot_ring_ram`` wrapper of ``fakeram_256x64``
+     - 4,000
+   * - ``qot_csr``
+     - AXI4-Lite slave on ``axi_clk``, configuration registers, counters,
+       interrupt
+     - 5,000
+   * - ``qot_clkrst``
+     - two ``qot_reset_sync``, the ``axi_clk`` divider with its
+       ``qot_clock_gate``, the time stamp
+     - 300
+
+The units add up to 45,300 cells. Scan insertion and repair bring the block to
+about 49,000 cells, which occupy about 9,000 um2.
+
+3 Pipeline
+==========
+
+The pipeline is listed below by cycle, numbered as in the qot interface
+specification (section 3). A group is accepted in cycle *a* and issues its
+step in cycle *s*, where *s* = *a* + 3 unless an earlier group holds the issue
+stage.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 70
+
+   * - Cycle
+     - Unit
+     - Work
+   * - *a*
+     - ports
+     - enqueue and dequeue accepted, forming one group
+   * - *a* + 1
+     - ``qot_ingress``
+     - port register holds the event; hash computed
+   * - *a* + 2
+     - ``qot_issue``
+     - group register or group buffer (bypassed when empty); same-bank and
+       same-entry flags
+   * - *s* >= *a* + 3
+     - ``qot_issue``
+     - bank request registers and the step register hold the step; the macro
+       read address is launched and read at the end of the cycle
+   * - *s* + 1
+     - ``qot_bank``
+     - macro read data, forwarding, ownership compare, add or subtract,
+       saturation
+   * - *s* + 1
+     - ``qot_qstats``
+     - totals updated at the end of cycle *s*; crossing flag registered
+   * - *s* + 2
+     - ``qot_bank``
+     - new word register, written to the macro at the end of the cycle
+   * - *s* + 3
+     - ``qot_result``
+     - lane registers
+   * - *s* + 4
+     - ``qot_topk``
+     - the list holds the step's update
+   * - *s* + 5
+     - ``qot_snapshot``
+     - the shadow holds the list of cycle *s* + 4 when the step's crossing was
+       taken
+
+An accepted event reaches the list seven cycles after acceptance without
+contention, against the eight that the statement of work allows.
+
+Two loops must close in one cycle. In ``qot_bank`` the new word of one
+operation is forwarded to the next operation on the same row, and every
+operation whose write has not reached the macro before its read is covered,
+because a read and a write of one row at the same edge are never relied on.
+In ``qot_topk`` both results are compared with every entry, so each entry sees
+two 32-bit magnitude compares of {count, index}, two 10-bit index matches and
+the two-way insert.
+
+The only stall is the split of a group whose events fall in one bank at
+different rows. The group buffer absorbs it behind the registered ready, which
+depends on the buffer's free space alone.
+
+4 Table, list and snapshot rules
+================================
+
+The rules are defined in the qot interface specification, sections 5 to 10,
+and the reference model in ``model/qot_model.py`` executes them. Their
+architectural consequences are summarized here.
+
+The events of a group are applied in a fixed order, so the table, the list and
+every snapshot follow from the port handshakes alone. The enqueue comes first
+within a group, a same-entry pair merges into one bank operation, and a
+same-bank pair is split into two steps. The list is updated once per step, not
+once per event, because a split and an unsplit group must give a defined list
+each. A testbench knows each group's banks from the hash, so it can follow
+the steps. A refresh pointer sweeps the table in the dequeue lane of every step
+that leaves it free, so an entry pushed out of the list returns once its turn
+comes, even when its flow has no events.
+
+A list entry in the ring holds {flow, queue, count} in 59 bits, without the
+index, which follows from the hash. The header has bit 63 set and entry words
+have it clear, so a receiver finds the next header after a packet cut by a core
+reset.
+
+5 Clocks and resets
+===================
+
+The clocks are listed below. None of them is asynchronous to another.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Source
+     - Period
+     - Mode
+   * - ``core_clk``
+     - port ``clk``
+     - 1176 ps (850 MHz)
+     - func
+   * - ``axi_clk``
+     - generated on the output of the divider's clock gate, edges 1, 2, 5 of
+       ``core_clk``
+     - 2352 ps (425 MHz)
+     - func
+   * - ``scan_clk``
+     - port ``clk``
+     - 10 ns (100 MHz)
+     - shift
+
+``axi_clk`` is ``core_clk`` through a ``qot_clock_gate`` enabled by the toggle
+flop ``axi_toggle``, so it has one high phase of ``core_clk`` in every two
+cycles. ``axi_phase`` is driven by the toggle and is high in the cycle before
+an ``axi_clk`` edge. The toggle runs at all times and has no reset, except that
+it loads 0 at the end of the first cycle in which the synchronized register
+reset is asserted. That can delay one ``axi_clk`` edge, never advance one, so
+no ``axi_clk`` period is shorter than 2352 ps and a master that uses
+``axi_phase`` as its clock enable is never clocked faster than its paths
+allow. The load also gives the toggle a known value after a scan test.
+
+``rst_n`` and ``s_axi_aresetn`` each pass a two-flop ``qot_reset_sync`` on
+``core_clk`` and become the active-high synchronous resets ``core_reset`` and
+``axi_reset``. No ASAP7 scan flop has an asynchronous reset, so every other
+flop resets synchronously. In ``test_mode`` the synchronizers are bypassed.
+``axi_reset`` is stretched in the core domain so that it spans at least two
+``axi_clk`` edges. The AXI handshake output flops clear at the first of them
+and the rest of the register domain at the second, because an AXI ready output
+driven by an ``axi_clk`` flop cannot take a core-clock reset late in its cycle.
+``enq_ready``, ``deq_ready`` and ``tlm_valid`` are gated by ``core_reset`` after
+their flops, so they fall at the assertion edge.
+
+A core reset clears all tracking state, then writes every table row to zero
+in 128 cycles, all banks at once. A register reset returns the AXI slave and
+the configuration registers to their defaults while tracking runs on. The
+behaviour of each reset at the ports is specified in the qot interface
+specification, section 13.
+
+All status, counter and sticky bits live in the core domain, and a register
+write reaches it as a pulse of one core cycle. Paths between the core and
+register domains are timed as synchronous, one core cycle in either direction.
+
+6 Scan
+======
+
+Every flop is a scan flop, stitched into 16 chains of about 600 flops each.
+In shift mode (``scan_en`` = 1, ``test_mode`` = 1) ``test_mode`` opens every
+clock gate, the two macro wrappers' gates and the ``axi_clk`` gate included,
+and bypasses both reset synchronizers, so every flop shifts on ``scan_clk``.
+The RTL ties ``scan_out`` to 0 and leaves ``scan_en`` and ``scan_in`` unused.
+Scan flops are swapped in after the floorplan, and the chains are stitched by
+location after a first global placement.
+
+The ASAP7 scan flops have an inverted output only, so data inverts at every
+stage of a chain. The scan shift simulation and any pattern set account for
+the parity of each chain's length. A load of 600 flops at 100 MHz takes 6 us.
+
+7 Floorplan
+===========
+
+7.1 Outline
+-----------
+
+The outline is a landscape rectangle of about 1.4 to 1, sized for 53%
+utilization of cells and macros over the core. The areas are derived below.
+The macro areas come from their abstracts and the cell area is the estimate of
+section 2, which the first placed netlist corrects.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Area (um2)
+   * - cells, about 49,000
+     - 9,000
+   * - eight ``fakeregfile_128x64``, 8.36 x 33.60 um
+     - 2,247
+   * - one ``fakeram_256x64``, 16.72 x 42.00 um
+     - 702
+   * - total
+     - 11,949
+   * - core at 53%
+     - 22,546
+
+A core of that area at 1.4 to 1 measures 177.7 by 126.9 um. It is rounded to
+3,296 placement sites of 0.054 um by 470 rows of 0.27 um, which gives a core of
+177.984 by 126.900 um, an aspect ratio of 1.403 and a utilization of 52.9%. The
+die adds a margin of 2.7 um on every side for pins, which gives 183.384 by
+132.300 um.
+
+7.2 Macros
+----------
+
+The eight table macros stand in four facing pairs. A table macro has all its
+signal pins on one long side, so the two macros of a pair face each other
+across a 20 um channel that holds the logic of both banks. Two pairs sit flush
+with the south core edge and two with the north core edge, symmetric about the
+vertical centre line, so every bank is at the same distance from the centre.
+The north row is the mirror image of the south row. The ring macro stands at
+the north edge between the north pairs, near the telemetry pins. Every macro
+has a keep-out of 1.08 um.
+
+The planned positions are listed below in core coordinates (lower-left corner,
+um). The floorplan script finds the macros by query and snaps them to the site
+grid.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - x
+     - y
+     - Orientation
+     - Pins face
+   * - table, bank 0
+     - 28.91
+     - 0.00
+     - MY
+     - east
+   * - table, bank 1
+     - 57.27
+     - 0.00
+     - R0
+     - west
+   * - table, bank 2
+     - 112.35
+     - 0.00
+     - MY
+     - east
+   * - table, bank 3
+     - 140.71
+     - 0.00
+     - R0
+     - west
+   * - table, bank 4
+     - 28.91
+     - 93.30
+     - R180
+     - east
+   * - table, bank 5
+     - 57.27
+     - 93.30
+     - MX
+     - west
+   * - table, bank 6
+     - 112.35
+     - 93.30
+     - R180
+     - east
+   * - table, bank 7
+     - 140.71
+     - 93.30
+     - MX
+     - west
+   * - ring
+     - 80.63
+     - 84.90
+     - R0
+     - west
+
+The pair centres lie 41.72 um either side of the centre line at x = 88.99 um,
+which leaves 15 um between the ring and each north pair and about 29 um
+between the outer macros and the west and east core edges.
+
+7.3 Logic, pins and clock entry
+-------------------------------
+
+The band between the two macro rows, from y = 33.6 to 93.3 um, holds most of
+the logic. The enqueue lane sits at its west end and the dequeue lane at its
+east end, and the issue logic, the result crossbar, the list and the totals
+fill the band between them. The snapshot logic sits below and beside the ring.
+The registers sit in the north-west, below the AXI pins. The south-west corner
+is kept free for the clock entry.
+
+The pins are placed on the edges listed below, on M4 on the west and east
+edges and on M5 on the north and south edges.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+   * - west, middle of the band
+     - enqueue port
+   * - east, middle of the band
+     - dequeue port
+   * - north, west half
+     - AXI ports, ``s_axi_aresetn``, ``axi_phase``
+   * - north, over the ring
+     - telemetry port, ``irq``
+   * - south, west end
+     - ``clk``, ``rst_n``
+   * - south
+     - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+
+The clock enters at the south-west corner from the chip's spine. The clock
+trunk runs on M7 north from the pin to the lower edge of the band, on M6 east
+along it to the centre line, and on M7 north to the centre of the register
+mass, where the tree branches. The divider and its clock gate sit at the end of
+the trunk, so ``axi_clk`` starts from the same point as the core tree.
+
+Signals route on M1 to M7, with M1 used for pin access only. M8 and M9 carry
+power alone.
+
+8 Power grid
+============
+
+The grid is built from the layers below. The M9 straps are the block's supply
+pins, and the integration places its own vias onto them. The pitches are those
+of one VDD and VSS pair.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Direction
+     - Use
+     - Width (um)
+     - Pitch (um)
+   * - M1
+     - horizontal
+     - cell rails
+     - as in the cells
+     - 0.54
+   * - M2
+     - horizontal
+     - rails over M1
+     - 0.018
+     - 0.54
+   * - M5
+     - vertical
+     - straps over cells and macros
+     - 0.12
+     - 4.32
+   * - M6
+     - horizontal
+     - straps
+     - 0.288
+     - 8.64
+   * - M7
+     - vertical
+     - sparse straps to M8
+     - 0.288
+     - 21.6
+   * - M8
+     - horizontal
+     - mesh
+     - 0.64
+     - 21.6
+   * - M9
+     - vertical
+     - mesh, supply pins
+     - 0.64
+     - 21.6
+
+The macros' supply pins are M4 stripes across their full width. The M5 straps
+cross every macro and connect to each stripe, two pairs over a table macro and
+four over the ring, and carry the macro current up to M6. Signals still route
+on M5 to M7 over the macros. The straps take about 6% of the M5 and M6 tracks
+and 3% of M7.
+
+The static drop may reach 2% of the supply on each rail. Half of it is
+budgeted to the rails and the M5 and M6 straps and half to M7 to M9, and the
+sign-off measures the whole drop from the M9 pins.
+
+9 Budgets
+=========
+
+9.1 Timing
+----------
+
+The core period is 1176 ps, with 35 ps of setup and 10 ps of hold uncertainty.
+OCV is 5% on cells and nets and 10% on the macros, whose Liberty is typical
+only. The table macro reads in 218 ps typical, 240 ps with its derate (an
+estimate). ``axi_clk`` has an insertion delay 70 ps longer than ``core_clk``
+(420 against 350 ps). The budgets that follow are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Path
+     - Time for logic and wire
+   * - core flop to core flop
+     - 1176 - 35 = 1141 ps
+   * - macro read data to the new word register (stage *s* + 1)
+     - 1141 - 240 = 901 ps (estimate)
+   * - core flop to macro input, 50 ps setup
+     - 1141 - 50 = 1091 ps (estimate)
+   * - event or telemetry input to its port register
+     - 1176 - 530 - 35 = 611 ps
+   * - core flop to an output with 470 ps outside
+     - 1176 - 470 - 35 = 671 ps
+   * - AXI input to its ``axi_clk`` flop, or flop to AXI output
+     - 2352 - 1180 - 35 = 1137 ps
+   * - ``axi_clk`` flop to core flop
+     - 1176 - 35 - 70 = 1071 ps
+   * - core flop to ``axi_clk`` flop
+     - 1176 - 35 + 70 = 1211 ps
+   * - reset pin to its synchronizer
+     - 1176 ps maximum delay, no hold check
+
+An AXI output launched by a core flop would have 1176 - 1180 ps, and an AXI
+input-to-output path would need 2360 of the 2352 ps, so every AXI port has its
+own ``axi_clk`` flop. On the core-to-``axi_clk`` paths the later capture clock
+asks for 80 ps of hold, which the hold repair meets with delay cells. The
+macros' 50 ps hold is met the same way on their inputs.
+
+9.2 Throughput
+--------------
+
+On uniformly hashed traffic with both ports always valid, a group splits with
+probability 1/8 - 1/1024 = 0.124, so a group takes 1.124 cycles on average and
+the block takes 2 / 1.124 = 1.78 updates a cycle, against 1.75 required. The
+refresh uses free lanes only and costs no cycle.
+
+9.3 Clock tree and cells
+------------------------
+
+Insertion delay is 350 ps on ``core_clk`` and 420 ps on ``axi_clk``. Skew is
+at most 80 ps over every sink of a clock, the macro clock pins behind their
+clock gates included, so no macro gets an early tap. SLVT cells make up at most
+35% of the cells, and LVT cells are unrestricted.
+
+9.4 Macro power
+---------------
+
+The sign-off power takes 1.5 mW for each table macro and 2 mW for the ring, as
+the specification states, and adds the internal power that the macros' Liberty
+gives for their clock pins, 1.345 pJ for each rising and each falling edge of
+``rclk``, ``wclk`` and the ring's ``clk``. The figures below are estimates that
+rest on that typical-only model.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Stated
+     - Clock pins, ungated
+     - Clock pins, gated, workload
+   * - table, each
+     - 1.5 mW
+     - 4 x 1.345 pJ x 850 MHz = 4.57 mW
+     - 0.22 x 4.57 = 1.0 mW
+   * - ring
+     - 2.0 mW
+     - 2 x 1.345 pJ x 850 MHz = 2.29 mW
+     - near 0
+   * - all nine
+     - 14.0 mW
+     - 38.9 mW
+     - about 8 mW
+
+Each macro clock is gated by its access through ``qot_clock_gate``. Under the
+workload a bank sees 1.78 / 8 = 0.22 reads and as many writes a cycle, and the
+ring is clocked only while a snapshot is written or read. An idle block still
+refreshes one entry a cycle, which clocks each bank's ``rclk`` in one cycle out
+of eight. The grid is sized for the ungated figures, so the analysis is
+conservative.
+
+10 Sizing parameter
+===================
+
+``LIST_DEPTH`` sets the depth of the list and the size of a snapshot, and moves
+the cell count more than any other choice. The statement of work accepts 16 to
+32. Ten slots of ``LIST_DEPTH`` + 1 words must fit in the 256 words of the ring,
+which holds only up to a depth of 24 (250 words), so the range is 16 to 24 and
+elaboration fails outside it. The planned depth is 24.
+
+The list costs about 670 cells per entry and the shadow about 60 flops per
+entry, so a depth of 16 saves about 6,000 cells. If the first synthesis at 24
+comes out below the planned size, the size estimate is corrected, not the ring.
+
+11 Verification
+===============
+
+11.1 Reference model and cases
+------------------------------
+
+The Python reference model ``model/qot_model.py`` executes the rules of the qot
+interface specification. It takes groups with their acceptance cycles and
+register writes by cycle, and gives the table, totals, list, snapshots,
+telemetry words, counters and registers. Its own tests in
+``model/test_model.py`` check it against examples worked by hand from the
+rules.
+
+``model/make_cases.py`` writes the directed cases in ``tests/cases/``. A case
+file holds one item per line, as listed below. Lines starting with ``#`` are
+comments. All numbers are hexadecimal except the count of a ``W`` line, and
+the queue in a register name is decimal.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Line
+     - Meaning
+   * - ``T q value``
+     - write ``THRESHOLD[q]`` before operational cycle 0
+   * - ``G ef eq el df dq dl``
+     - present one group in one cycle, enqueue then dequeue fields, ``-``
+       for an absent event
+   * - ``W n``
+     - n idle cycles
+   * - ``E word``
+     - next expected telemetry word, 16 digits
+   * - ``C NAME value``
+     - expected register value at the end
+
+The first ``G`` or ``W`` line is operational cycle 0, so the bench holds
+``rst_n`` low while it writes the thresholds and ``CTRL.REFRESH_EN`` = 0. Every
+case keeps ``tlm_ready`` high, spaces its groups so that each issues in its
+earliest cycle, and spaces its crossings so that none meets a busy shadow
+unless the case says so. The bench reads the ``C`` registers once every
+expected word has been taken and the block is idle. The cases cover the list
+pattern of a full list (unsplit and split, each with and without a crossing),
+same-entry merges, count and total saturation at both ends, collisions, a
+snapshot with fewer than ``LIST_DEPTH`` valid entries, and the end of the
+shadow's busy window.
+
+11.2 Testbench runs
+-------------------
+
+The self-checking testbench is written from the qot interface specification by
+an engineer other than the RTL's author. It compares every telemetry word and
+register with the reference model, binds ``qot_event_order_check`` in every
+run, and runs in the simulator and in Verilator within 40 s for all runs. The
+runs are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Run
+     - Content
+   * - ``test=reset_core``
+     - core reset alone in mid-traffic; handshakes around the assertion and
+       release; an event in operational cycle 0
+   * - ``test=reset_axi``
+     - register reset alone with a read and a write outstanding; ``axi_clk``
+       edge spacing; ``axi_phase``; an access in the first cycle after release
+   * - ``test=totals_drain``
+     - core reset with occupied queues; totals, crossings and saturations while
+       the old bytes drain
+   * - ``test=telemetry_cut``
+     - core reset in the middle of a packet under back-pressure
+   * - ``test=list_pattern``
+     - the cases of ``tests/cases/`` and random groups against the model
+   * - ``test=snapshot``
+     - shadow busy window, ten full slots, short lists, packet order
+   * - ``test=registers``
+     - every register, ``wstrb``, W1C against a set, counter clear against
+       increments, write and read together
+   * - ``test=refresh``
+     - a flow pushed out of the list returns through the refresh
+   * - ``test=workload``
+     - sustained uniform traffic on both ports, printing
+       ``FIGURE updates_per_cycle N.NNN`` and giving the activity for power
+
+An elaboration at ``LIST_DEPTH`` 25 must fail. A four-state simulation checks
+that no control output is unknown after reset, and a scan shift simulation
+passes data through every chain.
+
+12 Sign-off
+===========
+
+The sign-off command runs with the configuration in ``signoff/`` and the
+locked limits. It checks the testbench on the RTL and netlists with coverage
+and mutants, equivalence, clock-domain crossings, timing in every mode at the
+slow and fast corners with extracted parasitics and 5% OCV, port budgets and
+skew, electrical rules, placement, routing, antennas, the power grid and static
+drop, DRC and LVS.
+
+The project's own scripts cover the rest: the scan shift simulation, the
+four-state reset check, insertion delay, skew, utilization, SLVT share, the
+floorplan and scan targets, and the two measured results of the final routed
+run. The first is the fit of per-layer R and C for the placement and global
+route estimates, whose mean delay error on the 500 worst setup paths and total
+net capacitance must each be within 5% of extraction. The second is a stated
+setup margin for placement, clock tree synthesis and global routing, such that
+no endpoint that passes at a stage fails after routing with extraction.
+Figures that rest on the macros' typical-only models are reported as
+estimates.
