@@ -1,0 +1,250 @@
+// ============================================================================
+// qot_snapshot.sv : list snapshots, ring and telemetry stream
+// ============================================================================
+
+module qot_snapshot
+  import qot_pkg::*;
+#(
+  parameter int LIST_DEPTH = 24
+) (
+  input  logic                         clk,
+  input  logic                         core_reset,
+  input  logic                         test_mode,
+  input  logic                         crossing_valid,
+  input  logic [QUEUE_W-1:0]           crossing_queue,
+  input  list_entry_t [LIST_DEPTH-1:0] list,
+  input  logic [STAMP_W-1:0]           stamp,
+  input  logic                         tlm_ready,
+  output logic                         tlm_valid,
+  output logic                         tlm_last,
+  output logic [WORD_W-1:0]            tlm_data,
+  output logic                         snapshot_taken,
+  output logic                         snapshot_dropped,
+  output logic                         shadow_busy,
+  output logic [3:0]                   slots_used
+);
+
+  // ==========================================================================
+  // Sizes
+  // ==========================================================================
+  localparam int ADDRESS_W    = 8;
+  localparam int WORD_COUNT_W = 5;
+  localparam int RING_WORDS   = RING_SLOTS * (LIST_DEPTH + 1);
+
+  localparam logic [ADDRESS_W-1:0]    LAST_ADDRESS = ADDRESS_W'(RING_WORDS - 1);
+  localparam logic [WORD_COUNT_W-1:0] LAST_WORD    = WORD_COUNT_W'(LIST_DEPTH);
+
+  // Ten slots of LIST_DEPTH + 1 words fit the 256-word ring only up to a
+  // depth of 24. Outside 16 to 24 the count below is 0, and a replication of
+  // count 0 outside a concatenation stops elaboration.
+  localparam int   DEPTH_CHECK_COUNT = ((LIST_DEPTH >= 16) && (LIST_DEPTH <= 24)) ? 1 : 0;
+  localparam logic DEPTH_CHECK       = {DEPTH_CHECK_COUNT{1'b1}};
+
+  logic [2:0]                crossing_pending;
+  logic [2:0][QUEUE_W-1:0]   crossing_pending_queue;
+  logic                      crossing;
+  logic                      take;
+  logic [WORD_COUNT_W-1:0]   list_count;
+
+  entry_t [LIST_DEPTH:0]     shadow;
+  logic [59:0]               shadow_head;
+  logic [WORD_COUNT_W-1:0]   write_word;
+  logic                      header_cycle;
+  logic [ADDRESS_W-1:0]      write_address;
+  logic                      write_lap;
+  logic [WORD_W-1:0]         ring_write_data;
+
+  logic [ADDRESS_W-1:0]      read_address;
+  logic                      read_lap;
+  logic [WORD_COUNT_W-1:0]   read_word;
+  logic                      words_waiting;
+  logic                      room;
+  logic                      read_issue;
+  logic                      read_pending;
+  logic                      read_pending_last;
+  logic                      slot_freed;
+
+  logic                      ring_enable;
+  logic [ADDRESS_W-1:0]      ring_address;
+  logic [WORD_W-1:0]         ring_read_data;
+
+  logic [1:0]                buffer_count;
+  logic                      pop;
+  logic [2:0][WORD_W:0]      buffer;
+  logic [WORD_W:0]           incoming;
+
+  // ==========================================================================
+  // Crossing to the list cycle
+  // ==========================================================================
+  always_ff @(posedge clk) begin
+    crossing_pending       <= {crossing_pending[1:0], crossing_valid};
+    crossing_pending_queue <= {crossing_pending_queue[1:0], crossing_queue};
+    if (core_reset) begin
+      crossing_pending <= '0;
+    end
+  end
+
+  assign crossing         = crossing_pending[2];
+  assign take             = crossing & ~shadow_busy & (slots_used < 4'(RING_SLOTS));
+  assign snapshot_taken   = take;
+  assign snapshot_dropped = crossing & ~take;
+
+  // Valid entries
+  always_comb begin
+    list_count = '0;
+    for (int position = 0; position < LIST_DEPTH; position++) begin
+      list_count = list_count + WORD_COUNT_W'(list[position].valid);
+    end
+  end
+
+  // ==========================================================================
+  // Shadow
+  // ==========================================================================
+  // Position 0 holds the header, then each entry in turn, so the ring word is
+  // always taken from it. The shadow shifts whenever it is not loaded, which
+  // only matters while it is busy.
+  always_ff @(posedge clk) begin
+    if (take) begin
+      shadow[0] <= {7'b0000000, list_count, 3'b000, crossing_pending_queue[2], stamp};
+      for (int position = 0; position < LIST_DEPTH; position++) begin
+        shadow[position+1].valid <= list[position].valid;
+        shadow[position+1].flow  <= list[position].flow;
+        shadow[position+1].queue <= list[position].queue;
+        shadow[position+1].count <= list[position].count;
+      end
+    end else begin
+      for (int position = 0; position < LIST_DEPTH; position++) begin
+        shadow[position] <= shadow[position+1];
+      end
+    end
+  end
+
+  // Busy window and word count
+  always_ff @(posedge clk) begin
+    if (take) begin
+      shadow_busy <= 1'b1;
+      write_word  <= '0;
+    end else if (shadow_busy) begin
+      write_word <= write_word + 1'b1;
+      if (write_word == LAST_WORD) begin
+        shadow_busy <= 1'b0;
+      end
+    end
+    if (core_reset) begin
+      shadow_busy <= 1'b0;
+    end
+  end
+
+  // Ring word: header with bit 63 set, entry words zero past the list
+  assign shadow_head     = shadow[0];
+  assign header_cycle    = shadow_busy & (write_word == '0);
+  assign ring_write_data = {header_cycle, 4'b0000, shadow_head[58:0] & {59{header_cycle | shadow_head[59]}}};
+
+  // Write pointer
+  always_ff @(posedge clk) begin
+    if (shadow_busy) begin
+      if (write_address == LAST_ADDRESS) begin
+        write_address <= '0;
+        write_lap     <= ~write_lap;
+      end else begin
+        write_address <= write_address + 1'b1;
+      end
+    end
+    if (core_reset) begin
+      write_address <= '0;
+      write_lap     <= 1'b0;
+    end
+  end
+
+  // ==========================================================================
+  // Ring reader
+  // ==========================================================================
+  // A read is issued only when its word will find space in the three-word
+  // output buffer even if nothing is taken, so that tlm_ready does not reach
+  // the ring's clock gate.
+  assign words_waiting = (write_address != read_address) | (write_lap != read_lap);
+  assign room          = (3'(buffer_count) + 3'(read_pending)) <= 3'd2;
+  assign read_issue    = ~shadow_busy & words_waiting & room;
+  assign slot_freed    = read_issue & (read_word == LAST_WORD);
+
+  // Read pointer
+  always_ff @(posedge clk) begin
+    if (read_issue) begin
+      if (read_address == LAST_ADDRESS) begin
+        read_address <= '0;
+        read_lap     <= ~read_lap;
+      end else begin
+        read_address <= read_address + 1'b1;
+      end
+      if (read_word == LAST_WORD) begin
+        read_word <= '0;
+      end else begin
+        read_word <= read_word + 1'b1;
+      end
+    end
+    read_pending      <= read_issue;
+    read_pending_last <= read_word == LAST_WORD;
+    if (core_reset) begin
+      read_address <= '0;
+      read_lap     <= 1'b0;
+      read_word    <= '0;
+      read_pending <= 1'b0;
+    end
+  end
+
+  // Slots in use
+  always_ff @(posedge clk) begin
+    if (take && !slot_freed) begin
+      slots_used <= slots_used + 1'b1;
+    end else if (slot_freed && !take) begin
+      slots_used <= slots_used - 1'b1;
+    end
+    if (core_reset) begin
+      slots_used <= '0;
+    end
+  end
+
+  // ==========================================================================
+  // Ring memory
+  // ==========================================================================
+  // Writes take the port first.
+  assign ring_enable  = shadow_busy | read_issue;
+  assign ring_address = shadow_busy ? write_address : read_address;
+
+  qot_ring_ram ring_ram (
+    .clk          (clk),
+    .test_mode    (test_mode),
+    .enable       (ring_enable),
+    .write_enable (shadow_busy),
+    .address      (ring_address),
+    .write_data   (ring_write_data),
+    .read_data    (ring_read_data)
+  );
+
+  // ==========================================================================
+  // Output buffer
+  // ==========================================================================
+  // Free places load the ring word, and a pop moves the others down.
+  assign incoming = {read_pending_last, ring_read_data};
+  assign pop      = tlm_valid & tlm_ready;
+
+  always_ff @(posedge clk) begin
+    for (int place = 0; place < 3; place++) begin
+      if (pop || (place >= buffer_count)) begin
+        if (pop && (place + 1 < buffer_count))
+          buffer[place] <= buffer[place+1];
+        else
+          buffer[place] <= incoming;
+      end
+    end
+    buffer_count <= buffer_count - 2'(pop) + 2'(read_pending);
+    if (core_reset) begin
+      buffer_count <= '0;
+    end
+  end
+
+  assign tlm_valid = (buffer_count != 2'd0) & ~core_reset;
+  assign tlm_last  = buffer[0][WORD_W];
+  assign tlm_data  = buffer[0][WORD_W-1:0];
+
+endmodule
