@@ -1,0 +1,102 @@
+# ==============================================================================
+# layout.mk : floorplan, power grid and placement stages
+# ==============================================================================
+
+# PNR runs the place and route tool on a Tcl script and exits (tools/tools.mk).
+
+LAYOUT_DIR    ?= build/layout
+TECH_TCL      ?= build/tech/tech.tcl
+SYNTH_DIR     ?= build/synth
+SYNTH_NETLIST ?= $(SYNTH_DIR)/qot.v
+FUNC_SDC      ?= constraints/qot_func.sdc
+OPENROAD      ?= openroad
+PYTHON        ?= python3
+
+LAYOUT_ENV = TECH_TCL=$(abspath $(TECH_TCL)) NETLIST=$(abspath $(SYNTH_NETLIST)) \
+             FUNC_SDC=$(abspath $(FUNC_SDC)) LAYOUT_DIR=$(abspath $(LAYOUT_DIR))
+
+.PHONY: floorplan pdn place check-floorplan place-picture FORCE
+
+floorplan:       $(LAYOUT_DIR)/floorplan.stamp
+pdn:             $(LAYOUT_DIR)/pdn.stamp
+place:           $(LAYOUT_DIR)/place.stamp
+place-picture:   $(LAYOUT_DIR)/place.png
+
+# ------------------------------------------------------------------------------
+# Stage inputs by content
+# ------------------------------------------------------------------------------
+
+# Each stage's .inputs file lists the content hashes of its inputs and of the
+# tool's command, and is rewritten only when one of them changes, so a stage
+# reruns only then. The stamp keeps the hashes that the stage last ran on.
+FLOORPLAN_INPUTS = flow/common.tcl flow/floorplan.tcl flow/scan_swap.tcl \
+                   $(TECH_TCL) $(SYNTH_NETLIST)
+PDN_INPUTS       = flow/common.tcl flow/pdn.tcl $(TECH_TCL) $(LAYOUT_DIR)/scan_swap.odb
+PLACE_INPUTS     = flow/common.tcl flow/place.tcl flow/scan_stitch.tcl $(TECH_TCL) \
+                   $(FUNC_SDC) $(LAYOUT_DIR)/pdn.odb
+
+define hash_inputs
+	@mkdir -p $(@D)
+	@{ sha256sum $(1) && printf '%s\n' '$(PNR)' | sha256sum; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+FORCE:
+
+$(LAYOUT_DIR)/floorplan.inputs: $(FLOORPLAN_INPUTS) FORCE
+	$(call hash_inputs,$(FLOORPLAN_INPUTS))
+
+$(LAYOUT_DIR)/pdn.inputs: $(LAYOUT_DIR)/floorplan.stamp FORCE
+	$(call hash_inputs,$(PDN_INPUTS))
+
+$(LAYOUT_DIR)/place.inputs: $(LAYOUT_DIR)/pdn.stamp $(FUNC_SDC) FORCE
+	$(call hash_inputs,$(PLACE_INPUTS))
+
+# ------------------------------------------------------------------------------
+# Stages
+# ------------------------------------------------------------------------------
+
+define run_stage
+	@start=$$(date +%s); \
+	if $(LAYOUT_ENV) $(PNR) flow/$(1).tcl > $(LAYOUT_DIR)/$(1).log 2>&1; then \
+	  echo "$(1): $$(( $$(date +%s) - start )) s, log $(LAYOUT_DIR)/$(1).log"; \
+	else \
+	  tail -n 40 $(LAYOUT_DIR)/$(1).log; echo "$(1) failed, log $(LAYOUT_DIR)/$(1).log"; exit 1; \
+	fi
+endef
+
+$(LAYOUT_DIR)/floorplan.stamp: $(LAYOUT_DIR)/floorplan.inputs
+	@rm -f $@
+	$(call run_stage,floorplan)
+	$(call run_stage,scan_swap)
+	@sed -n '/^Outline derivation/,/^  die/p' $(LAYOUT_DIR)/floorplan.log
+	@cp $< $@
+
+$(LAYOUT_DIR)/pdn.stamp: $(LAYOUT_DIR)/pdn.inputs
+	@rm -f $@
+	$(call run_stage,pdn)
+	@cp $< $@
+
+$(LAYOUT_DIR)/place.stamp: $(LAYOUT_DIR)/place.inputs
+	@rm -f $@
+	$(call run_stage,place)
+	@sed -n '/^Timing at the slow corner/,/^  utilization/p' $(LAYOUT_DIR)/place.log
+	@cp $< $@
+
+# Results of the placement stage for later steps
+$(LAYOUT_DIR)/place.def $(LAYOUT_DIR)/place.v $(LAYOUT_DIR)/scan_chains.txt: $(LAYOUT_DIR)/place.stamp ;
+
+# ------------------------------------------------------------------------------
+# Checks and picture
+# ------------------------------------------------------------------------------
+
+check-floorplan: $(LAYOUT_DIR)/place.stamp
+	$(PYTHON) scripts/check_floorplan.py --def $(LAYOUT_DIR)/place.def \
+	  --tech $(TECH_TCL) --flow flow
+
+$(LAYOUT_DIR)/place.png: $(LAYOUT_DIR)/place.stamp
+	@echo 'source flow/common.tcl; draw_layout $(abspath $(LAYOUT_DIR))/place.def $(abspath $@)' \
+	  > $(LAYOUT_DIR)/picture.tcl
+	@$(LAYOUT_ENV) QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit $(LAYOUT_DIR)/picture.tcl \
+	  > $(LAYOUT_DIR)/picture.log 2>&1 || { tail -n 20 $(LAYOUT_DIR)/picture.log; exit 1; }
+	@echo "picture: $@"
