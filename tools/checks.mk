@@ -1,0 +1,46 @@
+# =============================================================================
+# checks.mk : scan shift and four-state reset simulations
+# =============================================================================
+
+DFT_DIR      := build/dft
+CELL_MODELS  := $(DFT_DIR)/cell_models.v
+
+# Netlist with stitched chains and the chain description of the placement
+SCAN_NETLIST ?= $(LAYOUT_DIR)/place.v
+SCAN_CHAINS  ?= $(LAYOUT_DIR)/scan_chains.txt
+
+# Design of the reset check: the RTL, or a netlist followed by $(CELL_MODELS)
+RESET_X_DESIGN ?= $(RTL_FILES)
+
+# -----------------------------------------------------------------------------
+# Cell models from the Liberty (gatesyn)
+# -----------------------------------------------------------------------------
+
+# Function only, so one corner serves. The macros and the clock gate get no
+# model here; the project's own in sim/ stand in for them.
+CELL_MODEL_LIBS = $(filter-out $(foreach cell,$(MACRO_CELLS),%/$(cell).lib),$(LIBS_SLOW))
+CELL_MODEL_GEN  = gatesyn models $(addprefix --lib ,$(CELL_MODEL_LIBS))
+
+$(CELL_MODELS): $(TECH_MK)
+	@mkdir -p $(@D)
+	@$(CELL_MODEL_GEN) -o $@ > $(DFT_DIR)/cell_models.log 2>&1 \
+	  || { cat $(DFT_DIR)/cell_models.log; echo "cell models failed, log $(DFT_DIR)/cell_models.log"; exit 1; }
+
+# -----------------------------------------------------------------------------
+# Simulations (poppy)
+# -----------------------------------------------------------------------------
+
+# The drivers fill in the source list and the bench's top module.
+CHECK_SIMULATION = $(SIMULATION) -f {sources} --top {top}
+
+.PHONY: scan-shift reset-x
+
+scan-shift: $(CELL_MODELS) $(SCAN_NETLIST) $(SCAN_CHAINS)
+	@python3 scripts/scan_shift.py --netlist $(SCAN_NETLIST) --chains $(SCAN_CHAINS) \
+	  --cell-models $(CELL_MODELS) --models $(MODEL_FILES) \
+	  --physical $(FILL_CELLS) $(TAP_CELL) --bench tests/scan_shift_tb.sv \
+	  --out $(DFT_DIR)/scan_shift --simulate '$(CHECK_SIMULATION)'
+
+reset-x: $(filter $(CELL_MODELS),$(RESET_X_DESIGN))
+	@python3 scripts/reset_x.py --design $(RESET_X_DESIGN) --models $(MODEL_FILES) \
+	  --bench tests/reset_x_tb.sv --out $(DFT_DIR)/reset_x --simulate '$(CHECK_SIMULATION)'
