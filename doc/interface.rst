@@ -215,9 +215,19 @@ A packet's dequeue must not be presented on the dequeue port until its enqueue
 has been accepted on the enqueue port. The rule holds across a core reset,
 during which ready stays low for the reset and the clearing while the source
 may still hold enqueues. An enqueue and the dequeue of the same packet in one
-cycle break the rule. The block does not detect a broken rule. A dequeue that
-arrives ahead of its enqueue saturates the total and collides in the table,
-and the enqueue that follows leaves bytes that nothing removes.
+cycle break the rule.
+
+At the ports a packet is identified by its flow, queue and length. A packet
+waits from the cycle after its enqueue is accepted until its dequeue is taken.
+Two waiting packets with the same flow, queue and length are interchangeable,
+so a dequeue with those values may stand for either of them.
+
+The block does not detect a broken rule. A dequeue that arrives ahead of its
+enqueue saturates the total and collides in the table, and the enqueue that
+follows leaves bytes that nothing removes. Note that the rule does not exclude
+collisions or a count held at zero. The bytes of an enqueue that collided never
+reach the table, so the packet's dequeue can collide as well, or take the
+count below zero once its key has claimed the entry.
 
 The checker ``qot_event_order_check`` asserts a necessary condition of this
 rule at the ports. It is described in the qot integration notes.

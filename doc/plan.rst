@@ -13,11 +13,11 @@ an enqueue takes a queue's total across its threshold, the list is copied with
 a time stamp into a ring of ten snapshots, which drains on a 64-bit telemetry
 stream. Registers sit behind AXI4-Lite at half the core clock.
 
-The block is one flat level on ASAP7 with about 49,000 cells and nine SRAM
-macros. It closes at 850 MHz at SS, 0.63 V, 100 C with OCV, and for hold at FF
-as well. What is seen at the ports and registers is specified in the qot
-interface specification, and this document gives the architecture, floorplan,
-clocking and budgets behind it.
+The block is one flat level on ASAP7 with about 46,000 cells at synthesis and
+nine SRAM macros. It closes at 850 MHz at SS, 0.63 V, 100 C with OCV, and for
+hold at FF as well. What is seen at the ports and registers is specified in the
+qot interface specification, and this document gives the architecture,
+floorplan, clocking and budgets behind it.
 
 The data flow runs as follows. Each event port registers its event and hashes
 the 37-bit key {queue, flow} to a 10-bit table index. The events accepted in
@@ -32,52 +32,70 @@ the ring one word a cycle, and the ring is read out on the telemetry port.
 2 Units
 =======
 
-Each unit is one module in its own file. The cell counts below are estimates
-for ``LIST_DEPTH`` 24 before scan insertion and repair. They will be corrected
-from the cell count of the first synthesis, which is kept in the run records.
+Each unit is one module in its own file. The units are listed below with the
+cell count estimated for ``LIST_DEPTH`` 24 before synthesis and the count of
+the first synthesis at that depth (run synth-1), both before scan insertion and
+repair.
 
 .. list-table::
    :header-rows: 1
-   :widths: 24 60 16
+   :widths: 22 48 12 18
 
    * - Unit
      - Function
-     - Cells
+     - Estimate
+     - synth-1
    * - ``qot_ingress`` (two)
      - port register, hash of the key to the table index
      - 1,000
+     - 246 (123 each)
    * - ``qot_issue``
      - group buffer, split and merge flags, refresh pointer, crossbar to the
        eight banks, table clearing after reset
      - 2,500
+     - 1,584
    * - ``qot_bank`` (eight)
      - read, add or subtract, saturation, write back and forwarding around a
        ``qot_table_ram`` wrapper of ``fakeregfile_128x64``
      - 8,000
+     - 9,591 (1,180 to 1,221 each)
    * - ``qot_result``
      - crossbar from eight banks to two result lanes
      - 1,500
+     - 944
    * - ``qot_topk``
      - sorted list of ``LIST_DEPTH`` entries, two results per update
      - 16,000
+     - 13,483
    * - ``qot_qstats``
      - per-queue totals, crossing detection, per-queue collision counters
      - 7,000
+     - 7,757
    * - ``qot_snapshot``
      - shadow, ring writer and reader, telemetry output, around a
        ``qot_ring_ram`` wrapper of ``fakeram_256x64``
      - 4,000
+     - 5,230
    * - ``qot_csr``
      - AXI4-Lite slave on ``axi_clk``, configuration registers, counters,
        interrupt
      - 5,000
+     - 5,995
    * - ``qot_clkrst``
      - two ``qot_reset_sync``, the ``axi_clk`` divider with its
        ``qot_clock_gate``, the time stamp
      - 300
+     - 205
+   * - ``qot``
+     - logic of the top level, outside the units
+     -
+     - 738
 
-The units add up to 45,300 cells. Scan insertion and repair bring the block to
-about 49,000 cells, which occupy about 9,000 um2.
+The first synthesis gives 45,773 cells, of which 8,782 are registers and
+5,119 (11.2%) are SLVT cells. Its netlist takes 8,551 um2, which is 5,662 um2
+of standard cells and 2,889 um2 for the nine macros at their Liberty area. The
+macros' abstracts measure 2,949 um2, which is the figure that the floorplan
+uses.
 
 3 Pipeline
 ==========
@@ -226,7 +244,7 @@ register domains are timed as synchronous, one core cycle in either direction.
 6 Scan
 ======
 
-Every flop is a scan flop, stitched into 16 chains of about 600 flops each.
+Every flop is a scan flop, stitched into 16 chains of about 550 flops each.
 In shift mode (``scan_en`` = 1, ``test_mode`` = 1) ``test_mode`` opens every
 clock gate, the two macro wrappers' gates and the ``axi_clk`` gate included,
 and bypasses both reset synchronizers, so every flop shifts on ``scan_clk``.
@@ -236,7 +254,7 @@ location after a first global placement.
 
 The ASAP7 scan flops have an inverted output only, so data inverts at every
 stage of a chain. The scan shift simulation and any pattern set account for
-the parity of each chain's length. A load of 600 flops at 100 MHz takes 6 us.
+the parity of each chain's length. A load of 550 flops at 100 MHz takes 5.5 us.
 
 7 Floorplan
 ===========
@@ -245,47 +263,68 @@ the parity of each chain's length. A load of 600 flops at 100 MHz takes 6 us.
 -----------
 
 The outline is a landscape rectangle of about 1.4 to 1, sized for 53%
-utilization of cells and macros over the core. The areas are derived below.
-The macro areas come from their abstracts and the cell area is the estimate of
-section 2, which the first placed netlist corrects.
+utilization of cells and macros over the core. The areas are derived below
+from the standard cells of the first synthesis (run synth-1) and the macros'
+abstracts. Scan flops are 0.073 um2 larger than the flops that they replace.
+Placement adds buffers, tie cells and the scan-enable tree, for which 7% of the
+scan netlist's area is allowed. The taps and end caps are estimated from the
+rows.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
      - Area (um2)
-   * - cells, about 49,000
-     - 9,000
+   * - standard cells of the first synthesis
+     - 5,662
+   * - scan flops in place of plain flops
+     - 640
+   * - buffers, tie cells and scan-enable tree, 7% of the two above
+     - 441
+   * - taps and end caps
+     - 110
    * - eight ``fakeregfile_128x64``, 8.36 x 33.60 um
      - 2,247
    * - one ``fakeram_256x64``, 16.72 x 42.00 um
      - 702
    * - total
-     - 11,949
+     - 9,802
    * - core at 53%
-     - 22,546
+     - 18,494
 
-A core of that area at 1.4 to 1 measures 177.7 by 126.9 um. It is rounded to
-3,296 placement sites of 0.054 um by 470 rows of 0.27 um, which gives a core of
-177.984 by 126.900 um, an aspect ratio of 1.403 and a utilization of 52.9%. The
-die adds a margin of 2.7 um on every side for pins, which gives 183.384 by
-132.300 um.
+A core of that area at 1.4 to 1 measures 160.9 by 114.9 um. Its height is
+rounded to a multiple of 2.16 um (eight rows), so that the pins of the macros
+on the north edge stay on M4 tracks, and its width to a multiple of 0.432 um
+(whole sites and M5 tracks) at the same area. That gives 2,992 placement sites
+of 0.054 um by 424 rows of 0.27 um, a core of 161.568 by 114.480 um
+(18,496 um2) with an aspect ratio of 1.41. The die adds a margin of 2.16 um on
+every side for pins, which gives 165.888 by 118.800 um. The first placement
+(run place-1) fills the core to 52.9%.
+
+The outline of 177.984 by 126.900 um planned before synthesis rested on an
+estimate of 9,000 um2 of cells, where the synthesized cells with their
+allowances take 6,853 um2.
 
 7.2 Macros
 ----------
 
 The eight table macros stand in four facing pairs. A table macro has all its
 signal pins on one long side, so the two macros of a pair face each other
-across a 20 um channel that holds the logic of both banks. Two pairs sit flush
-with the south core edge and two with the north core edge, symmetric about the
-vertical centre line, so every bank is at the same distance from the centre.
-The north row is the mirror image of the south row. The ring macro stands at
-the north edge between the north pairs, near the telemetry pins. Every macro
-has a keep-out of 1.08 um.
+across a channel that holds the logic of both banks. That logic is fenced into
+the channel and a strip 6 um deep in front of it. Two pairs sit flush with the
+south core edge and two with the north core edge, symmetric about the vertical
+centre line, so every bank is at the same distance from the centre. The north
+pairs have the orientations of the south pairs. The ring macro stands at the
+north edge on the centre line, near the telemetry pins. Every macro has a
+keep-out of 1.5 um.
 
-The planned positions are listed below in core coordinates (lower-left corner,
-um). The floorplan script finds the macros by query and snaps them to the site
-grid.
+Along the north edge, the spaces between the core edges, the pairs and the
+ring and the channels inside the pairs take equal shares of the free width,
+rounded down to whole sites. That gives 18.522 um for the channels and the
+spaces at the core edges, and 18.66 um on either side of the ring.
+
+The positions are listed below in core coordinates (lower-left corner, um).
+The floorplan script finds the macros by query and places them by this rule.
 
 .. list-table::
    :header-rows: 1
@@ -296,59 +335,58 @@ grid.
      - Orientation
      - Pins face
    * - table, bank 0
-     - 28.91
-     - 0.00
+     - 18.522
+     - 0.000
      - MY
      - east
    * - table, bank 1
-     - 57.27
-     - 0.00
+     - 45.404
+     - 0.000
      - R0
      - west
    * - table, bank 2
-     - 112.35
-     - 0.00
+     - 107.804
+     - 0.000
      - MY
      - east
    * - table, bank 3
-     - 140.71
-     - 0.00
+     - 134.686
+     - 0.000
      - R0
      - west
    * - table, bank 4
-     - 28.91
-     - 93.30
-     - R180
+     - 18.522
+     - 80.880
+     - MY
      - east
    * - table, bank 5
-     - 57.27
-     - 93.30
-     - MX
+     - 45.404
+     - 80.880
+     - R0
      - west
    * - table, bank 6
-     - 112.35
-     - 93.30
-     - R180
+     - 107.804
+     - 80.880
+     - MY
      - east
    * - table, bank 7
-     - 140.71
-     - 93.30
-     - MX
+     - 134.686
+     - 80.880
+     - R0
      - west
    * - ring
-     - 80.63
-     - 84.90
+     - 72.424
+     - 72.480
      - R0
      - west
 
-The pair centres lie 41.72 um either side of the centre line at x = 88.99 um,
-which leaves 15 um between the ring and each north pair and about 29 um
-between the outer macros and the west and east core edges.
+The pair centres lie 44.64 um either side of the centre line at
+x = 80.784 um.
 
 7.3 Logic, pins and clock entry
 -------------------------------
 
-The band between the two macro rows, from y = 33.6 to 93.3 um, holds most of
+The band between the two macro rows, from y = 33.6 to 80.88 um, holds most of
 the logic. The enqueue lane sits at its west end and the dequeue lane at its
 east end, and the issue logic, the result crossbar, the list and the totals
 fill the band between them. The snapshot logic sits below and beside the ring.
@@ -363,18 +401,21 @@ edges and on M5 on the north and south edges.
 
    * - Edge
      - Pins
-   * - west, middle of the band
+   * - west, along the band
      - enqueue port
-   * - east, middle of the band
+   * - east, along the band
      - dequeue port
-   * - north, west half
-     - AXI ports, ``s_axi_aresetn``, ``axi_phase``
-   * - north, over the ring
-     - telemetry port, ``irq``
+   * - north, from the west pair to the ring
+     - AXI ports, ``s_axi_aresetn``
+   * - north, over the ring and the space east of it
+     - telemetry port, ``irq``, ``axi_phase``
    * - south, west end
      - ``clk``, ``rst_n``
-   * - south
-     - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+   * - south, between the south pairs
+     - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``, each chain's
+       input beside its output
+
+No other pin lies within 20 um of the core's south-west corner.
 
 The clock enters at the south-west corner from the chip's spine. The clock
 trunk runs on M7 north from the pin to the lower edge of the band, on M6 east
@@ -489,6 +530,11 @@ own ``axi_clk`` flop. On the core-to-``axi_clk`` paths the later capture clock
 asks for 80 ps of hold, which the hold repair meets with delay cells. The
 macros' 50 ps hold is met the same way on their inputs.
 
+After the first placement (run place-1), with ideal clocks at SS, the worst
+setup slack is +102 ps on ``core_clk`` and +319 ps on ``axi_clk``. Both are
+estimates, because they include the paths through the macros, which are timed
+with the typical-only model and its derate.
+
 9.2 Throughput
 --------------
 
@@ -548,11 +594,14 @@ conservative.
 the cell count more than any other choice. The statement of work accepts 16 to
 32. Ten slots of ``LIST_DEPTH`` + 1 words must fit in the 256 words of the ring,
 which holds only up to a depth of 24 (250 words), so the range is 16 to 24 and
-elaboration fails outside it. The planned depth is 24.
+elaboration fails outside it.
 
-The list costs about 670 cells per entry and the shadow about 60 flops per
-entry, so a depth of 16 saves about 6,000 cells. If the first synthesis at 24
-comes out below the planned size, the size estimate is corrected, not the ring.
+The depth is 24, the largest that the ring allows. The first synthesis at that
+depth (run synth-1) gives 45,773 cells, below the 49,000 planned, so the
+planned size is corrected to about 46,000 cells at synthesis. No function is
+cut and no cell is added to make up the difference. In that run the list takes
+about 560 cells per entry and the shadow holds about 60 flops per entry, so a
+depth of 16 would save about 5,000 cells.
 
 11 Verification
 ===============
@@ -593,12 +642,16 @@ The first ``G`` or ``W`` line is operational cycle 0, so the bench holds
 ``rst_n`` low while it writes the thresholds and ``CTRL.REFRESH_EN`` = 0. Every
 case keeps ``tlm_ready`` high, spaces its groups so that each issues in its
 earliest cycle, and spaces its crossings so that none meets a busy shadow
-unless the case says so. The bench reads the ``C`` registers once every
-expected word has been taken and the block is idle. The cases cover the list
-pattern of a full list (unsplit and split, each with and without a crossing),
-same-entry merges, count and total saturation at both ends, collisions, a
-snapshot with fewer than ``LIST_DEPTH`` valid entries, and the end of the
-shadow's busy window.
+unless the case says so. Every case obeys the event-order rule, with a packet
+identified by its flow, queue and length, and the model's tests check that of
+every committed case. In the cases, a dequeue that collides or takes a count
+below zero belongs to a packet whose enqueue collided earlier, and a total is
+held at zero only after it was held at full scale. The bench reads the ``C``
+registers once every expected word has been taken and the block is idle. The
+cases cover the list pattern of a full list (unsplit and split, each with and
+without a crossing), same-entry merges, count and total saturation at both
+ends, collisions, a snapshot with fewer than ``LIST_DEPTH`` valid entries, and
+the end of the shadow's busy window.
 
 11.2 Testbench runs
 -------------------

@@ -3,6 +3,7 @@
 # ============================================================================
 
 import sys
+from collections import Counter
 from pathlib import Path
 
 import pytest
@@ -462,3 +463,60 @@ def test_committed_cases_match_generator():
     assert sorted(committed) == sorted(generated)
     for name, text in generated.items():
         assert committed[name] == text, f"{name} differs from make_cases.py"
+
+
+# ----------------------------------------------------------------------------
+# Event order in the committed cases
+# ----------------------------------------------------------------------------
+CASE_TAGS = {"T": 2, "G": 6, "W": 1, "E": 1, "C": 2}
+
+
+def packet(fields):
+    if fields == ["-", "-", "-"]:
+        return None
+    flow, queue, length = (int(value, 16) for value in fields)
+    return flow, queue, length
+
+
+# Line numbers of dequeues presented while no accepted enqueue of the same
+# {flow, queue, len} waits; an enqueue counts from the cycle after its own
+def event_order_violations(text):
+    waiting = Counter()
+    violations = []
+    for number, line in enumerate(text.splitlines(), 1):
+        if not line.strip() or line.startswith("#"):
+            continue
+        tag, *fields = line.split()
+        assert CASE_TAGS.get(tag) == len(fields), f"line {number} not understood: {line}"
+        if tag != "G":
+            continue
+
+        enqueue = packet(fields[0:3])
+        dequeue = packet(fields[3:6])
+        if dequeue is not None:
+            if waiting[dequeue] > 0:
+                waiting[dequeue] -= 1
+            else:
+                violations.append(number)
+        if enqueue is not None:
+            waiting[enqueue] += 1
+    return violations
+
+
+def test_event_order_check_finds_violations():
+    text = "\n".join([
+        "G 00000010 01 0064 - - -",
+        "G - - - 00000020 01 0064",
+        "G - - - 00000010 01 0032",
+        "G 00000030 02 0010 00000030 02 0010",
+        "G - - - 00000010 01 0064",
+        "G - - - 00000010 01 0064",
+    ])
+    assert event_order_violations(text) == [2, 3, 4, 6]
+
+
+def test_committed_cases_obey_event_order():
+    paths = sorted(make_cases.CASE_DIRECTORY.glob("*.case"))
+    assert paths, f"no cases in {make_cases.CASE_DIRECTORY}"
+    violations = {path.name: event_order_violations(path.read_text()) for path in paths}
+    assert {name: lines for name, lines in violations.items() if lines} == {}
