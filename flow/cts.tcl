@@ -1,0 +1,339 @@
+# ==============================================================================
+# cts.tcl : clock trunk, clock trees and timing repair
+# ==============================================================================
+
+source [file join [file dirname [info script]] common.tcl]
+source [file join $root_dir scripts clock_report.tcl]
+set_thread_count 8
+
+# ------------------------------------------------------------------------------
+# Design at both corners
+# ------------------------------------------------------------------------------
+
+define_corners slow fast
+foreach lib $libs_slow {
+  read_liberty -corner slow $lib
+}
+foreach lib $libs_fast {
+  read_liberty -corner fast $lib
+}
+read_db $layout_dir/place.odb
+read_constraints $func_sdc
+
+set_parasitic_estimates
+set_wire_rc -clock -layer M5
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M6-M7
+set_dont_use $dont_use_cells
+
+# ------------------------------------------------------------------------------
+# Settings
+# ------------------------------------------------------------------------------
+
+set clock_port        clk
+set core_clock        core_clk
+set axi_clock         axi_clk
+set core_latency      350.0
+set axi_latency       420.0
+set half_stage        15.0
+set gate_reach        40.0
+set hold_margin       10.0
+set setup_margin      20.0
+
+# One unrepeated span from the corner to the centre gave a 130 ps edge at
+# the tap; a repeater every 45 um keeps each edge near 15 ps.
+set trunk_stage       45.0
+
+set trunk_buffer  BUFx16f_ASAP7_75t_L
+set macro_buffer  BUFx12_ASAP7_75t_L
+set tree_buffers  [lsearch -all -inline -regexp $cts_buffers {^BUFx1[26]}]
+
+# Extra tree options of the router's own, such as a skew bound
+set tree_options [setting CTS_ARGS ""]
+
+# ------------------------------------------------------------------------------
+# Procedures
+# ------------------------------------------------------------------------------
+
+proc pin_location {iterm} {
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} {
+    set box [[$iterm getInst] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  return [list [microns $x] [microns $y]]
+}
+
+proc net_loads {net} {
+  return [get_pins -quiet -of_objects $net -filter "direction == input"]
+}
+
+proc driven_net {inst} {
+  return [get_nets -of_objects [get_pins -of_objects $inst -filter "direction == output"]]
+}
+
+# New buffer between a net's driver and all of its loads; returns the buffer.
+proc buffer_loads {net master location name} {
+  set buffer [insert_buffer -buffer_cell $master -load_pins [net_loads $net] \
+                -location $location -buffer_name $name -net_name $name]
+  lappend ::hand_buffers $buffer
+  return $buffer
+}
+
+# Mean arrival over a clock's sinks at the slow corner, without derates. The
+# derates return with the constraints.
+proc mean_arrival {clock} {
+  unset_timing_derate
+  set arrivals [lmap pin [dict get [clock_sinks] $clock] {get_property $pin arrival_max_rise}]
+  read_constraints $::func_sdc
+  return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+}
+
+proc arrival_without_derates {pin} {
+  unset_timing_derate
+  set arrival [get_property $pin arrival_max_rise]
+  read_constraints $::func_sdc
+  return $arrival
+}
+
+# ------------------------------------------------------------------------------
+# Clock gates
+# ------------------------------------------------------------------------------
+
+# Buffers placed here are kept from repair once the tree is complete.
+set hand_buffers {}
+
+# Each macro clock pin is driven by its own clock gate, a one-drive cell that
+# would give the 25 fF pin an edge of 300 ps. A strong buffer at the pin takes
+# that load. The macro gates stay sinks of the register tree, which balances
+# them as gates. The gate that makes axi_clk drives a tree of its own.
+set axi_gate_name [get_full_name [get_cells -of_objects [get_property [get_clocks $axi_clock] sources]]]
+set axi_gate      [[block] findInst $axi_gate_name]
+set macro_clock_pins 0
+foreach inst [macro_instances] {
+  foreach pin [get_pins -of_objects [get_cells [$inst getName]]] {
+    if {[get_property [get_property $pin liberty_port] is_clock]} {
+      incr macro_clock_pins
+    }
+  }
+}
+set macro_gates 0
+foreach gate [instances_of $clock_gate_cell] {
+  if {$gate eq $axi_gate} {
+    continue
+  }
+  set gated_net [[$gate findITerm GCLK] getNet]
+  set macro_pins {}
+  foreach iterm [$gated_net getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      lappend macro_pins $iterm
+    }
+  }
+  if {[llength $macro_pins] != 1 || [$gated_net getITermCount] != 2} {
+    utl::error FLW 60 "Clock gate [$gate getName] drives neither one macro pin nor axi_clk."
+  }
+  set iterm  [lindex $macro_pins 0]
+  set pin    [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+  set buffer [insert_buffer -buffer_cell $macro_buffer -load_pins $pin \
+                -location [pin_location $iterm] -buffer_name macro_clock -net_name macro_clock]
+  lappend hand_buffers $buffer
+  incr macro_gates
+}
+if {$macro_gates != $macro_clock_pins} {
+  utl::error FLW 61 "$macro_clock_pins macro clock pins, but $macro_gates macro clock gates."
+}
+set axi_gate_pin  [get_pins "[$axi_gate getName]/CLK"]
+set axi_root_net  [[$axi_gate findITerm GCLK] getNet]
+
+# ------------------------------------------------------------------------------
+# Trunk
+# ------------------------------------------------------------------------------
+
+# The clock enters at the south-west corner. The trunk runs from there to the
+# centre of the clock sinks in repeated stages on M6 and M7, and the tree
+# grows from its last buffer.
+set sink_x 0.0
+set sink_y 0.0
+set sink_count 0
+foreach inst [[block] getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[is_register $master] || $master eq $clock_gate_cell} {
+    set box [$inst getBBox]
+    set sink_x [expr {$sink_x + [microns [expr {([$box xMin] + [$box xMax]) / 2}]]}]
+    set sink_y [expr {$sink_y + [microns [expr {([$box yMin] + [$box yMax]) / 2}]]}]
+    incr sink_count
+  }
+}
+set centre [list [expr {$sink_x / $sink_count}] [expr {$sink_y / $sink_count}]]
+
+set clock_bterm [[block] findBTerm $clock_port]
+set pin_box     [$clock_bterm getBBox]
+set core_box    [[block] getCoreArea]
+set entry       [list [microns [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]] \
+                      [expr {[microns [$core_box yMin]] + 1.0}]]
+
+lassign $entry entry_x entry_y
+lassign $centre centre_x centre_y
+set trunk_length [expr {abs($centre_x - $entry_x) + abs($centre_y - $entry_y)}]
+set stages       [expr {max(1, int(ceil($trunk_length / $trunk_stage)))}]
+
+set trunk_net [get_nets -of_objects [get_ports $clock_port]]
+set trunk_buffers {}
+for {set stage 0} {$stage <= $stages} {incr stage} {
+  set fraction [expr {double($stage) / $stages}]
+  set location [list [expr {$entry_x + $fraction * ($centre_x - $entry_x)}] \
+                     [expr {$entry_y + $fraction * ($centre_y - $entry_y)}]]
+  set buffer    [buffer_loads $trunk_net $trunk_buffer $location clock_trunk]
+  set trunk_net [driven_net $buffer]
+  lappend trunk_buffers $buffer
+}
+set tap_buffer [lindex $trunk_buffers end]
+
+puts "Clock trunk"
+puts [format "  sinks              %8d"        $sink_count]
+puts [format "  entry              %8.1f %8.1f um" {*}$entry]
+puts [format "  centre of sinks    %8.1f %8.1f um" {*}$centre]
+puts [format "  length             %8.1f um in %d stages" $trunk_length $stages]
+
+detailed_placement
+
+# ------------------------------------------------------------------------------
+# Trees
+# ------------------------------------------------------------------------------
+
+# The axi_clk tree is built on its own; its gate is hung on the register tree
+# below.
+clock_tree_synthesis -clk_nets [list [$axi_root_net getName]] \
+  -root_buf $trunk_buffer -buf_list $tree_buffers {*}$tree_options
+clock_tree_synthesis -clk_nets [list [get_full_name $trunk_net]] \
+  -root_buf $trunk_buffer -buf_list $tree_buffers {*}$tree_options
+detailed_placement
+
+set ::clock_tree_built 1
+read_constraints $func_sdc
+estimate_parasitics -placement
+
+# ------------------------------------------------------------------------------
+# axi_clk gate
+# ------------------------------------------------------------------------------
+
+# The gate is hung on the register tree where its clock input arrives the
+# axi_clk branch's own delay ahead of the offset between the two targets, and
+# buffers in front of it take up the rest.
+set core_mean   [mean_arrival $core_clock]
+set axi_mean    [mean_arrival $axi_clock]
+set gate_now    [arrival_without_derates $axi_gate_pin]
+set gate_needed [expr {$gate_now - ($axi_mean - $core_mean) + ($axi_latency - $core_latency)}]
+lassign [pin_location [$axi_gate findITerm CLK]] gate_x gate_y
+
+# The search widens until some buffer of the register tree qualifies.
+unset_timing_derate
+set die_box      [[block] getDieArea]
+set die_span     [microns [expr {[$die_box dx] + [$die_box dy]}]]
+set best_pin     ""
+set best_arrival -1.0
+for {set reach $gate_reach} {$best_pin eq "" && $reach < 2 * $die_span} {set reach [expr {2 * $reach}]} {
+  foreach inst [[block] getInsts] {
+    if {[lsearch -exact $tree_buffers [[$inst getMaster] getName]] < 0} {
+      continue
+    }
+    set output [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == output"]
+    if {[lsearch -exact [lmap c [get_property $output clocks] {get_full_name $c}] $core_clock] < 0} {
+      continue
+    }
+    set location [pin_location [[block] findITerm [get_full_name $output]]]
+    if {abs([lindex $location 0] - $gate_x) + abs([lindex $location 1] - $gate_y) > $reach} {
+      continue
+    }
+    set arrival [get_property $output arrival_max_rise]
+    if {$arrival <= $gate_needed && $arrival > $best_arrival} {
+      set best_arrival $arrival
+      set best_pin     $output
+    }
+  }
+}
+read_constraints $func_sdc
+if {$best_pin eq ""} {
+  utl::error FLW 62 "No register tree buffer arrives before [format %.1f $gate_needed] ps\
+    for the axi_clk gate."
+}
+set gate_iterm [$axi_gate findITerm CLK]
+$gate_iterm disconnect
+$gate_iterm connect [[block] findNet [get_full_name [get_nets -of_objects $best_pin]]]
+estimate_parasitics -placement
+
+set delay_stages 0
+while {1} {
+  set core_mean [mean_arrival $core_clock]
+  set axi_mean  [mean_arrival $axi_clock]
+  set short     [expr {$axi_latency - $core_latency - ($axi_mean - $core_mean)}]
+  if {$short < $half_stage} {
+    break
+  }
+  set buffer [insert_buffer -buffer_cell $macro_buffer -load_pins $axi_gate_pin \
+                -location [list $gate_x $gate_y] -buffer_name axi_clock_delay -net_name axi_clock_delay]
+  lappend hand_buffers $buffer
+  incr delay_stages
+  estimate_parasitics -placement
+}
+puts [format "axi_clk gate hung at %s (%.1f ps), %d delay stages" \
+        [get_full_name $best_pin] $best_arrival $delay_stages]
+
+# ------------------------------------------------------------------------------
+# Latency
+# ------------------------------------------------------------------------------
+
+# Stages beside the tap buffer bring the core tree up to its insertion delay;
+# axi_clk follows, since it hangs on the same tree.
+set trim_stages 0
+while {1} {
+  set core_mean [mean_arrival $core_clock]
+  if {$core_latency - $core_mean < $half_stage} {
+    break
+  }
+  set box    [$tap_buffer getBBox]
+  set buffer [insert_buffer -buffer_cell $trunk_buffer -net [driven_net $tap_buffer] \
+                -location [list [microns [$box xMin]] [microns [$box yMax]]] \
+                -buffer_name clock_trim -net_name clock_trim]
+  lappend hand_buffers $buffer
+  incr trim_stages
+  estimate_parasitics -placement
+}
+foreach buffer $hand_buffers {
+  set_dont_touch $buffer
+}
+detailed_placement
+estimate_parasitics -placement
+
+puts "Clock latency at the slow corner, without derates"
+puts [format "  %-10s %8.1f ps, target %6.1f ps" $core_clock [mean_arrival $core_clock] $core_latency]
+puts [format "  %-10s %8.1f ps, target %6.1f ps" $axi_clock  [mean_arrival $axi_clock]  $axi_latency]
+puts "  trim stages $trim_stages"
+
+# ------------------------------------------------------------------------------
+# Timing repair
+# ------------------------------------------------------------------------------
+
+puts "Timing after the tree, before repair"
+puts [timing_summary]
+report_worst_slack -min -digits 1
+
+set_thread_count 4
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold  -hold_margin  $hold_margin
+detailed_placement
+check_placement -verbose
+
+save_stage cts
+
+# ------------------------------------------------------------------------------
+# Reports
+# ------------------------------------------------------------------------------
+
+estimate_parasitics -placement
+puts "Timing after repair, placement estimates, both corners"
+puts [timing_summary]
+report_worst_slack -min -digits 1
+report_tns -min -digits 1
+report_clock_latency -digits 1
+report_utilization

@@ -1,0 +1,142 @@
+# ==============================================================================
+# route.mk : clock tree, routing, finishing, GDS and ECO stages
+# ==============================================================================
+
+# PNR runs the place and route tool on a Tcl script and exits, and CTS_ARGS
+# holds the tree builder's own options (tools/tools.mk). OPENROAD draws the
+# picture, and PYTHON_EXE is the Python that has KLayout's module.
+
+ROUTE_ENV = TECH_TCL=$(abspath $(TECH_TCL)) FUNC_SDC=$(abspath $(FUNC_SDC)) \
+            LAYOUT_DIR=$(abspath $(LAYOUT_DIR)) CTS_ARGS='$(CTS_ARGS)'
+
+PYTHON_EXE   ?= python3
+ROUTE_PNG    ?= $(LAYOUT_DIR)/final.png
+GDS_EMPTY    := fake.*
+KLAYOUT_TECH  = $(PLATFORM_DIR)/KLayout/asap7.lyt
+
+# The GDS follows the finished database, or the ECO's with GDS_STAGE=eco.
+GDS_STAGE    ?= final
+
+.PHONY: cts route finish gds eco route-picture clock-check
+
+cts:           $(LAYOUT_DIR)/cts.stamp
+route:         $(LAYOUT_DIR)/route.stamp
+finish:        $(LAYOUT_DIR)/final.stamp
+gds:           $(LAYOUT_DIR)/$(GDS_STAGE).gds
+eco:           $(LAYOUT_DIR)/eco.stamp
+route-picture: $(ROUTE_PNG)
+
+# ------------------------------------------------------------------------------
+# Stage inputs by content
+# ------------------------------------------------------------------------------
+
+# Each .inputs file holds the sha256 of every input and of the command, and
+# is rewritten only when one changes; the stamp keeps those a stage last
+# finished on.
+REPORT_FILES  = flow/common.tcl flow/report.tcl scripts/clock_report.tcl $(TECH_TCL) $(FUNC_SDC)
+CTS_INPUTS    = $(REPORT_FILES) flow/cts.tcl    $(LAYOUT_DIR)/place.odb
+ROUTE_INPUTS  = $(REPORT_FILES) flow/route.tcl  $(LAYOUT_DIR)/cts.odb
+FINISH_INPUTS = $(REPORT_FILES) flow/finish.tcl $(LAYOUT_DIR)/route.odb
+ECO_INPUTS    = $(REPORT_FILES) flow/eco.tcl    $(LAYOUT_DIR)/final.odb
+GDS_INPUTS    = flow/gds.py $(LAYOUT_DIR)/$(GDS_STAGE).def $(KLAYOUT_TECH) $(TECH_LEF) \
+                $(CELL_LEFS) $(MACRO_LEFS) $(CELL_GDS)
+
+define stage_inputs
+	@mkdir -p $(@D)
+	@{ sha256sum $(1) && printf '%s\n' '$(2)' | sha256sum; } > $@.next
+	@if cmp -s $@.next $@; then rm -f $@.next; else mv $@.next $@; fi
+endef
+
+FORCE:
+
+$(LAYOUT_DIR)/cts.inputs: $(LAYOUT_DIR)/place.stamp FORCE
+	$(call stage_inputs,$(CTS_INPUTS),$(PNR) $(CTS_ARGS))
+
+$(LAYOUT_DIR)/route.inputs: $(LAYOUT_DIR)/cts.stamp FORCE
+	$(call stage_inputs,$(ROUTE_INPUTS),$(PNR))
+
+$(LAYOUT_DIR)/final.inputs: $(LAYOUT_DIR)/route.stamp FORCE
+	$(call stage_inputs,$(FINISH_INPUTS),$(PNR))
+
+$(LAYOUT_DIR)/eco.inputs: $(LAYOUT_DIR)/final.stamp FORCE
+	$(call stage_inputs,$(ECO_INPUTS),$(PNR))
+
+$(LAYOUT_DIR)/$(GDS_STAGE).gds.inputs: $(LAYOUT_DIR)/$(GDS_STAGE).stamp FORCE
+	$(call stage_inputs,$(GDS_INPUTS),$(PYTHON_EXE) $(GDS_EMPTY))
+
+# ------------------------------------------------------------------------------
+# Stages
+# ------------------------------------------------------------------------------
+
+# A stage prints its run time, and its report at each corner prints the
+# figures. Reports run one corner a session.
+define route_stage
+	@start=$$(date +%s); \
+	if $(ROUTE_ENV) $(PNR) flow/$(1).tcl > $(LAYOUT_DIR)/$(1).log 2>&1; then \
+	  echo "$(1): $$(( $$(date +%s) - start )) s, log $(LAYOUT_DIR)/$(1).log"; \
+	else \
+	  tail -n 40 $(LAYOUT_DIR)/$(1).log; echo "$(1) failed, log $(LAYOUT_DIR)/$(1).log"; exit 1; \
+	fi
+endef
+
+define stage_report
+	@for corner in slow fast; do \
+	  log=$(LAYOUT_DIR)/$(1).$$corner.log; \
+	  STAGE=$(1) CORNER=$$corner $(ROUTE_ENV) $(PNR) flow/report.tcl > $$log 2>&1 \
+	    || { tail -n 20 $$log; echo "report of $(1) at $$corner failed, log $$log"; exit 1; }; \
+	  echo "$(1), $$corner corner:"; grep -h '^FIGURE' $$log | sed 's/^/  /'; \
+	done
+endef
+
+$(LAYOUT_DIR)/cts.stamp: $(LAYOUT_DIR)/cts.inputs
+	@rm -f $@
+	$(call route_stage,cts)
+	@sed -n '/^Clock trunk/,/^  length/p;/^axi_clk gate/p;/^Clock latency/,/^  trim/p' $(LAYOUT_DIR)/cts.log
+	$(call stage_report,cts)
+	@cp $< $@
+
+$(LAYOUT_DIR)/route.stamp: $(LAYOUT_DIR)/route.inputs
+	@rm -f $@
+	$(call route_stage,route)
+	@grep -h '^Global route overflow\|^Detailed route' $(LAYOUT_DIR)/route.log
+	$(call stage_report,global_route)
+	$(call stage_report,route)
+	@cp $< $@
+
+$(LAYOUT_DIR)/final.stamp: $(LAYOUT_DIR)/final.inputs
+	@rm -f $@
+	$(call route_stage,finish)
+	@grep -h '^Rule check\|utilization' $(LAYOUT_DIR)/finish.log
+	$(call stage_report,final)
+	@cp $< $@
+
+$(LAYOUT_DIR)/eco.stamp: $(LAYOUT_DIR)/eco.inputs
+	@rm -f $@
+	$(call route_stage,eco)
+	@grep -h '^Nothing to repair\|^ECO:\|^Rule check' $(LAYOUT_DIR)/eco.log
+	$(call stage_report,eco)
+	@cp $< $@
+
+# ------------------------------------------------------------------------------
+# GDS, picture and clock targets
+# ------------------------------------------------------------------------------
+
+$(LAYOUT_DIR)/$(GDS_STAGE).gds: $(LAYOUT_DIR)/$(GDS_STAGE).gds.inputs
+	@test -n "$(CELL_GDS)" || { echo "gds: the technology set-up names no cell layouts"; exit 1; }
+	$(PYTHON_EXE) flow/gds.py --def $(LAYOUT_DIR)/$(GDS_STAGE).def --technology $(KLAYOUT_TECH) \
+	  --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) --gds $(CELL_GDS) \
+	  --empty '$(GDS_EMPTY)' --top $(TOP) --output $@
+
+$(ROUTE_PNG): $(LAYOUT_DIR)/final.stamp
+	@STAGE=final PICTURE=$(abspath $@) $(ROUTE_ENV) QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -no_init -exit flow/picture.tcl > $(LAYOUT_DIR)/picture_final.log 2>&1 \
+	  || { tail -n 20 $(LAYOUT_DIR)/picture_final.log; exit 1; }
+	@echo "picture: $@"
+
+# The insertion delay and skew targets, judged at the slow corner on the
+# final database; a miss fails.
+clock-check: $(LAYOUT_DIR)/final.stamp
+	@STAGE=final CORNER=slow CLOCK_CHECK=1 $(ROUTE_ENV) $(PNR) flow/report.tcl \
+	  > $(LAYOUT_DIR)/clock_check.log 2>&1 \
+	  || { grep -h 'FLW\|Error' $(LAYOUT_DIR)/clock_check.log; cat $(LAYOUT_DIR)/final.slow.clocks.rpt; exit 1; }
+	@head -n 5 $(LAYOUT_DIR)/final.slow.clocks.rpt
