@@ -1,0 +1,229 @@
+# =============================================================================
+# Makefile : build of the qot block, RTL to placement
+# =============================================================================
+
+.DEFAULT_GOAL := all
+.DELETE_ON_ERROR:
+SHELL         := bash
+.SHELLFLAGS   := -eo pipefail -c
+
+TOP           := qot
+SYNTH_THREADS := 8
+THREADS       := 4
+PERIOD_NS     := 1.1765
+
+# -----------------------------------------------------------------------------
+# Sources
+# -----------------------------------------------------------------------------
+
+# RTL as the design description lists it, else rtl/ with the package first
+json_value = $(shell python3 -c 'import json, functools; \
+  value = functools.reduce(lambda node, key: (node or {}).get(key), "$(1)".split("."), \
+                           json.load(open("design.json"))); \
+  print(" ".join(value) if isinstance(value, list) else (value or ""))' 2>/dev/null)
+
+ifneq ($(wildcard design.json),)
+RTL_FILES := $(call json_value,files)
+else
+RTL_FILES := rtl/qot_pkg.sv $(filter-out rtl/qot_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+endif
+ifeq ($(strip $(RTL_FILES)),)
+$(error no RTL files: design.json lists none)
+endif
+
+FUNC_SDC        := constraints/qot_func.sdc
+SIGNOFF_SDC_DIR := /opt/signoff
+MODEL_FILES     := $(wildcard sim/*.v)
+BLACK_BOXES     := fakeregfile_128x64 fakeram_256x64 ICGx1_ASAP7_75t_L
+
+FLOW_HOME    ?= /opt/orfs/flow
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+
+# -----------------------------------------------------------------------------
+# Build folders and results
+# -----------------------------------------------------------------------------
+
+TECH_DIR      := build/tech
+SYNTH_DIR     := build/synth
+EQUIV_DIR     := build/equiv
+LINT_DIR      := build/lint
+BENCH_DIR     := build/testbench
+LAYOUT_DIR    := build/layout
+
+TECH_TCL      := $(TECH_DIR)/tech.tcl
+TECH_MK       := $(TECH_DIR)/tech.mk
+SYNTH_NETLIST := $(SYNTH_DIR)/qot.v
+
+# The last netlist of the flow, proved by the target equiv
+EQUIV_NETLIST ?= $(LAYOUT_DIR)/place.v
+EQUIV_WALL_S  ?= 3600
+
+BENCH_F       ?= tb/bench.f
+BENCH_TOP     ?= $(or $(call json_value,bench.top),qot_tb)
+BENCH_SEED    ?= 1
+BENCH_ARGS    ?=
+
+# -----------------------------------------------------------------------------
+# Includes
+# -----------------------------------------------------------------------------
+
+include tools/tools.mk
+include $(TECH_MK)
+include flow/layout.mk
+include flow/route.mk
+include flow/correlate.mk
+include tools/checks.mk
+
+.PHONY: all tech synth equiv lint bench FORCE
+
+all: place
+
+FORCE:
+
+# Writes the sha256 of every input file and of the command to the target,
+# which changes, and so restarts the stage, only when the content does.
+define content_hash
+	@mkdir -p $(@D)
+	@{ sha256sum $(1) && printf '%s\n' '$(2)' | sha256sum; } > $@.next
+	@if cmp -s $@.next $@; then rm -f $@.next; else mv $@.next $@; fi
+endef
+
+# -----------------------------------------------------------------------------
+# Technology set-up
+# -----------------------------------------------------------------------------
+
+TECH_SETUP  = python3 flow/tech_setup.py --platform $(PLATFORM_DIR) --out $(TECH_DIR)
+TECH_INPUTS = flow/tech_setup.py $(PLATFORM_DIR)/config.mk $(PLATFORM_DIR)/setRC.tcl \
+              $(PLATFORM_DIR)/rcx_patterns.rules
+
+tech: $(TECH_TCL)
+
+$(TECH_DIR)/inputs.sha256: FORCE
+	$(call content_hash,$(TECH_INPUTS),$(TECH_SETUP))
+
+$(TECH_TCL) $(TECH_MK) &: $(TECH_DIR)/inputs.sha256
+	$(TECH_SETUP)
+
+# -----------------------------------------------------------------------------
+# Synthesis
+# -----------------------------------------------------------------------------
+
+SYNTH_INPUTS = $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl $(TECH_TCL)
+
+synth: $(SYNTH_NETLIST)
+
+$(SYNTH_DIR)/inputs.sha256: $(TECH_TCL) FORCE
+	$(call content_hash,$(SYNTH_INPUTS),$(SYNTHESIS))
+
+$(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha256
+	@rm -rf $(SYNTH_DIR)/stages
+	@$(SYNTHESIS) $(RTL_FILES) > $(SYNTH_DIR)/synth.log 2>&1 \
+	  || { tail -n 30 $(SYNTH_DIR)/synth.log; echo "synthesis failed, log $(SYNTH_DIR)/synth.log"; exit 1; }
+	@grep -E '^(Warning|ERROR)|FLOW-04[0-6]' $(SYNTH_DIR)/synth.log || true
+	@cat $(SYNTH_DIR)/cells_by_unit.rpt
+
+# -----------------------------------------------------------------------------
+# Equivalence of the last netlist with the RTL
+# -----------------------------------------------------------------------------
+
+EQUIV_INPUTS = $(EQUIV_NETLIST) $(SYNTH_NETLIST) $(RTL_FILES) tools/equiv.py $(TECH_TCL)
+
+equiv: $(EQUIV_DIR)/proved
+
+$(EQUIV_DIR)/inputs.sha256: $(EQUIV_NETLIST) $(SYNTH_NETLIST) FORCE
+	$(call content_hash,$(EQUIV_INPUTS),$(EQUIVALENCE))
+
+$(EQUIV_DIR)/proved: $(EQUIV_DIR)/inputs.sha256
+	@rm -f $@
+	@$(EQUIVALENCE) --netlist $(EQUIV_NETLIST) --rtl $(RTL_FILES) --out $(EQUIV_DIR)/run
+	@cp $< $@
+
+# -----------------------------------------------------------------------------
+# Lint
+# -----------------------------------------------------------------------------
+
+lint: $(LINT_DIR)/clean
+
+$(LINT_DIR)/inputs.sha256: FORCE
+	$(call content_hash,$(RTL_FILES) $(MODEL_FILES),$(LINT))
+
+$(LINT_DIR)/clean: $(LINT_DIR)/inputs.sha256
+	@rm -f $@
+	@$(LINT) $(RTL_FILES) > $(LINT_DIR)/lint.log 2>&1 \
+	  || { cat $(LINT_DIR)/lint.log; echo "lint failed"; exit 1; }
+	@grep -E '^(Warning|ERROR)' $(LINT_DIR)/lint.log || true
+	@cp $< $@
+
+# -----------------------------------------------------------------------------
+# Testbench
+# -----------------------------------------------------------------------------
+
+# Each run of the design description's bench entry, or one run with
+# BENCH_ARGS. A run passes when the simulator ends well and BENCH PASS is the
+# last line it prints.
+BENCH_SOURCES = $(BENCH_F) $(wildcard design.json) \
+                $(filter %.sv %.v %.svh %.vh,$(wildcard $(shell cat $(BENCH_F) 2>/dev/null))) \
+                $(shell find $(call json_value,bench.data) -type f 2>/dev/null | sort)
+BENCH_RUNS    = python3 -c 'import json, os; \
+  design = json.load(open("design.json")) if os.path.exists("design.json") else {}; \
+  runs = (design.get("bench") or {}).get("plusargs") or ["$(BENCH_ARGS)"]; \
+  print("\n".join(runs))'
+
+bench: $(BENCH_DIR)/passed
+
+$(BENCH_DIR)/inputs.sha256: FORCE
+	$(call content_hash,$(BENCH_SOURCES),$(SIMULATION) $(BENCH_TOP) $(BENCH_SEED) $(BENCH_ARGS))
+
+$(BENCH_DIR)/passed: $(BENCH_DIR)/inputs.sha256
+	@rm -f $@
+	@$(BENCH_RUNS) > $(BENCH_DIR)/runs.txt
+	@run=0; while IFS= read -r plusargs; do \
+	  run=$$((run + 1)); log=$(BENCH_DIR)/run$$run.log; \
+	  $(SIMULATION) -f $(BENCH_F) --top $(BENCH_TOP) --seed $(BENCH_SEED) \
+	    $$plusargs +period_ns=$(PERIOD_NS) > $$log 2>&1 \
+	    || { tail -n 20 $$log; echo "bench run $$run ($$plusargs) failed, log $$log"; exit 1; }; \
+	  tail -n 1 $$log | grep -qx 'BENCH PASS' \
+	    || { tail -n 20 $$log; echo "bench run $$run ($$plusargs) did not pass, log $$log"; exit 1; }; \
+	  echo "bench run $$run ($$plusargs): $$(grep -h '^FIGURE' $$log | tr '\n' ' ')BENCH PASS"; \
+	done < $(BENCH_DIR)/runs.txt
+	@cp $< $@
+
+# -----------------------------------------------------------------------------
+# Continuous integration
+# -----------------------------------------------------------------------------
+
+# Model tests, the sign-off's function checks, the flow through placement with
+# its own checks, equivalence of the placed netlist and the early sign-off of
+# the placed layout; about 20 minutes.
+CI_DIR = build/signoff
+
+.PHONY: ci model-test function-check early-check
+
+ci: model-test function-check place check-floorplan equiv early-check
+	@echo "ci: all checks passed"
+
+model-test:
+	python3 -m pytest -q model
+
+function-check:
+	signoff run signoff/qot.toml --only lock,design,bench,coverage,mutants --out $(CI_DIR)/ci_function
+
+early-check: $(LAYOUT_DIR)/place.stamp
+	signoff run signoff/qot.toml --early $(LAYOUT_DIR)/place.def --out $(CI_DIR)/ci_early
+
+# -----------------------------------------------------------------------------
+# Sign-off
+# -----------------------------------------------------------------------------
+
+# Rebuilds the block to GDS and runs the sign-off and the project's own checks.
+# A failing own check does not stop the others; the target fails at the end.
+OWN_CHECKS = check-floorplan clock-check scan-shift reset-x correlate
+
+.PHONY: signoff
+
+signoff: gds
+	@failed=""; for check in $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check SCAN_NETLIST=$(LAYOUT_DIR)/final.v || failed="$$failed $$check"; \
+	done; \
+	signoff run signoff/qot.toml --out $(CI_DIR)/qot || failed="$$failed signoff"; \
+	test -z "$$failed" || { echo "signoff: failed:$$failed"; exit 1; }

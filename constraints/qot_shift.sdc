@@ -1,0 +1,76 @@
+# =============================================================================
+# qot_shift.sdc : scan shift mode constraints of qot
+# =============================================================================
+
+# Times in ps, capacitances in fF
+set_units -time ps -capacitance fF
+
+# =============================================================================
+# Clocks
+# =============================================================================
+
+# scan_clk, 100 MHz on the core clock port. test_mode holds every clock gate
+# open, so the register and macro clocks are copies of it.
+create_clock -name scan_clk -period 10000 [get_ports clk]
+
+set_clock_uncertainty -setup 35 [all_clocks]
+set_clock_uncertainty -hold  10 [all_clocks]
+
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
+# =============================================================================
+# Variation
+# =============================================================================
+
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late  1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late  1.05 -net_delay
+
+# The macros have a typical view only, so they get twice the cells' derate.
+set macros [get_lib_cells {*/fakeregfile_128x64 */fakeram_256x64}]
+set_timing_derate -early 0.90 -cell_delay $macros
+set_timing_derate -late  1.10 -cell_delay $macros
+
+# =============================================================================
+# Mode
+# =============================================================================
+
+# Scan shift on: every flip-flop takes its scan input
+set_case_analysis 1 [get_ports scan_en]
+
+# Test mode on: every clock gate is open and both reset synchronizers are
+# bypassed
+set_case_analysis 1 [get_ports test_mode]
+
+# =============================================================================
+# Port environment
+# =============================================================================
+
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+set_load 10 [all_inputs]
+set_load 10 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+
+# =============================================================================
+# scan_clk interface
+# =============================================================================
+
+set scan_outside [at_mean_arrival scan_clk]
+
+# Every input but the clock and the two mode pins, the resets included: the
+# bypass makes them plain inputs of the scan clock.
+set shift_inputs {}
+foreach port [all_inputs -no_clocks] {
+  if {[get_full_name $port] ni {scan_en test_mode}} {
+    lappend shift_inputs $port
+  }
+}
+set_input_delay {*}$scan_outside -max 4000 $shift_inputs
+set_input_delay {*}$scan_outside -min 0    $shift_inputs
+
+set_output_delay {*}$scan_outside -max 4000 [all_outputs]
+set_output_delay {*}$scan_outside -min 0    [all_outputs]
