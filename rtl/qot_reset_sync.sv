@@ -11,6 +11,8 @@ module qot_reset_sync (
 
   logic reset_first;
   logic reset_second;
+  logic reset_pin;
+  logic test_mode_n;
 
   // Synchronizer
   always_ff @(posedge clk) begin
@@ -18,8 +20,27 @@ module qot_reset_sync (
     reset_second <= reset_first;
   end
 
-  // The pin drives the reset directly in test mode, so that every flop
-  // shifts and capture sees the tester's reset.
-  assign reset_out = test_mode ? ~reset_n_in : reset_second;
+  // Test bypass
+  // The pin drives the reset directly in test mode, so that every flop shifts
+  // and capture sees the tester's reset. The select is built from kit cells so
+  // that synthesis cannot merge the pin into the reset logic of every flop,
+  // where a constant test_mode would no longer cut it off.
+  INVx1_ASAP7_75t_L u_pin_inverter (
+    .A (reset_n_in),
+    .Y (reset_pin)
+  );
+
+  INVx1_ASAP7_75t_L u_select_inverter (
+    .A (test_mode),
+    .Y (test_mode_n)
+  );
+
+  AO22x1_ASAP7_75t_L u_bypass (
+    .A1 (test_mode),
+    .A2 (reset_pin),
+    .B1 (test_mode_n),
+    .B2 (reset_second),
+    .Y  (reset_out)
+  );
 
 endmodule
