@@ -12,6 +12,10 @@ SCAN_CHAINS  ?= $(LAYOUT_DIR)/scan_chains.txt
 # Design of the reset check: the RTL, or a netlist followed by $(CELL_MODELS)
 RESET_X_DESIGN ?= $(RTL_FILES)
 
+# Models beside a netlist: the macros and the clock gate, which the Liberty
+# models leave out
+NETLIST_MODELS = $(filter sim/fake% sim/ICG%,$(MODEL_FILES))
+
 # -----------------------------------------------------------------------------
 # Cell models from the Liberty (gatesyn)
 # -----------------------------------------------------------------------------
@@ -37,7 +41,7 @@ CHECK_SIMULATION = $(SIMULATION) -f {sources} --top {top}
 
 scan-shift: $(CELL_MODELS) $(SCAN_NETLIST) $(SCAN_CHAINS)
 	@python3 scripts/scan_shift.py --netlist $(SCAN_NETLIST) --chains $(SCAN_CHAINS) \
-	  --cell-models $(CELL_MODELS) --models $(MODEL_FILES) \
+	  --cell-models $(CELL_MODELS) --models $(NETLIST_MODELS) \
 	  --physical $(FILL_CELLS) $(TAP_CELL) --bench tests/scan_shift_tb.sv \
 	  --out $(DFT_DIR)/scan_shift --simulate '$(CHECK_SIMULATION)'
 

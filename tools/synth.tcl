@@ -53,19 +53,28 @@ set_tie_cells -high $tie_high_cell -low $tie_low_cell -per_port
 read_slang -top qot {*}$sources
 link_design qot
 
-# Clock gates that the RTL instantiates stay as placed. Registers have no
-# cell yet, so their names (ending in a tag such as $_DFF_P_) are passed over.
+# Kit cells that the RTL instantiates stay as written: the clock gates and the
+# reset bypass selects, which must not merge into the logic they drive.
+# Registers have no cell yet, so their names (ending in a tag such as $_DFF_P_)
+# are passed over.
 set clock_gates {}
+set kept_cells  {}
 foreach cell [get_cells -hierarchical *] {
-  if {![string match {*$_*} [get_full_name $cell]]
-      && [get_property $cell ref_name] eq $clock_gate_cell} {
+  if {[string match {*$_*} [get_full_name $cell]]} {
+    continue
+  }
+  set master [get_property $cell ref_name]
+  if {$master eq $clock_gate_cell} {
     lappend clock_gates $cell
+  }
+  if {[llength [get_lib_cells -quiet */$master]] > 0} {
+    lappend kept_cells $cell
   }
 }
 if {[llength $clock_gates] == 0} {
   error "no instance of $clock_gate_cell in the design"
 }
-set_dont_touch $clock_gates
+set_dont_touch $kept_cells
 
 read_sdc -read_dir $env(SDC_DIR) $env(SDC_FUNC)
 foreach clock {core_clk axi_clk} {
