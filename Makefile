@@ -72,6 +72,7 @@ include $(TECH_MK)
 include flow/layout.mk
 include flow/route.mk
 include flow/correlate.mk
+include flow/views.mk
 include tools/checks.mk
 
 .PHONY: all tech synth equiv lint bench FORCE
@@ -227,3 +228,16 @@ signoff: gds
 	done; \
 	signoff run signoff/qot.toml --out $(CI_DIR)/qot || failed="$$failed signoff"; \
 	test -z "$$failed" || { echo "signoff: failed:$$failed"; exit 1; }
+
+# -----------------------------------------------------------------------------
+# README picture
+# -----------------------------------------------------------------------------
+
+# The small routed picture that the README shows, made from the flow's own
+README_PICTURE = doc/images/qot_routed.png
+
+.PHONY: readme-picture
+
+readme-picture: $(ROUTE_PNG)
+	@mkdir -p $(dir $(README_PICTURE))
+	convert $< -resize 480x -colors 64 $(README_PICTURE)
