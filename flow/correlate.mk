@@ -1,0 +1,127 @@
+# ==============================================================================
+# correlate.mk : estimate fit and correlation with extraction
+# ==============================================================================
+
+# PNR runs the place and route tool on a Tcl script and exits (tools/tools.mk).
+# CORRELATE_LAYOUT holds the stage databases: place, cts, global_route and the
+# routed stage.
+
+CORRELATE_DIR    ?= build/correlate
+CORRELATE_LAYOUT ?= $(LAYOUT_DIR)
+ROUTED_STAGE     ?= final
+RC_ESTIMATE      ?= flow/rc_estimate.tcl
+PATH_COUNT       ?= 500
+PYTHON           ?= python3
+
+# Setup margins in ps that each stage must keep so that routing with
+# extraction passes, as derived by the target correlate. They cover every
+# endpoint within MARGIN_WINDOW of the worst routed slack, as if the design
+# were that much tighter. The placement margin is set by the event port
+# paths, which gain 150 to 200 ps of hold buffers after placement; paths
+# between registers need about 60 ps there.
+STAGE_MARGINS    ?= place:205 cts:45 global_route:20
+MARGIN_WINDOW    ?= 200
+
+CORRELATE_ENV = TECH_TCL=$(abspath $(TECH_TCL)) FUNC_SDC=$(abspath $(FUNC_SDC)) \
+                LAYOUT_DIR=$(abspath $(CORRELATE_LAYOUT)) THREADS=$(THREADS) \
+                PATH_COUNT=$(PATH_COUNT)
+ROUTED_DB     = $(CORRELATE_LAYOUT)/$(ROUTED_STAGE).odb
+STAGE_DBS     = $(foreach stage,place cts global_route,$(CORRELATE_LAYOUT)/$(stage).odb)
+
+.PHONY: fit-rc correlate FORCE
+
+fit-rc:    $(CORRELATE_DIR)/fit.stamp
+correlate: $(CORRELATE_DIR)/correlate.stamp
+
+FORCE:
+
+# ------------------------------------------------------------------------------
+# Inputs by content
+# ------------------------------------------------------------------------------
+
+SESSION_FILES     = flow/common.tcl scripts/correlate.tcl $(TECH_TCL) $(FUNC_SDC)
+EXTRACTION_INPUTS = $(SESSION_FILES) $(ROUTED_DB)
+FIT_INPUTS        = $(EXTRACTION_INPUTS) scripts/fit_rc.py
+CORRELATE_INPUTS  = $(EXTRACTION_INPUTS) $(STAGE_DBS) $(RC_ESTIMATE) scripts/correlation_report.py \
+                    scripts/fit_rc.py
+
+define correlate_inputs
+	@mkdir -p $(@D)
+	@{ sha256sum $(1) && printf '%s\n' '$(2)' | sha256sum; } > $@.next
+	@if cmp -s $@.next $@; then rm -f $@.next; else mv $@.next $@; fi
+endef
+
+$(CORRELATE_DIR)/extraction.inputs: FORCE
+	$(call correlate_inputs,$(EXTRACTION_INPUTS),$(PNR) $(PATH_COUNT))
+
+$(CORRELATE_DIR)/fit.inputs: $(CORRELATE_DIR)/extraction.stamp FORCE
+	$(call correlate_inputs,$(FIT_INPUTS),$(PNR) $(PYTHON) $(RC_ESTIMATE))
+
+$(CORRELATE_DIR)/correlate.inputs: $(CORRELATE_DIR)/extraction.stamp FORCE
+	$(call correlate_inputs,$(CORRELATE_INPUTS),$(PNR) $(PYTHON) $(STAGE_MARGINS) $(MARGIN_WINDOW))
+
+# ------------------------------------------------------------------------------
+# Sessions
+# ------------------------------------------------------------------------------
+
+# One timing session: name, stage, parasitics, estimate file (empty for the
+# platform's values), propagated clocks, reference paths
+define correlate_session
+	@log=$(CORRELATE_DIR)/$(1).log; \
+	DATABASE=$(abspath $(CORRELATE_LAYOUT))/$(2).odb PARASITICS=$(3) RC_FILE=$(4) \
+	  PROPAGATED_CLOCKS=$(5) REFERENCE_PATHS=$(6) OUTPUT=$(abspath $(CORRELATE_DIR))/$(1) \
+	  $(CORRELATE_ENV) $(PNR) scripts/correlate.tcl > $$log 2>&1 \
+	  || { tail -n 20 $$log; echo "correlation session $(1) failed, log $$log"; exit 1; }
+endef
+
+REFERENCE = $(abspath $(CORRELATE_DIR))/routed_extraction.paths.tsv
+
+# The estimates on the routed database and at each stage, with one set of
+# values: name suffix, estimate file
+define estimate_sessions
+	$(call correlate_session,routed_placement_$(1),$(ROUTED_STAGE),placement,$(2),1,$(REFERENCE))
+	$(call correlate_session,routed_global_routing_$(1),$(ROUTED_STAGE),global_routing,$(2),1,$(REFERENCE))
+	$(call correlate_session,place_$(1),place,placement,$(2),0,$(REFERENCE))
+	$(call correlate_session,cts_$(1),cts,placement,$(2),1,$(REFERENCE))
+	$(call correlate_session,global_route_$(1),global_route,global_routing,$(2),1,$(REFERENCE))
+endef
+
+# ------------------------------------------------------------------------------
+# Targets
+# ------------------------------------------------------------------------------
+
+$(CORRELATE_DIR)/extraction.stamp: $(CORRELATE_DIR)/extraction.inputs
+	@rm -f $@
+	$(call correlate_session,routed_extraction,$(ROUTED_STAGE),extraction,,1,)
+	@cp $< $@
+
+# The fit takes two steps. Least squares per layer and direction on each
+# net's capacitance and resistance, from sensitivities about the platform's
+# values, so the fit does not depend on the file that it writes. Then one
+# ratio per estimate on the resistance, from the Elmore wire delays of the
+# routed database estimated with the first step's values.
+LEAST_SQUARES = $(CORRELATE_DIR)/rc_least_squares.tcl
+FIT_COMMON    = --extraction $(CORRELATE_DIR)/routed_extraction.spef --tech $(TECH_TCL) \
+                --source $(ROUTED_DB) --summary $(CORRELATE_DIR)/fit.txt --threads $(THREADS)
+
+$(CORRELATE_DIR)/fit.stamp: $(CORRELATE_DIR)/fit.inputs
+	@rm -f $@
+	$(call correlate_session,sensitivity,$(ROUTED_STAGE),sensitivity,,1,)
+	$(PYTHON) scripts/fit_rc.py least-squares --sensitivity $(CORRELATE_DIR)/sensitivity \
+	  --output $(LEAST_SQUARES) $(FIT_COMMON)
+	$(call correlate_session,fit_placement,$(ROUTED_STAGE),placement,$(abspath $(LEAST_SQUARES)),1,)
+	$(call correlate_session,fit_global_routing,$(ROUTED_STAGE),global_routing,$(abspath $(LEAST_SQUARES)),1,)
+	$(PYTHON) scripts/fit_rc.py delay-ratio --estimates $(LEAST_SQUARES) \
+	  --placement-spef $(CORRELATE_DIR)/fit_placement.spef \
+	  --global-routing-spef $(CORRELATE_DIR)/fit_global_routing.spef \
+	  --pin-loads $(CORRELATE_DIR)/sensitivity.pin_loads.tsv --output $(RC_ESTIMATE) $(FIT_COMMON)
+	@cp $< $@
+
+$(CORRELATE_DIR)/correlate.stamp: $(CORRELATE_DIR)/correlate.inputs
+	@rm -f $@
+	$(call estimate_sessions,platform,)
+	$(call estimate_sessions,fitted,$(abspath $(RC_ESTIMATE)))
+	$(PYTHON) scripts/correlation_report.py --dir $(CORRELATE_DIR) --run $(CORRELATE_LAYOUT) \
+	  --routed $(ROUTED_STAGE) --estimates $(RC_ESTIMATE) --margins '$(STAGE_MARGINS)' \
+	  --window $(MARGIN_WINDOW)
+	@cp $< $@
