@@ -62,7 +62,7 @@
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=random +seed=3",
-      "+test=case +case=tests/cases/r6_split_crossing.case"
+      "+test=case +cases=tests/cases/index.txt"
     ]
   },
   "spec": "doc/interface.rst",

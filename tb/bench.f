@@ -17,5 +17,7 @@ rtl/qot_snapshot.sv
 rtl/qot_csr.sv
 rtl/qot.sv
 sim/ICGx1_ASAP7_75t_L.v
+sim/INVx1_ASAP7_75t_L.v
+sim/AO22x1_ASAP7_75t_L.v
 sim/fakeregfile_128x64.v
 sim/fakeram_256x64.v

@@ -283,6 +283,21 @@ module qot_tb;
   int          axi_skew;
   int          axi_skew_left;
   bit          axi_hold_responses;
+  logic [11:0] axi_compare_raddr;
+
+  // Next transaction presented while the current one waits for its response
+  bit          axi_eager;
+  bit          ahead_active;
+  axi_op_t     ahead_op;
+  bit          ahead_aw_done;
+  bit          ahead_w_done;
+  bit          ahead_write_done;
+  bit          ahead_ar_done;
+  int          ahead_started_cycle;
+
+  // Transactions taken at the port and not yet answered
+  int          axi_owed;
+
   logic        last_bvalid;
   logic        last_rvalid;
   logic [1:0]  last_bresp;
@@ -375,6 +390,16 @@ module qot_tb;
     axi_skew             = 0;
     axi_skew_left        = 0;
     axi_hold_responses   = 1'b0;
+    axi_compare_raddr    = '0;
+    axi_eager            = 1'b0;
+    ahead_active         = 1'b0;
+    ahead_op             = '0;
+    ahead_aw_done        = 1'b0;
+    ahead_w_done         = 1'b0;
+    ahead_write_done     = 1'b0;
+    ahead_ar_done        = 1'b0;
+    ahead_started_cycle  = NEVER;
+    axi_owed             = 0;
     last_bvalid          = 1'b0;
     last_rvalid          = 1'b0;
     last_bresp           = '0;
@@ -478,8 +503,10 @@ module qot_tb;
   // axi_phase: high every other cycle, one extra low cycle per register reset
   // --------------------------------------------------------------------------
   function automatic void check_clock_phase();
-    if (cycle < 12)
+    if (cycle < 12) begin
+      last_phase = axi_phase;
       return;
+    end
     if ($isunknown(axi_phase))
       bench_error("axi_phase unknown");
     if (axi_phase && last_phase)
@@ -613,6 +640,8 @@ module qot_tb;
     last_bresp  = s_axi_bresp;
     last_rdata  = s_axi_rdata;
 
+    check_one_transaction(aw, w, ar, b, r);
+
     // A write may present one channel some edges after the other
     if (axi_active && axi_skew_left > 0) begin
       axi_skew_left--;
@@ -622,24 +651,44 @@ module qot_tb;
       end
     end
 
-    // Address and data
-    if (aw) begin
-      axi_aw_done  = 1'b1;
-      next_awvalid = 1'b0;
-    end
-    if (w) begin
-      axi_w_done  = 1'b1;
-      next_wvalid = 1'b0;
-    end
-    if (axi_active && axi_want_write && axi_aw_done && axi_w_done && !axi_write_done) begin
-      axi_write_done  = 1'b1;
-      axi_write_cycle = cycle;
-      register_written(axi_waddr, axi_wdata, axi_wstrb, cycle);
-    end
-    if (ar) begin
-      axi_ar_done    = 1'b1;
-      axi_read_cycle = cycle;
-      next_arvalid   = 1'b0;
+    // Address and data; once the current transaction has sent its own, they belong to the
+    // one presented ahead
+    if (ahead_active) begin
+      ahead_aw_done = ahead_aw_done || aw;
+      ahead_w_done  = ahead_w_done || w;
+      ahead_ar_done = ahead_ar_done || ar;
+      if (ar)
+        axi_read_cycle = cycle;
+      if (aw)
+        next_awvalid = 1'b0;
+      if (w)
+        next_wvalid = 1'b0;
+      if (ar)
+        next_arvalid = 1'b0;
+      if (ahead_op.kind != AXI_READ && ahead_aw_done && ahead_w_done && !ahead_write_done) begin
+        ahead_write_done = 1'b1;
+        axi_write_cycle  = cycle;
+        register_written(axi_waddr, axi_wdata, axi_wstrb, cycle);
+      end
+    end else begin
+      if (aw) begin
+        axi_aw_done  = 1'b1;
+        next_awvalid = 1'b0;
+      end
+      if (w) begin
+        axi_w_done  = 1'b1;
+        next_wvalid = 1'b0;
+      end
+      if (axi_active && axi_want_write && axi_aw_done && axi_w_done && !axi_write_done) begin
+        axi_write_done  = 1'b1;
+        axi_write_cycle = cycle;
+        register_written(axi_waddr, axi_wdata, axi_wstrb, cycle);
+      end
+      if (ar) begin
+        axi_ar_done    = 1'b1;
+        axi_read_cycle = cycle;
+        next_arvalid   = 1'b0;
+      end
     end
 
     // Responses
@@ -667,6 +716,7 @@ module qot_tb;
         axi_aborted = 1'b1;
         axi_active  = 1'b0;
       end
+      ahead_active = 1'b0;
       next_awvalid = 1'b0;
       next_wvalid  = 1'b0;
       next_arvalid = 1'b0;
@@ -677,12 +727,15 @@ module qot_tb;
     if (axi_active && (!axi_want_write || axi_b_done) && (!axi_want_read || axi_r_done)) begin
       axi_active = 1'b0;
       if (axi_want_read && axi_check)
-        compare_read(axi_raddr, axi_result);
+        compare_read(axi_compare_raddr, axi_result);
+      if (ahead_active)
+        ahead_promote();
     end
     if (axi_active && cycle - axi_started_cycle > 400) begin
       bench_error($sformatf("register access 0x%03h/0x%03h had no response in 400 cycles",
                             axi_waddr, axi_raddr));
       axi_active   = 1'b0;
+      ahead_active = 1'b0;
       next_awvalid = 1'b0;
       next_wvalid  = 1'b0;
       next_arvalid = 1'b0;
@@ -704,6 +757,7 @@ module qot_tb;
       axi_wdata         = op.wdata;
       axi_wstrb         = op.wstrb;
       axi_raddr         = op.raddr;
+      axi_compare_raddr = op.raddr;
       axi_active        = 1'b1;
       axi_aborted       = 1'b0;
       axi_aw_done       = 1'b0;
@@ -718,10 +772,75 @@ module qot_tb;
       next_wvalid       = axi_want_write && axi_skew <= 0;
       next_arvalid      = axi_want_read;
     end
-    axi_busy = axi_active || axi_ops.size() > 0;
+    if (axi_eager)
+      ahead_start();
+    axi_busy = axi_active || ahead_active || axi_ops.size() > 0;
 
     next_bready = !axi_hold_responses && random_percent(axi_response_percent);
     next_rready = !axi_hold_responses && random_percent(axi_response_percent);
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // One transaction at a time: no request is taken while a response is owed
+  // --------------------------------------------------------------------------
+  function automatic void check_one_transaction(bit aw, bit w, bit ar, bit b, bit r);
+    if (axi_in_reset_window()) begin
+      axi_owed = 0;
+      return;
+    end
+    if (s_axi_awready !== s_axi_wready)
+      bench_error($sformatf("awready %b and wready %b differ", s_axi_awready, s_axi_wready));
+    if ((aw || ar) && axi_owed > 0)
+      bench_error($sformatf("request taken while %0d earlier transaction(s) had no response",
+                            axi_owed));
+    if (aw && ar)
+      bench_error("write and read taken on one edge");
+    axi_owed = axi_owed + int'(aw) + int'(ar) - int'(b) - int'(r);
+    if (axi_owed < 0)
+      axi_owed = 0;
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Transaction presented ahead, and its promotion once the current one ends
+  // --------------------------------------------------------------------------
+  function automatic void ahead_start();
+    bit sent;
+    sent = (!axi_want_write || (axi_aw_done && axi_w_done)) && (!axi_want_read || axi_ar_done);
+    if (!axi_active || ahead_active || !sent || axi_ops.size() == 0 || axi_ops[0].kind == AXI_RESOLVE ||
+        s_axi_aresetn !== 1'b1 || axi_reset_pending)
+      return;
+    ahead_op            = axi_ops.pop_front();
+    ahead_active        = 1'b1;
+    ahead_aw_done       = 1'b0;
+    ahead_w_done        = 1'b0;
+    ahead_write_done    = 1'b0;
+    ahead_ar_done       = 1'b0;
+    ahead_started_cycle = cycle;
+    axi_waddr           = ahead_op.waddr;
+    axi_wdata           = ahead_op.wdata;
+    axi_wstrb           = ahead_op.wstrb;
+    axi_raddr           = ahead_op.raddr;
+    next_awvalid        = ahead_op.kind != AXI_READ;
+    next_wvalid         = ahead_op.kind != AXI_READ;
+    next_arvalid        = ahead_op.kind != AXI_WRITE;
+  endfunction
+
+  function automatic void ahead_promote();
+    axi_want_write    = ahead_op.kind != AXI_READ;
+    axi_want_read     = ahead_op.kind != AXI_WRITE;
+    axi_check         = ahead_op.check;
+    axi_compare_raddr = ahead_op.raddr;
+    axi_active        = 1'b1;
+    axi_aborted       = 1'b0;
+    axi_aw_done       = ahead_aw_done;
+    axi_w_done        = ahead_w_done;
+    axi_write_done    = ahead_write_done;
+    axi_ar_done       = ahead_ar_done;
+    axi_b_done        = 1'b0;
+    axi_r_done        = 1'b0;
+    axi_started_cycle = ahead_started_cycle;
+    axi_skew_left     = 0;
+    ahead_active      = 1'b0;
   endfunction
 
   function automatic bit axi_in_reset_window();
@@ -828,7 +947,7 @@ module qot_tb;
     bit taken;
     bit held;
     held = last_tlm_valid && !last_tlm_ready;
-    if (held && !(core_state != CORE_RUN && cycle >= core_fall + 2)) begin
+    if (held && cycle >= 4 && !(core_state != CORE_RUN && cycle >= core_fall + 2)) begin
       if (tlm_valid !== 1'b1)
         bench_error("tlm_valid fell before the word was taken");
       else if (tlm_data !== last_tlm_data || tlm_last !== last_tlm_last)
@@ -836,6 +955,11 @@ module qot_tb;
                               last_tlm_data, tlm_data));
     end
     taken = tlm_valid === 1'b1 && tlm_ready === 1'b1;
+
+    // From a random start the outputs mean nothing until the reset has acted
+    if (core_state == CORE_RESET && cycle < 4)
+      taken = 1'b0;
+
     if (taken) begin
       if ($isunknown({tlm_data, tlm_last}))
         bench_error("telemetry word unknown");
@@ -1403,6 +1527,18 @@ module qot_tb;
       return 1'b0;
     endfunction
 
+    // Count sent for a flow in packet p, -1 when absent
+    function automatic int packet_count(int p, logic [31:0] flow, logic [4:0] queue);
+      int start;
+      start = captured_start(p);
+      if (start < 0)
+        return -1;
+      for (int i = 1; i <= depth && start + i < captured.size(); i++)
+        if (captured[start + i][58:27] == flow && captured[start + i][26:22] == queue)
+          return int'(captured[start + i][21:0]);
+      return -1;
+    endfunction
+
     function automatic int packet_entries(int p);
       int start;
       start = captured_start(p);
@@ -1458,6 +1594,7 @@ module qot_tb;
     // ------------------------------------------------------------------------
     task automatic test_core_reset();
       logic [31:0] data;
+      logic [31:0] saturations;
       start_threshold[3] = 24'd60000;
       start_threshold[4] = 24'd90000;
       start_irq_enable   = 2'b11;
@@ -1530,21 +1667,28 @@ module qot_tb;
       wait_quiet();
       check_registers();
 
-      // Count and total saturate at the top: one flow past 2^22-1, its queue
-      // past 2^24-1 (which also crosses the reset threshold), then all drains
+      // Count and total saturate at the top: one flow in every bank past 2^22-1,
+      // their queue past 2^24-1 (which also crosses the reset threshold), in a
+      // table that a core reset has emptied
       drain_pool();
-      for (int i = 0; i < 300; i++)
-        script_enqueue(0, make_event(flow_for_index(10'd333, 5'd10, 22'd7), 5'd10, 16383));
-      for (int i = 0; i < 800; i++)
-        script_enqueue(0, make_event(flow_for_index(10'(340 + i % 64), 5'd10, 22'(8 + i % 64)), 5'd10,
-                                     16383));
+      wait_quiet();
+      core_reset(4);
+      wait_operational();
+      reg_read(REG_COUNT_SATURATIONS, saturations);
+      for (int i = 0; i < 260; i++)
+        for (int b = 0; b < BANKS; b++)
+          script_enqueue(0, make_event(flow_for_index(10'(328 + b), 5'd10, 22'(7 + b)), 5'd10, 16383));
       run_script();
       wait_quiet();
       check_registers(1'b0);
       reg_read(REG_TOTAL + 12'(4 * 10), data);
       expect_true(data == 32'h00FF_FFFF, $sformatf("TOTAL[10] is 0x%06h, expected saturated", data));
+
+      // The 257th to 260th enqueue of each flow saturate
       reg_read(REG_COUNT_SATURATIONS, data);
-      expect_true(data >= 44, $sformatf("COUNT_SATURATIONS %0d after 300 enqueues of 16383 bytes", data));
+      expect_true(data - saturations == 4 * BANKS,
+                  $sformatf("%0d count saturations from 260 enqueues of 16383 bytes in each bank, expected %0d",
+                            data - saturations, 4 * BANKS));
       drain_pool();
       wait_quiet();
       check_registers();
@@ -1846,6 +1990,135 @@ module qot_tb;
         reg_read(REG_COUNT_SATURATIONS, data);
         expect_true(data == 1, $sformatf("merged groups: COUNT_SATURATIONS %0d, expected 1", data));
       end
+
+      test_idle_bank_rows();
+      test_merged_dequeues();
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Enqueue and dequeue of one key in one group, in every bank
+    // ------------------------------------------------------------------------
+    // Each dequeue takes a packet whose enqueue collided with a blocker that
+    // has left, so the dequeue can take more than the entry holds.
+    task automatic merged_dequeue_phase(int row, int owned, int claim, int taken, int saturations,
+                                        ref event_t key [BANKS]);
+      event_t      blocker;
+      event_t      lost;
+      logic [31:0] collisions_before;
+      logic [31:0] saturations_before;
+      logic [31:0] data;
+
+      reg_read(REG_COLLISIONS, collisions_before);
+      reg_read(REG_COUNT_SATURATIONS, saturations_before);
+      for (int b = 0; b < BANKS; b++) begin
+        blocker = entry_event(8 * row + b, 0, 100 + 8 * row + b, 64);
+        lost    = entry_event(8 * row + b, 4, 200 + 8 * row + b, taken);
+        key[b]  = entry_event(8 * row + b, 4, 200 + 8 * row + b, 0);
+        script_enqueue(0, blocker);
+        script_enqueue(0, lost);
+        script_dequeue(0, blocker);
+        if (owned > 0)
+          script_enqueue(0, entry_event(8 * row + b, 4, 200 + 8 * row + b, owned));
+        script_group(0, 1'b1, entry_event(8 * row + b, 4, 200 + 8 * row + b, claim), 1'b1, lost);
+      end
+      run_script();
+      wait_quiet();
+      check_registers(1'b0);
+
+      // Worked by hand: each lost enqueue collides
+      reg_read(REG_COLLISIONS, data);
+      expect_true(data - collisions_before == BANKS,
+                  $sformatf("row %0d, %0d owned, %0d claimed, %0d taken: %0d collisions, expected %0d",
+                            row, owned, claim, taken, data - collisions_before, BANKS));
+      reg_read(REG_COUNT_SATURATIONS, data);
+      expect_true(data - saturations_before == saturations,
+                  $sformatf("row %0d, %0d owned, %0d claimed, %0d taken: %0d count saturations, expected %0d",
+                            row, owned, claim, taken, data - saturations_before, saturations));
+    endtask
+
+    task automatic test_merged_dequeues();
+      event_t below [BANKS];
+      event_t remainder [BANKS];
+      event_t freed [BANKS];
+      int     p;
+
+      // Free entry: below zero, then a remainder of 500
+      merged_dequeue_phase(6, 0, 1000, 1500, BANKS, below);
+      merged_dequeue_phase(7, 0, 1500, 1000, 0, remainder);
+
+      // Owned entry of 300 taken below zero
+      captured.delete();
+      merged_dequeue_phase(5, 300, 200, 1500, BANKS, freed);
+      script_enqueue(4, entry_event(790, 9, 29, 1000));
+      run_script();
+      wait_quiet();
+      check_registers(1'b0);
+
+      // Row 7 keeps its remainders, rows 5 and 6 were freed
+      p = captured_packets() - 1;
+      expect_true(captured_packets() == 1,
+                  $sformatf("merged dequeues: %0d packets, expected 1", captured_packets()));
+      for (int b = 0; b < BANKS; b++) begin
+        expect_true(packet_count(p, remainder[b].flow, remainder[b].queue) == 500,
+                    $sformatf("merged dequeues: bank %0d row 7 sent with count %0d, expected 500",
+                              b, packet_count(p, remainder[b].flow, remainder[b].queue)));
+        expect_true(packet_count(p, freed[b].flow, freed[b].queue) == -1 &&
+                    packet_count(p, below[b].flow, below[b].queue) == -1,
+                    $sformatf("merged dequeues: bank %0d row 5 or 6 still listed after its count fell below zero",
+                              b));
+      end
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Row 0 of each bank after a split group whose dequeue met a free row
+    // ------------------------------------------------------------------------
+    task automatic test_idle_bank_rows();
+      event_t      owner [BANKS];
+      event_t      blocker;
+      event_t      lost;
+      logic [31:0] collisions;
+      logic [31:0] data;
+      int          p;
+
+      reg_read(REG_COLLISIONS, collisions);
+      captured.delete();
+
+      for (int b = 0; b < BANKS; b++) begin
+        owner[b] = entry_event(b, 2, 40 + b, 300);
+        blocker  = entry_event(8 + b, 0, 80 + b, 64);
+        lost     = entry_event(8 + b, 3, 90 + b, 2056);
+
+        // Packet lost to a collision on row 1, whose blocker then leaves
+        script_enqueue(0, blocker);
+        script_enqueue(0, lost);
+        script_dequeue(0, blocker);
+
+        // Owner on row 0 split from the lost packet's dequeue, a new owner on row 1
+        script_group(0, 1'b1, owner[b], 1'b1, lost);
+        script_enqueue(0, entry_event(8 + b, 2, 70 + b, 200));
+
+        // Foreign key on row 0 after empty steps, the owner after another bank's step
+        script_enqueue(3, entry_event(b, 5, 50 + b, 50));
+        script_enqueue(0, entry_event(8 * 3 + (b + 1) % BANKS, 2, 60 + b, 70));
+        script_enqueue(0, entry_event(b, 2, 40 + b, 100));
+      end
+      script_enqueue(4, entry_event(780, 12, 28, 1));
+      run_script();
+      wait_quiet();
+      check_registers(1'b0);
+
+      // Worked by hand: three collisions per bank, every owner at 400
+      reg_read(REG_COLLISIONS, data);
+      expect_true(data - collisions == 3 * BANKS,
+                  $sformatf("row 0 after a split: %0d collisions, expected %0d", data - collisions,
+                            3 * BANKS));
+      p = captured_packets() - 1;
+      expect_true(captured_packets() == 1,
+                  $sformatf("row 0 after a split: %0d packets, expected 1", captured_packets()));
+      for (int b = 0; b < BANKS; b++)
+        expect_true(packet_count(p, owner[b].flow, owner[b].queue) == 400,
+                    $sformatf("row 0 after a split: owner in bank %0d sent with count %0d, expected 400",
+                              b, packet_count(p, owner[b].flow, owner[b].queue)));
     endtask
 
     // ------------------------------------------------------------------------
@@ -1965,6 +2238,25 @@ module qot_tb;
       run_script();
       probes.delete();
 
+      // SNAPSHOTS_DROPPED past 256: one crossing every other cycle with the port held
+      wait_quiet();
+      reg_read(REG_SNAPSHOTS_DROPPED, dropped_before);
+      tlm_mode = TLM_OFF;
+      probes.push_back(probe_event(20, 40));
+      for (int i = 0; i < 300; i++) begin
+        script_enqueue(0, probes[0]);
+        script_dequeue(0, probes[0]);
+      end
+      run_script();
+      wait_quiet(1'b0);
+      reg_read(REG_SNAPSHOTS_DROPPED, data);
+      expect_true(data - dropped_before >= 290,
+                  $sformatf("%0d of 300 crossings dropped with the port held, expected at least 290",
+                            data - dropped_before));
+      wait_quiet();
+      check_registers(1'b0);
+      probes.delete();
+
       // Long and bursty back-pressure with traffic
       make_keys(300, 0, 19);
       heavy_percent = 10;
@@ -2052,10 +2344,13 @@ module qot_tb;
         reg_write(REG_THRESHOLD + 12'(4 * q), {8'(q), 8'(q + 1), 8'(q + 2), 8'(q + 3)});
       for (int q = 0; q < QUEUES; q++)
         reg_check(REG_THRESHOLD + 12'(4 * q));
-      for (int b = 0; b < 4; b++) begin
-        reg_write(REG_THRESHOLD + 12'(4 * 5), 32'hAABB_CCDD, 4'(1 << b));
-        reg_check(REG_THRESHOLD + 12'(4 * 5));
-      end
+
+      // One byte lane at a time, each write with every byte changed
+      for (int q = 0; q < QUEUES; q++)
+        for (int b = 0; b < 4; b++) begin
+          reg_write(REG_THRESHOLD + 12'(4 * q), ~{8'd0, reg_threshold[q]}, 4'(1 << b));
+          reg_check(REG_THRESHOLD + 12'(4 * q));
+        end
       for (int q = 0; q < QUEUES; q++)
         reg_write(REG_THRESHOLD + 12'(4 * q), 32'h00FF_FFFF);
 
@@ -2159,6 +2454,22 @@ module qot_tb;
       expect_true(data != 0, "ENQ_EVENTS cleared by a write without bit 0 or its byte");
       reg_read(REG_IRQ_STATUS, data);
       expect_true(data[1], "TAKEN cleared by a write without its byte enabled");
+
+      // Next request presented while the response of the last one is owed
+      axi_eager            = 1'b1;
+      axi_response_percent = 40;
+      for (int i = 0; i < 8; i++) begin
+        axi_push(AXI_READ, '0, '0, '0, REG_ID, 1'b1);
+        axi_push(AXI_READ, '0, '0, '0, REG_THRESHOLD + 12'(4 * i), 1'b1);
+        axi_push(AXI_WRITE, REG_THRESHOLD + 12'(4 * i), 32'(700 * i + 3), 4'hF, '0, 1'b0);
+        axi_push(AXI_READ, '0, '0, '0, REG_THRESHOLD + 12'(4 * i), 1'b1);
+        axi_push(AXI_WRITE, REG_IRQ_ENABLE, 32'(i % 4), 4'hF, '0, 1'b0);
+        axi_push(AXI_WRITE, REG_THRESHOLD + 12'(4 * (i + 8)), 32'(900 * i + 5), 4'hF, '0, 1'b0);
+        axi_push(AXI_READ, '0, '0, '0, REG_IRQ_ENABLE, 1'b1);
+        axi_push(AXI_READ, '0, '0, '0, REG_PARAMS, 1'b1);
+        axi_wait();
+      end
+      axi_eager = 1'b0;
 
       // Slow response channels
       axi_response_percent = 35;
@@ -2278,7 +2589,7 @@ module qot_tb;
     endtask
 
     // ------------------------------------------------------------------------
-    // Case file against its expected telemetry words and registers
+    // Case files against their expected telemetry words and registers
     // ------------------------------------------------------------------------
     function automatic logic [11:0] register_address(string name, output bit known);
       int          open;
@@ -2326,8 +2637,55 @@ module qot_tb;
       return '0;
     endfunction
 
+    // Case paths from +cases=INDEX (one a line) or a single +case=FILE
+    function automatic void case_paths(ref string paths [$]);
+      string index_path;
+      string path;
+      string line;
+      int    fd;
+      if ($value$plusargs("case=%s", path)) begin
+        paths.push_back(path);
+        return;
+      end
+      if (!$value$plusargs("cases=%s", index_path)) begin
+        bench_error("+cases=INDEX or +case=FILE missing");
+        return;
+      end
+      fd = $fopen(index_path, "r");
+      if (fd == 0) begin
+        bench_error($sformatf("cannot open case index %s", index_path));
+        return;
+      end
+      while ($fgets(line, fd) != 0) begin
+        path = "";
+        if ($sscanf(line, "%s", path) == 1 && path != "" && path[0] != "#")
+          paths.push_back(path);
+      end
+      $fclose(fd);
+      if (paths.size() == 0)
+        bench_error($sformatf("case index %s lists no case", index_path));
+    endfunction
+
     task automatic test_case();
-      string       path;
+      string paths [$];
+      int    failed;
+      case_paths(paths);
+      failed = 0;
+      foreach (paths[i]) begin
+        int errors_before;
+        errors_before = error_count;
+        run_case(paths[i], i == 0);
+        if (error_count != errors_before)
+          failed++;
+        $display("qot_tb: case %s %s", paths[i],
+                 error_count == errors_before ? "passed" :
+                 $sformatf("failed with %0d errors", error_count - errors_before));
+      end
+      $display("qot_tb: %0d of %0d cases passed", paths.size() - failed, paths.size());
+    endtask
+
+    // One case file from a core reset; the first starts the bench
+    task automatic run_case(string path, bit first);
       string       kind;
       string       field [6];
       string       line;
@@ -2335,13 +2693,10 @@ module qot_tb;
       int          got;
       int          gap;
       bit          leading;
+      logic [23:0] threshold [QUEUES];
       string       check_name [$];
       logic [31:0] check_value [$];
 
-      if (!$value$plusargs("case=%s", path)) begin
-        bench_error("+case=FILE missing");
-        return;
-      end
       fd = $fopen(path, "r");
       if (fd == 0) begin
         bench_error($sformatf("cannot open case file %s", path));
@@ -2349,8 +2704,14 @@ module qot_tb;
       end
 
       // Read the whole file; traffic starts in operational cycle 0
-      gap     = 0;
-      leading = 1'b1;
+      for (int q = 0; q < QUEUES; q++)
+        threshold[q] = 24'hFF_FFFF;
+      script.delete();
+      script_count = 0;
+      case_words.delete();
+      case_words_seen = 0;
+      gap             = 0;
+      leading         = 1'b1;
       while (!$feof(fd)) begin
         kind = "";
         got  = $fscanf(fd, "%s", kind);
@@ -2360,7 +2721,7 @@ module qot_tb;
           void'($fgets(line, fd));
         end else if (kind == "T") begin
           got = $fscanf(fd, "%s %s", field[0], field[1]);
-          start_threshold[field[0].atoi()] = 24'(field[1].atohex());
+          threshold[field[0].atohex()] = 24'(field[1].atohex());
         end else if (kind == "G") begin
           bit     enq_on;
           bit     deq_on;
@@ -2398,8 +2759,24 @@ module qot_tb;
                path, script.size(), case_words.size(), check_name.size());
       case_mode = 1'b1;
 
-      gen_mode = GEN_SCRIPT;
-      start_up(1'b0);
+      // Thresholds and CTRL written while the core is held in reset
+      if (first) begin
+        start_threshold = threshold;
+        gen_mode        = GEN_SCRIPT;
+        start_up(1'b0);
+      end else begin
+        core_reset_assert();
+        waiting_for = "the core reset";
+        wait (core_state == CORE_RESET);
+        waiting_for = "";
+        reg_write(REG_CTRL, 32'd0);
+        for (int q = 0; q < QUEUES; q++)
+          if (reg_threshold[q] != threshold[q])
+            reg_write(REG_THRESHOLD + 12'(4 * q), {8'd0, threshold[q]});
+        gen_mode = GEN_SCRIPT;
+        core_reset_release();
+        wait_operational();
+      end
       run_script();
       if (gap > 0)
         wait_cycles(gap);
@@ -2424,6 +2801,7 @@ module qot_tb;
           bench_error($sformatf("%s read 0x%08h, the case file expects 0x%08h", check_name[i], data,
                                 check_value[i]));
       end
+      case_mode = 1'b0;
     endtask
 
     // ------------------------------------------------------------------------
