@@ -61,11 +61,10 @@ source /opt/signoff/sdc.tcl
 
 set scan_outside [at_mean_arrival scan_clk]
 
-# Every input but the clock and the two mode pins, the resets included: the
-# bypass makes them plain inputs of the scan clock.
+# Every input but the clock, the two mode pins and the asynchronous resets
 set shift_inputs {}
 foreach port [all_inputs -no_clocks] {
-  if {[get_full_name $port] ni {scan_en test_mode}} {
+  if {[get_full_name $port] ni {scan_en test_mode rst_n s_axi_aresetn}} {
     lappend shift_inputs $port
   }
 }
@@ -74,3 +73,20 @@ set_input_delay {*}$scan_outside -min 0    $shift_inputs
 
 set_output_delay {*}$scan_outside -max 4000 [all_outputs]
 set_output_delay {*}$scan_outside -min 0    [all_outputs]
+
+# =============================================================================
+# Asynchronous resets
+# =============================================================================
+
+set reset_inputs [get_ports {rst_n s_axi_aresetn}]
+
+# The reset pins are asynchronous in every mode. In this one they reach the
+# first stages of their synchronizers and, through the test bypass, the reset
+# logic of the registers, and the bound holds those paths to one core period.
+# It ends at the registers because the bypass also reaches three outputs,
+# whose external delay of 4 ns no bound of one core period can include.
+set_max_delay 1176.5 -ignore_clock_latency -from $reset_inputs -to [all_registers -data_pins]
+
+# A synchronizer takes an asynchronous edge at any time, and the bypassed
+# reset is held steady while the chains shift, so hold is not timed.
+set_false_path -hold -from $reset_inputs

@@ -4,7 +4,7 @@
 
 source [file join [file dirname [info script]] common.tcl]
 source [file join $root_dir scripts clock_report.tcl]
-set_thread_count 8
+set_thread_count 4
 
 # ------------------------------------------------------------------------------
 # Design at both corners
@@ -318,13 +318,14 @@ puts "Timing after the tree, before repair"
 puts [timing_summary]
 report_worst_slack -min -digits 1
 
-set_thread_count 4
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold  -hold_margin  $hold_margin
 detailed_placement
 check_placement -verbose
 
-save_stage cts
+# The shift stage repairs hold in scan shift on this database and saves the
+# stage's own.
+save_stage cts_func
 
 # ------------------------------------------------------------------------------
 # Reports

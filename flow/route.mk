@@ -6,8 +6,11 @@
 # holds the tree builder's own options (tools/tools.mk). OPENROAD draws the
 # picture, and PYTHON_EXE is the Python that has KLayout's module.
 
+SHIFT_SDC ?= constraints/qot_shift.sdc
+
 ROUTE_ENV = TECH_TCL=$(abspath $(TECH_TCL)) FUNC_SDC=$(abspath $(FUNC_SDC)) \
-            LAYOUT_DIR=$(abspath $(LAYOUT_DIR)) CTS_ARGS='$(CTS_ARGS)'
+            SHIFT_SDC=$(abspath $(SHIFT_SDC)) LAYOUT_DIR=$(abspath $(LAYOUT_DIR)) \
+            CTS_ARGS='$(CTS_ARGS)'
 
 PYTHON_EXE   ?= python3
 ROUTE_PNG    ?= $(LAYOUT_DIR)/final.png
@@ -19,7 +22,7 @@ GDS_STAGE    ?= final
 
 .PHONY: cts route finish gds eco route-picture clock-check
 
-cts:           $(LAYOUT_DIR)/cts.stamp
+cts:           $(LAYOUT_DIR)/cts_shift.stamp
 route:         $(LAYOUT_DIR)/route.stamp
 finish:        $(LAYOUT_DIR)/final.stamp
 gds:           $(LAYOUT_DIR)/$(GDS_STAGE).gds
@@ -33,13 +36,14 @@ route-picture: $(ROUTE_PNG)
 # Each .inputs file holds the sha256 of every input and of the command, and
 # is rewritten only when one changes; the stamp keeps those a stage last
 # finished on.
-REPORT_FILES  = flow/common.tcl flow/report.tcl scripts/clock_report.tcl $(TECH_TCL) $(FUNC_SDC)
-CTS_INPUTS    = $(REPORT_FILES) flow/cts.tcl    $(LAYOUT_DIR)/place.odb
-ROUTE_INPUTS  = $(REPORT_FILES) flow/route.tcl  $(LAYOUT_DIR)/cts.odb
-FINISH_INPUTS = $(REPORT_FILES) flow/finish.tcl $(LAYOUT_DIR)/route.odb
-ECO_INPUTS    = $(REPORT_FILES) flow/eco.tcl    $(LAYOUT_DIR)/final.odb
-GDS_INPUTS    = flow/gds.py $(LAYOUT_DIR)/$(GDS_STAGE).def $(KLAYOUT_TECH) $(TECH_LEF) \
-                $(CELL_LEFS) $(MACRO_LEFS) $(CELL_GDS)
+REPORT_FILES     = flow/common.tcl flow/report.tcl scripts/clock_report.tcl $(TECH_TCL) $(FUNC_SDC)
+CTS_INPUTS       = $(REPORT_FILES) flow/cts.tcl       $(LAYOUT_DIR)/place.odb
+CTS_SHIFT_INPUTS = $(REPORT_FILES) flow/cts_shift.tcl $(SHIFT_SDC) $(LAYOUT_DIR)/cts_func.odb
+ROUTE_INPUTS     = $(REPORT_FILES) flow/route.tcl     $(LAYOUT_DIR)/cts.odb
+FINISH_INPUTS    = $(REPORT_FILES) flow/finish.tcl    $(LAYOUT_DIR)/route.odb
+ECO_INPUTS       = $(REPORT_FILES) flow/eco.tcl       $(LAYOUT_DIR)/final.odb
+GDS_INPUTS       = flow/gds.py $(LAYOUT_DIR)/$(GDS_STAGE).def $(KLAYOUT_TECH) $(TECH_LEF) \
+                   $(CELL_LEFS) $(MACRO_LEFS) $(CELL_GDS)
 
 define stage_inputs
 	@mkdir -p $(@D)
@@ -52,7 +56,10 @@ FORCE:
 $(LAYOUT_DIR)/cts.inputs: $(LAYOUT_DIR)/place.stamp FORCE
 	$(call stage_inputs,$(CTS_INPUTS),$(PNR) $(CTS_ARGS))
 
-$(LAYOUT_DIR)/route.inputs: $(LAYOUT_DIR)/cts.stamp FORCE
+$(LAYOUT_DIR)/cts_shift.inputs: $(LAYOUT_DIR)/cts.stamp FORCE
+	$(call stage_inputs,$(CTS_SHIFT_INPUTS),$(PNR))
+
+$(LAYOUT_DIR)/route.inputs: $(LAYOUT_DIR)/cts_shift.stamp FORCE
 	$(call stage_inputs,$(ROUTE_INPUTS),$(PNR))
 
 $(LAYOUT_DIR)/final.inputs: $(LAYOUT_DIR)/route.stamp FORCE
@@ -88,10 +95,18 @@ define stage_report
 	done
 endef
 
+# The tree and the functional repair give cts_func.odb, on which the shift
+# stage repairs hold in scan shift and saves cts.odb, the stage's database.
 $(LAYOUT_DIR)/cts.stamp: $(LAYOUT_DIR)/cts.inputs
 	@rm -f $@
 	$(call route_stage,cts)
 	@sed -n '/^Clock trunk/,/^  length/p;/^axi_clk gate/p;/^Clock latency/,/^  trim/p' $(LAYOUT_DIR)/cts.log
+	@cp $< $@
+
+$(LAYOUT_DIR)/cts_shift.stamp: $(LAYOUT_DIR)/cts_shift.inputs
+	@rm -f $@
+	$(call route_stage,cts_shift)
+	@sed -n '/^Shift hold/,/^  hold buffers/p' $(LAYOUT_DIR)/cts_shift.log
 	$(call stage_report,cts)
 	@cp $< $@
 
