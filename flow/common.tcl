@@ -78,7 +78,13 @@ proc save_stage {name} {
   write_def $::layout_dir/$name.def
 }
 
+# The per-layer values fitted to extraction of a routed run; the platform's
+# values of the technology set-up are kept only as the fit's starting point.
 proc set_parasitic_estimates {} {
+  source [file join $::flow_dir rc_estimate.tcl]
+}
+
+proc set_platform_estimates {} {
   foreach {layer resistance capacitance} $::layer_rc {
     set_layer_rc -layer $layer -resistance $resistance -capacitance $capacitance
   }

@@ -32,7 +32,7 @@ place-picture:   $(LAYOUT_DIR)/place.png
 FLOORPLAN_INPUTS = flow/common.tcl flow/floorplan.tcl flow/scan_swap.tcl \
                    $(TECH_TCL) $(SYNTH_NETLIST)
 PDN_INPUTS       = flow/common.tcl flow/pdn.tcl $(TECH_TCL) $(LAYOUT_DIR)/scan_swap.odb
-PLACE_INPUTS     = flow/common.tcl flow/place.tcl flow/scan_stitch.tcl $(TECH_TCL) \
+PLACE_INPUTS     = flow/common.tcl flow/rc_estimate.tcl flow/place.tcl flow/scan_stitch.tcl $(TECH_TCL) \
                    $(FUNC_SDC) $(LAYOUT_DIR)/pdn.odb
 
 define hash_inputs

@@ -169,6 +169,41 @@ foreach group $groups {
   lappend chains $chain
 }
 
+# A synchronizer's first stage shifts straight into its own second stage, so
+# that its output feeds that one flop and nothing else in every mode.
+proc second_stage_of {first} {
+  set nets [list [[$first findITerm QN] getNet]]
+  while {[llength $nets] > 0} {
+    set net  [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[is_buffer_or_inverter [[$inst getMaster] getName]]} {
+        lappend nets [[$inst findITerm Y] getNet]
+      } elseif {[[$iterm getMTerm] getName] eq "D"} {
+        return $inst
+      }
+    }
+  }
+  utl::error FLW 44 "No second stage behind synchronizer [$first getName]."
+}
+
+foreach first_name $first_stages {
+  set first  [[block] findInst $first_name]
+  set second [second_stage_of $first]
+  set chains [lmap chain $chains {
+    set position [lsearch -exact $chain $second]
+    expr {$position < 0 ? $chain : [lreplace $chain $position $position]}
+  }]
+  set chains [lmap chain $chains {
+    set position [lsearch -exact $chain $first]
+    expr {$position < 0 ? $chain : [linsert $chain [expr {$position + 1}] $second]}
+  }]
+}
+
 # ------------------------------------------------------------------------------
 # Ports
 # ------------------------------------------------------------------------------

@@ -501,7 +501,9 @@ def check_scan(failures, design, common):
     failures.check(not faults, f"{CHAIN_COUNT} chains from {chain_in} to {chain_out}, none inverting,"
                    " none ending on a synchronizer's first stage" + (f": {'; '.join(faults[:4])}" if faults else ""))
     failures.check(stitched == flops, f"every scan flop in a chain ({len(flops - stitched)} left out)")
-    failures.check(max(lengths) - min(lengths) <= 1, f"chains balanced, {min(lengths)} to {max(lengths)} flops")
+    # A synchronizer's second stage follows its first, which can move one flop
+    # from one chain to another
+    failures.check(max(lengths) - min(lengths) <= 2, f"chains balanced, {min(lengths)} to {max(lengths)} flops")
 
     reached = {(owner, pin) for owner, pin, _ in netlist.forward(netlist.port_net.get(enable, ""))}
     unreached = [flop for flop in flops if (flop, "SE") not in reached]

@@ -39,7 +39,7 @@ read_constraints $func_sdc
 
 # The fitted file stands alone, as in the layout stages that source it
 if {$rc_file eq ""} {
-  set_parasitic_estimates
+  set_platform_estimates
 } else {
   source $rc_file
 }
@@ -109,7 +109,7 @@ proc raise_wire {direction} {
 
 proc restore_estimates {} {
   if {$::rc_file eq ""} {
-    set_parasitic_estimates
+    set_platform_estimates
   } else {
     source $::rc_file
   }
