@@ -298,6 +298,11 @@ module qot_tb;
   // Transactions taken at the port and not yet answered
   int          axi_owed;
 
+  // Write waiting for its bvalid, which places it in the core's cycles
+  bit          write_unanswered;
+  int          write_request;
+  int          last_axi_edge;
+
   logic        last_bvalid;
   logic        last_rvalid;
   logic [1:0]  last_bresp;
@@ -400,6 +405,9 @@ module qot_tb;
     ahead_ar_done        = 1'b0;
     ahead_started_cycle  = NEVER;
     axi_owed             = 0;
+    write_unanswered     = 1'b0;
+    write_request        = NEVER;
+    last_axi_edge        = NEVER;
     last_bvalid          = 1'b0;
     last_rvalid          = 1'b0;
     last_bresp           = '0;
@@ -642,6 +650,15 @@ module qot_tb;
 
     check_one_transaction(aw, w, ar, b, r);
 
+    // A write is performed at the edge at which its bvalid rises, the one
+    // that ended the last sampled cycle
+    if (write_unanswered && s_axi_bvalid === 1'b1) begin
+      write_unanswered = 1'b0;
+      if (core_state == CORE_RUN && model != null)
+        model.write_performed(write_request, last_axi_edge + 1 - op0);
+    end
+    last_axi_edge = cycle;
+
     // A write may present one channel some edges after the other
     if (axi_active && axi_skew_left > 0) begin
       axi_skew_left--;
@@ -712,6 +729,7 @@ module qot_tb;
     // A register reset abandons the transaction once the slave is surely in reset
     if (axi_reset_pending && cycle >= axi_fall + 6) begin
       axi_reset_pending = 1'b0;
+      write_unanswered  = 1'b0;
       if (axi_active) begin
         axi_aborted = 1'b1;
         axi_active  = 1'b0;
@@ -848,14 +866,16 @@ module qot_tb;
   endfunction
 
   // --------------------------------------------------------------------------
-  // Register write performed at the end of this cycle
+  // Register write taken at the end of this cycle
   // --------------------------------------------------------------------------
   function automatic void register_written(logic [11:0] address, logic [31:0] data,
                                            logic [3:0] strobe, int at);
     bit running;
     int request;
-    running = core_state == CORE_RUN && model != null;
-    request = at - op0;
+    running          = core_state == CORE_RUN && model != null;
+    request          = at - op0;
+    write_unanswered = 1'b1;
+    write_request    = request;
     if (address == REG_CTRL && strobe[0]) begin
       if (running && data[0] != reg_ctrl)
         bench_error("bench: CTRL changed while the core runs");
@@ -999,8 +1019,8 @@ module qot_tb;
     end else begin
       int dropped;
       int taken;
-      dropped = model.status_bit(STATUS_DROPPED);
-      taken   = model.status_bit(STATUS_TAKEN);
+      dropped = model.status_bit(STATUS_DROPPED, cycle - op0);
+      taken   = model.status_bit(STATUS_TAKEN, cycle - op0);
       if ((reg_irq_enable[0] && dropped == 2) || (reg_irq_enable[1] && taken == 2))
         expected = 2;
       else
@@ -1190,7 +1210,7 @@ module qot_tb;
         if (running) begin
           if (data[31:2] != 0)
             bench_error($sformatf("IRQ_STATUS read 0x%08h, reserved bits set", data));
-          model.status_observed(data[1:0]);
+          model.status_observed(data[1:0], cycle - op0);
           exact = 1'b0;
         end
       end
@@ -1261,6 +1281,14 @@ module qot_tb;
       axi_ops.push_back(op);
       axi_busy = 1'b1;
     endfunction
+
+    // Returns in the cycle that begins at an axi_clk edge
+    task automatic align_to_axi_edge();
+      do
+        @(negedge clk);
+      while (axi_phase !== 1'b1);
+      @(posedge clk);
+    endtask
 
     task automatic axi_wait();
       waiting_for = "register access";
@@ -1775,22 +1803,46 @@ module qot_tb;
     // ------------------------------------------------------------------------
     // Core reset in the middle of a telemetry packet
     // ------------------------------------------------------------------------
+    // Traffic can leave every total above its threshold, so a probe crosses
+    // the cut queue's threshold of 1 whenever no snapshot is owed
+    localparam int CUT_QUEUE = 8;
+
+    task automatic provoke_snapshot(int tag);
+      event_t    probe;
+      gen_mode_e mode;
+      probe = probe_event(CUT_QUEUE, tag);
+      mode  = gen_mode;
+      script_enqueue(0, probe);
+      script_dequeue(0, probe);
+      run_script();
+      gen_mode = mode;
+    endtask
+
     task automatic wait_mid_packet(int low, int high);
       int waited;
+      int probes;
       waited = 0;
+      probes = 0;
       while (!(model.in_packet && model.packet_word >= low && model.packet_word <= high)) begin
+        if (waited > 0 && waited % 400 == 0 && !model.snapshots_owed()) begin
+          provoke_snapshot(probes);
+          probes++;
+        end
         @(posedge clk);
         waited++;
-        if (waited > 20000) begin
-          bench_error("bench: no packet on the port to cut");
+        if (waited > 4000) begin
+          bench_error($sformatf("bench: no packet on the port to cut after %0d probes", probes));
           return;
         end
       end
+      $display("qot_tb: word %0d of a packet on the port after %0d cycles and %0d probes",
+               model.packet_word, waited, probes);
     endtask
 
     task automatic test_tlm_cut();
-      start_threshold[1] = 24'd30000;
-      start_threshold[2] = 24'd30000;
+      start_threshold[1]         = 24'd30000;
+      start_threshold[2]         = 24'd30000;
+      start_threshold[CUT_QUEUE] = 24'd1;
       start_up(1'b1);
       make_keys(200, 0, 3);
       tlm_mode     = TLM_RANDOM;
@@ -2294,6 +2346,7 @@ module qot_tb;
       logic [11:0] read_only [$];
       logic [11:0] unmapped [$];
       event_t      probe;
+      logic [2:0]  sweep_seen;
 
       start_up(1'b1);
 
@@ -2387,32 +2440,42 @@ module qot_tb;
         check_registers();
       end
 
-      // Status clear against a set in the same cycles: the clear is moved
-      // across the cycle in which the snapshot sets TAKEN
+      // Status clear against a set in the same cycles: the probe is moved
+      // one core cycle at a time across a write that starts on an axi_clk
+      // edge, so every random start sweeps the same cycles
       set_threshold(20, 24'd1);
       reg_write(REG_IRQ_ENABLE, 32'd3);
+      sweep_seen = '0;
       for (int offset = -12; offset <= 6; offset++) begin
+        int set_after_clear;
         probe = probe_event(20, offset + 20);
-        if (offset < 0) begin
-          script_enqueue(0, probe);
-          run_script();
-          wait_cycles(-offset);
-          reg_write(REG_IRQ_STATUS, 32'd2);
-        end else begin
-          axi_push(AXI_WRITE, REG_IRQ_STATUS, 32'd2, 4'hF, '0, 1'b0);
-          wait_cycles(offset);
-          script_enqueue(0, probe);
-          run_script();
-          axi_wait();
-        end
+        align_to_axi_edge();
+        fork
+          begin
+            wait_cycles(12 + offset);
+            script_enqueue(0, probe);
+            run_script();
+          end
+          begin
+            wait_cycles(12);
+            axi_push(AXI_WRITE, REG_IRQ_STATUS, 32'd2, 4'hF, '0, 1'b0);
+            axi_wait();
+          end
+        join
         wait_quiet();
         reg_check(REG_IRQ_STATUS);
-        $display("qot_tb: status clear %0d cycles after the probe: TAKEN reads %0d", -offset,
-                 axi_result[1]);
+        set_after_clear = model.status_set_tag[STATUS_TAKEN] - model.status_clear_tag[STATUS_TAKEN];
+        if (set_after_clear >= -1 && set_after_clear <= 1)
+          sweep_seen[set_after_clear + 1] = 1'b1;
+        $display("qot_tb: status clear written %0d cycles after the probe, TAKEN set %0d cycles after the clear: TAKEN reads %0d",
+                 -offset, set_after_clear, axi_result[1]);
         script_dequeue(0, probe);
         run_script();
         wait_quiet();
       end
+      expect_true(sweep_seen == 3'b111,
+                  $sformatf("status clear sweep missed a set one cycle before, in or after the clear's cycle (seen 0b%03b)",
+                            sweep_seen));
 
       // Write and read presented on one edge
       begin
@@ -2935,8 +2998,8 @@ module qot_tb;
     if (order_check.violations != 0 && error_count == 0)
       bench_error($sformatf("%0d event order violations", order_check.violations));
     if (model != null)
-      $display("qot_tb: register writes reach the core after 1 + one of these cycles: counter clear mask 0x%04h, status clear mask 0x%04h",
-               model.clear_delay_feasible & 32'hFFFF, model.w1c_delay_feasible & 32'hFFFF);
+      $display("qot_tb: bvalid placed register writes in the core 1 + one of these cycles after their handshake: counter clear mask 0x%04h, status clear mask 0x%04h",
+               model.clear_delay_seen & 32'hFFFF, model.w1c_delay_seen & 32'hFFFF);
     if (error_count == 0)
       $display("BENCH PASS");
     else

@@ -16,7 +16,9 @@ package qot_tb_pkg;
   localparam int CANDIDATES  = 1024;
   localparam int NEVER       = -1000000000;
 
-  // A register write reaches the core within this many cycles of its handshake
+  // A register write reaches the core within this many cycles of its
+  // handshake. The rise of bvalid places a clear exactly; thresholds and a
+  // clear whose response a register reset withdrew keep the whole window.
   localparam int WRITE_SPAN  = 16;
 
   // Words the telemetry reader may have taken from the ring ahead of the port.
@@ -163,7 +165,8 @@ package qot_tb_pkg;
     longint      clear_log   [COUNTERS][WRITE_SPAN];
     longint      clear_after [COUNTERS];
     int unsigned clear_feasible;
-    int unsigned clear_delay_feasible;
+    bit          clear_placed;
+    int unsigned clear_delay_seen;
 
     // Sticky status and its write-one-to-clear
     int          status_set_tag   [2];
@@ -172,7 +175,8 @@ package qot_tb_pkg;
     int          w1c_from;
     logic [1:0]  w1c_bits;
     int unsigned w1c_feasible;
-    int unsigned w1c_delay_feasible;
+    bit          w1c_placed;
+    int unsigned w1c_delay_seen;
 
     // Crossings in order, with their snapshot words
     int          cand_total;
@@ -207,8 +211,8 @@ package qot_tb_pkg;
       outcomes             = '{0, 0, 0};
       settled_taken        = 0;
       settled_dropped      = 0;
-      clear_delay_feasible = '1;
-      w1c_delay_feasible   = '1;
+      clear_delay_seen     = 0;
+      w1c_delay_seen       = 0;
       for (int q = 0; q < QUEUES; q++) begin
         threshold[q]      = 24'hFF_FFFF;
         threshold_old[q]  = 24'hFF_FFFF;
@@ -290,6 +294,7 @@ package qot_tb_pkg;
         return;
       end
       clear_pending  = 1'b1;
+      clear_placed   = 1'b0;
       clear_from     = request + 1;
       clear_feasible = (32'd1 << WRITE_SPAN) - 1;
       for (int k = 0; k < COUNTERS; k++) begin
@@ -331,17 +336,19 @@ package qot_tb_pkg;
       int first;
       if (!clear_pending)
         return;
+      if (!clear_placed && clear_delay_seen != 0) begin
+        if ((clear_delay_seen & clear_feasible) == 0)
+          bench_error($sformatf("counter clear without a response reached the core at none of the delays that responses placed (mask 0x%0h, reads allow 0x%0h)",
+                                clear_delay_seen, clear_feasible));
+        else
+          clear_feasible &= clear_delay_seen;
+      end
       first = -1;
       for (int i = WRITE_SPAN - 1; i >= 0; i--)
         if (clear_feasible[i])
           first = i;
       if (first < 0)
         first = 0;
-      if ((clear_delay_feasible & clear_feasible) == 0)
-        bench_error($sformatf("counter clear reached the core %0d..%0d cycles after its write, earlier writes took another delay (mask 0x%0h)",
-                              1, WRITE_SPAN, clear_delay_feasible));
-      else
-        clear_delay_feasible &= clear_feasible;
       for (int k = 0; k < COUNTERS; k++)
         counter[k] = counter_if_cleared(k, clear_from + first);
       counter_clear_at = clear_from + first;
@@ -356,16 +363,44 @@ package qot_tb_pkg;
         status_set_tag[b] = tag;
     endfunction
 
-    // 0, 1, or 2 for a bit that a pending write-one-to-clear leaves open
-    function int status_bit(int b);
-      if (w1c_pending && w1c_bits[b]) begin
-        if (status_set_tag[b] >= w1c_from + WRITE_SPAN - 1)
-          return 1;
-        if (status_set_tag[b] < w1c_from)
-          return 0;
-        return 2;
-      end
-      return (status_set_tag[b] >= status_clear_tag[b]) ? 1 : 0;
+    // Value after cycle now: 0, 1, or 2 while the cycle of a pending
+    // write-one-to-clear is still open. A clear that has not yet reached the
+    // core leaves the bit as it was, including a set that comes after the
+    // write but ahead of the clear.
+    function int status_window_bit(int b, int now);
+      int value;
+      if (!(w1c_pending && w1c_bits[b]))
+        return (status_set_tag[b] >= status_clear_tag[b]) ? 1 : 0;
+      value = -1;
+      for (int i = 0; i < WRITE_SPAN; i++)
+        if (w1c_feasible[i]) begin
+          int candidate;
+          if (w1c_from + i > now)
+            candidate = (status_set_tag[b] >= status_clear_tag[b]) ? 1 : 0;
+          else
+            candidate = (status_set_tag[b] >= w1c_from + i) ? 1 : 0;
+          if (value < 0)
+            value = candidate;
+          else if (candidate != value)
+            value = 2;
+        end
+      return (value < 0) ? 2 : value;
+    endfunction
+
+    // As above, and open while an undecided crossing may still set the bit
+    function int status_bit(int b, int now);
+      int value;
+      value = status_window_bit(b, now);
+      if (value == 0 && crossing_open())
+        value = 2;
+      return value;
+    endfunction
+
+    function bit crossing_open();
+      for (int c = cand_head; c < cand_total; c++)
+        if (!cand_resolved[c % CANDIDATES] && cand_outcome[c % CANDIDATES] == OUTCOME_EITHER)
+          return 1'b1;
+      return 1'b0;
     endfunction
 
     function void status_clear(int request, logic [1:0] bits, int now);
@@ -377,18 +412,46 @@ package qot_tb_pkg;
       if (bits == 2'b00)
         return;
       w1c_pending  = 1'b1;
+      w1c_placed   = 1'b0;
       w1c_from     = request + 1;
       w1c_bits     = bits;
       w1c_feasible = (32'd1 << WRITE_SPAN) - 1;
     endfunction
 
-    function void status_observed(logic [1:0] value);
+    // The write of cycle request was performed at the edge that begins cycle
+    // at, where its bvalid rose; a clear that it carries acts in that cycle
+    function void write_performed(int request, int at);
+      int delay;
+      delay = at - request - 1;
+      if (w1c_pending && !w1c_placed && w1c_from == request + 1) begin
+        if (delay < 0 || delay >= WRITE_SPAN || !w1c_feasible[delay])
+          bench_error($sformatf("IRQ_STATUS write of cycle %0d answered from cycle %0d, outside the clear cycles that fit the reads (mask 0x%0h)",
+                                request, at, w1c_feasible));
+        else begin
+          w1c_feasible    = 32'd1 << delay;
+          w1c_placed      = 1'b1;
+          w1c_delay_seen |= 32'd1 << delay;
+        end
+      end
+      if (clear_pending && !clear_placed && clear_from == request + 1) begin
+        if (delay < 0 || delay >= WRITE_SPAN || !clear_feasible[delay])
+          bench_error($sformatf("COUNTER_CLEAR write of cycle %0d answered from cycle %0d, outside the clear cycles that fit the reads (mask 0x%0h)",
+                                request, at, clear_feasible));
+        else begin
+          clear_feasible    = 32'd1 << delay;
+          clear_placed      = 1'b1;
+          clear_delay_seen |= 32'd1 << delay;
+        end
+      end
+    endfunction
+
+    function void status_observed(logic [1:0] value, int now);
       int unsigned fit;
       if (!w1c_pending) begin
         for (int b = 0; b < 2; b++)
-          if (value[b] != status_bit(b))
+          if (status_bit(b, now) != 2 && value[b] != status_bit(b, now))
             bench_error($sformatf("IRQ_STATUS read 0x%0h, expected 0x%0h", value,
-                                  {status_bit(1) == 1, status_bit(0) == 1}));
+                                  {status_bit(1, now) == 1, status_bit(0, now) == 1}));
         return;
       end
       fit = 0;
@@ -408,9 +471,9 @@ package qot_tb_pkg;
           fit |= 32'd1 << i;
       end
       if ((fit & w1c_feasible) == 0)
-        bench_error($sformatf("IRQ_STATUS read 0x%0h after a clear: no clear cycle in %0d..%0d gives it (last sets at %0d and %0d)",
+        bench_error($sformatf("IRQ_STATUS read 0x%0h after a clear: no clear cycle in %0d..%0d gives it (last sets at %0d and %0d, clear cycles mask 0x%0h)",
                               value, w1c_from, w1c_from + WRITE_SPAN - 1,
-                              status_set_tag[0], status_set_tag[1]));
+                              status_set_tag[0], status_set_tag[1], w1c_feasible));
       else
         w1c_feasible &= fit;
       status_clear_resolve();
@@ -418,17 +481,19 @@ package qot_tb_pkg;
 
     function void status_clear_resolve();
       int first;
+      if (!w1c_placed && w1c_delay_seen != 0) begin
+        if ((w1c_delay_seen & w1c_feasible) == 0)
+          bench_error($sformatf("status clear without a response reached the core at none of the delays that responses placed (mask 0x%0h, reads allow 0x%0h)",
+                                w1c_delay_seen, w1c_feasible));
+        else
+          w1c_feasible &= w1c_delay_seen;
+      end
       first = -1;
       for (int i = WRITE_SPAN - 1; i >= 0; i--)
         if (w1c_feasible[i])
           first = i;
       if (first < 0)
         first = 0;
-      if ((w1c_delay_feasible & w1c_feasible) == 0)
-        bench_error($sformatf("status clear reached the core at another delay than earlier clears (mask 0x%0h, now 0x%0h)",
-                              w1c_delay_feasible, w1c_feasible));
-      else
-        w1c_delay_feasible &= w1c_feasible;
       for (int b = 0; b < 2; b++)
         if (w1c_bits[b])
           status_clear_tag[b] = w1c_from + first;
@@ -440,12 +505,9 @@ package qot_tb_pkg;
       if (!w1c_pending || now < w1c_from + WRITE_SPAN + 8)
         return;
       for (int b = 0; b < 2; b++)
-        if (w1c_bits[b] && status_bit(b) == 2)
+        if (w1c_bits[b] && status_window_bit(b, now) == 2)
           return;
-      for (int b = 0; b < 2; b++)
-        if (w1c_bits[b])
-          status_clear_tag[b] = w1c_from;
-      w1c_pending = 1'b0;
+      status_clear_resolve();
     endfunction
 
     // ------------------------------------------------------------------------
