@@ -38,7 +38,7 @@ Findings R12 to R15 come from a second review of the plan.
      - ``enq_ready``, ``deq_ready`` and ``tlm_valid`` are gated by the
        synchronized reset, and the specification defines the window in which
        transfers are discarded. For AXI, see R15.
-     - ``test=reset_core``
+     - ``test=core_reset``
    * - R3
      - If the divider's reset value closed the ``axi_clk`` gate, the register
        domain saw no edge during its reset, its synchronous resets never acted
@@ -47,14 +47,14 @@ Findings R12 to R15 come from a second review of the plan.
      - The divider runs during the register reset and its phase is defined at
        the start of the reset (R13). Both resets are required after a scan
        test.
-     - ``test=reset_axi``; four-state reset check
+     - ``test=axi_reset``; four-state reset check
    * - R4
      - A core reset cleared a total of 200,000 bytes in mid-traffic, and as
        the old bytes drained the 24-bit total wrapped to 16,577,216, above any
        threshold.
      - serious
      - Totals hold at 0 and at full scale, and each saturation is counted.
-     - ``test=totals_drain``
+     - ``test=core_reset``
    * - R5
      - A core reset after 12 of 25 words of a packet cleared the ring, and the
        next packet followed without a marker, so the receiver saw one packet
@@ -62,7 +62,7 @@ Findings R12 to R15 come from a second review of the plan.
      - serious
      - Headers have bit 63 set and entry words have it clear. A cut packet
        ends without ``tlm_last``.
-     - ``test=telemetry_cut``
+     - ``test=tlm_cut``
    * - R6
      - A full list held B at 1,500 and lowest C at 600. A group enqueuing
        1,000 for new flow A and dequeuing 1,500 from B left C in the list when
@@ -71,7 +71,7 @@ Findings R12 to R15 come from a second review of the plan.
      - serious
      - The list is updated once per step, removing every old copy before
        inserting the step's results. A split group is two steps.
-     - ``test=list_pattern`` with the four list-pattern cases, split and
+     - ``test=list_order`` with the four list-pattern cases, split and
        unsplit, with and without a crossing
    * - R7
      - A list entry with its index took 69 bits against a 64-bit ring word,
@@ -130,7 +130,7 @@ Findings R12 to R15 come from a second review of the plan.
        only in the first cycle of the reset, which can delay one edge, never
        advance one, and the register reset is stretched over two ``axi_clk``
        edges.
-     - ``test=reset_axi``, which checks the spacing of ``axi_clk`` edges
+     - ``test=axi_reset``, which checks the spacing of ``axi_clk`` edges
    * - R14
      - After a core reset the scheduler sent the dequeue of packet P in the
        first ready cycle, while P's enqueue still waited in the buffer
@@ -140,7 +140,7 @@ Findings R12 to R15 come from a second review of the plan.
      - A packet's dequeue must not be presented before its enqueue has been
        accepted, also across a core reset. The checker
        ``qot_event_order_check`` asserts it at the ports.
-     - checker bound in every bench run, ``test=reset_core`` and
+     - checker bound in every bench run, ``test=core_reset`` and
        ``test=workload`` among them
    * - R15
      - A core-clock reset gating ``s_axi_awready`` had -39 ps of slack, and an
@@ -150,4 +150,4 @@ Findings R12 to R15 come from a second review of the plan.
      - The AXI handshake output flops clear at the first ``axi_clk`` edge of
        the reset and the rest of the register domain one edge later. A
        transfer taken at that edge is performed and its response is lost.
-     - ``test=reset_axi``; ``test=registers``
+     - ``test=axi_reset``; ``test=registers``

@@ -301,6 +301,11 @@ of 0.054 um by 424 rows of 0.27 um, a core of 161.568 by 114.480 um
 every side for pins, which gives 165.888 by 118.800 um. The first placement
 (run place-1) fills the core to 52.9%.
 
+The floorplan stage repeats this derivation from every synthesized netlist.
+The netlist of run synth-3, with the reset bypass kept as written, has
+5,434 um2 of cells, which gives a core of 157.68 by 114.48 um (1.38:1) on a
+die of 162.00 by 118.80 um, filled to 52.9% at placement (run route-2).
+
 The outline of 177.984 by 126.900 um planned before synthesis rested on an
 estimate of 9,000 um2 of cells, where the synthesized cells with their
 allowances take 6,853 um2.
@@ -668,29 +673,35 @@ runs are listed below.
 
    * - Run
      - Content
-   * - ``test=reset_core``
-     - core reset alone in mid-traffic; handshakes around the assertion and
-       release; an event in operational cycle 0
-   * - ``test=reset_axi``
-     - register reset alone with a read and a write outstanding; ``axi_clk``
-       edge spacing; ``axi_phase``; an access in the first cycle after release
-   * - ``test=totals_drain``
-     - core reset with occupied queues; totals, crossings and saturations while
-       the old bytes drain
-   * - ``test=telemetry_cut``
-     - core reset in the middle of a packet under back-pressure
-   * - ``test=list_pattern``
-     - the cases of ``tests/cases/`` and random groups against the model
-   * - ``test=snapshot``
-     - shadow busy window, ten full slots, short lists, packet order
-   * - ``test=registers``
-     - every register, ``wstrb``, W1C against a set, counter clear against
-       increments, write and read together
-   * - ``test=refresh``
-     - a flow pushed out of the list returns through the refresh
    * - ``test=workload``
      - sustained uniform traffic on both ports, printing
        ``FIGURE updates_per_cycle N.NNN`` and giving the activity for power
+   * - ``test=core_reset``
+     - core reset alone in mid-traffic; handshakes around the assertion and
+       release; an event in operational cycle 0; totals saturating at zero
+       while the old bytes drain
+   * - ``test=axi_reset``
+     - register reset alone with a read and a write outstanding; ``axi_clk``
+       edge spacing; ``axi_phase``; an access in the first cycle after release
+   * - ``test=tlm_cut``
+     - core reset in the middle of a packet under back-pressure and at full
+       rate
+   * - ``test=list_order``
+     - the review's split and unsplit pattern with and without a crossing,
+       merged groups, and row 0 of every bank after a split group
+   * - ``test=snapshot``
+     - shadow busy window, ten full slots, short lists, packet order
+   * - ``test=registers``
+     - every register and byte lane, W1C against a set, counter clear against
+       increments, write and read together, back-to-back requests
+   * - ``test=refresh``
+     - a flow pushed out of the list returns through the refresh
+   * - ``test=random`` (three seeds)
+     - random phases of traffic, back-pressure, both resets and register
+       accesses
+   * - ``test=case``
+     - every case of ``tests/cases/``, each from a core reset, against the
+       words that the model wrote
 
 An elaboration at ``LIST_DEPTH`` 25 must fail. A four-state simulation checks
 that no control output is unknown after reset, and a scan shift simulation

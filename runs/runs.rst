@@ -1,0 +1,82 @@
+=======================
+qot implementation runs
+=======================
+
+1 Runs
+======
+
+Each run below was made from the commit named in its record. Slack is the
+worst setup slack at SS with 5% OCV and 35 ps uncertainty, TNS the total
+negative setup slack, and hold the worst hold slack at FF, each with the
+estimate of the stage that was reached. Area is the standard-cell area
+without macros. A dash marks a figure that the stage does not give.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 12 12 10 10 10 10 10
+
+   * - Run
+     - Stage reached
+     - WNS core_clk (ps)
+     - WNS axi_clk (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+   * - synth-1
+     - synthesis
+     - -123.8
+     - -
+     - -39,133
+     - -
+     - -
+     - -
+     - 5,662
+   * - place-1
+     - placement
+     - +102.2
+     - +319.0
+     - 0
+     - -
+     - -
+     - -
+     - 6,718
+   * - synth-2
+     - synthesis
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 5,570
+   * - route-1
+     - GDS
+     - +108.8
+     - +332.8
+     - 0
+     - +4.6
+     - 0
+     - 0
+     - 6,751
+   * - full1
+     - sign-off of route-1
+     - +116.8
+     - -
+     - 0
+     - -27.8 (shift)
+     - 0
+     - 0
+     - 6,751
+
+2 Records
+=========
+
+The runs that decided something have a record of their own.
+
+- ``synth-1.rst``: first synthesis at full size, cell count per unit and the
+  choice of ``LIST_DEPTH``.
+- ``place-1.rst``: first placement, outline correction and placed timing.
+- ``route-1.rst``: first routed block, clock tree and GDS.
+- ``full1.rst``: first whole sign-off, its failures and their fixes.
