@@ -220,12 +220,16 @@ early-check: $(LAYOUT_DIR)/place.stamp
 # A failing own check does not stop the others; the target fails at the end.
 OWN_CHECKS = check-floorplan clock-check scan-shift reset-x correlate
 
+# Name of the run under which the own checks' figures go to runs/figures.csv
+RUN_NAME ?= signoff
+
 .PHONY: signoff
 
 signoff: gds
 	@failed=""; for check in $(OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check SCAN_NETLIST=$(LAYOUT_DIR)/final.v || failed="$$failed $$check"; \
 	done; \
+	python3 scripts/collect_figures.py --run $(RUN_NAME) || failed="$$failed figures"; \
 	signoff run signoff/qot.toml --out $(CI_DIR)/qot || failed="$$failed signoff"; \
 	test -z "$$failed" || { echo "signoff: failed:$$failed"; exit 1; }
 

@@ -69,6 +69,33 @@ without macros. A dash marks a figure that the stage does not give.
      - 0
      - 0
      - 6,751
+   * - synth-3
+     - synthesis
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 5,434
+   * - route-2
+     - GDS
+     - +55.6
+     - +282.1
+     - 0
+     - +7.4
+     - 0
+     - 0
+     - 6,672
+   * - full2
+     - sign-off of route-2, PASS
+     - +79.5
+     - -
+     - 0
+     - +7.6
+     - 0
+     - 0
+     - 6,672
 
 2 Records
 =========
@@ -80,3 +107,6 @@ The runs that decided something have a record of their own.
 - ``place-1.rst``: first placement, outline correction and placed timing.
 - ``route-1.rst``: first routed block, clock tree and GDS.
 - ``full1.rst``: first whole sign-off, its failures and their fixes.
+- ``route-2.rst``: routed block with fitted RC, port buffers and shift hold,
+  and the correlation of the estimates with extraction.
+- ``full2.rst``: whole sign-off of route-2, the first pass.
