@@ -66,7 +66,10 @@ extra core cycle at the start of a register reset, and is otherwise strictly
 alternating, so a master that follows it never sees two ``axi_clk`` edges less
 than two core cycles apart. The divider has no reset of its own, so
 ``axi_phase`` is unknown in a four-state simulation until the first register
-reset.
+reset. The divider takes its phase in the first cycle in which the
+synchronized register reset is seen asserted, so a gate-level simulation must
+hold ``s_axi_aresetn`` high for at least one clock edge before asserting it. A
+netlist held in register reset from time zero keeps ``axi_phase`` unknown.
 
 4 Resets
 ========
