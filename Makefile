@@ -190,6 +190,29 @@ $(BENCH_DIR)/passed: $(BENCH_DIR)/inputs.sha256
 	@cp $< $@
 
 # -----------------------------------------------------------------------------
+# List depth range
+# -----------------------------------------------------------------------------
+
+# Ten ring slots of LIST_DEPTH + 1 words fit 256 words only up to a depth of
+# 24, and the plan allows no less than 16: elaboration must fail outside that
+# range and pass at its ends.
+DEPTH_LINT = verilator --lint-only -Wno-fatal -Wno-lint -Wno-style --top-module $(TOP) \
+             $(RTL_FILES) $(MODEL_FILES)
+
+.PHONY: depth-check
+
+depth-check:
+	@for depth in 16 24; do \
+	  $(DEPTH_LINT) -GLIST_DEPTH=$$depth > /dev/null 2>&1 \
+	    || { echo "depth-check: LIST_DEPTH $$depth does not elaborate"; exit 1; }; \
+	done
+	@for depth in 15 25; do \
+	  ! $(DEPTH_LINT) -GLIST_DEPTH=$$depth > /dev/null 2>&1 \
+	    || { echo "depth-check: LIST_DEPTH $$depth elaborates"; exit 1; }; \
+	done
+	@echo "depth-check: LIST_DEPTH 16 and 24 elaborate, 15 and 25 fail"
+
+# -----------------------------------------------------------------------------
 # Continuous integration
 # -----------------------------------------------------------------------------
 
@@ -200,7 +223,7 @@ CI_DIR = build/signoff
 
 .PHONY: ci model-test function-check early-check
 
-ci: model-test function-check place check-floorplan equiv early-check
+ci: model-test depth-check function-check place check-floorplan equiv early-check
 	@echo "ci: all checks passed"
 
 model-test:
