@@ -96,6 +96,15 @@ without macros. A dash marks a figure that the stage does not give.
      - 0
      - 0
      - 6,672
+   * - full3
+     - make signoff of route-2, PASS, figures compared with the record
+     - +79.5
+     - -
+     - 0
+     - +7.6
+     - 0
+     - 0
+     - 6,672
 
 2 Records
 =========
@@ -109,4 +118,6 @@ The runs that decided something have a record of their own.
 - ``full1.rst``: first whole sign-off, its failures and their fixes.
 - ``route-2.rst``: routed block with fitted RC, port buffers and shift hold,
   and the correlation of the estimates with extraction.
-- ``full2.rst``: whole sign-off of route-2, the first pass.
+- ``full2.rst``: whole sign-off of route-2, the first pass. ``make signoff``
+  repeated it as full3, with the project's own checks and the record check,
+  and passed again.
