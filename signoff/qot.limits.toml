@@ -95,3 +95,9 @@ load_ff = 10
 [[goal]]
 figure = "bench_updates_per_cycle"
 min = 1.75
+
+# Outline at RTL freeze: 53% utilization at about 1.4:1, die 162.00 x 118.80 um
+
+[[goal]]
+figure = "die_area_um2"
+max = 19250
