@@ -8,7 +8,13 @@ qot design review
 The plan was reviewed before design work by working concrete cases through
 it. The findings that held are listed below with their failing case, severity,
 the fix taken into the specification and the test or run that covers them.
-Findings R12 to R15 come from a second review of the plan.
+Findings R12 to R15 come from a second review of the plan. R16 comes from a
+review of the signed-off block, whose fix changed the register clock divider,
+and R17 to R23 from the review of the changed clocking and reset section that
+followed. That review was made from the statement of work and the changed
+sections alone (plan section 5 and interface specification section 13), by
+a reviewer with no part in the change, working the reset edges and the
+divider's phases cycle by cycle.
 
 .. list-table::
    :header-rows: 1
@@ -151,3 +157,95 @@ Findings R12 to R15 come from a second review of the plan.
        the reset and the rest of the register domain one edge later. A
        transfer taken at that edge is performed and its response is lost.
      - ``test=axi_reset``; ``test=registers``
+   * - R16
+     - A chip's power-on reset holds ``rst_n`` and ``s_axi_aresetn`` low from
+       time zero. The divider's toggle, which has no reset, loaded 0 only in
+       the cycle after the synchronized register reset rose, and a held copy
+       that was unknown at time zero never showed that rise. In a four-state
+       simulation of the netlist ``axi_phase``, ``axi_clk`` and every
+       register-domain output stayed unknown, and the chip's own reset
+       simulation would never have left X. The RTL check passed only because
+       an ``if`` on an unknown condition takes a known branch.
+     - serious
+     - The toggle loads 0 in the first cycle after either synchronized reset
+       falls, found by a held copy of each, in place of R13's load at the
+       start of the register reset. The register reset's stretch became a
+       shift register that any start state empties in two ``axi_clk`` edges.
+       Edges are still never less than two core cycles apart.
+     - four-state reset check of the RTL and of the routed netlist in
+       ``make signoff``, with both pins and each pin alone low from time zero
+       and a pulse; the bench's ``axi_phase`` check of cycle *F* + 1 in every
+       run
+   * - R17
+     - With ``rst_n`` alone low from time zero, the core domain released and
+       began tracking while ``CTRL`` and ``THRESHOLD[q]`` of the never-reset
+       register domain were unknown, so the first crossing decision and
+       ``tlm_valid`` became unknown, although the text said that only the
+       unreset domain was unknown.
+     - serious
+     - Both resets must have been asserted and released before the first
+       event after power-up or a scan test (interface specification 13.3).
+     - four-state reset check: in the one-pin sequences, only the outputs of
+       the reset domain and ``axi_phase`` are expected known, and no event
+       is presented
+   * - R18
+     - A one-cycle ``s_axi_aresetn`` pulse fell between the edges of a master
+       clocked by ``axi_phase``, so the master never saw the reset, while the
+       slave withdrew its pending response at *R1*; the master then waited
+       for it forever.
+     - serious
+     - The pin must be held low over at least two ``axi_clk`` rising edges,
+       as AXI asks of an interface reset. The block's stretch still covers a
+       shorter pulse on its own side.
+     - specification only for the master; ``test=axi_reset`` and the random
+       runs still give one-cycle pulses, which the block's side handles
+   * - R19
+     - Both pins released together, with the synchronizers resolving one edge
+       apart, gave two load cycles in a row and a ``axi_clk`` period of four
+       core cycles, where the text promised a delay of one cycle.
+     - minor
+     - The text states that each release delays the next edge by at most one
+       core cycle and two releases in successive cycles by two.
+     - bench phase check, which allows a double low only in a recorded
+       cycle *F* + 1
+   * - R20
+     - The text did not say how long the four-state simulation stays unknown
+       after a reset from time zero, nor that the handshake flops clear on an
+       unknown clock only after the first known ``axi_clk`` edge.
+     - minor
+     - Interface specification 13.3 gives the unknown windows: ``axi_phase``
+       up to cycle *F* + 1, the register domain up to the ``axi_clk`` edge
+       at *F* + 3.
+     - four-state reset check, judged after those windows
+   * - R21
+     - ``axi_reset`` named both the synchronizer's output and the stretched
+       reset, the shift register's output bit and its load priority were not
+       given, and with shift ahead of load the second edge after release fell
+       outside the reset.
+     - minor
+     - Interface specification 13.2 names ``axi_reset_sync``,
+       ``axi_reset_held`` and ``axi_reset``, gives the load ahead of the
+       shift, and the edges at *F* + 3 and *F* + 5.
+     - ``test=axi_reset``: the AXI outputs stay low until two ``axi_clk``
+       edges after *F*
+   * - R22
+     - A pin released in the cycle in which ``test_mode`` fell, with the
+       synchronizer holding scan data, gave no falling edge of the
+       synchronized reset, so the toggle was never loaded and neither domain
+       was reset.
+     - minor
+     - Each pin must be held low over at least three core edges with
+       ``test_mode`` low (interface specification 13.3).
+     - specification only; the scan shift simulation does not exit into
+       functional mode
+   * - R23
+     - The text left open whether a write taken at *R1* needed both its
+       address and its data handshake, and the plan's wording on the load
+       condition could be read as either the synchronized reset or its held
+       copy.
+     - editorial
+     - Interface specification 11.1 already has ``s_axi_awready`` and
+       ``s_axi_wready`` rise together, so a write is taken whole. The plan
+       names the condition as a synchronized reset low while its held copy is
+       high.
+     - ``test=registers``

@@ -769,11 +769,21 @@ like any other.
 13.2 Register reset alone
 -------------------------
 
-``s_axi_aresetn`` is synchronized to ``core_clk`` as ``axi_reset``, which
-asserts two or three core edges after the pin falls. ``axi_reset`` stays
-asserted over at least two ``axi_clk`` rising edges, even for a pin pulse of one
-cycle. Let *R1* be the first ``axi_clk`` rising edge at which ``axi_reset`` is
-asserted and *R2* the next one.
+``s_axi_aresetn`` passes a two-flop synchronizer on ``core_clk`` and becomes
+``axi_reset_sync``, which asserts two or three core edges after the pin falls
+and is also held one cycle later as ``axi_reset_held``. A two-bit shift
+register loads 11 in every cycle in which either of them is high, and
+otherwise shifts one place towards its upper bit in each cycle in which
+``axi_phase`` is high, so at each ``axi_clk`` edge. The register reset is
+``axi_reset`` = ``axi_reset_sync`` or the shift register's upper bit. The pin
+must be held low over at least two ``axi_clk`` rising edges, as AXI asks of an
+interface reset, so that a master clocked by ``axi_clk`` or ``axi_phase`` sees
+it too. The block's own stretch covers a shorter pulse on its side, but a
+master that misses the reset then waits for a response that has been
+withdrawn. Let *R1* be the first ``axi_clk`` rising edge at which
+``axi_reset`` is asserted and *R2* the next one. The AXI handshake flops clear
+on ``axi_reset`` and the rest of the register domain on ``axi_reset`` one
+``axi_clk`` edge late.
 
 - At *R1* ``s_axi_awready``, ``s_axi_wready``, ``s_axi_arready``,
   ``s_axi_bvalid`` and ``s_axi_rvalid`` fall. A response whose handshake
@@ -789,13 +799,17 @@ asserted and *R2* the next one.
 - Tracking runs on. Events, totals, counters, the list and telemetry are not
   affected, apart from the new thresholds and refresh enable.
 
-``axi_clk`` keeps running at half the core clock during a register reset. In
-the core cycle that follows the first cycle in which ``axi_reset`` is asserted,
-``axi_phase`` is low. This can delay one ``axi_clk`` edge by one core cycle, so
-successive ``axi_clk`` edges are never less than two core cycles apart, and
-``axi_phase`` continues from the new phase after the reset. A master that uses
-``axi_phase`` as its clock enable follows the change without losing a cycle of
-its own.
+``axi_clk`` keeps running at half the core clock during both resets. Let *F*
+be the first core cycle in which ``axi_reset_sync`` is low after being high.
+``axi_phase`` is low in cycle *F* + 1. This can delay one ``axi_clk`` edge by
+one core cycle, so successive ``axi_clk`` edges are never less than two core
+cycles apart, and ``axi_phase`` continues from the new phase. Each release
+delays the next edge by at most one core cycle, and two releases in successive
+cycles (of the two resets) delay it by two. ``axi_reset`` stays asserted over
+the next two ``axi_clk`` rising edges after cycle *F*, which fall in cycles
+*F* + 3 and *F* + 5 when no other release intervenes. A master must use
+``axi_phase`` as its clock enable, or ``axi_clk`` itself, so that it follows
+the change without losing a cycle of its own.
 
 After ``axi_reset`` falls, the slave is idle with its readies low. A request
 presented in the first ``axi_clk`` cycle after the reset is taken at a later
@@ -806,6 +820,26 @@ registers.
 -------------------------
 
 The two resets are independent, and either may be asserted while the other is
-active. After a scan test both resets must be asserted before functional
-operation, because the scan leaves every flop, the ``axi_clk`` divider
+active. The end of a core reset moves the ``axi_clk`` phase in the same way as
+the end of a register reset: in the first core cycle *F* in which
+``core_reset`` is low after being high, ``axi_phase`` is low in cycle *F* + 1,
+and the register domain carries on without a reset. Either reset thus gives the
+divider a known phase, also when it is held from power-up.
+
+Each pin must be held low over at least three core edges with ``test_mode``
+low, so that its synchronizer and held copy see the assertion. The
+synchronizers sample the pins in ``test_mode`` too, but the block then takes
+its resets from the pins directly.
+
+At power-up, and after a scan test, both resets must have been asserted and
+released before the first event is presented, because tracking reads the
+configuration registers (``CTRL``, ``THRESHOLD[q]``) of the register domain. A
+domain whose pin stays high from power-up is never reset, and its outputs are
+unknown until it is. The scan leaves every flop, the ``axi_clk`` divider
 included, in an unknown state.
+
+In a four-state simulation with a pin held low from power-up, ``axi_phase``
+and ``axi_clk`` are unknown until cycle *F* + 1 of the first release, and the
+register domain until the first ``axi_clk`` edge after that, at *F* + 3, at
+which ``axi_reset`` is still asserted. The core domain's outputs are known from
+the edge at which ``core_reset`` first asserts.

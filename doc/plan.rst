@@ -213,23 +213,37 @@ The clocks are listed below. None of them is asynchronous to another.
 ``axi_clk`` is ``core_clk`` through a ``qot_clock_gate`` enabled by the toggle
 flop ``axi_toggle``, so it has one high phase of ``core_clk`` in every two
 cycles. ``axi_phase`` is driven by the toggle and is high in the cycle before
-an ``axi_clk`` edge. The toggle runs at all times and has no reset, except that
-it loads 0 at the end of the first cycle in which the synchronized register
-reset is asserted. That can delay one ``axi_clk`` edge, never advance one, so
-no ``axi_clk`` period is shorter than 2352 ps and a master that uses
-``axi_phase`` as its clock enable is never clocked faster than its paths
-allow. The load also gives the toggle a known value after a scan test.
+an ``axi_clk`` edge. The toggle has no reset and runs through both resets.
+Each synchronized reset is also held for one more cycle, and in the first
+cycle in which either synchronized reset is low while its held copy is high,
+the toggle loads 0. That
+can delay one ``axi_clk`` edge, never advance one, so no ``axi_clk`` period is
+shorter than 2352 ps and a master that uses ``axi_phase`` as its clock enable
+is never clocked faster than its paths allow. The load gives the toggle a
+known phase at the end of either reset, including a reset held from power-up
+and one after a scan test.
 
 ``rst_n`` and ``s_axi_aresetn`` each pass a two-flop ``qot_reset_sync`` on
 ``core_clk`` and become the active-high synchronous resets ``core_reset`` and
 ``axi_reset``. No ASAP7 scan flop has an asynchronous reset, so every other
 flop resets synchronously. In ``test_mode`` the synchronizers are bypassed.
-``axi_reset`` is stretched in the core domain so that it spans at least two
-``axi_clk`` edges. The AXI handshake output flops clear at the first of them
-and the rest of the register domain at the second, because an AXI ready output
+``axi_reset`` is stretched in the core domain by a two-bit shift register,
+loaded while the synchronized register reset or its held copy is high and
+shifted at each ``axi_clk`` edge, so that it spans at least two ``axi_clk``
+edges after the toggle's load. Any start state of the shift register empties
+in two ``axi_clk`` edges. The AXI handshake output flops clear at the first
+``axi_clk`` edge of the reset and the rest of the register domain at the
+second, because an AXI ready output
 driven by an ``axi_clk`` flop cannot take a core-clock reset late in its cycle.
 ``enq_ready``, ``deq_ready`` and ``tlm_valid`` are gated by ``core_reset`` after
 their flops, so they fall at the assertion edge.
+
+At power-up both resets must have been asserted and released before the first
+event, since tracking reads the configuration registers. A domain whose pin
+stays high from power-up is never reset, so its flops and outputs hold
+unknown values, in silicon as in a four-state simulation, until its own reset
+comes. The divider does not depend on either domain, since either reset gives
+it its phase.
 
 A core reset clears all tracking state, then writes every table row to zero
 in 128 cycles, all banks at once. A register reset returns the AXI slave and

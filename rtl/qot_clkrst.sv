@@ -19,6 +19,8 @@ module qot_clkrst
 
   logic       axi_reset_sync;
   logic       axi_reset_held;
+  logic       core_reset_held;
+  logic       phase_load;
   logic       axi_toggle;
   logic [1:0] axi_reset_edges;
 
@@ -43,20 +45,25 @@ module qot_clkrst
   // Register clock divider
   // --------------------------------------------------------------------------
 
-  // Register reset start
+  // Each synchronized reset one cycle late, to find the first cycle after it
+  // falls
   always_ff @(posedge clk) begin
-    axi_reset_held <= axi_reset_sync;
+    core_reset_held <= core_reset;
+    axi_reset_held  <= axi_reset_sync;
   end
 
-  // The toggle has no reset. It is forced low in the first cycle of a
-  // register reset, which can only delay the next register clock edge. The
-  // toggle sits on the true arm so that an unknown start in simulation takes
-  // the forced value.
+  // The toggle has no reset and runs through both resets. It loads 0 at the
+  // end of the first cycle after either synchronized reset falls, which can
+  // only delay the next register clock edge, never advance one. Held from
+  // power-up, either reset then gives the toggle a known phase.
+  assign phase_load = (core_reset_held && !core_reset) ||
+                      (axi_reset_held && !axi_reset_sync);
+
   always_ff @(posedge clk) begin
-    if (!axi_reset_sync || axi_reset_held) begin
-      axi_toggle <= ~axi_toggle;
-    end else begin
+    if (phase_load) begin
       axi_toggle <= 1'b0;
+    end else begin
+      axi_toggle <= ~axi_toggle;
     end
   end
 
@@ -69,16 +76,18 @@ module qot_clkrst
 
   assign axi_phase = axi_toggle;
 
-  // Register reset stretch, over two register clock edges after release
+  // Register reset stretch, over two register clock edges after the phase
+  // load. A shift register rather than a count, so that any start state
+  // empties in two register clock edges.
   always_ff @(posedge clk) begin
-    if (axi_reset_sync) begin
-      axi_reset_edges <= 2'd2;
-    end else if (axi_toggle && axi_reset_edges != 2'd0) begin
-      axi_reset_edges <= axi_reset_edges - 2'd1;
+    if (axi_reset_sync || axi_reset_held) begin
+      axi_reset_edges <= 2'b11;
+    end else if (axi_toggle) begin
+      axi_reset_edges <= {axi_reset_edges[0], 1'b0};
     end
   end
 
-  assign axi_reset = axi_reset_sync | (axi_reset_edges != 2'd0);
+  assign axi_reset = axi_reset_sync | axi_reset_edges[1];
 
   // --------------------------------------------------------------------------
   // Time stamp

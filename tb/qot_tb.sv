@@ -157,11 +157,17 @@ module qot_tb;
 
   // Previous cycle
   logic        last_phase;
-  int          phase_gap_allowed;
   logic        last_tlm_valid;
   logic        last_tlm_ready;
   logic        last_tlm_last;
   logic [63:0] last_tlm_data;
+
+  // Register clock phase after a reset
+  // The pins change well clear of a core edge, so each synchronized reset
+  // falls exactly two edges after its pin rises, in cycle F = rise + 2, and
+  // axi_phase must be low in cycle F + 1.
+  int          phase_load_cycles [$];
+  int          axi_release_edges;
 
   // Interrupt check
   int          irq_settle;
@@ -341,7 +347,8 @@ module qot_tb;
       reg_threshold[q] = 24'hFF_FFFF;
     last_phase           = 1'b0;
     last_axi_outputs     = '0;
-    phase_gap_allowed    = 1;
+    phase_load_cycles.delete();
+    axi_release_edges    = 0;
     last_tlm_valid       = 1'b0;
     last_tlm_ready       = 1'b0;
     last_tlm_last        = 1'b0;
@@ -508,9 +515,17 @@ module qot_tb;
   endfunction
 
   // --------------------------------------------------------------------------
-  // axi_phase: high every other cycle, one extra low cycle per register reset
+  // axi_phase: high every other cycle, low in cycle F + 1 after either reset
   // --------------------------------------------------------------------------
+  // Cycle F + 1 is the only one in which axi_phase may be low after a low
+  // cycle. Two high cycles in a row would put two axi_clk edges one core cycle
+  // apart.
   function automatic void check_clock_phase();
+    bit load;
+    load = 1'b0;
+    while (phase_load_cycles.size() > 0 && phase_load_cycles[0] <= cycle)
+      if (phase_load_cycles.pop_front() == cycle)
+        load = 1'b1;
     if (cycle < 12) begin
       last_phase = axi_phase;
       return;
@@ -518,13 +533,12 @@ module qot_tb;
     if ($isunknown(axi_phase))
       bench_error("axi_phase unknown");
     if (axi_phase && last_phase)
-      bench_error("axi_phase high in two cycles in a row");
-    if (!axi_phase && !last_phase) begin
-      if (phase_gap_allowed > 0 && cycle - axi_fall <= 8)
-        phase_gap_allowed--;
-      else
-        bench_error("axi_phase low in two cycles in a row outside a register reset");
-    end
+      bench_error($sformatf("axi_phase high in cycles %0d and %0d: axi_clk edges one core cycle apart",
+                            cycle - 1, cycle));
+    if (load && axi_phase !== 1'b0)
+      bench_error("axi_phase high in cycle F + 1 after a synchronized reset fell in cycle F");
+    if (!axi_phase && !last_phase && !load)
+      bench_error("axi_phase low in two cycles in a row other than in cycle F + 1 after a reset");
     last_phase = axi_phase;
   endfunction
 
@@ -605,12 +619,17 @@ module qot_tb;
                               core_fall, enq_ready, tlm_valid));
     end
     if (cycle >= 12 && axi_fall != NEVER && cycle >= axi_fall + 6 &&
-        (axi_rise == NEVER || axi_rise < axi_fall || cycle <= axi_rise + 2)) begin
+        (axi_rise == NEVER || axi_rise < axi_fall || axi_release_edges <= 2)) begin
       if ({s_axi_awready, s_axi_wready, s_axi_arready, s_axi_bvalid, s_axi_rvalid} !== 5'b00000)
         bench_error($sformatf("register domain in reset (pin fell in cycle %0d): awready %b wready %b arready %b bvalid %b rvalid %b",
                               axi_fall, s_axi_awready, s_axi_wready, s_axi_arready,
                               s_axi_bvalid, s_axi_rvalid));
     end
+
+    // axi_reset holds over the first two axi_clk edges after cycle F, so the
+    // handshake outputs stay low until a third one
+    if (axi_rise != NEVER && axi_rise >= axi_fall && cycle > axi_rise + 2 && axi_phase === 1'b1)
+      axi_release_edges++;
   endfunction
 
   // --------------------------------------------------------------------------
@@ -1358,6 +1377,8 @@ module qot_tb;
     task automatic core_reset_release();
       @(posedge clk);
       #(period_ns * 0.3);
+      if (rst_n === 1'b0)
+        phase_load_cycles.push_back(cycle + 3);
       rst_n     = 1'b1;
       core_rise = cycle;
     endtask
@@ -1380,14 +1401,16 @@ module qot_tb;
       s_axi_aresetn     = 1'b0;
       axi_fall          = cycle;
       axi_reset_pending = 1'b1;
-      phase_gap_allowed = 1;
     endtask
 
     task automatic axi_reset_release();
       @(posedge clk);
       #(period_ns * 0.3);
-      s_axi_aresetn = 1'b1;
-      axi_rise      = cycle;
+      if (s_axi_aresetn === 1'b0)
+        phase_load_cycles.push_back(cycle + 3);
+      s_axi_aresetn     = 1'b1;
+      axi_rise          = cycle;
+      axi_release_edges = 0;
     endtask
 
     // ------------------------------------------------------------------------
