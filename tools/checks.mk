@@ -9,8 +9,13 @@ CELL_MODELS  := $(DFT_DIR)/cell_models.v
 SCAN_NETLIST ?= $(LAYOUT_DIR)/place.v
 SCAN_CHAINS  ?= $(LAYOUT_DIR)/scan_chains.txt
 
-# Design of the reset check: the RTL, or a netlist followed by $(CELL_MODELS)
-RESET_X_DESIGN ?= $(RTL_FILES)
+# Designs of the reset check: the RTL, and the routed netlist with the cell
+# models
+RESET_X_DESIGN  ?= $(RTL_FILES)
+RESET_X_NETLIST ?= $(LAYOUT_DIR)/final.v
+RESET_X_DIR     ?= $(DFT_DIR)/reset_x
+RESET_X_TIMEOUT ?= 1800
+RESET_X_SEEDS   ?= 8
 
 # Models beside a netlist: the macros and the clock gate, which the Liberty
 # models leave out
@@ -34,10 +39,14 @@ $(CELL_MODELS): $(TECH_MK)
 # Simulations (poppy)
 # -----------------------------------------------------------------------------
 
-# The drivers fill in the source list and the bench's top module.
-CHECK_SIMULATION = $(SIMULATION) -f {sources} --top {top}
+# The drivers fill in the source list, the bench's top module and the seed of
+# a random two-state start of the design.
+CHECK_SIMULATION   = $(SIMULATION) -f {sources} --top {top}
+CHECK_RANDOM_START = $(CHECK_SIMULATION) --two-state=random:{seed} --two-state-module $(TOP)
+RESET_X_ARGS       = --bench tests/reset_x_tb.sv --timeout $(RESET_X_TIMEOUT) --seeds $(RESET_X_SEEDS) \
+                     --simulate '$(CHECK_SIMULATION)' --simulate-random '$(CHECK_RANDOM_START)'
 
-.PHONY: scan-shift reset-x
+.PHONY: scan-shift reset-x reset-x-netlist
 
 scan-shift: $(CELL_MODELS) $(SCAN_NETLIST) $(SCAN_CHAINS)
 	@python3 scripts/scan_shift.py --netlist $(SCAN_NETLIST) --chains $(SCAN_CHAINS) \
@@ -45,6 +54,10 @@ scan-shift: $(CELL_MODELS) $(SCAN_NETLIST) $(SCAN_CHAINS)
 	  --physical $(FILL_CELLS) $(TAP_CELL) --bench tests/scan_shift_tb.sv \
 	  --out $(DFT_DIR)/scan_shift --simulate '$(CHECK_SIMULATION)'
 
-reset-x: $(filter $(CELL_MODELS),$(RESET_X_DESIGN))
+reset-x:
 	@python3 scripts/reset_x.py --design $(RESET_X_DESIGN) --models $(MODEL_FILES) \
-	  --bench tests/reset_x_tb.sv --out $(DFT_DIR)/reset_x --simulate '$(CHECK_SIMULATION)'
+	  --out $(RESET_X_DIR)/rtl $(RESET_X_ARGS)
+
+reset-x-netlist: $(CELL_MODELS)
+	@python3 scripts/reset_x.py --design $(RESET_X_NETLIST) $(CELL_MODELS) --models $(NETLIST_MODELS) \
+	  --physical $(FILL_CELLS) $(TAP_CELL) --out $(RESET_X_DIR)/netlist $(RESET_X_ARGS)
