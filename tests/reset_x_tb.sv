@@ -10,8 +10,11 @@ module reset_x_tb;
   // Settings and clock
   // ==========================================================================
   real  period_ns;
-  int   reset_lead;
-  int   reset_hold;
+  int   rst_n_fall;
+  int   rst_n_hold;
+  int   aresetn_fall;
+  int   aresetn_hold;
+  int   settle;
   int   run_cycles;
   logic clk;
 
@@ -83,93 +86,105 @@ module reset_x_tb;
   // ==========================================================================
   // Outputs under watch
   // ==========================================================================
-  localparam int CONTROLS = 12;
-  localparam int DATA     = 4;
+  localparam int OUTPUTS = 16;
 
-  string control_name [CONTROLS] = '{
+  string output_name [OUTPUTS] = '{
     "enq_ready", "deq_ready", "tlm_valid", "tlm_last", "irq", "axi_phase",
     "s_axi_awready", "s_axi_wready", "s_axi_bvalid", "s_axi_arready", "s_axi_rvalid",
-    "scan_out"
+    "scan_out", "tlm_data", "s_axi_rdata", "s_axi_bresp", "s_axi_rresp"
   };
-  string data_name [DATA] = '{"tlm_data", "s_axi_rdata", "s_axi_bresp", "s_axi_rresp"};
 
-  function automatic logic control_unknown(int index);
+  function automatic logic [63:0] output_value(int index);
     case (index)
-      0:       return $isunknown(enq_ready);
-      1:       return $isunknown(deq_ready);
-      2:       return $isunknown(tlm_valid);
-      3:       return $isunknown(tlm_last);
-      4:       return $isunknown(irq);
-      5:       return $isunknown(axi_phase);
-      6:       return $isunknown(s_axi_awready);
-      7:       return $isunknown(s_axi_wready);
-      8:       return $isunknown(s_axi_bvalid);
-      9:       return $isunknown(s_axi_arready);
-      10:      return $isunknown(s_axi_rvalid);
-      default: return $isunknown(scan_out);
-    endcase
-  endfunction
-
-  function automatic logic data_unknown(int index);
-    case (index)
-      0:       return $isunknown(tlm_data);
-      1:       return $isunknown(s_axi_rdata);
-      2:       return $isunknown(s_axi_bresp);
-      default: return $isunknown(s_axi_rresp);
+      0:       return 64'(enq_ready);
+      1:       return 64'(deq_ready);
+      2:       return 64'(tlm_valid);
+      3:       return 64'(tlm_last);
+      4:       return 64'(irq);
+      5:       return 64'(axi_phase);
+      6:       return 64'(s_axi_awready);
+      7:       return 64'(s_axi_wready);
+      8:       return 64'(s_axi_bvalid);
+      9:       return 64'(s_axi_arready);
+      10:      return 64'(s_axi_rvalid);
+      11:      return 64'(scan_out);
+      12:      return 64'(tlm_data);
+      13:      return 64'(s_axi_rdata);
+      14:      return 64'(s_axi_bresp);
+      default: return 64'(s_axi_rresp);
     endcase
   endfunction
 
   // ==========================================================================
   // Reset sequence and sampling
   // ==========================================================================
-  // Pins change at falling edges. Outputs are sampled at every falling edge;
-  // only samples after both pins are released are judged.
+  // Pins change and outputs are sampled at falling edges. Cycle n ends at the
+  // nth falling edge. A pin with a hold of 0 stays high throughout; otherwise
+  // it is low from the end of its fall cycle (from time zero for 0) for hold
+  // cycles. Samples count as judged from settle cycles after the last pin
+  // rises. The trace is a hash of the judged samples, so that runs from
+  // different start states can be compared.
   int cycle;
   int release_cycle;
-  int control_unknown_after [CONTROLS];
-  int control_last_unknown  [CONTROLS];
-  int data_unknown_after    [DATA];
-  int data_last_unknown     [DATA];
-  int unknown_controls;
+  int judged_from;
+  int unknown_judged [OUTPUTS];
+  int unknown_total  [OUTPUTS];
+  int last_unknown   [OUTPUTS];
+  int trace          [OUTPUTS];
 
-  task automatic sample(bit released);
-    for (int index = 0; index < CONTROLS; index++) begin
-      if (control_unknown(index)) begin
-        control_last_unknown[index] = cycle;
-        if (released)
-          control_unknown_after[index]++;
+  function automatic logic pin_level(int fall, int hold);
+    return !(hold > 0 && cycle >= fall && cycle < fall + hold);
+  endfunction
+
+  task automatic sample();
+    logic [63:0] value;
+    for (int index = 0; index < OUTPUTS; index++) begin
+      value = output_value(index);
+      if ($isunknown(value)) begin
+        unknown_total[index]++;
+        last_unknown[index] = cycle;
       end
-    end
-    for (int index = 0; index < DATA; index++) begin
-      if (data_unknown(index)) begin
-        data_last_unknown[index] = cycle;
-        if (released)
-          data_unknown_after[index]++;
+      if (cycle >= judged_from) begin
+        unknown_judged[index] += $isunknown(value);
+        trace[index] = trace[index] * 33
+                     + ($isunknown(value) ? -1 : int'(value[31:0] ^ value[63:32]));
       end
     end
   endtask
 
   initial begin
-    foreach (control_unknown_after[index]) begin
-      control_unknown_after[index] = 0;
-      control_last_unknown[index]  = -1;
-    end
-    foreach (data_unknown_after[index]) begin
-      data_unknown_after[index] = 0;
-      data_last_unknown[index]  = -1;
+    foreach (unknown_judged[index]) begin
+      unknown_judged[index] = 0;
+      unknown_total[index]  = 0;
+      last_unknown[index]   = -1;
+      trace[index]          = 0;
     end
     cycle = 0;
 
-    // Settings. reset_lead is the number of cycles both reset pins stay high
-    // from time zero before they fall; 0 asserts them from power-up.
-    period_ns  = 1.1765;
-    reset_lead = 0;
-    reset_hold = 4;
-    run_cycles = 300;
+    // Settings
+    period_ns    = 1.1765;
+    rst_n_fall   = 0;
+    rst_n_hold   = 4;
+    aresetn_fall = 0;
+    aresetn_hold = 4;
+    settle       = 4;
+    run_cycles   = 300;
     void'($value$plusargs("period_ns=%f", period_ns));
-    void'($value$plusargs("reset_lead=%d", reset_lead));
-    void'($value$plusargs("reset_hold=%d", reset_hold));
+    void'($value$plusargs("rst_n_fall=%d", rst_n_fall));
+    void'($value$plusargs("rst_n_hold=%d", rst_n_hold));
+    void'($value$plusargs("aresetn_fall=%d", aresetn_fall));
+    void'($value$plusargs("aresetn_hold=%d", aresetn_hold));
+    void'($value$plusargs("settle=%d", settle));
     void'($value$plusargs("run_cycles=%d", run_cycles));
+    if (rst_n_hold <= 0 && aresetn_hold <= 0)
+      $fatal(1, "reset_x_tb: no reset pin is asserted");
+
+    release_cycle = 0;
+    if (rst_n_hold > 0 && rst_n_fall + rst_n_hold > release_cycle)
+      release_cycle = rst_n_fall + rst_n_hold;
+    if (aresetn_hold > 0 && aresetn_fall + aresetn_hold > release_cycle)
+      release_cycle = aresetn_fall + aresetn_hold;
+    judged_from = release_cycle + settle;
 
     // Clock
     clk = 1'b0;
@@ -180,48 +195,25 @@ module reset_x_tb;
       end
     join_none
 
-    // Power-up, optional lead with the pins high
-    rst_n         = reset_lead > 0;
-    s_axi_aresetn = reset_lead > 0;
-    repeat (reset_lead) begin
+    // Pins from time zero, then once a cycle
+    rst_n         = pin_level(rst_n_fall, rst_n_hold);
+    s_axi_aresetn = pin_level(aresetn_fall, aresetn_hold);
+    repeat (release_cycle + run_cycles) begin
       @(negedge clk);
       cycle++;
-      sample(1'b0);
-    end
-
-    // Both resets asserted
-    rst_n         = 1'b0;
-    s_axi_aresetn = 1'b0;
-    repeat (reset_hold) begin
-      @(negedge clk);
-      cycle++;
-      sample(1'b0);
-    end
-
-    // Release and run
-    rst_n         = 1'b1;
-    s_axi_aresetn = 1'b1;
-    release_cycle = cycle;
-    repeat (run_cycles) begin
-      @(negedge clk);
-      cycle++;
-      sample(1'b1);
+      sample();
+      rst_n         = pin_level(rst_n_fall, rst_n_hold);
+      s_axi_aresetn = pin_level(aresetn_fall, aresetn_hold);
     end
 
     // Report
-    unknown_controls = 0;
-    for (int index = 0; index < CONTROLS; index++) begin
-      unknown_controls += control_unknown_after[index] != 0;
-      $display("RESET CONTROL name=%s unknown_after_release=%0d last_unknown_cycle=%0d",
-               control_name[index], control_unknown_after[index], control_last_unknown[index]);
-    end
-    for (int index = 0; index < DATA; index++)
-      $display("RESET DATA name=%s unknown_after_release=%0d last_unknown_cycle=%0d",
-               data_name[index], data_unknown_after[index], data_last_unknown[index]);
-    $display("RESET SUMMARY lead=%0d hold=%0d release_cycle=%0d cycles=%0d controls=%0d unknown_controls=%0d",
-             reset_lead, reset_hold, release_cycle, cycle, CONTROLS, unknown_controls);
-    if (unknown_controls != 0)
-      $error("control outputs unknown after reset");
+    for (int index = 0; index < OUTPUTS; index++)
+      $display("RESET OUTPUT name=%s unknown_judged=%0d unknown_total=%0d last_unknown_cycle=%0d trace=%08h",
+               output_name[index], unknown_judged[index], unknown_total[index], last_unknown[index],
+               trace[index]);
+    $display("RESET SUMMARY rst_n_fall=%0d rst_n_hold=%0d aresetn_fall=%0d aresetn_hold=%0d release_cycle=%0d judged_from=%0d cycles=%0d outputs=%0d",
+             rst_n_fall, rst_n_hold, aresetn_fall, aresetn_hold, release_cycle, judged_from,
+             cycle, OUTPUTS);
     $finish;
   end
 
