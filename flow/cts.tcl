@@ -4,6 +4,7 @@
 
 source [file join [file dirname [info script]] common.tcl]
 source [file join $root_dir scripts clock_report.tcl]
+source [file join [file dirname [info script]] latency.tcl]
 set_thread_count 4
 
 # ------------------------------------------------------------------------------
@@ -35,6 +36,7 @@ set axi_clock         axi_clk
 set core_latency      350.0
 set axi_latency       420.0
 set half_stage        15.0
+set rehang_limit      4
 set gate_reach        40.0
 set hold_margin       10.0
 set setup_margin      20.0
@@ -42,6 +44,14 @@ set setup_margin      20.0
 # One unrepeated span from the corner to the centre gave a 130 ps edge at
 # the tap; a repeater every 45 um keeps each edge near 15 ps.
 set trunk_stage       45.0
+
+# The trunk is estimated on its layers' values, but routed with double
+# spacing it is faster: on route-2 the tap's arrival after extraction was
+# 0.90 of the estimate, while the tree below it was within 1%. The axi_clk
+# branch came out a further 9 ps early on route-2 and 16 ps on the next
+# run. The trim aims at the arrivals that extraction will give.
+set trunk_ratio       0.90
+set axi_branch_bias   12.0
 
 set trunk_buffer  BUFx16f_ASAP7_75t_L
 set macro_buffer  BUFx12_ASAP7_75t_L
@@ -78,22 +88,6 @@ proc buffer_loads {net master location name} {
                 -location $location -buffer_name $name -net_name $name]
   lappend ::hand_buffers $buffer
   return $buffer
-}
-
-# Mean arrival over a clock's sinks at the slow corner, without derates. The
-# derates return with the constraints.
-proc mean_arrival {clock} {
-  unset_timing_derate
-  set arrivals [lmap pin [dict get [clock_sinks] $clock] {get_property $pin arrival_max_rise}]
-  read_constraints $::func_sdc
-  return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
-}
-
-proc arrival_without_derates {pin} {
-  unset_timing_derate
-  set arrival [get_property $pin arrival_max_rise]
-  read_constraints $::func_sdc
-  return $arrival
 }
 
 # ------------------------------------------------------------------------------
@@ -214,101 +208,122 @@ read_constraints $func_sdc
 estimate_parasitics -placement
 
 # ------------------------------------------------------------------------------
+# Latency
+# ------------------------------------------------------------------------------
+
+# Mean arrival that extraction is expected to give, without derates. The
+# last stage ahead of the tree is the first trim stage, once there is one.
+proc expected_mean {clock} {
+  set tap_output [get_pins -of_objects [get_cells [$::root_stage getName]] -filter "direction == output"]
+  set mean [expr {[sink_mean $clock] - (1.0 - $::trunk_ratio) * [get_property $tap_output arrival_max_rise]}]
+  if {$clock eq $::axi_clock} {
+    set mean [expr {$mean - $::axi_branch_bias}]
+  }
+  return $mean
+}
+
+# Stages beside the tap buffer bring the core tree up to its insertion delay,
+# one stage past it, and a flavour trim of the trunk takes back the excess.
+# axi_clk follows, since it hangs on the same tree.
+unset_timing_derate
+set root_stage  $tap_buffer
+set trim_stages 0
+while {[expected_mean $core_clock] < $core_latency} {
+  set box    [$tap_buffer getBBox]
+  set buffer [insert_buffer -buffer_cell $trunk_buffer -net [driven_net $tap_buffer] \
+                -location [list [microns [$box xMin]] [microns [$box yMax]]] \
+                -buffer_name clock_trim -net_name clock_trim]
+  lappend hand_buffers $buffer
+  if {$trim_stages == 0} {
+    set root_stage $buffer
+  }
+  incr trim_stages
+  estimate_parasitics -placement
+}
+trim_latency $core_clock $core_latency [trunk_cells] expected_mean
+
+# ------------------------------------------------------------------------------
 # axi_clk gate
 # ------------------------------------------------------------------------------
 
 # The gate is hung on the register tree where its clock input arrives the
-# axi_clk branch's own delay ahead of the offset between the two targets, and
-# buffers in front of it take up the rest.
-set core_mean   [mean_arrival $core_clock]
-set axi_mean    [mean_arrival $axi_clock]
-set gate_now    [arrival_without_derates $axi_gate_pin]
-set gate_needed [expr {$gate_now - ($axi_mean - $core_mean) + ($axi_latency - $core_latency)}]
+# axi_clk branch's own delay ahead of the offset between the two targets.
+# Hung at a long net, the gate sees a slower edge and the branch grows, so a
+# late result is hung again earlier. Buffers in front of it take up the rest.
 lassign [pin_location [$axi_gate findITerm CLK]] gate_x gate_y
+set die_box  [[block] getDieArea]
+set die_span [microns [expr {[$die_box dx] + [$die_box dy]}]]
 
-# The search widens until some buffer of the register tree qualifies.
-unset_timing_derate
-set die_box      [[block] getDieArea]
-set die_span     [microns [expr {[$die_box dx] + [$die_box dy]}]]
-set best_pin     ""
-set best_arrival -1.0
-for {set reach $gate_reach} {$best_pin eq "" && $reach < 2 * $die_span} {set reach [expr {2 * $reach}]} {
-  foreach inst [[block] getInsts] {
-    if {[lsearch -exact $tree_buffers [[$inst getMaster] getName]] < 0} {
-      continue
-    }
-    set output [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == output"]
-    if {[lsearch -exact [lmap c [get_property $output clocks] {get_full_name $c}] $core_clock] < 0} {
-      continue
-    }
-    set location [pin_location [[block] findITerm [get_full_name $output]]]
-    if {abs([lindex $location 0] - $gate_x) + abs([lindex $location 1] - $gate_y) > $reach} {
-      continue
-    }
-    set arrival [get_property $output arrival_max_rise]
-    if {$arrival <= $gate_needed && $arrival > $best_arrival} {
-      set best_arrival $arrival
-      set best_pin     $output
+proc hang_point {needed gate_x gate_y} {
+  set best_pin     ""
+  set best_arrival -1.0
+  for {set reach $::gate_reach} {$best_pin eq "" && $reach < 2 * $::die_span} {set reach [expr {2 * $reach}]} {
+    foreach inst [[block] getInsts] {
+      if {[lsearch -exact $::tree_buffers [[$inst getMaster] getName]] < 0} {
+        continue
+      }
+      set output [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == output"]
+      if {[lsearch -exact [lmap c [get_property $output clocks] {get_full_name $c}] $::core_clock] < 0} {
+        continue
+      }
+      set location [pin_location [[block] findITerm [get_full_name $output]]]
+      if {abs([lindex $location 0] - $gate_x) + abs([lindex $location 1] - $gate_y) > $reach} {
+        continue
+      }
+      set arrival [get_property $output arrival_max_rise]
+      if {$arrival <= $needed && $arrival > $best_arrival} {
+        set best_arrival $arrival
+        set best_pin     $output
+      }
     }
   }
+  if {$best_pin eq ""} {
+    utl::error FLW 62 "No register tree buffer arrives before [format %.1f $needed] ps for the axi_clk gate."
+  }
+  return [list $best_pin $best_arrival]
 }
-read_constraints $func_sdc
-if {$best_pin eq ""} {
-  utl::error FLW 62 "No register tree buffer arrives before [format %.1f $gate_needed] ps\
-    for the axi_clk gate."
-}
-set gate_iterm [$axi_gate findITerm CLK]
-$gate_iterm disconnect
-$gate_iterm connect [[block] findNet [get_full_name [get_nets -of_objects $best_pin]]]
-estimate_parasitics -placement
 
-set delay_stages 0
-while {1} {
-  set core_mean [mean_arrival $core_clock]
-  set axi_mean  [mean_arrival $axi_clock]
-  set short     [expr {$axi_latency - $core_latency - ($axi_mean - $core_mean)}]
-  if {$short < $half_stage} {
+set gate_iterm [$axi_gate findITerm CLK]
+set offset     [expr {$axi_latency - $core_latency}]
+set gate_now   [get_property $axi_gate_pin arrival_max_rise]
+set needed     [expr {$gate_now - ([expected_mean $axi_clock] - [expected_mean $core_clock]) + $offset}]
+for {set hang 1} {1} {incr hang} {
+  lassign [hang_point $needed $gate_x $gate_y] hang_pin hang_arrival
+  $gate_iterm disconnect
+  $gate_iterm connect [[block] findNet [get_full_name [get_nets -of_objects $hang_pin]]]
+  estimate_parasitics -placement
+  set late [expr {[expected_mean $axi_clock] - [expected_mean $core_clock] - $offset}]
+  puts [format "axi_clk gate hung at %s (%.1f ps), %.1f ps late" [get_full_name $hang_pin] $hang_arrival $late]
+  if {$late <= 0.0 || $hang >= $rehang_limit} {
     break
   }
+  set needed [expr {$hang_arrival - $late}]
+}
+
+# Delay stages one past the target; the flavour trim takes back the excess.
+set delay_stages 0
+while {[expected_mean $axi_clock] < $axi_latency} {
   set buffer [insert_buffer -buffer_cell $macro_buffer -load_pins $axi_gate_pin \
                 -location [list $gate_x $gate_y] -buffer_name axi_clock_delay -net_name axi_clock_delay]
   lappend hand_buffers $buffer
   incr delay_stages
   estimate_parasitics -placement
 }
-puts [format "axi_clk gate hung at %s (%.1f ps), %d delay stages" \
-        [get_full_name $best_pin] $best_arrival $delay_stages]
+puts "axi_clk gate: $delay_stages delay stages"
 
-# ------------------------------------------------------------------------------
-# Latency
-# ------------------------------------------------------------------------------
+trim_latency $axi_clock $axi_latency [axi_cells $axi_gate_name] expected_mean
 
-# Stages beside the tap buffer bring the core tree up to its insertion delay;
-# axi_clk follows, since it hangs on the same tree.
-set trim_stages 0
-while {1} {
-  set core_mean [mean_arrival $core_clock]
-  if {$core_latency - $core_mean < $half_stage} {
-    break
-  }
-  set box    [$tap_buffer getBBox]
-  set buffer [insert_buffer -buffer_cell $trunk_buffer -net [driven_net $tap_buffer] \
-                -location [list [microns [$box xMin]] [microns [$box yMax]]] \
-                -buffer_name clock_trim -net_name clock_trim]
-  lappend hand_buffers $buffer
-  incr trim_stages
-  estimate_parasitics -placement
-}
 foreach buffer $hand_buffers {
   set_dont_touch $buffer
 }
 detailed_placement
 estimate_parasitics -placement
 
-puts "Clock latency at the slow corner, without derates"
-puts [format "  %-10s %8.1f ps, target %6.1f ps" $core_clock [mean_arrival $core_clock] $core_latency]
-puts [format "  %-10s %8.1f ps, target %6.1f ps" $axi_clock  [mean_arrival $axi_clock]  $axi_latency]
+puts "Clock latency at the slow corner, without derates, as extraction is expected to give"
+puts [format "  %-10s %8.1f ps, target %6.1f ps" $core_clock [expected_mean $core_clock] $core_latency]
+puts [format "  %-10s %8.1f ps, target %6.1f ps" $axi_clock  [expected_mean $axi_clock]  $axi_latency]
 puts "  trim stages $trim_stages"
+read_constraints $func_sdc
 
 # ------------------------------------------------------------------------------
 # Timing repair

@@ -1,5 +1,5 @@
 # ==============================================================================
-# eco.tcl : timing repair of the routed design, incremental routing
+# eco.tcl : timing repair of the routed block, final database
 # ==============================================================================
 
 source [file join [file dirname [info script]] common.tcl]
@@ -15,7 +15,7 @@ foreach lib $libs_slow {
 foreach lib $libs_fast {
   read_liberty -corner fast $lib
 }
-read_db $layout_dir/final.odb
+read_db $layout_dir/trimmed.odb
 set ::clock_tree_built 1
 read_constraints $func_sdc
 
@@ -113,12 +113,18 @@ puts "Before the ECO, extraction, both corners"
 puts [timing_summary]
 puts [format "  hold worst slack %.1f ps, %d slew violations" $hold_before $slew_before]
 
+# The views of the final database are written before a new extraction,
+# since the router's patches leave the session with it.
+proc write_final {} {
+  save_stage final
+  write_verilog -remove_cells [concat $::fill_masters [list $::tap_cell]] $::layout_dir/final.v
+  write_sdc -no_timestamp $::layout_dir/final.sdc
+}
+
 if {$setup_before >= $setup_margin && $hold_before >= 0.0 && $slew_before == 0} {
   puts "Nothing to repair: the routed design is kept as it is."
-  save_stage eco
-  write_verilog -remove_cells [concat $fill_masters [list $tap_cell]] $layout_dir/eco.v
-  write_sdc -no_timestamp $layout_dir/eco.sdc
-  file copy -force $layout_dir/eco_before.spef $layout_dir/eco.spef
+  write_final
+  file copy -force $layout_dir/eco_before.spef $layout_dir/final.spef
   exit
 }
 
@@ -197,18 +203,16 @@ set violations [regexp -all -line {^\s*violation type:} [read $channel]]
 close $channel
 set antenna_nets [check_antennas -report_file $layout_dir/eco_antenna.rpt]
 
-save_stage eco
-write_verilog -remove_cells [concat $fill_masters [list $tap_cell]] $layout_dir/eco.v
-write_sdc -no_timestamp $layout_dir/eco.sdc
+write_final
 
 # ------------------------------------------------------------------------------
 # Result
 # ------------------------------------------------------------------------------
 
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $layout_dir/eco.spef
+write_spef $layout_dir/final.spef
 foreach corner {slow fast} {
-  read_spef -corner $corner $layout_dir/eco.spef
+  read_spef -corner $corner $layout_dir/final.spef
 }
 puts "After the ECO, extraction, both corners"
 puts [timing_summary]

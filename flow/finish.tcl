@@ -1,5 +1,5 @@
 # ==============================================================================
-# finish.tcl : fill, final database, netlist, constraints and parasitics
+# finish.tcl : fill of the routed block
 # ==============================================================================
 
 source [file join [file dirname [info script]] common.tcl]
@@ -41,23 +41,10 @@ puts "Rule check after fill: $violations violations"
 set_thread_count 4
 
 # ------------------------------------------------------------------------------
-# Final views
+# Filled database
 # ------------------------------------------------------------------------------
 
-save_stage final
-
-set physical_cells [concat $fill_masters [list $tap_cell]]
-write_verilog -remove_cells $physical_cells $layout_dir/final.v
-write_sdc -no_timestamp $layout_dir/final.sdc
-
-# The router's patches are gone from the session after extraction, so the
-# database and the DEF are written before it.
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $layout_dir/final.spef
-read_spef  $layout_dir/final.spef
-
-puts "Timing at the slow corner, extraction"
-puts [timing_summary]
+save_stage filled
 
 if {$violations > 0} {
   utl::error FLW 80 "$violations rule violations after fill; see $layout_dir/final_drc.rpt."

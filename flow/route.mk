@@ -17,16 +17,19 @@ ROUTE_PNG    ?= $(LAYOUT_DIR)/final.png
 GDS_EMPTY    := fake.*
 KLAYOUT_TECH  = $(PLATFORM_DIR)/KLayout/asap7.lyt
 
-# The GDS follows the finished database, or the ECO's with GDS_STAGE=eco.
+# The routed block is filled, its clock insertion delays are trimmed on
+# extraction, and the ECO stage repairs what is left and writes the final
+# database, which the GDS follows.
 GDS_STAGE    ?= final
 
-.PHONY: cts route finish gds eco route-picture clock-check
+.PHONY: cts route finish trim gds eco route-picture clock-check
 
 cts:           $(LAYOUT_DIR)/cts_shift.stamp
 route:         $(LAYOUT_DIR)/route.stamp
-finish:        $(LAYOUT_DIR)/final.stamp
+finish:        $(LAYOUT_DIR)/filled.stamp
+trim:          $(LAYOUT_DIR)/trimmed.stamp
+eco:           $(LAYOUT_DIR)/final.stamp
 gds:           $(LAYOUT_DIR)/$(GDS_STAGE).gds
-eco:           $(LAYOUT_DIR)/eco.stamp
 route-picture: $(ROUTE_PNG)
 
 # ------------------------------------------------------------------------------
@@ -37,11 +40,12 @@ route-picture: $(ROUTE_PNG)
 # is rewritten only when one changes; the stamp keeps those a stage last
 # finished on.
 REPORT_FILES     = flow/common.tcl flow/rc_estimate.tcl flow/report.tcl scripts/clock_report.tcl $(TECH_TCL) $(FUNC_SDC)
-CTS_INPUTS       = $(REPORT_FILES) flow/cts.tcl       $(LAYOUT_DIR)/place.odb
+CTS_INPUTS       = $(REPORT_FILES) flow/cts.tcl flow/latency.tcl $(LAYOUT_DIR)/place.odb
 CTS_SHIFT_INPUTS = $(REPORT_FILES) flow/cts_shift.tcl $(SHIFT_SDC) $(LAYOUT_DIR)/cts_func.odb
 ROUTE_INPUTS     = $(REPORT_FILES) flow/route.tcl     $(LAYOUT_DIR)/cts.odb
 FINISH_INPUTS    = $(REPORT_FILES) flow/finish.tcl    $(LAYOUT_DIR)/route.odb
-ECO_INPUTS       = $(REPORT_FILES) flow/eco.tcl       $(LAYOUT_DIR)/final.odb
+TRIM_INPUTS      = $(REPORT_FILES) flow/clock_trim.tcl flow/latency.tcl $(LAYOUT_DIR)/filled.odb
+ECO_INPUTS       = $(REPORT_FILES) flow/eco.tcl       $(LAYOUT_DIR)/trimmed.odb
 GDS_INPUTS       = flow/gds.py $(LAYOUT_DIR)/$(GDS_STAGE).def $(KLAYOUT_TECH) $(TECH_LEF) \
                    $(CELL_LEFS) $(MACRO_LEFS) $(CELL_GDS)
 
@@ -62,10 +66,13 @@ $(LAYOUT_DIR)/cts_shift.inputs: $(LAYOUT_DIR)/cts.stamp FORCE
 $(LAYOUT_DIR)/route.inputs: $(LAYOUT_DIR)/cts_shift.stamp FORCE
 	$(call stage_inputs,$(ROUTE_INPUTS),$(PNR))
 
-$(LAYOUT_DIR)/final.inputs: $(LAYOUT_DIR)/route.stamp FORCE
+$(LAYOUT_DIR)/filled.inputs: $(LAYOUT_DIR)/route.stamp FORCE
 	$(call stage_inputs,$(FINISH_INPUTS),$(PNR))
 
-$(LAYOUT_DIR)/eco.inputs: $(LAYOUT_DIR)/final.stamp FORCE
+$(LAYOUT_DIR)/trimmed.inputs: $(LAYOUT_DIR)/filled.stamp FORCE
+	$(call stage_inputs,$(TRIM_INPUTS),$(PNR))
+
+$(LAYOUT_DIR)/final.inputs: $(LAYOUT_DIR)/trimmed.stamp FORCE
 	$(call stage_inputs,$(ECO_INPUTS),$(PNR))
 
 $(LAYOUT_DIR)/$(GDS_STAGE).gds.inputs: $(LAYOUT_DIR)/$(GDS_STAGE).stamp FORCE
@@ -118,18 +125,23 @@ $(LAYOUT_DIR)/route.stamp: $(LAYOUT_DIR)/route.inputs
 	$(call stage_report,route)
 	@cp $< $@
 
-$(LAYOUT_DIR)/final.stamp: $(LAYOUT_DIR)/final.inputs
+$(LAYOUT_DIR)/filled.stamp: $(LAYOUT_DIR)/filled.inputs
 	@rm -f $@
 	$(call route_stage,finish)
 	@grep -h '^Rule check\|utilization' $(LAYOUT_DIR)/finish.log
-	$(call stage_report,final)
 	@cp $< $@
 
-$(LAYOUT_DIR)/eco.stamp: $(LAYOUT_DIR)/eco.inputs
+$(LAYOUT_DIR)/trimmed.stamp: $(LAYOUT_DIR)/trimmed.inputs
+	@rm -f $@
+	$(call route_stage,clock_trim)
+	@grep -h '^Trim of\|^  \|^Clock latency' $(LAYOUT_DIR)/clock_trim.log
+	@cp $< $@
+
+$(LAYOUT_DIR)/final.stamp: $(LAYOUT_DIR)/final.inputs
 	@rm -f $@
 	$(call route_stage,eco)
 	@grep -h '^Nothing to repair\|^ECO:\|^Rule check' $(LAYOUT_DIR)/eco.log
-	$(call stage_report,eco)
+	$(call stage_report,final)
 	@cp $< $@
 
 # ------------------------------------------------------------------------------

@@ -10,13 +10,15 @@
 # Targets
 # ------------------------------------------------------------------------------
 
-# Each sink must arrive within half the skew limit of its clock's insertion
-# delay, so the mean arrival may stray from the target by that much.
+# Judged at the slow corner after extraction: the mean arrival, every sink's
+# arrival without derates, and the skew with OCV over every sink
 set clock_targets {
   core_clk  350.0
   axi_clk   420.0
 }
-set clock_skew_limit 80.0
+set clock_mean_tolerance 10.0
+set clock_sink_tolerance 40.0
+set clock_skew_limit     80.0
 
 # ------------------------------------------------------------------------------
 # Sinks
@@ -93,7 +95,7 @@ proc clock_net_depth {net} {
 # where no figure can be made. It removes the session's derates, so it runs
 # last.
 proc clock_report {file corner judged} {
-  global clock_targets clock_skew_limit
+  global clock_targets clock_mean_tolerance clock_sink_tolerance clock_skew_limit
 
   foreach clock [all_clocks] {
     if {![get_property $clock is_propagated]} {
@@ -178,11 +180,18 @@ proc clock_report {file corner judged} {
     if {[dict exists $clock_targets $name]} {
       set target [dict get $clock_targets $name]
       if {$judged} {
-        set verdict pass
-        if {abs($mean - $target) > $clock_skew_limit / 2 || $ocv > $clock_skew_limit} {
-          set verdict miss
-          incr misses
+        set faults {}
+        if {abs($mean - $target) > $clock_mean_tolerance} {
+          lappend faults "mean"
         }
+        if {$first < $target - $clock_sink_tolerance || $last > $target + $clock_sink_tolerance} {
+          lappend faults "sinks"
+        }
+        if {$ocv > $clock_skew_limit} {
+          lappend faults "skew"
+        }
+        set verdict [expr {[llength $faults] ? "miss ([join $faults {, }])" : "pass"}]
+        incr misses [llength $faults]
       }
     }
     puts "FIGURE clock_latency_${name}_${corner}_ps [format %.1f $mean]"
@@ -205,7 +214,9 @@ proc clock_report {file corner judged} {
   }
   puts $channel "\nSkew is latest less earliest arrival without derates; with OCV it is the\
     latest late-derated less the earliest early-derated arrival, without CRPR.\
-    Slew is the slowest edge at a sink."
+    Slew is the slowest edge at a sink. A clock passes with its mean arrival within\
+    $clock_mean_tolerance ps of the target, every sink within $clock_sink_tolerance ps of it,\
+    and skew with OCV of at most $clock_skew_limit ps."
   close $channel
   return $misses
 }

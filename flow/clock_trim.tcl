@@ -1,0 +1,43 @@
+# ==============================================================================
+# clock_trim.tcl : insertion delay trim on the extracted routed block
+# ==============================================================================
+
+source [file join [file dirname [info script]] common.tcl]
+source [file join $root_dir scripts clock_report.tcl]
+source [file join [file dirname [info script]] latency.tcl]
+set_thread_count 4
+
+# ------------------------------------------------------------------------------
+# Design at the slow corner, extracted
+# ------------------------------------------------------------------------------
+
+# One corner, so that axi_clk takes its own corner's latency up to the gate
+open_stage filled
+set ::clock_tree_built 1
+read_constraints $func_sdc
+set_parasitic_estimates
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $layout_dir/trim.spef
+read_spef  $layout_dir/trim.spef
+
+# ------------------------------------------------------------------------------
+# Trim
+# ------------------------------------------------------------------------------
+
+set core_clock   core_clk
+set axi_clock    axi_clk
+set core_latency 350.0
+set axi_latency  420.0
+
+# Nominal arrivals, without the OCV derates. The core clock first, since the
+# trunk carries both.
+unset_timing_derate
+set axi_gate [get_full_name [get_cells -of_objects [get_property [get_clocks $axi_clock] sources]]]
+trim_latency $core_clock $core_latency [trunk_cells]
+trim_latency $axi_clock  $axi_latency  [axi_cells $axi_gate]
+
+puts "Clock latency at the slow corner after the trim, extraction, without derates"
+puts [format "  %-10s %8.1f ps, target %6.1f ps" $core_clock [sink_mean $core_clock] $core_latency]
+puts [format "  %-10s %8.1f ps, target %6.1f ps" $axi_clock  [sink_mean $axi_clock]  $axi_latency]
+
+save_stage trimmed
