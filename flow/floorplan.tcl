@@ -11,10 +11,15 @@ read_verilog $netlist
 link_design $design_name
 
 # ------------------------------------------------------------------------------
-# Outline from the netlist's area
+# Outline
 # ------------------------------------------------------------------------------
 
+# The outline was frozen with the RTL. Its derivation from the netlist's area
+# is kept as a check that the frozen outline still gives the target
+# utilization, within one point, for the netlist at hand.
+set frozen_die         {162.00 118.80}
 set target_utilization 0.53
+set utilization_limit  0.01
 set aspect_ratio       1.4
 set repair_allowance   0.07
 set core_margin        2.16
@@ -87,11 +92,15 @@ set tap_estimate  [expr {(2 * $row_pieces + $inner_taps) * $tap_area}]
 lassign [outline_for [expr {$logic_area + $tap_estimate}]] width height
 
 # The height takes the coarser step, and the width then keeps the area.
-set core_height [expr {$height_step * round($height / $height_step)}]
-set core_width  [expr {$width_step  * round($width * $height / $core_height / $width_step)}]
-set die_width   [expr {$core_width  + 2 * $core_margin}]
-set die_height  [expr {$core_height + 2 * $core_margin}]
+set derived_height [expr {$height_step * round($height / $height_step)}]
+set derived_width  [expr {$width_step  * round($width * $height / $derived_height / $width_step)}]
+
+lassign $frozen_die die_width die_height
+set core_width  [expr {$die_width  - 2 * $core_margin}]
+set core_height [expr {$die_height - 2 * $core_margin}]
 set core_area   [expr {$core_width * $core_height}]
+set needed_area [expr {$logic_area + $tap_estimate + $macro_area}]
+set utilization [expr {$needed_area / $core_area}]
 
 puts "Outline derivation"
 puts [format "  flops in netlist              %8d"        $flop_count]
@@ -101,11 +110,17 @@ puts [format "  repair allowance (%4.1f %%)     %10.1f um2" [expr {100 * $repair
 puts [format "  taps and end caps, estimate   %10.1f um2" $tap_estimate]
 puts [format "  macro area                    %10.1f um2" $macro_area]
 puts [format "  core area at %4.1f %%           %10.1f um2" [expr {100 * $target_utilization}] \
-                  [expr {($logic_area + $tap_estimate + $macro_area) / $target_utilization}]]
-puts [format "  core at %.2f : 1               %8.2f x %.2f um" $aspect_ratio $width $height]
-puts [format "  core, on the row and track grid %6.3f x %.3f um (%.1f um2, %.3f : 1)" \
+                  [expr {$needed_area / $target_utilization}]]
+puts [format "  derived core, on the grid     %8.3f x %.3f um" $derived_width $derived_height]
+puts [format "  frozen core                   %8.3f x %.3f um (%.1f um2, %.3f : 1)" \
                   $core_width $core_height $core_area [expr {$core_width / $core_height}]]
+puts [format "  utilization in frozen core    %8.1f %%, target %.1f %% within %.1f" \
+                  [expr {100 * $utilization}] [expr {100 * $target_utilization}] [expr {100 * $utilization_limit}]]
 puts [format "  die                           %8.3f x %.3f um" $die_width $die_height]
+if {abs($utilization - $target_utilization) > $utilization_limit} {
+  utl::error FLW 12 [format "The frozen outline gives %.1f %% for this netlist, not %.1f %% within %.1f." \
+    [expr {100 * $utilization}] [expr {100 * $target_utilization}] [expr {100 * $utilization_limit}]]
+}
 
 initialize_floorplan \
   -die_area  [list 0 0 $die_width $die_height] \

@@ -15,7 +15,8 @@ from pathlib import Path
 # ------------------------------------------------------------------------------
 
 UTILIZATION_PCT        = 53.0
-UTILIZATION_TOLERANCE  = 1.5
+UTILIZATION_TOLERANCE  = 1.0
+FROZEN_DIE             = (162.00, 118.80)
 ASPECT_RATIO           = 1.4
 ASPECT_TOLERANCE       = 0.1
 TABLE_MASTER           = "fakeregfile_128x64"
@@ -301,6 +302,10 @@ def check_settings(failures, flow, tech):
 
 def check_outline(failures, design, sizes, units):
     die = [value / units for value in design["die"]]
+    die_size = (die[2] - die[0], die[3] - die[1])
+    failures.check(all(abs(size - frozen) < 0.001 for size, frozen in zip(die_size, FROZEN_DIE)),
+                   f"die {die_size[0]:.2f} x {die_size[1]:.2f} um, frozen outline"
+                   f" {FROZEN_DIE[0]:.2f} x {FROZEN_DIE[1]:.2f} um")
     row_height = sizes[design["site"]][1]
     core = (min(row[0] for row in design["rows"]) / units, min(row[1] for row in design["rows"]) / units,
             max(row[2] for row in design["rows"]) / units, max(row[1] for row in design["rows"]) / units + row_height)
