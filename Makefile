@@ -73,6 +73,7 @@ include flow/layout.mk
 include flow/route.mk
 include flow/correlate.mk
 include flow/views.mk
+include flow/paths.mk
 include tools/checks.mk
 
 .PHONY: all tech synth equiv lint bench FORCE
@@ -213,6 +214,19 @@ depth-check:
 	@echo "depth-check: LIST_DEPTH 16 and 24 elaborate, 15 and 25 fail"
 
 # -----------------------------------------------------------------------------
+# Threshold flavours
+# -----------------------------------------------------------------------------
+
+# SLVT share of the routed block against the 35 % bound, beside synthesis's
+VT_REPORT = $(LAYOUT_DIR)/vt_share.rpt
+
+.PHONY: vt-share
+
+vt-share: $(LAYOUT_DIR)/final.stamp $(SYNTH_NETLIST)
+	@python3 scripts/vt_share.py --tech $(TECH_TCL) --routed $(LAYOUT_DIR)/final.v \
+	  --routed-def $(LAYOUT_DIR)/final.def --synth $(SYNTH_NETLIST) --report $(VT_REPORT)
+
+# -----------------------------------------------------------------------------
 # Continuous integration
 # -----------------------------------------------------------------------------
 
@@ -241,7 +255,7 @@ early-check: $(LAYOUT_DIR)/place.stamp
 
 # Rebuilds the block to GDS and runs the sign-off and the project's own checks.
 # A failing own check does not stop the others; the target fails at the end.
-OWN_CHECKS = check-floorplan clock-check scan-shift reset-x correlate
+OWN_CHECKS = check-floorplan clock-check scan-shift reset-x reset-x-netlist vt-share paths correlate
 
 # Name of the run under which the own checks' figures go to runs/figures.csv
 RUN_NAME ?= signoff

@@ -1,0 +1,48 @@
+# ==============================================================================
+# paths.mk : worst routed path of each path group
+# ==============================================================================
+
+# PNR runs the place and route tool on a Tcl script and exits (tools/tools.mk).
+# The sessions read the finished database with the SPEF that the stage report
+# of each corner wrote; setup is judged at slow and hold at fast.
+
+LAYOUT_DIR ?= build/layout
+TECH_TCL   ?= build/tech/tech.tcl
+FUNC_SDC   ?= constraints/qot_func.sdc
+PYTHON     ?= python3
+THREADS    ?= 4
+PATHS_DIR  ?= $(LAYOUT_DIR)/paths
+PATHS_RUN  ?= $(notdir $(abspath $(LAYOUT_DIR)))
+
+PATHS_ENV = TECH_TCL=$(abspath $(TECH_TCL)) FUNC_SDC=$(abspath $(FUNC_SDC)) \
+            LAYOUT_DIR=$(abspath $(LAYOUT_DIR)) PATHS_DIR=$(abspath $(PATHS_DIR)) THREADS=$(THREADS)
+
+PATHS_INPUTS = flow/common.tcl scripts/path_groups.tcl scripts/path_summary.py $(TECH_TCL) $(FUNC_SDC) \
+               $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.slow.spef $(LAYOUT_DIR)/final.fast.spef
+
+.PHONY: paths FORCE
+
+paths: $(PATHS_DIR)/paths.rst
+
+FORCE:
+
+define paths_inputs
+	@mkdir -p $(@D)
+	@{ sha256sum $(1) && printf '%s\n' '$(2)' | sha256sum; } > $@.next
+	@if cmp -s $@.next $@; then rm -f $@.next; else mv $@.next $@; fi
+endef
+
+# The SPEFs come with the final stage's reports, so the stamp goes first.
+$(PATHS_DIR)/paths.inputs: $(LAYOUT_DIR)/final.stamp FORCE
+	$(call paths_inputs,$(PATHS_INPUTS),$(PNR) $(PYTHON) $(PATHS_RUN))
+
+$(PATHS_DIR)/paths.rst: $(PATHS_DIR)/paths.inputs
+	@rm -f $@
+	@for corner in slow fast; do \
+	  log=$(PATHS_DIR)/paths.$$corner.log; \
+	  CORNER=$$corner $(PATHS_ENV) $(PNR) scripts/path_groups.tcl > $$log 2>&1 \
+	    || { grep -h '^PATH\|^WORST\|ERROR\|Error' $$log; echo "path groups at $$corner failed, log $$log"; exit 1; }; \
+	  grep -h '^WORST' $$log; \
+	done
+	$(PYTHON) scripts/path_summary.py --slow $(PATHS_DIR)/paths.slow.rpt --fast $(PATHS_DIR)/paths.fast.rpt \
+	  --run $(PATHS_RUN) --output $@
