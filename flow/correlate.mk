@@ -14,12 +14,10 @@ PATH_COUNT       ?= 500
 PYTHON           ?= python3
 
 # Setup margins in ps that each stage must keep so that routing with
-# extraction passes, as derived by the target correlate. They cover every
-# endpoint within MARGIN_WINDOW of the worst routed slack, as if the design
-# were that much tighter. The placement margin is set by the event port
-# paths, which gain 150 to 200 ps of hold buffers after placement; paths
-# between registers need about 60 ps there.
-STAGE_MARGINS    ?= place:205 cts:45 global_route:20
+# extraction passes, as the flow uses them (flow/margins.tcl). The target
+# correlate derives what each must be over every endpoint within
+# MARGIN_WINDOW of the worst routed slack, and fails when one is short.
+STAGE_MARGINS    ?= $(shell sed -n 's/^set stage_margin(\([a-z_]*\)) *\([0-9]*\).*/\1:\2/p' flow/margins.tcl)
 MARGIN_WINDOW    ?= 200
 
 CORRELATE_ENV = TECH_TCL=$(abspath $(TECH_TCL)) FUNC_SDC=$(abspath $(FUNC_SDC)) \
@@ -28,7 +26,7 @@ CORRELATE_ENV = TECH_TCL=$(abspath $(TECH_TCL)) FUNC_SDC=$(abspath $(FUNC_SDC)) 
 ROUTED_DB     = $(CORRELATE_LAYOUT)/$(ROUTED_STAGE).odb
 STAGE_DBS     = $(foreach stage,place cts global_route,$(CORRELATE_LAYOUT)/$(stage).odb)
 
-.PHONY: fit-rc correlate FORCE
+.PHONY: fit-rc correlate correlation-doc FORCE
 
 fit-rc:    $(CORRELATE_DIR)/fit.stamp
 correlate: $(CORRELATE_DIR)/correlate.stamp
@@ -125,3 +123,22 @@ $(CORRELATE_DIR)/correlate.stamp: $(CORRELATE_DIR)/correlate.inputs
 	  --routed $(ROUTED_STAGE) --estimates $(RC_ESTIMATE) --margins '$(STAGE_MARGINS)' \
 	  --window $(MARGIN_WINDOW)
 	@cp $< $@
+
+# ------------------------------------------------------------------------------
+# Correlation document
+# ------------------------------------------------------------------------------
+
+# FIT_RUN names the run whose routed block the estimates were fitted on, and
+# CHECK_RUN the run in CORRELATE_LAYOUT. Both must be given, since neither
+# can be read from the files. The clock figures are read from the clock tree
+# log, the trim log and the routed clock report of CORRELATE_LAYOUT.
+CORRELATION_DOC ?= doc/correlation.rst
+
+correlation-doc: $(CORRELATE_DIR)/correlate.stamp
+	$(PYTHON) scripts/correlation_doc.py --estimates $(RC_ESTIMATE) \
+	  --report $(CORRELATE_DIR)/correlation.rpt --correlate-inputs $(CORRELATE_DIR)/correlate.stamp \
+	  --margins '$(STAGE_MARGINS)' --window $(MARGIN_WINDOW) \
+	  --cts flow/cts.tcl --cts-inputs $(CORRELATE_LAYOUT)/cts.inputs --cts-log $(CORRELATE_LAYOUT)/cts.log \
+	  --trim-log $(CORRELATE_LAYOUT)/clock_trim.log \
+	  --clock-report $(CORRELATE_LAYOUT)/$(ROUTED_STAGE).slow.clocks.rpt \
+	  --fit-run '$(FIT_RUN)' --check-run '$(CHECK_RUN)' --output $(CORRELATION_DOC)

@@ -5,6 +5,7 @@
 source [file join [file dirname [info script]] common.tcl]
 source [file join $root_dir scripts clock_report.tcl]
 source [file join [file dirname [info script]] latency.tcl]
+source [file join [file dirname [info script]] margins.tcl]
 set_thread_count 4
 
 # ------------------------------------------------------------------------------
@@ -39,7 +40,7 @@ set half_stage        15.0
 set rehang_limit      4
 set gate_reach        40.0
 set hold_margin       10.0
-set setup_margin      20.0
+set setup_margin      $stage_margin(cts)
 
 # One unrepeated span from the corner to the centre gave a 130 ps edge at
 # the tap; a repeater every 45 um keeps each edge near 15 ps.
@@ -48,8 +49,9 @@ set trunk_stage       45.0
 # The trunk is estimated on its layers' values, but routed with double
 # spacing it is faster: on route-2 the tap's arrival after extraction was
 # 0.90 of the estimate, while the tree below it was within 1%. The axi_clk
-# branch came out a further 9 ps early on route-2 and 16 ps on the next
-# run. The trim aims at the arrivals that extraction will give.
+# branch came out a further 5 to 16 ps early over three runs. The trim aims
+# at the arrivals that extraction is expected to give, and the trim on the
+# extracted block takes up the rest.
 set trunk_ratio       0.90
 set axi_branch_bias   12.0
 

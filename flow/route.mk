@@ -40,9 +40,9 @@ route-picture: $(ROUTE_PNG)
 # is rewritten only when one changes; the stamp keeps those a stage last
 # finished on.
 REPORT_FILES     = flow/common.tcl flow/rc_estimate.tcl flow/report.tcl scripts/clock_report.tcl $(TECH_TCL) $(FUNC_SDC)
-CTS_INPUTS       = $(REPORT_FILES) flow/cts.tcl flow/latency.tcl $(LAYOUT_DIR)/place.odb
+CTS_INPUTS       = $(REPORT_FILES) flow/cts.tcl flow/latency.tcl flow/margins.tcl $(LAYOUT_DIR)/place.odb
 CTS_SHIFT_INPUTS = $(REPORT_FILES) flow/cts_shift.tcl $(SHIFT_SDC) $(LAYOUT_DIR)/cts_func.odb
-ROUTE_INPUTS     = $(REPORT_FILES) flow/route.tcl     $(LAYOUT_DIR)/cts.odb
+ROUTE_INPUTS     = $(REPORT_FILES) flow/route.tcl flow/margins.tcl $(LAYOUT_DIR)/cts.odb
 FINISH_INPUTS    = $(REPORT_FILES) flow/finish.tcl    $(LAYOUT_DIR)/route.odb
 TRIM_INPUTS      = $(REPORT_FILES) flow/clock_trim.tcl flow/latency.tcl $(LAYOUT_DIR)/filled.odb
 ECO_INPUTS       = $(REPORT_FILES) flow/eco.tcl       $(LAYOUT_DIR)/trimmed.odb

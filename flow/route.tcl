@@ -3,6 +3,7 @@
 # ==============================================================================
 
 source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] margins.tcl]
 
 # ------------------------------------------------------------------------------
 # Design at both corners
@@ -27,7 +28,7 @@ set_dont_use $dont_use_cells
 # Settings
 # ------------------------------------------------------------------------------
 
-set setup_margin      10.0
+set setup_margin      $stage_margin(global_route)
 set hold_margin       10.0
 set near_met        -25.0
 set router_threads     8
