@@ -59,3 +59,55 @@ names  = ["s_axi_wdata[24]", "s_axi_wdata[25]", "s_axi_wdata[26]", "s_axi_wdata[
           "s_axi_wdata[28]", "s_axi_wdata[29]", "s_axi_wdata[30]", "s_axi_wdata[31]",
           "s_axi_wstrb[3]"]
 reason = "no register has a writable bit in byte 3"
+
+# Faults of the own checks
+[[fault]]
+name    = "port_on_wrong_edge"
+build   = "python3 tests/faults/move_port.py --def build/layout/place.def --port enq_valid --edge east"
+command = "make -o build/layout/place.stamp check-floorplan"
+says    = "enq_valid on the east edge, not west"
+needs   = ["build/layout/place.def"]
+
+[[fault]]
+name    = "weak_clock_trunk"
+build   = "make -f Makefile -f tests/faults/faults.mk fault-slow-clock-trunk"
+command = "make -o build/layout/final.stamp clock-check"
+says    = "The clocks miss"
+needs   = ["build/layout/final.odb"]
+
+[[fault]]
+name    = "scan_flop_bypassed"
+build   = "python3 tests/faults/scan_bypass.py --netlist build/layout/final.v --chains build/layout/scan_chains.txt --chain 3 --position 200"
+command = "make -o build/layout/place.stamp scan-shift SCAN_NETLIST=build/layout/final.v"
+says    = "scan-shift: FAIL"
+needs   = ["build/layout/final.v", "build/layout/scan_chains.txt"]
+
+[[fault]]
+name    = "phase_load_without_core_reset"
+patch   = "tests/faults/reset_x_phase_load.patch"
+command = "make reset-x"
+says    = "core-alone: 1 of 6 judged outputs unknown"
+
+[[fault]]
+name    = "axi_toggle_input_open"
+build   = "python3 tests/faults/open_pin.py --netlist build/layout/final.v --instance 'u_clkrst.axi_toggle*' --pin D"
+command = "make reset-x-netlist"
+says    = "power-up: 1 of 11 judged outputs unknown"
+needs   = ["build/layout/final.v"]
+release = true
+
+[[fault]]
+name    = "routed_cells_slvt"
+build   = "python3 tests/faults/slvt_swap.py --tech build/tech/tech.tcl --netlist build/layout/final.v --def build/layout/final.def --share 60"
+command = "make -o build/layout/final.stamp -o build/synth/qot.v vt-share"
+says    = "SLVT share over 35 % in the routed netlist"
+needs   = ["build/layout/final.v", "build/layout/final.def", "build/synth/qot.v"]
+
+[[fault]]
+name    = "estimate_capacitance_high"
+build   = "python3 tests/faults/scale_estimate.py --estimates flow/rc_estimate.tcl --factor 1.2"
+command = "make correlate"
+says    = "total capacitance error"
+needs   = ["build/layout/final.odb", "build/layout/place.odb", "build/layout/cts.odb",
+           "build/layout/global_route.odb", "build/correlate/routed_extraction.spef"]
+release = true
