@@ -227,6 +227,23 @@ vt-share: $(LAYOUT_DIR)/final.stamp $(SYNTH_NETLIST)
 	  --routed-def $(LAYOUT_DIR)/final.def --synth $(SYNTH_NETLIST) --report $(VT_REPORT)
 
 # -----------------------------------------------------------------------------
+# Static drop with a sparser feed
+# -----------------------------------------------------------------------------
+
+# The sign-off feeds each supply over every M9 strap. This run of its power
+# and drop checks feeds only every second strap of each net, with points
+# along the whole strap, to show the margin that a sparser connection leaves.
+IR_DIR    = build/ir
+IR_CONFIG = $(IR_DIR)/qot_ir_every2.toml
+
+.PHONY: ir-sparse
+
+ir-sparse: $(LAYOUT_DIR)/final.stamp
+	@python3 scripts/ir_sources.py --def $(LAYOUT_DIR)/final.def --config signoff/qot.toml \
+	  --every 2 --output $(IR_CONFIG)
+	signoff run $(IR_CONFIG) --only power,ir --out $(CI_DIR)/ir_every2
+
+# -----------------------------------------------------------------------------
 # Continuous integration
 # -----------------------------------------------------------------------------
 
@@ -255,7 +272,7 @@ early-check: $(LAYOUT_DIR)/place.stamp
 
 # Rebuilds the block to GDS and runs the sign-off and the project's own checks.
 # A failing own check does not stop the others; the target fails at the end.
-OWN_CHECKS = check-floorplan clock-check scan-shift reset-x reset-x-netlist vt-share paths correlate
+OWN_CHECKS = check-floorplan clock-check scan-shift reset-x reset-x-netlist vt-share paths correlate ir-sparse
 
 # Name of the run under which the own checks' figures go to runs/figures.csv
 RUN_NAME ?= signoff

@@ -5,6 +5,7 @@
 
 import argparse
 import csv
+import json
 import re
 import sys
 from pathlib import Path
@@ -35,12 +36,23 @@ def match(pattern, text, source):
 def synthesis(build):
     source = f"{build}/synth/cells_by_unit.rpt"
     total = match(r"^total\s+-\s+(\d+)\s+(\d+)\s+(\d+)\s+([\d.]+)", read(source), source)
-    cells = int(total.group(1))
-    slvt = int(total.group(3))
-    return [
-        ("synth_cells", cells, source),
-        ("slvt_share_pct", round(100.0 * slvt / cells, 2), source),
-    ]
+    return [("synth_cells", int(total.group(1)), source)]
+
+
+# SLVT share over logic cells, taps, fill and tie cells left out
+def flavours(build):
+    source = f"{build}/layout/vt_share.rpt"
+    text = read(source)
+    return [(name, float(match(rf"^FIGURE {name} ([\d.]+)$", text, source).group(1)), source)
+            for name in ("slvt_share_synth_pct", "slvt_share_routed_pct")]
+
+
+def drop(build):
+    source = f"{build}/signoff/ir_every2/report.json"
+    figures = json.loads(read(source)).get("figures", {})
+    if "ir_drop_pct" not in figures:
+        raise Missing(f"{source}: no ir_drop_pct")
+    return [("ir_drop_every_second_strap_pct", round(figures["ir_drop_pct"], 3), source)]
 
 
 def placement(build):
@@ -97,7 +109,7 @@ def main():
 
     try:
         figures = []
-        for collect in (synthesis, placement, clocks, correlation):
+        for collect in (synthesis, flavours, placement, clocks, correlation, drop):
             figures += collect(arguments.build)
     except Missing as fault:
         print(f"collect_figures: FAIL: {fault}")
