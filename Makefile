@@ -274,8 +274,10 @@ early-check: $(LAYOUT_DIR)/place.stamp
 # A failing own check does not stop the others; the target fails at the end.
 OWN_CHECKS = check-floorplan clock-check scan-shift reset-x reset-x-netlist vt-share paths correlate ir-sparse
 
-# Name of the run under which the own checks' figures go to runs/figures.csv
-RUN_NAME ?= signoff
+# Name of the run under which the own checks' figures go to runs/figures.csv,
+# and options of the sign-off run, such as --record
+RUN_NAME      ?= signoff
+SIGNOFF_FLAGS ?=
 
 .PHONY: signoff
 
@@ -284,7 +286,7 @@ signoff: gds
 	  $(MAKE) --no-print-directory $$check SCAN_NETLIST=$(LAYOUT_DIR)/final.v || failed="$$failed $$check"; \
 	done; \
 	python3 scripts/collect_figures.py --run $(RUN_NAME) || failed="$$failed figures"; \
-	signoff run signoff/qot.toml --out $(CI_DIR)/qot || failed="$$failed signoff"; \
+	signoff run signoff/qot.toml $(SIGNOFF_FLAGS) --out $(CI_DIR)/qot || failed="$$failed signoff"; \
 	test -z "$$failed" || { echo "signoff: failed:$$failed"; exit 1; }
 
 # -----------------------------------------------------------------------------
