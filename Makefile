@@ -74,6 +74,7 @@ include flow/route.mk
 include flow/correlate.mk
 include flow/views.mk
 include flow/paths.mk
+include flow/integration.mk
 include tools/checks.mk
 
 .PHONY: all tech synth equiv lint bench FORCE

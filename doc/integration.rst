@@ -5,221 +5,361 @@ qot integration notes
 1 Block
 =======
 
-``qot`` is a flat ASAP7 block of about 49,000 cells and nine SRAM macros that
-tracks per-flow queue occupancy for one 400G egress port. It takes enqueue
-events from the buffer manager on its west edge and dequeue events from the
-egress scheduler on its east edge. It sends snapshots of its largest occupants
-on a 64-bit telemetry stream and raises ``irq`` from its north edge, and it is
-configured over AXI4-Lite. Port timing, the register map and the behaviour at
-every port are specified in the qot interface specification. These notes cover
-what the chip must provide and connect.
+``qot`` is a flat ASAP7 block with nine SRAM macros that tracks per-flow queue
+occupancy for one 400G egress port. It has one clock pin, takes enqueue events
+on its west edge and dequeue events on its east edge, and has its AXI4-Lite
+register port, telemetry stream and interrupt on its north edge. The behaviour
+at every port and the register map are specified in the qot interface
+specification. These notes give what the chip needs to place, connect, clock,
+reset and supply the block.
 
-2 Clocks
+The tables of sections 2, 3, 4, 7, 8 and 9 are generated from the routed block,
+its functional constraints, its clock reports and the sign-off run that the
+power and drop tables name, which was made on the same layout and constraints.
+
+2 Outline and pins
+==================
+
+The outline is a rectangle with its origin at the lower-left corner of the
+die. Its size and the placement rows of the core are given below.
+
+.. include:: integration_tables.rst
+   :start-after: .. begin outline
+   :end-before: .. end outline
+
+Every signal pin is one shape on the die edge. The pins are listed below by
+edge, with each bus in one row that gives the range of its bits' positions
+along the edge. The position of every bit is in the abstract LEF.
+
+.. include:: integration_tables.rst
+   :start-after: .. begin pins
+   :end-before: .. end pins
+
+The south-west corner holds only ``clk`` and ``rst_n``, so that the chip can
+bring its clock to the pin without crossing other pins.
+
+3 Port budgets
+==============
+
+Every port is timed in the functional mode against the budgets below, which
+the functional constraints set. An input delay is the part of the cycle that
+the chip uses before the block's capturing edge, and an output delay the part
+that the chip needs after the block's launching edge. Both count from the
+clock as it arrives at the block's registers on average, not from the ``clk``
+pin (section 4.1). The chip's own flops on these paths must therefore be
+clocked in step with the block's registers, which see the clock one insertion
+delay (section 4.3) after the pin.
+
+.. include:: integration_tables.rst
+   :start-after: .. begin budgets
+   :end-before: .. end budgets
+
+The reset pins are asynchronous and are bounded only by a maximum delay to
+their synchronizers. ``scan_en`` and ``test_mode`` are held low in the
+functional mode, and the chip must hold them low outside scan test. In scan
+shift every port has the budget that the qot interface specification gives
+in section 2, against ``scan_clk`` on ``clk``.
+
+The AXI ports are timed against ``axi_clk``, which the block makes from
+``core_clk`` and which never leaves it. An AXI master on the chip's core clock
+uses ``axi_phase`` as its clock enable, as the qot interface specification
+describes in section 3.
+
+4 Clocks
 ========
 
-The block has one clock pin, ``clk``, and three clocks defined on it. None of
-them is asynchronous to another. They are listed below.
+4.1 Definitions
+---------------
+
+The functional constraints define the clocks below. None of them is
+asynchronous to another, and the chip provides only the core clock, on
+``clk``.
+
+.. include:: integration_tables.rst
+   :start-after: .. begin clocks
+   :end-before: .. end clocks
+
+The block was closed with the uncertainty and variation below, at the slow and
+fast corners with extracted parasitics.
+
+.. include:: integration_tables.rst
+   :start-after: .. begin settings
+   :end-before: .. end settings
+
+4.2 Clock entry
+---------------
+
+The clock enters at the ``clk`` pin on the south edge near the south-west
+corner. A trunk of strong buffers carries it from there to the centre of the
+register mass, where the tree starts. The trunk of the routed block is listed
+below stage by stage, with the routed length of each driven net by layer.
+
+.. include:: integration_tables.rst
+   :start-after: .. begin trunk
+   :end-before: .. end trunk
+
+4.3 Insertion delay and skew
+----------------------------
+
+The insertion delay counts from the ``clk`` pin to the clock pins of the
+registers and macros. The arrivals of the routed block with extracted
+parasitics are given below for both corners. Skew is the spread of the
+arrivals without derates, and skew with OCV is the latest late-derated arrival
+less the earliest early-derated one. The target and the verdict apply at the
+slow corner only.
+
+.. include:: integration_tables.rst
+   :start-after: .. begin insertion
+   :end-before: .. end insertion
+
+5 Resets
+========
+
+The block has one asynchronous, active-low reset pin for each domain. Each pin
+passes its own two-flop synchronizer on ``core_clk``, and the block holds a
+copy of each synchronized reset for one more cycle. The pins and what the chip
+must give them are listed below. The rules are those of the qot interface
+specification, section 13, where *E*, *D*, *F*, *R1* and *R2* are defined.
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 26 16 16 28
+   :widths: 14 22 24 24 16
 
-   * - Clock
-     - Defined on
-     - Period
-     - Insertion
-     - Mode
-   * - ``core_clk``
-     - port ``clk``
-     - 1176 ps
-     - 350 ps
-     - func
-   * - ``axi_clk``
-     - output pin of the divider's clock gate, edges 1, 2, 5 of ``core_clk``
-     - 2352 ps
-     - 420 ps
-     - func
-   * - ``scan_clk``
-     - port ``clk``
-     - 10 ns
-     -
-     - shift
+   * - Pin
+     - Domain
+     - Assertion seen inside
+     - Release seen inside
+     - Minimum low time
+   * - ``rst_n``
+     - core: tracking state, counters, ``IRQ_STATUS``, telemetry
+     - ``core_reset`` asserts at edge *E*, two or three core edges after the
+       pin falls
+     - ``core_reset`` falls two or three core edges after the pin rises, and
+       cycle *D* is the first cycle in which it is low
+     - three core edges with ``test_mode`` low
+   * - ``s_axi_aresetn``
+     - register: AXI slave, ``CTRL``, ``IRQ_ENABLE``, ``THRESHOLD[q]``
+     - ``axi_reset_sync`` asserts two or three core edges after the pin
+       falls
+     - cycle *F* is the first core cycle in which ``axi_reset_sync`` is low
+       again
+     - two ``axi_clk`` rising edges, and three core edges with ``test_mode``
+       low
 
-The chip brings the core clock to the south-west corner of the block from its
-spine. The insertion delays count from the ``clk`` pin to the sinks, and the
-skew inside the block is at most 80 ps over every sink of a clock. ``axi_clk``
-is made inside the block and never leaves it, so the chip provides no second
-clock.
+The table below gives what the block does when each pin is asserted alone and
+when both are.
 
-3 Register clock phase
-======================
+.. list-table::
+   :header-rows: 1
+   :widths: 12 30 30 28
 
-The AXI4-Lite master runs on the core clock and uses ``axi_phase`` as its clock
-enable. It samples the AXI outputs of the block and changes its own AXI outputs
-only at core edges that end a cycle in which ``axi_phase`` is high. Its paths
-then have the 1180 ps that the block leaves outside on each side of the
-``axi_clk`` period. ``axi_phase`` itself is a core-clock output with a 470 ps
-budget.
+   * - Case
+     - At the assertion
+     - While asserted
+     - At and after the release
+   * - ``rst_n`` alone
+     - ``enq_ready``, ``deq_ready`` and ``tlm_valid`` fall at *E*. Transfers
+       taken from the pin's fall up to *E* leave no trace in the tracking
+       state. Telemetry words taken before *E* are valid words, and a packet
+       cut at *E* ends without ``tlm_last``.
+     - The table, list, totals, counters, ``IRQ_STATUS``, ring and its
+       pointers, shadow, time stamp, group buffer, pipeline and refresh
+       pointer are cleared. Core registers read 0 and ``irq`` is low.
+       ``CTRL``, ``IRQ_ENABLE`` and ``THRESHOLD[q]`` keep their values and can
+       be written, and the AXI slave works throughout.
+     - From cycle *D* the block writes every table row to zero, all eight
+       banks at once, in 128 cycles with ready low. Operational cycle 0 is
+       *D* + 128, and an event presented in it is taken. ``axi_phase`` is low
+       in cycle *F* + 1 (*F* = *D*), which can delay one ``axi_clk`` edge by
+       one core cycle.
+   * - ``s_axi_aresetn`` alone
+     - At *R1*, the first ``axi_clk`` edge with ``axi_reset`` asserted,
+       ``s_axi_awready``, ``s_axi_wready``, ``s_axi_arready``, ``s_axi_bvalid``
+       and ``s_axi_rvalid`` fall. A response whose handshake completes at *R1*
+       is delivered and one still pending is withdrawn. Every request taken up
+       to *R1* is performed.
+     - No request is taken and every AXI ready and valid is low. At *R2*
+       ``CTRL`` returns to 1, ``IRQ_ENABLE`` to 0 and every ``THRESHOLD[q]``
+       to 0xFF_FFFF, overriding a write taken at *R1*, and ``irq`` falls one
+       core cycle later. Tracking runs on with the new values.
+     - ``axi_phase`` is low in cycle *F* + 1, which can delay one ``axi_clk``
+       edge by one core cycle. A two-bit stretch keeps ``axi_reset`` asserted
+       over the next two ``axi_clk`` rising edges, in cycles *F* + 3 and
+       *F* + 5 when no other release intervenes. The slave is then idle, and a
+       request presented in the first ``axi_clk`` cycle after is taken at a
+       later edge.
+   * - both
+     - The pins are independent, and either may be asserted while the other
+       is active. Each domain behaves as in its own row.
+     - Tracking is held in reset and the configuration registers return to
+       their reset values.
+     - Each release delays the next ``axi_clk`` edge by at most one core
+       cycle, and two releases in successive cycles delay it by two. Two
+       ``axi_clk`` edges are never less than two core cycles apart, so a
+       master that follows ``axi_phase`` or ``axi_clk`` loses no cycle.
 
-The phase is fixed by the register reset. ``axi_phase`` can stay low for one
-extra core cycle at the start of a register reset, and is otherwise strictly
-alternating, so a master that follows it never sees two ``axi_clk`` edges less
-than two core cycles apart. The divider has no reset of its own, so
-``axi_phase`` is unknown in a four-state simulation until the first register
-reset. The divider takes its phase in the first cycle in which the
-synchronized register reset is seen asserted, so a gate-level simulation must
-hold ``s_axi_aresetn`` high for at least one clock edge before asserting it. A
-netlist held in register reset from time zero keeps ``axi_phase`` unknown.
+At power-up, and after every scan test, both pins must have been asserted and
+released before the first event is presented, because tracking reads ``CTRL``
+and ``THRESHOLD[q]`` of the register domain. A domain whose pin stays high from
+power-up is never reset and its outputs stay unknown. Either release gives the
+``axi_clk`` divider its phase. In a four-state simulation with a pin held low
+from time zero, ``axi_phase`` is unknown until cycle *F* + 1 of the first
+release and the register domain until *F* + 3.
 
-4 Resets
-========
-
-``rst_n`` resets the core domain and ``s_axi_aresetn`` the register domain.
-Both are asynchronous and active low, and each is synchronized inside the block
-by two flops on ``core_clk``. The constraints bound each pin's path to its
-synchronizer by a maximum delay of 1176 ps and exclude it from hold checks. The
-chip may assert and release either reset at any time, and should hold a reset
-low for at least two core cycles so that the synchronizer sees it. The register
-reset is stretched inside the block to two ``axi_clk`` edges.
-
-Both resets must be asserted after power-up and after every scan test, because
-both leave flops in an unknown state, the ``axi_clk`` divider included. The
-configuration registers survive a core reset, so software can write thresholds
-while the core is held in reset. A core reset keeps the event ports' ready low
-for the reset and 128 cycles of table clearing after it.
-
-5 Event ports and the order checker
-===================================
+6 Event order
+=============
 
 The buffer manager and the scheduler must keep the event-order rule of the qot
-interface specification (section 4.2). A packet's dequeue must not be
-presented until its enqueue has been accepted, also across a core reset. The
-checker ``qot_event_order_check`` (``tb/qot_event_order_check.sv``) asserts the
-rule at the ports. Its ports carry the names of the block's event ports, so it
-can be bound to every instance, for example in a chip testbench:
+interface specification, section 4.2. A packet's dequeue must not be presented
+on the dequeue port until its enqueue has been accepted on the enqueue port,
+also across a core reset, and an enqueue and the dequeue of the same packet in
+one cycle break the rule. The block does not detect a broken rule, which
+leaves wrong counts in its table and totals.
+
+The checker ``qot_event_order_check`` in ``tb/qot_event_order_check.sv``
+asserts the rule at the block's ports in simulation. Its ports carry the names
+and widths of the block's ``clk`` and event ports, so one bind statement in the
+chip testbench attaches it to every instance of ``qot``:
 
 .. code-block:: systemverilog
 
    bind qot qot_event_order_check event_order_check (.*);
 
-The checker keeps every accepted enqueue as {flow, queue, length} until a
-dequeue of the same three values is taken. It reports a violation in every
-cycle in which a dequeue is presented with no such enqueue accepted in an
-earlier cycle. It is never reset, because the packets stay in the buffer across
-a core reset of the block. A packet is known to it only by flow, queue and
-length, so it cannot tell apart two waiting packets of one flow with equal
-lengths.
+The checker samples the ports at the falling edge of ``clk``, so a gate-level
+chip testbench must have them settled by the middle of the cycle. It keeps
+every accepted enqueue as {flow, queue, length} until a dequeue of the same
+three values is taken. In every cycle in which a dequeue is presented with no
+such enqueue waiting, it prints a line that starts with ``ERROR event order``
+and counts one in its variable ``violations``. The assertion's own action
+replaces the simulator's error, so the chip testbench must check that
+``violations`` is 0 at the end of every test, through the instance path
+``<qot instance>.event_order_check.violations``.
 
-6 Telemetry and interrupt
-=========================
+The checker is never reset, because the packets stay in the buffer across a
+core reset. It knows a packet only by flow, queue and length, so it cannot
+tell apart two waiting packets with equal values and checks a necessary
+condition of the rule only.
 
-The telemetry receiver takes packets of ``LIST_DEPTH`` + 1 words, a header
-with bit 63 set followed by the entry words, with ``tlm_last`` on the last
-word. It may hold ``tlm_ready`` low for any time. The block then keeps up to
-ten snapshots in its ring and drops later crossings, which it counts in
-``SNAPSHOTS_DROPPED``. A core reset can cut a packet, which then ends without
-``tlm_last``, and the receiver resynchronizes on the next header. Event traffic
-never waits for telemetry.
+7 Physical integration
+======================
 
-``irq`` is an active-high level from a core-domain flop. It is the OR of the
-enabled ``IRQ_STATUS`` bits and falls one core cycle after software clears
-them.
+7.1 Supply pins
+---------------
 
-7 Scan
-======
+The block's supply pins are its M9 straps, VDD and VSS, which run north to
+south over the whole core. They are listed below. The chip's grid must connect
+every strap of both nets with its own vias, because the sign-off computes the
+static drop with every strap as an ideal source (section 9).
 
-Every flop is a scan flop, in 16 chains between ``scan_in[15:0]`` and
-``scan_out[15:0]``. In shift mode ``scan_en`` and ``test_mode`` are 1 and
-``scan_clk`` runs at 100 MHz on ``clk``. ``test_mode`` opens every clock gate
-and bypasses the reset synchronizers, so the reset pins reach the flops
-directly. In functional mode both are held at 0.
+.. include:: integration_tables.rst
+   :start-after: .. begin supply
+   :end-before: .. end supply
 
-The RTL has no scan logic and ties ``scan_out`` to 0. The chains are stitched
-by location in the layout, so their order and lengths are known only from the
-routed netlist. The ASAP7 scan flops
-have an inverted output only, so data inverts at every stage of a chain and a
-pattern must follow each chain's parity.
+7.2 Layers
+----------
 
-8 Pins
-======
+The block's own grid, from the cell rails up to the M9 straps, is given below.
 
-The pins stand on the edges below. The constraints drive every input through a
-``BUFx4_ASAP7_75t_L`` and load every output with 10 fF.
+.. include:: integration_tables.rst
+   :start-after: .. begin grid
+   :end-before: .. end grid
 
-.. list-table::
-   :header-rows: 1
+Signals route on M2 to M7, and M1 carries only the cells' rails and pin
+access. M8 and M9 carry the supply grid alone. The routed signal wire of each
+layer is given below.
 
-   * - Edge
-     - Layer
-     - Pins
-   * - south, west end
-     - M5
-     - ``clk``, ``rst_n``
-   * - west
-     - M4
-     - ``enq_*``
-   * - east
-     - M4
-     - ``deq_*``
-   * - north
-     - M5
-     - ``s_axi_*``, ``s_axi_aresetn``, ``axi_phase``, ``tlm_*``, ``irq``
-   * - south
-     - M5
-     - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+.. include:: integration_tables.rst
+   :start-after: .. begin layers
+   :end-before: .. end layers
 
-The die measures about 183.4 by 132.3 um, and the first placed netlist fixes
-the final outline.
+7.3 Keep-outs
+-------------
 
-9 Macros
-========
+The abstract LEF obstructs every layer from M1 to M9 over the whole outline,
+so the chip routes nothing across the block and reaches it only at its pins.
+The keep-outs inside the block are listed below for reference, and the chip
+sees none of them.
 
-The block holds nine SRAM macros from the ASAP7 kit, listed below. Their
-Liberty models are typical only, so their timing and power figures are
-estimates. Each macro clock is gated by its access inside the block.
+.. include:: integration_tables.rst
+   :start-after: .. begin keepouts
+   :end-before: .. end keepouts
 
-.. list-table::
-   :header-rows: 1
+8 Power
+=======
 
-   * - Macro
-     - Count
-     - Size (um)
-     - Use
-   * - ``fakeregfile_128x64``
-     - 8
-     - 8.36 x 33.60
-     - counter table, one bank of 128 rows each
-   * - ``fakeram_256x64``
-     - 1
-     - 16.72 x 42.00
-     - snapshot ring of ten slots
+The sign-off computes the power of the routed block at the typical corner
+from the switching activity of one testbench run over its whole length. The
+run is ``test=workload``, which drives both event ports with sustained,
+uniformly hashed traffic (the qot block specification, section 11.2). The
+figures are listed below.
 
-The simulation models in ``sim/`` are the project's own, with exactly the pins
-of the macros' abstracts, because the kit's models have other ports.
+.. include:: integration_tables.rst
+   :start-after: .. begin power
+   :end-before: .. end power
 
-10 Power
-========
+The activity comes from a simulation without cell delays, so glitch power is
+not included. Each macro counts with the power that the qot block
+specification states for it (section 9.4), which the sign-off does not split
+into internal, switching and leakage power, and with the internal power of its
+clock pins from its typical-only Liberty model. The power figures are
+therefore estimates.
 
-The block's supply pins are its M9 straps, VDD and VSS, running north to south
-across the whole block at a pitch of 21.6 um per pair. The chip's grid connects
-to them with its own vias. Signals never route above M7.
+9 Static drop
+=============
 
-The block's grid keeps the static drop within 2% of the supply on each rail,
-measured from the M9 pins. In the chip the drop of the chip's own grid down to
-those pins adds to it, so the chip must share its drop limit between the two
-levels and budget its own part separately.
+The sign-off computes the static drop of each rail from the power of section
+8, with the supplies as ideal sources on the M9 straps. A second run of the
+same power and drop checks feeds each net only at every second strap, to show
+the margin that remains with half the connections. It is made by
+``make ir-sparse``. Both are listed below.
 
-The sign-off power counts 1.5 mW for each table macro and 2 mW for the ring,
-plus the internal power of their clock pins, 1.345 pJ for each edge. Ungated,
-the clock pins would add 4.6 mW for each table macro and 2.3 mW for the ring.
-With the clocks gated by access, the table macros take about 1 mW each under
-full traffic. These are estimates from the typical-only models.
+.. include:: integration_tables.rst
+   :start-after: .. begin drop
+   :end-before: .. end drop
 
-11 Hand-off
+Only the feed at every strap is signed off, so the chip must connect every
+strap (section 7.1). The drop of the chip's own grid down to the straps adds to
+the block's, so the chip must share the drop limit between the two levels. The
+drop rests on the estimated power and is an estimate too.
+
+10 Hand-off
 ===========
 
-The hand-off holds the GDS, the LEF abstract, Liberty timing views at the slow
-and fast corners, the netlist, the SPEF and the SDC by mode, all built by the
-repository's Makefile from the routed block. The SDC defines ``axi_clk`` on the
-divider's clock gate inside the block, so a chip-level analysis that reads the
-netlist finds it without further constraints.
+The views below are built from the routed block by ``make views`` into
+``build/views``. The macros have typical-only Liberty models, so every figure
+that rests on them is an estimate, in particular the timing of paths through
+the macros at the slow and fast corners, their power and the static drop.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 26 54
+
+   * - View
+     - File
+     - Content
+   * - Layout
+     - ``qot.gds``
+     - The routed block merged with the cells' layouts. The kit has no layout
+       for the two macro masters, so their cells are empty.
+   * - Abstract
+     - ``qot.lef``
+     - Outline, pins and the obstruction of every occupied layer (section
+       7.3).
+   * - Timing models
+     - ``qot_slow.lib``, ``qot_typical.lib``, ``qot_fast.lib``
+     - One Liberty model for each corner, written from the functional
+       constraints without their driving cell. ``scan_en`` and ``test_mode``
+       have no arcs, because the functional mode holds them.
+   * - Netlist
+     - ``qot.v``
+     - The routed netlist without the cells that have no signal pins (fill,
+       decap and tap cells).
+   * - Parasitics
+     - ``qot_slow.spef``, ``qot_typical.spef``, ``qot_fast.spef``
+     - One SPEF for each corner. The kit's extraction rules hold one model,
+       so the three carry the same values.
+   * - Constraints
+     - ``qot_func.sdc``, ``qot_shift.sdc``
+     - The functional and scan shift constraints, written flat for the routed
+       netlist. ``axi_clk`` is defined on the divider's clock gate inside the
+       block, so a chip analysis that reads the netlist finds it.

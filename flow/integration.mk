@@ -1,0 +1,35 @@
+# ==============================================================================
+# integration.mk : generated tables of the integration notes
+# ==============================================================================
+
+# RUN_NAME names the sign-off run that the tables cite, as in the run table.
+# MACRO_LEFS comes from the technology set-up (build/tech/tech.mk), and
+# IR_CONFIG is the configuration that the target ir-sparse wrote.
+
+LAYOUT_DIR         ?= build/layout
+SIGNOFF_RUN_DIR    ?= build/signoff/qot
+IR_SPARSE_DIR      ?= build/signoff/ir_every2
+IR_CONFIG          ?= build/ir/qot_ir_every2.toml
+FUNC_SDC           ?= constraints/qot_func.sdc
+INTEGRATION_TABLES ?= doc/integration_tables.rst
+PYTHON             ?= python3
+
+.PHONY: integration-doc
+
+# No prerequisites on the layout or the reports, so that make never rebuilds
+# the block for a document; the script fails when one of them is missing.
+integration-doc:
+	@test -n "$(strip $(RUN_NAME))" \
+	  || { echo "integration-doc: set RUN_NAME to the sign-off run that the tables cite"; exit 1; }
+	$(PYTHON) scripts/integration_tables.py \
+	  --def           $(LAYOUT_DIR)/final.def \
+	  --sdc           $(FUNC_SDC) \
+	  --slow-clocks   $(LAYOUT_DIR)/final.slow.clocks.rpt \
+	  --fast-clocks   $(LAYOUT_DIR)/final.fast.clocks.rpt \
+	  --signoff       $(SIGNOFF_RUN_DIR)/report.json \
+	  --sparse        $(IR_SPARSE_DIR)/report.json \
+	  --sparse-config $(IR_CONFIG) \
+	  --macro-lef     $(MACRO_LEFS) \
+	  --settings      flow/common.tcl \
+	  --run           $(RUN_NAME) \
+	  --output        $(INTEGRATION_TABLES)
