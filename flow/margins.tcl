@@ -8,5 +8,5 @@
 # margins. Placement has no timing repair, and its margin is only stated:
 # the repair after the tree makes up what placement lacks.
 set stage_margin(place)         205.0
-set stage_margin(cts)            45.0
+set stage_margin(cts)            65.0
 set stage_margin(global_route)   25.0
