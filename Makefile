@@ -284,7 +284,8 @@ SIGNOFF_FLAGS ?=
 
 signoff: gds
 	@failed=""; for check in $(OWN_CHECKS); do \
-	  $(MAKE) --no-print-directory $$check SCAN_NETLIST=$(LAYOUT_DIR)/final.v || failed="$$failed $$check"; \
+	  $(MAKE) --no-print-directory $$check SCAN_NETLIST=$(LAYOUT_DIR)/final.v PATHS_RUN=$(RUN_NAME) \
+	    || failed="$$failed $$check"; \
 	done; \
 	python3 scripts/collect_figures.py --run $(RUN_NAME) || failed="$$failed figures"; \
 	signoff run signoff/qot.toml $(SIGNOFF_FLAGS) --out $(CI_DIR)/qot || failed="$$failed signoff"; \

@@ -315,10 +315,15 @@ of 0.054 um by 424 rows of 0.27 um, a core of 161.568 by 114.480 um
 every side for pins, which gives 165.888 by 118.800 um. The first placement
 (run place-1) fills the core to 52.9%.
 
-The floorplan stage repeats this derivation from every synthesized netlist.
 The netlist of run synth-3, with the reset bypass kept as written, has
 5,434 um2 of cells, which gives a core of 157.68 by 114.48 um (1.38:1) on a
-die of 162.00 by 118.80 um, filled to 52.9% at placement (run route-2).
+die of 162.00 by 118.80 um, filled to 52.9% at placement (run route-2). That
+outline was frozen with the RTL, and its die of 19,246 um2 is a goal of the
+specification (at most 19,250 um2). The floorplan stage takes it as given and
+repeats the derivation only as a check: the frozen core must give 53%, within
+one point, for the netlist at hand, or the stage stops. The floorplan check
+compares the die with the frozen outline and the placed utilization with 53%
+within one point.
 
 The outline of 177.984 by 126.900 um planned before synthesis rested on an
 estimate of 9,000 um2 of cells, where the synthesized cells with their
@@ -567,8 +572,22 @@ refresh uses free lanes only and costs no cycle.
 
 Insertion delay is 350 ps on ``core_clk`` and 420 ps on ``axi_clk``. Skew is
 at most 80 ps over every sink of a clock, the macro clock pins behind their
-clock gates included, so no macro gets an early tap. SLVT cells make up at most
-35% of the cells, and LVT cells are unrestricted.
+clock gates included, so no macro gets an early tap. The ports are timed
+against each clock's mean arrival, so a chip that balances its spine to the
+targets clocks the outside registers at those times. The clock report judges
+each clock at SS after extraction: its mean arrival within 10 ps of the
+target, every sink's arrival without derates within 40 ps of it, and skew
+with OCV of at most 80 ps.
+
+The clock tree stage trims the insertion delay on the arrivals that
+extraction is expected to give, since the trunk, routed with double spacing,
+arrives at 0.90 of its estimate. A trim stage on the extracted routed block
+then swaps trunk and ``axi_clk`` tree buffers between their L and SL twins,
+which share footprint and pins, until each mean is within 2 ps of its target.
+
+SLVT cells make up at most 35% of the cells, and LVT cells are unrestricted.
+The share is counted over the logic cells of the final routed netlist, taps,
+fill, decap and tie cells apart, and also at synthesis.
 
 9.4 Macro power
 ---------------
@@ -717,9 +736,14 @@ runs are listed below.
      - every case of ``tests/cases/``, each from a core reset, against the
        words that the model wrote
 
-An elaboration at ``LIST_DEPTH`` 25 must fail. A four-state simulation checks
-that no control output is unknown after reset, and a scan shift simulation
-passes data through every chain.
+An elaboration at ``LIST_DEPTH`` 25 must fail. A four-state simulation of the
+RTL and of the routed netlist checks that no control output is unknown after
+reset in four sequences: both pins low from time zero, each pin alone low from
+time zero with the other high, and a pulse after a released start. In the
+one-pin sequences only the outputs of the reset domain and ``axi_phase`` are
+judged, since the other domain is never reset. Each sequence is run again from
+random two-state start states, whose traces must equal the four-state run's.
+A scan shift simulation passes data through every chain.
 
 12 Sign-off
 ===========
