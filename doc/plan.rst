@@ -583,7 +583,8 @@ The clock tree stage trims the insertion delay on the arrivals that
 extraction is expected to give, since the trunk, routed with double spacing,
 arrives at 0.90 of its estimate. A trim stage on the extracted routed block
 then swaps trunk and ``axi_clk`` tree buffers between their L and SL twins,
-which share footprint and pins, until each mean is within 2 ps of its target.
+which share footprint and pins, to bring each mean as close to its target as
+the swaps allow. The routed wires stay as they are.
 
 SLVT cells make up at most 35% of the cells, and LVT cells are unrestricted.
 The share is counted over the logic cells of the final routed netlist, taps,
