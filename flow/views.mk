@@ -3,7 +3,8 @@
 # ==============================================================================
 
 # PNR runs the place and route tool on a Tcl script and exits (tools/tools.mk).
-# The checks read the views back in OpenROAD and OpenSTA.
+# The checks read the views back in OpenROAD and OpenSTA, and the routed
+# block's port timing in the place and route tool.
 
 VIEWS_DIR     ?= build/views
 VIEWS_RUN      = $(VIEWS_DIR)/run
@@ -18,12 +19,18 @@ STA           ?= sta
 # have no arc on them.
 UNTIMED_PORTS := scan_en test_mode
 
+# Checks in the order they run; each routed_ check writes the port figures
+# that the model_ check of its corner compares.
+VIEW_CHECKS ?= abstract netlist shift $(addprefix parasitics_,$(VIEW_CORNERS)) \
+               $(foreach corner,$(VIEW_CORNERS),routed_$(corner) model_$(corner))
+
 VIEWS_ENV = TECH_TCL=$(abspath $(TECH_TCL)) LAYOUT_DIR=$(abspath $(LAYOUT_DIR)) \
             FUNC_SDC=$(abspath $(FUNC_SDC)) SHIFT_SDC=$(abspath $(SHIFT_SDC)) \
             MODEL_SDC=$(abspath $(MODEL_SDC)) PORT_LIST=$(abspath $(PORT_LIST)) \
-            VIEWS_DIR=$(abspath $(VIEWS_DIR)) UNTIMED_PORTS='$(UNTIMED_PORTS)'
+            VIEWS_DIR=$(abspath $(VIEWS_DIR)) RUN_DIR=$(abspath $(VIEWS_RUN)) \
+            UNTIMED_PORTS='$(UNTIMED_PORTS)' VIEW_CORNERS='$(VIEW_CORNERS)'
 
-.PHONY: views FORCE
+.PHONY: views views-check FORCE
 
 views: $(VIEWS_DIR)/views.stamp
 
@@ -34,7 +41,8 @@ FORCE:
 # ------------------------------------------------------------------------------
 
 VIEWS_INPUTS = flow/common.tcl flow/views.tcl flow/views_check.tcl $(TECH_TCL) \
-               $(FUNC_SDC) $(SHIFT_SDC) $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.gds
+               $(FUNC_SDC) $(SHIFT_SDC) $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.def \
+               $(LAYOUT_DIR)/final.gds
 
 define views_inputs
 	@mkdir -p $(@D)
@@ -76,23 +84,32 @@ endef
 # Every check runs; the target fails at the end if one failed.
 define view_checks
 	@failed=""; \
-	for check in abstract $(VIEW_CORNERS) shift; do \
+	for check in $(VIEW_CHECKS); do \
 	  log=$(VIEWS_RUN)/check_$$check.log; start=$$(date +%s); \
-	  reader="$(STA) -threads $(THREADS)"; \
-	  test $$check != abstract || reader="$(OPENROAD) -threads $(THREADS)"; \
-	  CHECK=$$check $(VIEWS_ENV) $$reader -no_init -no_splash -exit flow/views_check.tcl \
-	    > $$log 2>&1 || failed="$$failed $$check"; \
+	  case $$check in \
+	    abstract) reader="$(OPENROAD) -threads $(THREADS) -no_init -no_splash -exit" ;; \
+	    routed_*) reader="$(PNR)" ;; \
+	    *)        reader="$(STA) -threads $(THREADS) -no_init -no_splash -exit" ;; \
+	  esac; \
+	  CHECK=$$check $(VIEWS_ENV) $$reader flow/views_check.tcl > $$log 2>&1 || failed="$$failed $$check"; \
 	  echo "view check $$check: $$(( $$(date +%s) - start )) s, log $$log"; \
-	  grep -h '^  fault\|^Abstract\|^Netlist\|^Parasitics\|^Timing model\|^Constraints\|^View check' \
+	  grep -h '^  fault\|^Abstract\|^Netlist\|^Parasitics\|^Constraints\|^Routed port\|^Timing model\|^View check' \
 	    $$log | sed 's/^/  /' || true; \
 	done; \
 	test -z "$$failed" || { echo "views: failed checks:$$failed"; exit 1; }
 endef
 
 $(VIEWS_DIR)/views.stamp: $(VIEWS_DIR)/views.inputs
-	@rm -f $@
+	@rm -f $@ $(VIEWS_DIR)/manifest.rst
 	$(call model_constraints)
 	$(call view_sessions)
 	@cp $(LAYOUT_DIR)/final.gds $(VIEWS_DIR)/$(TOP).gds
 	$(call view_checks)
+	@SESSION=manifest $(VIEWS_ENV) $(PNR) flow/views.tcl > $(VIEWS_RUN)/manifest.log 2>&1 \
+	  || { tail -n 20 $(VIEWS_RUN)/manifest.log; echo "views, manifest failed"; exit 1; }
+	@echo "views: $(VIEWS_DIR)/manifest.rst"
 	@cp $< $@
+
+# The checks alone, on the views as they stand; VIEW_CHECKS picks some.
+views-check:
+	$(call view_checks)

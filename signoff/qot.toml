@@ -111,3 +111,9 @@ says    = "total capacitance error"
 needs   = ["build/layout/final.odb", "build/layout/place.odb", "build/layout/cts.odb",
            "build/layout/global_route.odb", "build/correlate/routed_extraction.spef"]
 release = true
+
+[[fault]]
+name    = "slow_figures_in_fast_model"
+build   = "python3 tests/faults/views_slow_model.py --views build/views"
+command = "make views-check VIEW_CHECKS=model_fast"
+says    = "views: failed checks: model_fast"
