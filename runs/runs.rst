@@ -105,6 +105,33 @@ without macros. A dash marks a figure that the stage does not give.
      - 0
      - 0
      - 6,672
+   * - route-3
+     - sign-off of a working-tree build, PASS; global route margin missed
+     - +88.6
+     - -
+     - 0
+     - +8.4
+     - 0
+     - 0
+     - 6,667
+   * - full4
+     - make signoff from a clean checkout; sign-off PASS, clock tree margin missed
+     - +107.0
+     - -
+     - 0
+     - +7.4
+     - 0
+     - 0
+     - 6,701
+   * - full5
+     - make signoff from a clean checkout, PASS, recorded
+     - +114.6
+     - -
+     - 0
+     - +8.2
+     - 0
+     - 0
+     - 6,677
 
 2 Records
 =========
@@ -121,3 +148,7 @@ The runs that decided something have a record of their own.
 - ``full2.rst``: whole sign-off of route-2, the first pass. ``make signoff``
   repeated it as full3, with the project's own checks and the record check,
   and passed again.
+- ``full5.rst``: the block rebuilt after the review of route-2, with the
+  clock insertion delays at their targets, the revised register clock divider,
+  the frozen outline and the stage margins in one file, signed off from a
+  clean checkout. It also records route-3 and full4, whose margins missed.
