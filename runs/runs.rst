@@ -132,6 +132,15 @@ without macros. A dash marks a figure that the stage does not give.
      - 0
      - 0
      - 6,677
+   * - release-1.0
+     - make signoff and the release sign-off from a clean checkout, PASS
+     - +114.6
+     - -
+     - 0
+     - +8.2
+     - 0
+     - 0
+     - 6,677
 
 2 Records
 =========
@@ -152,3 +161,5 @@ The runs that decided something have a record of their own.
   clock insertion delays at their targets, the revised register clock divider,
   the frozen outline and the stage margins in one file, signed off from a
   clean checkout. It also records route-3 and full4, whose margins missed.
+- ``release-1.0.rst``: release 1.0, the run of ``make signoff`` and of the
+  sign-off with its release bars from a clean checkout of the tagged commit.

@@ -14,10 +14,13 @@ The picture shows the routed block of run full5 (`make readme-picture`). The
 table macros stand in facing pairs at the north and south edges with the ring
 macro between the north pairs, and the clock enters at the south-west corner.
 
-**Status: signed off.** `make signoff` from a clean checkout of commit
-`ac7a5ac` (run full5) rebuilt the block from the RTL, passed every own check,
-and `signoff run signoff/qot.toml` gave SIGNOFF PASS with its figures
-recorded in `runs/signoff.csv`.
+**Status: signed off, release 1.0.** Release 1.0 is the tag `v1.0`, commit
+`24876ce`. From a clean checkout of it, `make signoff` rebuilt the block from
+the RTL and passed every own check, and both its sign-off and
+`signoff run signoff/qot.toml --release` gave SIGNOFF PASS, with every planted
+fault caught and the figures equal to the record (run release-1.0,
+`runs/release-1.0.rst`). The figures below were first made by run full5 from a
+clean checkout of `ac7a5ac`, which the release run reproduced.
 
 ## Targets and results
 
@@ -46,7 +49,8 @@ marked as estimates.
 
 The worst routed path of each path group, with where its delay goes, is in
 `runs/full5-paths.rst`, and the correlation of the wire estimates with
-extraction in `doc/correlation.rst`.
+extraction, fitted on route-1 and checked on release-1.0, in
+`doc/correlation.rst`.
 
 ## Building and testing
 
@@ -125,8 +129,8 @@ are known and stay listed:
   was raised from 45 to 65 ps after full4 missed it on one scan input path.
   `make correlate` judges them again on every run.
 - In the session that writes the fast timing model, without the input driving
-  cell, the worst hold slack is -3.4 ps; the signed-off constraints, with the
-  driving cell, give +8.2 ps. OpenSTA reading the views' netlist and SPEF
+  cell, the worst hold slack is -3.4 ps (release-1.0); the signed-off
+  constraints, with the driving cell, give +8.2 ps. OpenSTA reading the views' netlist and SPEF
   gives hold up to 17 ps lower than the router's timer on hold-buffered input
   paths (seen on route-2's views); the views check compares against the
   router's timer.
