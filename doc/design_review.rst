@@ -11,10 +11,10 @@ the fix taken into the specification and the test or run that covers them.
 Findings R12 to R15 come from a second review of the plan. R16 comes from a
 review of the signed-off block, whose fix changed the register clock divider,
 and R17 to R23 from the review of the changed clocking and reset section that
-followed. That review was made from the statement of work and the changed
-sections alone (plan section 5 and interface specification section 13), by
-a reviewer with no part in the change, working the reset edges and the
-divider's phases cycle by cycle.
+followed. That review was made apart from the change, from the statement of
+work and the changed sections alone (plan section 5 and interface
+specification section 13), working the reset edges and the divider's phases
+cycle by cycle.
 
 .. list-table::
    :header-rows: 1
