@@ -255,14 +255,184 @@ All status, counter and sticky bits live in the core domain, and a register
 write reaches it as a pulse of one core cycle. Paths between the core and
 register domains are timed as synchronous, one core cycle in either direction.
 
+5.1 Register clock gates
+------------------------
+
+Most registers of the block keep their value in most cycles. Each group of
+eight bits or more that does not load in every cycle is clocked through its
+own ``qot_clock_gate``, a wrapper of the kit's ``ICGx1_ASAP7_75t_L``, whose
+enable is latched while the clock is low. The gate's enable is the load
+condition that the RTL already gives the group, its synchronous reset
+included, so the group still takes its reset value in the first cycle of a
+reset. Behind the gate the group loads in every gated clock cycle, and its
+hold multiplexer is removed. The gates of the register unit's own registers
+sit on ``axi_clk``, all others on ``core_clk``.
+
+The gated groups are listed below by unit, with the enable of each gate and
+the share of cycles in which a group loads. The share is derived from the
+RTL at the workload's rate of 1.78 updates a cycle and for an idle block
+(clock running, no events and no register access). One gate serves one list
+position, queue, bank or word, so that no gate drives more than 125
+registers, and where several gates share an enable they are clones placed
+near their own registers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 27 8 34 16
+
+   * - Unit
+     - Group
+     - Gates
+     - Enable
+     - Loads (workload, idle)
+   * - ``qot_topk``
+     - list position, 70 bits
+     - 24
+     - reset, or a select other than the position's own entry, or a valid
+       entry that nothing selects
+     - the positions that an update moves; none
+   * - ``qot_snapshot``
+     - shadow position, 60 bits
+     - 25
+     - ``take`` or ``shadow_busy``
+     - 25 cycles a snapshot; none
+   * - ``qot_snapshot``
+     - crossing queue pipeline, 15 bits
+     - 1
+     - a crossing in any of its three stages
+     - crossings only; none
+   * - ``qot_snapshot``
+     - ring write pointer, 9 bits; ring read pointer and word, 14 bits
+     - 2
+     - reset or ``shadow_busy``; reset or ``read_issue``
+     - 25 cycles a snapshot; none
+   * - ``qot_snapshot``
+     - output buffer place, 65 bits
+     - 3
+     - a pop, or the place at or above ``buffer_count``
+     - while the stream is drained; every cycle of an empty buffer
+   * - ``qot_qstats``
+     - queue total, 24 bits
+     - 32
+     - reset, or the step's enqueue or dequeue on the queue
+     - about 2 in 32 per queue; none
+   * - ``qot_qstats``
+     - queue collision counter, 16 bits
+     - 32
+     - reset, counter clear, or a collision on the queue
+     - collisions only; none
+   * - ``qot_csr``
+     - threshold byte, 8 bits
+     - 96
+     - register reset, or a write of the queue's threshold with the byte's
+       strobe
+     - writes only; none
+   * - ``qot_csr``
+     - write address, data and strobes, 37 bits; read address, 10 bits
+     - 2
+     - ``write_ready``; ``read_ready``
+     - accesses only; none
+   * - ``qot_csr``
+     - read data, 32 bits
+     - 1
+     - register reset or ``read_pending``
+     - reads only; none
+   * - ``qot_csr``
+     - event counter, 32 bits
+     - 7
+     - reset, counter clear, or an increment of the counter
+     - events only; none
+   * - ``qot_ingress``
+     - event register, 51 bits
+     - 2
+     - ``accept``
+     - accepted events; none
+   * - ``qot_issue``
+     - group buffer entry, 125 bits
+     - 3
+     - ``incoming_valid`` and the entry's write select
+     - groups that wait; none
+   * - ``qot_issue``
+     - step enqueue and dequeue, 51 bits each
+     - 2
+     - ``issue_enq``; ``issue_deq``
+     - issued steps; none
+   * - ``qot_result``
+     - lane word, 75 bits
+     - 2
+     - reset, or the lane's event or list valid
+     - steps with a result on the lane; none
+   * - ``qot_bank``
+     - operation word, 109 bits
+     - 8
+     - reset, or a request to the bank
+     - about one step in four; none
+   * - ``qot_bank``
+     - new word and its events, 83 bits
+     - 8
+     - reset, table clearing, or an operation in the bank
+     - about one step in four; the 128 clearing cycles
+   * - ``qot_bank``
+     - written word, 60 bits
+     - 8
+     - the forwarding flag of the new word
+     - about one step in four; none
+
+A data field is gated by its valid only where every reader of the field
+qualifies it by that valid, so the ports see the same values in every cycle
+as without the gates. The valid, collision and saturation flags stay free.
+The shadow no longer shifts outside a snapshot, which changes no port, since
+the ring is written only while ``shadow_busy`` is high.
+
+These groups stay on the free clock:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Group
+     - Reason
+   * - time stamp, 40 bits
+     - advances in every cycle once the block is operational
+   * - refresh pointer, 10 bits
+     - its next value is formed in every cycle and it advances in every cycle
+       whose dequeue lane is free, which is most cycles and every idle cycle
+   * - bank request rows, 7 bits each; crossing queue, 5 bits; write word,
+       5 bits; and the other flags and counts
+     - below eight bits
+   * - valid, ready and pending flags, group pointers and counts
+     - below eight bits, and most load in every cycle
+   * - reset synchronizers, held resets, divider and reset stretch
+     - keep their structure (section 5)
+   * - table and ring macro gates, ``axi_clk`` gate
+     - keep their structure
+
+Each register gate's test enable is ``scan_en``. In shift mode every gate is
+open and each gated register shifts on ``scan_clk``. In capture
+(``scan_en`` = 0, ``test_mode`` = 1) the functional enables act, so the
+enable logic is tested like any other logic. The macro gates and the
+``axi_clk`` gate keep ``test_mode`` as their test enable.
+
+Every gate is a sink of its clock's tree, and the tree stage hangs it earlier
+in the tree by the delay of the gate and of the branch below it, so that its
+registers arrive with the free ones at the insertion delay of section 9.3. A
+gate whose registers are too many for its own drive gets a branch of its own
+from the tree builder. The enable paths end at the gates' ``ENA`` pins, are
+timed with the gate's setup and hold like any register input, and are
+reported as the path group ``gate_enable``. A gate latches its enable while
+the clock is low, so an enable that settles within the cycle gives no glitch
+on the gated clock.
+
 6 Scan
 ======
 
 Every flop is a scan flop, stitched into 16 chains of about 550 flops each.
-In shift mode (``scan_en`` = 1, ``test_mode`` = 1) ``test_mode`` opens every
-clock gate, the two macro wrappers' gates and the ``axi_clk`` gate included,
-and bypasses both reset synchronizers, so every flop shifts on ``scan_clk``.
-The RTL ties ``scan_out`` to 0 and leaves ``scan_en`` and ``scan_in`` unused.
+In shift mode (``scan_en`` = 1, ``test_mode`` = 1) ``test_mode`` opens the
+two macro wrappers' gates and the ``axi_clk`` gate, ``scan_en`` opens every
+register gate (section 5.1), and ``test_mode`` bypasses both reset
+synchronizers, so every flop shifts on ``scan_clk``. The RTL ties
+``scan_out`` to 0, leaves ``scan_in`` unused and uses ``scan_en`` only at the
+register gates.
 Scan flops are swapped in after the floorplan, and the chains are stitched by
 location after a first global placement.
 
