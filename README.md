@@ -14,13 +14,20 @@ The picture shows the routed block of run full5 (`make readme-picture`). The
 table macros stand in facing pairs at the north and south edges with the ring
 macro between the north pairs, and the clock enters at the south-west corner.
 
-**Status: signed off, release 1.0.** Release 1.0 is the tag `v1.0`, commit
-`24876ce`. From a clean checkout of it, `make signoff` rebuilt the block from
-the RTL and passed every own check, and both its sign-off and
+**Status: signed off, release 1.0.** Each release is named by the commit that
+it was built from, and its run record gives both verdicts of a clean rebuild
+of that commit.
+
+| Release | Commit | Run record | What changed |
+|---|---|---|---|
+| 1.0 | `24876ce` | `runs/release-1.0.rst` | first signed-off block: insertion delay trimmed to its targets, register clock divider phased by either reset, hand-off views checked |
+
+From a clean checkout of `24876ce`, `make signoff` rebuilt the block from the
+RTL and passed every own check, and both its sign-off and
 `signoff run signoff/qot.toml --release` gave SIGNOFF PASS, with every planted
-fault caught and the figures equal to the record (run release-1.0,
-`runs/release-1.0.rst`). The figures below were first made by run full5 from a
-clean checkout of `ac7a5ac`, which the release run reproduced.
+fault caught and the figures equal to the record (run release-1.0). The
+figures below were first made by run full5 from a clean checkout of
+`ac7a5ac`, which the release run reproduced.
 
 ## Targets and results
 
