@@ -5,7 +5,7 @@ release-1.0: qot release
 1 Run
 =====
 
-Release 1.0 is commit ``24876ce``, tagged ``v1.0``. A fresh checkout of it
+Release 1.0 is commit ``24876ce``. A fresh checkout of it
 with an empty build folder was built and judged by these two commands, one
 after the other:
 
