@@ -490,10 +490,12 @@ The netlist of run synth-3, with the reset bypass kept as written, has
 die of 162.00 by 118.80 um, filled to 52.9% at placement (run route-2). That
 outline was frozen with the RTL, and its die of 19,246 um2 is a goal of the
 specification (at most 19,250 um2). The floorplan stage takes it as given and
-repeats the derivation only as a check: the frozen core must give 53%, within
-one point, for the netlist at hand, or the stage stops. The floorplan check
-compares the die with the frozen outline and the placed utilization with 53%
-within one point.
+repeats the derivation only as a check: the frozen core must hold the
+netlist at hand at no more than 54%, or the stage stops. The floorplan check
+compares the die with the frozen outline and requires a placed utilization of
+at most 54%. The chip has placed the block, so the outline stays as it is when
+a change makes the netlist smaller, and the utilization falls. The register
+clock gates of section 5.1 remove the hold multiplexers in this way.
 
 The outline of 177.984 by 126.900 um planned before synthesis rested on an
 estimate of 9,000 um2 of cells, where the synthesized cells with their

@@ -14,9 +14,11 @@ link_design $design_name
 # Outline
 # ------------------------------------------------------------------------------
 
-# The outline was frozen with the RTL. Its derivation from the netlist's area
-# is kept as a check that the frozen outline still gives the target
-# utilization, within one point, for the netlist at hand.
+# The outline was frozen with the RTL of release 1.0 at the target
+# utilization. Its derivation from the netlist's area is kept as a check
+# that the frozen outline still holds the netlist at hand within one point
+# of the target. A smaller netlist leaves the outline and lowers the
+# utilization, since the chip has placed the block.
 set frozen_die         {162.00 118.80}
 set target_utilization 0.53
 set utilization_limit  0.01
@@ -114,11 +116,11 @@ puts [format "  core area at %4.1f %%           %10.1f um2" [expr {100 * $target
 puts [format "  derived core, on the grid     %8.3f x %.3f um" $derived_width $derived_height]
 puts [format "  frozen core                   %8.3f x %.3f um (%.1f um2, %.3f : 1)" \
                   $core_width $core_height $core_area [expr {$core_width / $core_height}]]
-puts [format "  utilization in frozen core    %8.1f %%, target %.1f %% within %.1f" \
+puts [format "  utilization in frozen core    %8.1f %%, at most %.1f %% plus %.1f" \
                   [expr {100 * $utilization}] [expr {100 * $target_utilization}] [expr {100 * $utilization_limit}]]
 puts [format "  die                           %8.3f x %.3f um" $die_width $die_height]
-if {abs($utilization - $target_utilization) > $utilization_limit} {
-  utl::error FLW 12 [format "The frozen outline gives %.1f %% for this netlist, not %.1f %% within %.1f." \
+if {$utilization - $target_utilization > $utilization_limit} {
+  utl::error FLW 12 [format "The frozen outline gives %.1f %% for this netlist, over %.1f %% plus %.1f." \
     [expr {100 * $utilization}] [expr {100 * $target_utilization}] [expr {100 * $utilization_limit}]]
 }
 

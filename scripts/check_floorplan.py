@@ -319,7 +319,7 @@ def check_outline(failures, design, sizes, units):
             cell_area += width * height
     utilization = 100 * (cell_area + macro_area) / core_area
     aspect = (core[2] - core[0]) / (core[3] - core[1])
-    failures.check(abs(utilization - UTILIZATION_PCT) <= UTILIZATION_TOLERANCE,
+    failures.check(utilization - UTILIZATION_PCT <= UTILIZATION_TOLERANCE,
                    f"utilization {utilization:.1f} % (cells {cell_area:.0f}, macros {macro_area:.0f},"
                    f" core {core_area:.0f} um2)")
     failures.check(abs(aspect - ASPECT_RATIO) <= ASPECT_TOLERANCE,
