@@ -70,6 +70,7 @@ BENCH_ARGS    ?=
 include tools/tools.mk
 include $(TECH_MK)
 include flow/layout.mk
+include flow/spares.mk
 include flow/route.mk
 include flow/correlate.mk
 include flow/views.mk
@@ -273,7 +274,7 @@ early-check: $(LAYOUT_DIR)/place.stamp
 
 # Rebuilds the block to GDS and runs the sign-off and the project's own checks.
 # A failing own check does not stop the others; the target fails at the end.
-OWN_CHECKS = check-floorplan clock-check scan-shift reset-x reset-x-netlist vt-share paths views correlate ir-sparse
+OWN_CHECKS = check-floorplan spares-check clock-check scan-shift reset-x reset-x-netlist vt-share paths views correlate ir-sparse
 
 # Name of the run under which the own checks' figures go to runs/figures.csv,
 # and options of the sign-off run, such as --record

@@ -50,6 +50,7 @@ save_stage global_place
 
 puts "Scan stitching"
 source $flow_dir/scan_stitch.tcl
+source $flow_dir/spares.tcl
 global_connect
 
 # ------------------------------------------------------------------------------

@@ -17,6 +17,7 @@ from pathlib import Path
 UTILIZATION_PCT        = 53.0
 UTILIZATION_TOLERANCE  = 1.0
 FROZEN_DIE             = (162.00, 118.80)
+SPARE_PREFIX           = "spare_"
 ASPECT_RATIO           = 1.4
 ASPECT_TOLERANCE       = 0.1
 TABLE_MASTER           = "fakeregfile_128x64"
@@ -481,7 +482,8 @@ def check_scan(failures, design, common):
     netlist = Netlist(design)
     chain_in, chain_out, enable = common["scan_in_port"][0], common["scan_out_port"][0], common["scan_enable_port"][0]
     scan_outputs = {f"{chain_out}[{index}]" for index in range(CHAIN_COUNT)}
-    flops = {name for name, c in design["components"].items() if SCAN_FLOP.match(c["master"])}
+    flops = {name for name, c in design["components"].items()
+             if SCAN_FLOP.match(c["master"]) and not name.startswith(SPARE_PREFIX)}
     plain = [name for name, c in design["components"].items()
              if SEQUENTIAL.match(c["master"]) and not SCAN_FLOP.match(c["master"])]
     failures.check(not plain, f"{len(flops)} scan flops, {len(plain)} registers without scan")

@@ -117,3 +117,10 @@ name    = "slow_figures_in_fast_model"
 build   = "python3 tests/faults/views_slow_model.py --views build/views"
 command = "make views-check VIEW_CHECKS=model_fast"
 says    = "views: failed checks: model_fast"
+
+[[fault]]
+name    = "spares_in_one_corner"
+build   = "python3 tests/faults/spares_cluster.py --def build/layout/final.def --fault cluster"
+command = "make -o build/layout/final.stamp spares-check"
+says    = "no tile holds more than 20 % of the spares"
+needs   = ["build/layout/final.def", "build/layout/spares.txt"]
