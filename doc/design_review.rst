@@ -11,7 +11,9 @@ the fix taken into the specification and the test or run that covers them.
 Findings R12 to R15 come from a second review of the plan. R16 comes from a
 review of the signed-off block, whose fix changed the register clock divider,
 and R17 to R23 from the review of the changed clocking and reset section that
-followed. That review was made apart from the change, from the statement of
+followed. R24 to R32 come from the review of the register clock gating plan
+(plan section 5.1), made before the RTL changed, from the statement of work,
+the interface specification and plan sections 5, 6 and 9.3. That review was made apart from the change, from the statement of
 work and the changed sections alone (plan section 5 and interface
 specification section 13), working the reset edges and the divider's phases
 cycle by cycle.
@@ -249,3 +251,88 @@ cycle by cycle.
        names the condition as a synchronized reset low while its held copy is
        high.
      - ``test=registers``
+   * - R24
+     - Two enables were named by a valid's register output, while the group
+       loads from that valid's next value. A crossing on queue 7 after one on
+       queue 3 found the crossing queue pipeline closed in the cycle of
+       ``crossing_valid``, so the telemetry header named queue 3. A lone
+       enqueue result found the lane word closed, and the list took the stale
+       entry again.
+     - serious
+     - Every enable is the load condition in the cycle of the load: the
+       pipeline opens on ``crossing_valid`` or a crossing in its first two
+       stages, and each lane on the valid that it takes.
+     - ``test=workload`` fails with either enable taken one cycle late and
+       passes with the fix; the whole bench passes on the gated RTL
+   * - R25
+     - The shift constraints hold ``scan_en`` at 1, and OpenSTA passes no
+       rising edge through a gate whose test enable is held at 1. The flow's
+       shift hold repair lifted only ``test_mode``, so about 8,500 registers
+       behind the register gates had no shift hold check before sign-off.
+     - serious
+     - The shift hold repair lifts the case on ``scan_en`` as well (plan
+       section 6); sign-off times shift with both cases in place.
+     - the tree stage's shift hold repair; sign-off shift hold at FF
+   * - R26
+     - The interface specification said that ``test_mode`` opens every clock
+       gate, so a capture bench written from it would expect every register
+       to load on each capture pulse.
+     - minor
+     - The port table says that ``scan_en`` opens the register gates and
+       ``test_mode`` the macro and ``axi_clk`` gates, and that both are held
+       low in functional use.
+     - specification only
+   * - R27
+     - "Register reset" in the threshold and read data enables could be read
+       as ``axi_reset``, which rises one ``axi_clk`` edge before the groups'
+       own reset ``axi_reset_late``. With the hold multiplexer gone, every
+       threshold would load the last write data between the two edges, and an
+       enqueue in that window could cross a wrong threshold.
+     - minor
+     - The plan names ``axi_reset_late`` in both enables.
+     - ``test=axi_reset`` and ``test=registers``
+   * - R28
+     - The budgets had no row for enable paths. A gate is hung 60 to 110 ps
+       early and needs 40 to 60 ps of setup, and the list position enable is as
+       deep as the list's own one-cycle loop.
+     - minor
+     - Plan section 9.1 gives the enable budget, and the enables are their
+       own path groups.
+     - ``make paths`` (groups ``gate_enable`` and ``axi_gate_enable``) and
+       sign-off setup at SS
+   * - R29
+     - In simulation and in silicon an unknown ``scan_en`` makes every closed
+       gate unknown, and a gated group then loads a value where the block
+       would hold.
+     - minor
+     - The interface specification requires ``scan_en`` and ``test_mode``
+       low in functional use; every core enable holds the core reset and
+       every register enable ``axi_reset_late``, so they are known after the
+       required reset sequences.
+     - four-state reset check of the RTL and the routed netlist
+   * - R30
+     - The loads column and two reasons for free groups did not match the
+       RTL: lane 1 and the output buffer load in most cycles, the bank words
+       load one idle cycle in eight from refresh, and the refresh pointer
+       advances in about one workload cycle in ten.
+     - minor
+     - The column is corrected; the refresh pointer is gated, and the output
+       buffer and lane 1 keep their gates in place of their hold
+       multiplexers.
+     - idle and workload power by gate group (release record)
+   * - R31
+     - Widths and counts did not add up: the new word has 81 bits with its
+       flags, the list and shadow gates follow ``LIST_DEPTH``, and no total
+       was given.
+     - editorial
+     - The table gives exact widths, parametric counts and the totals of 259
+       gates and 8,513 registers.
+     - synthesis cell report
+   * - R32
+     - Section 9.3 judged every sink within 40 ps, while a gate's clock pin
+       arrives 60 to 110 ps early by design.
+     - minor
+     - Section 9.3 states that the sinks are the register and macro clock
+       pins, those behind register gates included, and not the gates' own
+       clock pins.
+     - clock report of every routed run

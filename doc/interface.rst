@@ -154,8 +154,9 @@ of the block outline on which the pin is placed.
      - scan_clk
      - 4000 (530 in func)
      - south
-     - scan enable, and test mode, which opens every clock gate and bypasses
-       the reset synchronizers
+     - scan enable, which also opens every register clock gate, and test
+       mode, which opens the macro and ``axi_clk`` gates and bypasses the
+       reset synchronizers. Both must be held low in functional use.
    * - ``scan_in``, ``scan_out``
      - in, out
      - 16, 16

@@ -262,127 +262,154 @@ Most registers of the block keep their value in most cycles. Each group of
 eight bits or more that does not load in every cycle is clocked through its
 own ``qot_clock_gate``, a wrapper of the kit's ``ICGx1_ASAP7_75t_L``, whose
 enable is latched while the clock is low. The gate's enable is the load
-condition that the RTL already gives the group, its synchronous reset
-included, so the group still takes its reset value in the first cycle of a
-reset. Behind the gate the group loads in every gated clock cycle, and its
-hold multiplexer is removed. The gates of the register unit's own registers
-sit on ``axi_clk``, all others on ``core_clk``.
+condition that the RTL gives the group in the cycle of the load, its
+synchronous reset included, so the group still takes its reset value in the
+first cycle of a reset. Behind the gate the group loads at every gated edge,
+and its hold multiplexer is removed. The gates of the register unit's
+address, data and threshold registers sit on ``axi_clk``, all others on
+``core_clk``.
 
 The gated groups are listed below by unit, with the enable of each gate and
-the share of cycles in which a group loads. The share is derived from the
-RTL at the workload's rate of 1.78 updates a cycle and for an idle block
-(clock running, no events and no register access). One gate serves one list
-position, queue, bank or word, so that no gate drives more than 125
-registers, and where several gates share an enable they are clones placed
-near their own registers.
+the cycles in which a group loads, derived from the RTL for the workload (1.78
+updates a cycle) and for an idle block (clock running, refresh on, no events
+and no register access). One gate serves one list position, queue, bank,
+entry or word, so no gate drives more than 125 registers. Where several gates
+share an enable, they are clones placed near their own registers.
 
 .. list-table::
    :header-rows: 1
-   :widths: 15 27 8 34 16
+   :widths: 14 28 8 32 18
 
    * - Unit
      - Group
      - Gates
      - Enable
-     - Loads (workload, idle)
+     - Loads (workload; idle)
    * - ``qot_topk``
      - list position, 70 bits
-     - 24
-     - reset, or a select other than the position's own entry, or a valid
+     - ``LIST_DEPTH``
+     - core reset, a select other than the position's own entry, or a valid
        entry that nothing selects
-     - the positions that an update moves; none
+     - positions that an update moves or rewrites; never
    * - ``qot_snapshot``
-     - shadow position, 60 bits
-     - 25
+     - shadow position 0 to ``LIST_DEPTH`` - 1, 60 bits
+     - ``LIST_DEPTH``
      - ``take`` or ``shadow_busy``
-     - 25 cycles a snapshot; none
+     - 26 cycles a snapshot; never
+   * - ``qot_snapshot``
+     - last shadow position, 60 bits
+     - 1
+     - ``take``
+     - once a snapshot; never
    * - ``qot_snapshot``
      - crossing queue pipeline, 15 bits
      - 1
-     - a crossing in any of its three stages
-     - crossings only; none
+     - ``crossing_valid``, or a crossing in the first two stages
+     - crossings; never
    * - ``qot_snapshot``
-     - ring write pointer, 9 bits; ring read pointer and word, 14 bits
-     - 2
-     - reset or ``shadow_busy``; reset or ``read_issue``
-     - 25 cycles a snapshot; none
+     - ring write pointer, 9 bits
+     - 1
+     - core reset or ``shadow_busy``
+     - 25 cycles a snapshot; never
+   * - ``qot_snapshot``
+     - ring read pointer and word, 14 bits
+     - 1
+     - core reset or ``read_issue``
+     - 25 cycles a snapshot; never
    * - ``qot_snapshot``
      - output buffer place, 65 bits
      - 3
      - a pop, or the place at or above ``buffer_count``
-     - while the stream is drained; every cycle of an empty buffer
+     - most cycles; every cycle
    * - ``qot_qstats``
      - queue total, 24 bits
      - 32
-     - reset, or the step's enqueue or dequeue on the queue
-     - about 2 in 32 per queue; none
+     - core reset, or the step's enqueue or dequeue on the queue
+     - about 2 steps in 32; never
    * - ``qot_qstats``
      - queue collision counter, 16 bits
      - 32
-     - reset, counter clear, or a collision on the queue
-     - collisions only; none
+     - core reset, counter clear, or a collision on the queue
+     - collisions and counter clears; never
    * - ``qot_csr``
-     - threshold byte, 8 bits
+     - threshold byte, 8 bits (``axi_clk``)
      - 96
-     - register reset, or a write of the queue's threshold with the byte's
-       strobe
-     - writes only; none
+     - ``axi_reset_late``, or a write of the queue's threshold with the
+       byte's strobe
+     - writes; never
    * - ``qot_csr``
-     - write address, data and strobes, 37 bits; read address, 10 bits
-     - 2
-     - ``write_ready``; ``read_ready``
-     - accesses only; none
-   * - ``qot_csr``
-     - read data, 32 bits
+     - write address, data and strobes, 37 bits (``axi_clk``)
      - 1
-     - register reset or ``read_pending``
-     - reads only; none
+     - ``write_ready``
+     - writes; never
+   * - ``qot_csr``
+     - read address, 10 bits (``axi_clk``)
+     - 1
+     - ``read_ready``
+     - reads; never
+   * - ``qot_csr``
+     - read data, 32 bits (``axi_clk``)
+     - 1
+     - ``axi_reset_late`` or ``read_pending``
+     - reads; never
    * - ``qot_csr``
      - event counter, 32 bits
      - 7
-     - reset, counter clear, or an increment of the counter
-     - events only; none
+     - core reset, counter clear, or an increment of the counter
+     - events of its kind; never
    * - ``qot_ingress``
      - event register, 51 bits
-     - 2
+     - 1 each
      - ``accept``
-     - accepted events; none
+     - accepted events; never
    * - ``qot_issue``
      - group buffer entry, 125 bits
      - 3
      - ``incoming_valid`` and the entry's write select
-     - groups that wait; none
+     - groups that wait; never
    * - ``qot_issue``
-     - step enqueue and dequeue, 51 bits each
+     - step enqueue, step dequeue, 51 bits each
      - 2
      - ``issue_enq``; ``issue_deq``
-     - issued steps; none
+     - issued steps; never
+   * - ``qot_issue``
+     - refresh pointer, 10 bits
+     - 1
+     - core reset or ``refresh_issued``
+     - about one cycle in ten; every cycle
    * - ``qot_result``
      - lane word, 75 bits
      - 2
-     - reset, or the lane's event or list valid
-     - steps with a result on the lane; none
+     - core reset, or the event or list valid that the lane takes
+     - lane 0 at each enqueue, lane 1 in most cycles; lane 1 every cycle
    * - ``qot_bank``
      - operation word, 109 bits
-     - 8
-     - reset, or a request to the bank
-     - about one step in four; none
+     - 1 each
+     - core reset, or a request to the bank
+     - about one step in four; one cycle in eight
    * - ``qot_bank``
-     - new word and its events, 83 bits
-     - 8
-     - reset, table clearing, or an operation in the bank
-     - about one step in four; the 128 clearing cycles
+     - new word and its event flags, 81 bits
+     - 1 each
+     - core reset, table clearing, or an operation in the bank
+     - about one step in four; one cycle in eight
    * - ``qot_bank``
      - written word, 60 bits
-     - 8
-     - the forwarding flag of the new word
-     - about one step in four; none
+     - 1 each
+     - ``result_forward``
+     - about one step in four; one cycle in eight
+
+The block has 259 register gates, 160 on ``core_clk`` and 99 on ``axi_clk``,
+and 8,513 registers behind them. The output buffer places and lane 1 load in
+most cycles, and they keep their gates because a gate costs less than the 65
+or 75 hold multiplexers that it replaces.
 
 A data field is gated by its valid only where every reader of the field
 qualifies it by that valid, so the ports see the same values in every cycle
-as without the gates. The valid, collision and saturation flags stay free.
-The shadow no longer shifts outside a snapshot, which changes no port, since
-the ring is written only while ``shadow_busy`` is high.
+as without the gates. The valid, collision and saturation flags, the macro
+write enable ``result_write`` and ``result_forward`` stay free. The shadow no
+longer shifts outside a snapshot, which changes only the ring's write data
+while the ring is not written. A gate that opens more often than its group
+changes (the list position rewritten in place, for example) costs power only.
 
 These groups stay on the free clock:
 
@@ -394,14 +421,9 @@ These groups stay on the free clock:
      - Reason
    * - time stamp, 40 bits
      - advances in every cycle once the block is operational
-   * - refresh pointer, 10 bits
-     - its next value is formed in every cycle and it advances in every cycle
-       whose dequeue lane is free, which is most cycles and every idle cycle
-   * - bank request rows, 7 bits each; crossing queue, 5 bits; write word,
-       5 bits; and the other flags and counts
+   * - valid, ready and pending flags, group pointers and counts, bank request
+       rows (7 bits), crossing queue (5 bits), write word (5 bits)
      - below eight bits
-   * - valid, ready and pending flags, group pointers and counts
-     - below eight bits, and most load in every cycle
    * - reset synchronizers, held resets, divider and reset stretch
      - keep their structure (section 5)
    * - table and ring macro gates, ``axi_clk`` gate
@@ -411,17 +433,19 @@ Each register gate's test enable is ``scan_en``. In shift mode every gate is
 open and each gated register shifts on ``scan_clk``. In capture
 (``scan_en`` = 0, ``test_mode`` = 1) the functional enables act, so the
 enable logic is tested like any other logic. The macro gates and the
-``axi_clk`` gate keep ``test_mode`` as their test enable.
+``axi_clk`` gate keep ``test_mode`` as their test enable. ``scan_en`` must be
+held low in functional use: an unknown ``scan_en`` makes every closed gate
+unknown.
 
-Every gate is a sink of its clock's tree, and the tree stage hangs it earlier
-in the tree by the delay of the gate and of the branch below it, so that its
-registers arrive with the free ones at the insertion delay of section 9.3. A
-gate whose registers are too many for its own drive gets a branch of its own
-from the tree builder. The enable paths end at the gates' ``ENA`` pins, are
-timed with the gate's setup and hold like any register input, and are
-reported as the path group ``gate_enable``. A gate latches its enable while
-the clock is low, so an enable that settles within the cycle gives no glitch
-on the gated clock.
+Every gate is a sink of its clock's tree, and its registers are reached
+through a branch of their own. The tree stage hangs each gate earlier in its
+clock's tree by the delay of the gate and of its branch, so that its registers
+arrive with the free ones at the insertion delay of section 9.3. The enable
+paths end at the gates' ``ENA`` pins and are timed against the gate's clock
+pin, which arrives that much earlier than the registers. They are reported as
+the path groups ``gate_enable`` and ``axi_gate_enable``, and section 9.1 gives
+their budget. A gate latches its enable while the clock is low, so an enable
+that settles within the cycle gives no glitch on the gated clock.
 
 6 Scan
 ======
@@ -719,6 +743,9 @@ estimate). ``axi_clk`` has an insertion delay 70 ps longer than ``core_clk``
      - 1176 - 35 + 70 = 1211 ps
    * - reset pin to its synchronizer
      - 1176 ps maximum delay, no hold check
+   * - core flop to a clock gate enable, 40 to 60 ps setup, gate hung 60 to
+       110 ps early
+     - 1141 - 60 - 110 = 971 ps at least
 
 An AXI output launched by a core flop would have 1176 - 1180 ps, and an AXI
 input-to-output path would need 2360 of the 2352 ps, so every AXI port has its
@@ -749,7 +776,9 @@ against each clock's mean arrival, so a chip that balances its spine to the
 targets clocks the outside registers at those times. The clock report judges
 each clock at SS after extraction: its mean arrival within 10 ps of the
 target, every sink's arrival without derates within 40 ps of it, and skew
-with OCV of at most 80 ps.
+with OCV of at most 80 ps. The sinks are the clock pins of the registers and
+macros, those behind register gates included; a gate's own clock pin is not a
+sink, since it arrives early by design.
 
 The clock tree stage trims the insertion delay on the arrivals that
 extraction is expected to give, since the trunk, routed with double spacing,
