@@ -126,6 +126,7 @@ module qot
   qot_ingress u_enq (
     .clk          (clk),
     .core_reset   (core_reset),
+    .scan_en      (scan_en),
     .port_valid   (enq_valid),
     .port_flow    (enq_flow),
     .port_queue   (enq_queue),
@@ -139,6 +140,7 @@ module qot
   qot_ingress u_deq (
     .clk          (clk),
     .core_reset   (core_reset),
+    .scan_en      (scan_en),
     .port_valid   (deq_valid),
     .port_flow    (deq_flow),
     .port_queue   (deq_queue),
@@ -158,6 +160,7 @@ module qot
   qot_issue u_issue (
     .clk             (clk),
     .core_reset      (core_reset),
+    .scan_en         (scan_en),
     .refresh_enable  (refresh_enable),
     .enq_event_valid (enq_event_valid),
     .enq_event       (enq_event),
@@ -185,6 +188,7 @@ module qot
       .clk          (clk),
       .core_reset   (core_reset),
       .test_mode    (test_mode),
+      .scan_en      (scan_en),
       .request      (bank_request[i]),
       .clear_active (clear_active),
       .clear_row    (clear_row),
@@ -198,6 +202,7 @@ module qot
   qot_result u_result (
     .clk         (clk),
     .core_reset  (core_reset),
+    .scan_en     (scan_en),
     .bank_result (bank_result),
     .lane        (lane)
   );
@@ -207,6 +212,7 @@ module qot
   ) u_topk (
     .clk        (clk),
     .core_reset (core_reset),
+    .scan_en    (scan_en),
     .lane       (lane),
     .list       (list)
   );
@@ -217,6 +223,7 @@ module qot
   qot_qstats u_qstats (
     .clk               (clk),
     .core_reset        (core_reset),
+    .scan_en           (scan_en),
     .step              (step),
     .threshold         (threshold),
     .counter_clear     (counter_clear),
@@ -236,6 +243,7 @@ module qot
   ) u_snapshot (
     .clk              (clk),
     .core_reset       (core_reset),
+    .scan_en          (scan_en),
     .test_mode        (test_mode),
     .crossing_valid   (crossing_valid),
     .crossing_queue   (crossing_queue),
@@ -262,6 +270,7 @@ module qot
     .core_reset        (core_reset),
     .axi_reset         (axi_reset),
     .axi_phase         (axi_phase),
+    .scan_en           (scan_en),
     .s_axi_awvalid     (s_axi_awvalid),
     .s_axi_awready     (s_axi_awready),
     .s_axi_awaddr      (s_axi_awaddr),

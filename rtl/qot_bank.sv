@@ -10,6 +10,7 @@ module qot_bank
   input  logic             clk,
   input  logic             core_reset,
   input  logic             test_mode,
+  input  logic             scan_en,
   input  bank_request_t    request,
   input  logic             clear_active,
   input  logic [ROW_W-1:0] clear_row,
@@ -24,6 +25,9 @@ module qot_bank
   logic               result_write;
   logic               result_forward;
   entry_t             written_entry;
+  logic               operation_clk;
+  logic               result_clk;
+  logic               written_clk;
 
   logic [ROW_W-1:0]   next_row;
   logic               next_forward;
@@ -82,12 +86,29 @@ module qot_bank
 
   // Operation register
   always_ff @(posedge clk) begin
-    operation <= request;
     if (core_reset) begin
       operation.enq_valid <= 1'b0;
       operation.deq_valid <= 1'b0;
       operation.refresh   <= 1'b0;
+    end else begin
+      operation.enq_valid <= request.enq_valid;
+      operation.deq_valid <= request.deq_valid;
+      operation.refresh   <= request.refresh;
     end
+  end
+
+  // Operation data is used only with one of the operation valids
+  qot_clock_gate operation_gate (
+    .clk         (clk),
+    .enable      (core_reset | read_enable),
+    .test_enable (scan_en),
+    .gated_clk   (operation_clk)
+  );
+
+  always_ff @(posedge operation_clk) begin
+    operation.row <= request.row;
+    operation.enq <= request.enq;
+    operation.deq <= request.deq;
   end
 
   // ==========================================================================
@@ -227,9 +248,32 @@ module qot_bank
   // Clearing goes through this register too, so each clear write lands one
   // cycle after its clear cycle.
   always_ff @(posedge clk) begin
-    result.enq_valid      <= operation.enq_valid;
-    result.deq_valid      <= operation.deq_valid;
-    result.refresh        <= operation.refresh;
+    if (core_reset) begin
+      result.enq_valid <= 1'b0;
+      result.deq_valid <= 1'b0;
+      result.refresh   <= 1'b0;
+      result_write     <= 1'b0;
+      result_forward   <= 1'b0;
+    end else begin
+      result.enq_valid <= operation.enq_valid;
+      result.deq_valid <= operation.deq_valid;
+      result.refresh   <= operation.refresh;
+      result_write     <= clear_active | changed;
+      result_forward   <= next_forward;
+    end
+  end
+
+  // The word and its events load only for a forwarded operation. Every
+  // reader qualifies them by near_hit, result_forward, result_write or a
+  // result valid, and none of these is set without that load.
+  qot_clock_gate result_gate (
+    .clk         (clk),
+    .enable      (core_reset | next_forward),
+    .test_enable (scan_en),
+    .gated_clk   (result_clk)
+  );
+
+  always_ff @(posedge result_clk) begin
     result.row            <= next_row;
     result.entry          <= clear_active ? '0 : next_entry;
     result.enq_queue      <= operation.enq.queue;
@@ -238,19 +282,17 @@ module qot_bank
     result.deq_queue      <= operation.deq.queue;
     result.deq_collision  <= deq_collision;
     result.deq_saturation <= deq_saturation;
-    result_write          <= clear_active | changed;
-    result_forward        <= next_forward;
-    if (core_reset) begin
-      result.enq_valid <= 1'b0;
-      result.deq_valid <= 1'b0;
-      result.refresh   <= 1'b0;
-      result_write     <= 1'b0;
-      result_forward   <= 1'b0;
-    end
   end
 
   // Written word
-  always_ff @(posedge clk) begin
+  qot_clock_gate written_gate (
+    .clk         (clk),
+    .enable      (result_forward),
+    .test_enable (scan_en),
+    .gated_clk   (written_clk)
+  );
+
+  always_ff @(posedge written_clk) begin
     written_entry <= result.entry;
   end
 

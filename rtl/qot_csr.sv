@@ -12,6 +12,7 @@ module qot_csr
   input  logic                           core_reset,
   input  logic                           axi_reset,
   input  logic                           axi_phase,
+  input  logic                           scan_en,
 
   // AXI4-Lite slave
   input  logic                           s_axi_awvalid,
@@ -104,6 +105,9 @@ module qot_csr
   logic                     read_select_queue_collisions;
   logic [QUEUE_W-1:0]       read_index;
   logic [31:0]              read_data;
+  logic                     write_clk;
+  logic                     read_clk;
+  logic                     read_data_clk;
 
   logic [1:0]               irq_enable;
   logic [1:0]               irq_clear;
@@ -116,7 +120,8 @@ module qot_csr
   logic [1:0]               counter_increment [COUNTERS];
   logic [32:0]              counter_plus_one [COUNTERS];
   logic [32:0]              counter_plus_two [COUNTERS];
-  logic [31:0]              counter [COUNTERS];
+
+  logic [COUNTERS-1:0][31:0] counter;
 
   // --------------------------------------------------------------------------
   // AXI handshake
@@ -166,29 +171,39 @@ module qot_csr
   end
 
   // Write address decode and data
-  always_ff @(posedge axi_clk) begin
-    if (write_ready) begin
-      write_select_ctrl          <= s_axi_awaddr[11:2] == CTRL_ADDRESS[11:2];
-      write_select_irq_enable    <= s_axi_awaddr[11:2] == IRQ_ENABLE_ADDRESS[11:2];
-      write_select_irq_status    <= s_axi_awaddr[11:2] == IRQ_STATUS_ADDRESS[11:2];
-      write_select_counter_clear <= s_axi_awaddr[11:2] == COUNTER_CLEAR_ADDRESS[11:2];
-      write_select_threshold     <= s_axi_awaddr[11:7] == THRESHOLD_BASE[11:7];
-      write_queue                <= s_axi_awaddr[6:2];
-      write_data                 <= s_axi_wdata[TOTAL_W-1:0];
-      write_strobe               <= s_axi_wstrb[2:0];
-    end
+  qot_clock_gate write_gate (
+    .clk         (axi_clk),
+    .enable      (write_ready),
+    .test_enable (scan_en),
+    .gated_clk   (write_clk)
+  );
+
+  always_ff @(posedge write_clk) begin
+    write_select_ctrl          <= s_axi_awaddr[11:2] == CTRL_ADDRESS[11:2];
+    write_select_irq_enable    <= s_axi_awaddr[11:2] == IRQ_ENABLE_ADDRESS[11:2];
+    write_select_irq_status    <= s_axi_awaddr[11:2] == IRQ_STATUS_ADDRESS[11:2];
+    write_select_counter_clear <= s_axi_awaddr[11:2] == COUNTER_CLEAR_ADDRESS[11:2];
+    write_select_threshold     <= s_axi_awaddr[11:7] == THRESHOLD_BASE[11:7];
+    write_queue                <= s_axi_awaddr[6:2];
+    write_data                 <= s_axi_wdata[TOTAL_W-1:0];
+    write_strobe               <= s_axi_wstrb[2:0];
   end
 
   // Read address decode
-  always_ff @(posedge axi_clk) begin
-    if (read_ready) begin
-      read_select_control          <= s_axi_araddr[11:5] == CONTROL_BASE[11:5];
-      read_select_events           <= s_axi_araddr[11:5] == EVENT_BASE[11:5];
-      read_select_threshold        <= s_axi_araddr[11:7] == THRESHOLD_BASE[11:7];
-      read_select_total            <= s_axi_araddr[11:7] == TOTAL_BASE[11:7];
-      read_select_queue_collisions <= s_axi_araddr[11:7] == QUEUE_COLLISIONS_BASE[11:7];
-      read_index                   <= s_axi_araddr[6:2];
-    end
+  qot_clock_gate read_gate (
+    .clk         (axi_clk),
+    .enable      (read_ready),
+    .test_enable (scan_en),
+    .gated_clk   (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
+    read_select_control          <= s_axi_araddr[11:5] == CONTROL_BASE[11:5];
+    read_select_events           <= s_axi_araddr[11:5] == EVENT_BASE[11:5];
+    read_select_threshold        <= s_axi_araddr[11:7] == THRESHOLD_BASE[11:7];
+    read_select_total            <= s_axi_araddr[11:7] == TOTAL_BASE[11:7];
+    read_select_queue_collisions <= s_axi_araddr[11:7] == QUEUE_COLLISIONS_BASE[11:7];
+    read_index                   <= s_axi_araddr[6:2];
   end
 
   // --------------------------------------------------------------------------
@@ -215,12 +230,21 @@ module qot_csr
     end
   end
 
-  always_ff @(posedge axi_clk) begin
-    for (int q = 0; q < QUEUES; q++) begin
-      for (int b = 0; b < 3; b++) begin
+  for (genvar q = 0; q < QUEUES; q++) begin : threshold_queue
+    for (genvar b = 0; b < 3; b++) begin : threshold_byte
+      logic byte_clk;
+
+      qot_clock_gate byte_gate (
+        .clk         (axi_clk),
+        .enable      (axi_reset_late | threshold_write[q] & write_strobe[b]),
+        .test_enable (scan_en),
+        .gated_clk   (byte_clk)
+      );
+
+      always_ff @(posedge byte_clk) begin
         if (axi_reset_late) begin
           threshold[q][8*b +: 8] <= 8'hFF;
-        end else if (threshold_write[q] && write_strobe[b]) begin
+        end else begin
           threshold[q][8*b +: 8] <= write_data[8*b +: 8];
         end
       end
@@ -291,15 +315,24 @@ module qot_csr
   end
 
   // Saturating counters. A clear keeps the increments of its own cycle.
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < COUNTERS; i++) begin
+  for (genvar i = 0; i < COUNTERS; i++) begin : event_counter
+    logic counter_clk;
+
+    qot_clock_gate counter_gate (
+      .clk         (clk),
+      .enable      (core_reset | counter_clear | (|counter_increment[i])),
+      .test_enable (scan_en),
+      .gated_clk   (counter_clk)
+    );
+
+    always_ff @(posedge counter_clk) begin
       if (core_reset) begin
         counter[i] <= '0;
       end else if (counter_clear) begin
         counter[i] <= {30'd0, counter_increment[i]};
       end else if (counter_increment[i][1]) begin
         counter[i] <= counter_plus_two[i][32] ? '1 : counter_plus_two[i][31:0];
-      end else if (counter_increment[i][0]) begin
+      end else begin
         counter[i] <= counter_plus_one[i][32] ? '1 : counter_plus_one[i][31:0];
       end
     end
@@ -340,10 +373,17 @@ module qot_csr
                    | ({32{read_select_queue_collisions & core_visible}}
                       & {16'd0, queue_collisions[read_index]});
 
-  always_ff @(posedge axi_clk) begin
+  qot_clock_gate read_data_gate (
+    .clk         (axi_clk),
+    .enable      (axi_reset_late | read_pending),
+    .test_enable (scan_en),
+    .gated_clk   (read_data_clk)
+  );
+
+  always_ff @(posedge read_data_clk) begin
     if (axi_reset_late) begin
       s_axi_rdata <= '0;
-    end else if (read_pending) begin
+    end else begin
       s_axi_rdata <= read_data;
     end
   end

@@ -7,6 +7,7 @@ module qot_ingress
 (
   input  logic               clk,
   input  logic               core_reset,
+  input  logic               scan_en,
   input  logic               port_valid,
   input  logic [FLOW_W-1:0]  port_flow,
   input  logic [QUEUE_W-1:0] port_queue,
@@ -18,6 +19,7 @@ module qot_ingress
 );
 
   logic accept;
+  logic event_clk;
 
   assign accept = port_valid & accept_ready;
 
@@ -30,12 +32,17 @@ module qot_ingress
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (accept) begin
-      event_data.flow  <= port_flow;
-      event_data.queue <= port_queue;
-      event_data.len   <= port_len;
-    end
+  qot_clock_gate event_gate (
+    .clk         (clk),
+    .enable      (accept),
+    .test_enable (scan_en),
+    .gated_clk   (event_clk)
+  );
+
+  always_ff @(posedge event_clk) begin
+    event_data.flow  <= port_flow;
+    event_data.queue <= port_queue;
+    event_data.len   <= port_len;
   end
 
   // Table index

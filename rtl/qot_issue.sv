@@ -7,6 +7,7 @@ module qot_issue
 (
   input  logic                      clk,
   input  logic                      core_reset,
+  input  logic                      scan_en,
   input  logic                      refresh_enable,
   input  logic                      enq_event_valid,
   input  event_t                    enq_event,
@@ -56,7 +57,8 @@ module qot_issue
 
   group_t                   incoming;
   logic                     incoming_valid;
-  group_t                   group_buffer [GROUP_DEPTH];
+  group_t [GROUP_DEPTH-1:0] group_buffer;
+  logic [GROUP_DEPTH-1:0]   entry_clk;
   logic [GROUP_DEPTH-1:0]   write_select;
   logic [GROUP_DEPTH-1:0]   read_select;
   logic [GROUP_COUNT_W-1:0] group_count;
@@ -86,6 +88,9 @@ module qot_issue
   logic                     step_deq_valid;
   event_t                   step_enq;
   event_t                   step_deq;
+  logic                     step_enq_clk;
+  logic                     step_deq_clk;
+  logic                     refresh_clk;
 
   // ==========================================================================
   // Table clearing and operational state
@@ -126,11 +131,16 @@ module qot_issue
   // ==========================================================================
   // Group buffer
   // ==========================================================================
-  always_ff @(posedge clk) begin
-    for (int entry = 0; entry < GROUP_DEPTH; entry++) begin
-      if (incoming_valid & write_select[entry]) begin
-        group_buffer[entry] <= incoming;
-      end
+  for (genvar entry = 0; entry < GROUP_DEPTH; entry++) begin : group_entry
+    qot_clock_gate entry_gate (
+      .clk         (clk),
+      .enable      (incoming_valid & write_select[entry]),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk[entry])
+    );
+
+    always_ff @(posedge entry_clk[entry]) begin
+      group_buffer[entry] <= incoming;
     end
   end
 
@@ -190,7 +200,14 @@ module qot_issue
   assign refresh_issued       = refresh_enable & (|request_refresh);
   assign refresh_pointer_next = refresh_pointer + INDEX_W'(refresh_issued);
 
-  always_ff @(posedge clk) begin
+  qot_clock_gate refresh_gate (
+    .clk         (clk),
+    .enable      (core_reset | refresh_issued),
+    .test_enable (scan_en),
+    .gated_clk   (refresh_clk)
+  );
+
+  always_ff @(posedge refresh_clk) begin
     if (core_reset) begin
       refresh_pointer <= '0;
     end else begin
@@ -246,13 +263,26 @@ module qot_issue
   end
 
   // Event fields are shared by all banks and the step
-  always_ff @(posedge clk) begin
-    if (issue_enq) begin
-      step_enq <= head.enq;
-    end
-    if (issue_deq) begin
-      step_deq <= head.deq;
-    end
+  qot_clock_gate step_enq_gate (
+    .clk         (clk),
+    .enable      (issue_enq),
+    .test_enable (scan_en),
+    .gated_clk   (step_enq_clk)
+  );
+
+  qot_clock_gate step_deq_gate (
+    .clk         (clk),
+    .enable      (issue_deq),
+    .test_enable (scan_en),
+    .gated_clk   (step_deq_clk)
+  );
+
+  always_ff @(posedge step_enq_clk) begin
+    step_enq <= head.enq;
+  end
+
+  always_ff @(posedge step_deq_clk) begin
+    step_deq <= head.deq;
   end
 
   // ==========================================================================

@@ -7,6 +7,7 @@ module qot_qstats
 (
   input  logic                           clk,
   input  logic                           core_reset,
+  input  logic                           scan_en,
   input  step_t                          step,
   input  logic [QUEUES-1:0][TOTAL_W-1:0] threshold,
   input  logic                           counter_clear,
@@ -55,6 +56,10 @@ module qot_qstats
   logic [QUEUES-1:0]    deq_hit;
   logic [QUEUES-1:0]    lane0_hit;
   logic [QUEUES-1:0]    lane1_hit;
+  logic [QUEUES-1:0]    total_load;
+  logic [QUEUES-1:0]    total_clock;
+  logic [QUEUES-1:0]    collision_load;
+  logic [QUEUES-1:0]    collision_clock;
 
   // ==========================================================================
   // Totals of the step's queues
@@ -126,15 +131,24 @@ module qot_qstats
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int queue = 0; queue < QUEUES; queue++) begin
+  for (genvar queue = 0; queue < QUEUES; queue++) begin : g_total
+    assign total_load[queue] = core_reset | enq_hit[queue] | deq_hit[queue];
+
+    qot_clock_gate u_total_gate (
+      .clk         (clk),
+      .enable      (total_load[queue]),
+      .test_enable (scan_en),
+      .gated_clk   (total_clock[queue])
+    );
+
+    always_ff @(posedge total_clock[queue]) begin
       if (core_reset) begin
         total[queue] <= '0;
       end else if (enq_hit[queue] & deq_hit[queue]) begin
         total[queue] <= pair_total;
       end else if (enq_hit[queue]) begin
         total[queue] <= enq_total;
-      end else if (deq_hit[queue]) begin
+      end else begin
         total[queue] <= deq_total;
       end
     end
@@ -151,11 +165,20 @@ module qot_qstats
   end
 
   // A clear in the same cycle as increments keeps the increments
-  always_ff @(posedge clk) begin
-    for (int queue = 0; queue < QUEUES; queue++) begin
+  for (genvar queue = 0; queue < QUEUES; queue++) begin : g_collision
+    assign collision_load[queue] = core_reset | counter_clear | lane0_hit[queue] | lane1_hit[queue];
+
+    qot_clock_gate u_collision_gate (
+      .clk         (clk),
+      .enable      (collision_load[queue]),
+      .test_enable (scan_en),
+      .gated_clk   (collision_clock[queue])
+    );
+
+    always_ff @(posedge collision_clock[queue]) begin
       if (core_reset) begin
         queue_collisions[queue] <= '0;
-      end else if (counter_clear | lane0_hit[queue] | lane1_hit[queue]) begin
+      end else begin
         queue_collisions[queue] <= collision_next(counter_clear, queue_collisions[queue], lane0_hit[queue], lane1_hit[queue]);
       end
     end

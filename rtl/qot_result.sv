@@ -7,14 +7,17 @@ module qot_result
 (
   input  logic                     clk,
   input  logic                     core_reset,
+  input  logic                     scan_en,
   input  bank_result_t [BANKS-1:0] bank_result,
   output lane_result_t [1:0]       lane
 );
 
-  lane_result_t enqueue_lane;
-  lane_result_t dequeue_lane;
-  lane_result_t enqueue_candidate;
-  lane_result_t dequeue_candidate;
+  lane_result_t       enqueue_lane;
+  lane_result_t       dequeue_lane;
+  lane_result_t       enqueue_candidate;
+  lane_result_t       dequeue_candidate;
+  lane_result_t [1:0] lane_next;
+  logic [1:0]         lane_clk;
 
   // ==========================================================================
   // Crossbar
@@ -52,18 +55,38 @@ module qot_result
   // ==========================================================================
   // Lane registers
   // ==========================================================================
-  always_ff @(posedge clk) begin
-    lane[0] <= enqueue_lane;
-    lane[1] <= dequeue_lane;
-    if (core_reset) begin
-      lane[0].event_valid <= 1'b0;
-      lane[0].collision   <= 1'b0;
-      lane[0].saturation  <= 1'b0;
-      lane[0].list_valid  <= 1'b0;
-      lane[1].event_valid <= 1'b0;
-      lane[1].collision   <= 1'b0;
-      lane[1].saturation  <= 1'b0;
-      lane[1].list_valid  <= 1'b0;
+  assign lane_next[0] = enqueue_lane;
+  assign lane_next[1] = dequeue_lane;
+
+  // The data of a lane holds while both of its valids are low. Every reader
+  // qualifies the queue by event_valid, and the index and entry by
+  // list_valid.
+  for (genvar j = 0; j < 2; j++) begin : lane_register
+    always_ff @(posedge clk) begin
+      if (core_reset) begin
+        lane[j].event_valid <= 1'b0;
+        lane[j].collision   <= 1'b0;
+        lane[j].saturation  <= 1'b0;
+        lane[j].list_valid  <= 1'b0;
+      end else begin
+        lane[j].event_valid <= lane_next[j].event_valid;
+        lane[j].collision   <= lane_next[j].collision;
+        lane[j].saturation  <= lane_next[j].saturation;
+        lane[j].list_valid  <= lane_next[j].list_valid;
+      end
+    end
+
+    qot_clock_gate data_gate (
+      .clk         (clk),
+      .enable      (core_reset | lane_next[j].event_valid | lane_next[j].list_valid),
+      .test_enable (scan_en),
+      .gated_clk   (lane_clk[j])
+    );
+
+    always_ff @(posedge lane_clk[j]) begin
+      lane[j].event_queue <= lane_next[j].event_queue;
+      lane[j].index       <= lane_next[j].index;
+      lane[j].entry       <= lane_next[j].entry;
     end
   end
 

@@ -10,6 +10,7 @@ module qot_snapshot
   input  logic                         clk,
   input  logic                         core_reset,
   input  logic                         test_mode,
+  input  logic                         scan_en,
   input  logic                         crossing_valid,
   input  logic [QUEUE_W-1:0]           crossing_queue,
   input  list_entry_t [LIST_DEPTH-1:0] list,
@@ -42,16 +43,22 @@ module qot_snapshot
 
   logic [2:0]                crossing_pending;
   logic [2:0][QUEUE_W-1:0]   crossing_pending_queue;
+  logic                      crossing_load;
+  logic                      crossing_clock;
   logic                      crossing;
   logic                      take;
   logic [WORD_COUNT_W-1:0]   list_count;
 
   entry_t [LIST_DEPTH:0]     shadow;
+  logic [LIST_DEPTH:0]       shadow_load;
+  logic [LIST_DEPTH:0]       shadow_clock;
   logic [59:0]               shadow_head;
   logic [WORD_COUNT_W-1:0]   write_word;
   logic                      header_cycle;
   logic [ADDRESS_W-1:0]      write_address;
   logic                      write_lap;
+  logic                      write_pointer_load;
+  logic                      write_pointer_clock;
   logic [WORD_W-1:0]         ring_write_data;
 
   logic [ADDRESS_W-1:0]      read_address;
@@ -62,6 +69,8 @@ module qot_snapshot
   logic                      read_issue;
   logic                      read_pending;
   logic                      read_pending_last;
+  logic                      read_pointer_load;
+  logic                      read_pointer_clock;
   logic                      slot_freed;
 
   logic                      ring_enable;
@@ -71,17 +80,33 @@ module qot_snapshot
   logic [1:0]                buffer_count;
   logic                      pop;
   logic [2:0][WORD_W:0]      buffer;
+  logic [2:0]                buffer_load;
+  logic [2:0]                buffer_clock;
   logic [WORD_W:0]           incoming;
 
   // ==========================================================================
   // Crossing to the list cycle
   // ==========================================================================
   always_ff @(posedge clk) begin
-    crossing_pending       <= {crossing_pending[1:0], crossing_valid};
-    crossing_pending_queue <= {crossing_pending_queue[1:0], crossing_queue};
+    crossing_pending <= {crossing_pending[1:0], crossing_valid};
     if (core_reset) begin
       crossing_pending <= '0;
     end
+  end
+
+  // The queue stages move only behind a crossing, because their one reader
+  // is qualified by take
+  assign crossing_load = crossing_valid | crossing_pending[0] | crossing_pending[1];
+
+  qot_clock_gate u_crossing_gate (
+    .clk         (clk),
+    .enable      (crossing_load),
+    .test_enable (scan_en),
+    .gated_clk   (crossing_clock)
+  );
+
+  always_ff @(posedge crossing_clock) begin
+    crossing_pending_queue <= {crossing_pending_queue[1:0], crossing_queue};
   end
 
   assign crossing         = crossing_pending[2];
@@ -101,20 +126,38 @@ module qot_snapshot
   // Shadow
   // ==========================================================================
   // Position 0 holds the header, then each entry in turn, so the ring word is
-  // always taken from it. The shadow shifts whenever it is not loaded, which
-  // only matters while it is busy.
-  always_ff @(posedge clk) begin
-    if (take) begin
-      shadow[0] <= {7'b0000000, list_count, 3'b000, crossing_pending_queue[2], stamp};
-      for (int position = 0; position < LIST_DEPTH; position++) begin
-        shadow[position+1].valid <= list[position].valid;
-        shadow[position+1].flow  <= list[position].flow;
-        shadow[position+1].queue <= list[position].queue;
-        shadow[position+1].count <= list[position].count;
+  // always taken from it. The shadow shifts only while it is busy, because
+  // the ring is written only then. The last position only loads.
+  for (genvar position = 0; position <= LIST_DEPTH; position++) begin : g_shadow
+    entry_t taken;
+
+    if (position == 0) begin : g_header
+      assign taken = {7'b0000000, list_count, 3'b000, crossing_pending_queue[2], stamp};
+    end else begin : g_entry
+      assign taken.valid = list[position-1].valid;
+      assign taken.flow  = list[position-1].flow;
+      assign taken.queue = list[position-1].queue;
+      assign taken.count = list[position-1].count;
+    end
+
+    qot_clock_gate u_shadow_gate (
+      .clk         (clk),
+      .enable      (shadow_load[position]),
+      .test_enable (scan_en),
+      .gated_clk   (shadow_clock[position])
+    );
+
+    if (position < LIST_DEPTH) begin : g_shift
+      assign shadow_load[position] = take | shadow_busy;
+
+      always_ff @(posedge shadow_clock[position]) begin
+        shadow[position] <= take ? taken : shadow[position+1];
       end
-    end else begin
-      for (int position = 0; position < LIST_DEPTH; position++) begin
-        shadow[position] <= shadow[position+1];
+    end else begin : g_tail
+      assign shadow_load[position] = take;
+
+      always_ff @(posedge shadow_clock[position]) begin
+        shadow[position] <= taken;
       end
     end
   end
@@ -141,18 +184,24 @@ module qot_snapshot
   assign ring_write_data = {header_cycle, 4'b0000, shadow_head[58:0] & {59{header_cycle | shadow_head[59]}}};
 
   // Write pointer
-  always_ff @(posedge clk) begin
-    if (shadow_busy) begin
-      if (write_address == LAST_ADDRESS) begin
-        write_address <= '0;
-        write_lap     <= ~write_lap;
-      end else begin
-        write_address <= write_address + 1'b1;
-      end
-    end
+  assign write_pointer_load = core_reset | shadow_busy;
+
+  qot_clock_gate u_write_pointer_gate (
+    .clk         (clk),
+    .enable      (write_pointer_load),
+    .test_enable (scan_en),
+    .gated_clk   (write_pointer_clock)
+  );
+
+  always_ff @(posedge write_pointer_clock) begin
     if (core_reset) begin
       write_address <= '0;
       write_lap     <= 1'b0;
+    end else if (write_address == LAST_ADDRESS) begin
+      write_address <= '0;
+      write_lap     <= ~write_lap;
+    end else begin
+      write_address <= write_address + 1'b1;
     end
   end
 
@@ -168,8 +217,21 @@ module qot_snapshot
   assign slot_freed    = read_issue & (read_word == LAST_WORD);
 
   // Read pointer
-  always_ff @(posedge clk) begin
-    if (read_issue) begin
+  assign read_pointer_load = core_reset | read_issue;
+
+  qot_clock_gate u_read_pointer_gate (
+    .clk         (clk),
+    .enable      (read_pointer_load),
+    .test_enable (scan_en),
+    .gated_clk   (read_pointer_clock)
+  );
+
+  always_ff @(posedge read_pointer_clock) begin
+    if (core_reset) begin
+      read_address <= '0;
+      read_lap     <= 1'b0;
+      read_word    <= '0;
+    end else begin
       if (read_address == LAST_ADDRESS) begin
         read_address <= '0;
         read_lap     <= ~read_lap;
@@ -182,12 +244,13 @@ module qot_snapshot
         read_word <= read_word + 1'b1;
       end
     end
+  end
+
+  // Read in flight
+  always_ff @(posedge clk) begin
     read_pending      <= read_issue;
     read_pending_last <= read_word == LAST_WORD;
     if (core_reset) begin
-      read_address <= '0;
-      read_lap     <= 1'b0;
-      read_word    <= '0;
       read_pending <= 1'b0;
     end
   end
@@ -228,15 +291,32 @@ module qot_snapshot
   assign incoming = {read_pending_last, ring_read_data};
   assign pop      = tlm_valid & tlm_ready;
 
-  always_ff @(posedge clk) begin
-    for (int place = 0; place < 3; place++) begin
-      if (pop || (place >= buffer_count)) begin
+  for (genvar place = 0; place < 3; place++) begin : g_buffer
+    assign buffer_load[place] = pop | (place >= buffer_count);
+
+    qot_clock_gate u_buffer_gate (
+      .clk         (clk),
+      .enable      (buffer_load[place]),
+      .test_enable (scan_en),
+      .gated_clk   (buffer_clock[place])
+    );
+
+    if (place < 2) begin : g_move
+      always_ff @(posedge buffer_clock[place]) begin
         if (pop && (place + 1 < buffer_count))
           buffer[place] <= buffer[place+1];
         else
           buffer[place] <= incoming;
       end
+    end else begin : g_top
+      always_ff @(posedge buffer_clock[place]) begin
+        buffer[place] <= incoming;
+      end
     end
+  end
+
+  // Words held
+  always_ff @(posedge clk) begin
     buffer_count <= buffer_count - 2'(pop) + 2'(read_pending);
     if (core_reset) begin
       buffer_count <= '0;

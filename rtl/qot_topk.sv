@@ -9,6 +9,7 @@ module qot_topk
 ) (
   input  logic                           clk,
   input  logic                           core_reset,
+  input  logic                           scan_en,
   input  lane_result_t [1:0]             lane,
   output list_entry_t  [LIST_DEPTH-1:0]  list
 );
@@ -159,6 +160,7 @@ module qot_topk
   // Next list
   // ------------------------------------------------------------------------
   list_entry_t [LIST_DEPTH-1:0] next_list;
+  logic        [LIST_DEPTH-1:0] load;
 
   // A kept entry moves back by the results ahead of it and forward by the
   // removals ahead of it. Every source is gated by its own select, and a
@@ -216,16 +218,31 @@ module qot_topk
     end
 
     assign next_list[p] = merged;
+
+    // A position holds when it keeps its own entry or stays empty, since an
+    // empty position is all zeros
+    assign load[p] = core_reset | ~((select == 7'b0000100) | ((select == '0) & ~list[p].valid));
   end
 
   // ------------------------------------------------------------------------
   // List register
   // ------------------------------------------------------------------------
-  always_ff @(posedge clk) begin
-    if (core_reset) begin
-      list <= '0;
-    end else begin
-      list <= next_list;
+  logic [LIST_DEPTH-1:0] list_clock;
+
+  for (genvar p = 0; p < LIST_DEPTH; p++) begin : g_list
+    qot_clock_gate u_list_gate (
+      .clk         (clk),
+      .enable      (load[p]),
+      .test_enable (scan_en),
+      .gated_clk   (list_clock[p])
+    );
+
+    always_ff @(posedge list_clock[p]) begin
+      if (core_reset) begin
+        list[p] <= '0;
+      end else begin
+        list[p] <= next_list[p];
+      end
     end
   end
 
