@@ -70,11 +70,17 @@ define model_constraints
 	fi
 endef
 
-# Abstract, netlist and constraints first, then one session a corner
+# Abstract and netlist first, then parasitics and constraints, then one
+# session a corner. Extraction and the constraints' reference pins come from
+# OpenROAD, whose extraction is the one that the sign-off times with.
 define view_sessions
-	@for session in physical shift $(VIEW_CORNERS); do \
+	@for session in physical parasitics func shift $(VIEW_CORNERS); do \
 	  log=$(VIEWS_RUN)/$$session.log; start=$$(date +%s); \
-	  SESSION=$$session $(VIEWS_ENV) $(PNR) flow/views.tcl > $$log 2>&1 \
+	  case $$session in \
+	    parasitics|func|shift) writer="$(OPENROAD) -threads $(THREADS) -no_init -no_splash -exit" ;; \
+	    *)                     writer="$(PNR)" ;; \
+	  esac; \
+	  SESSION=$$session $(VIEWS_ENV) $$writer flow/views.tcl > $$log 2>&1 \
 	    || { tail -n 30 $$log; echo "views, $$session session failed, log $$log"; exit 1; }; \
 	  echo "views, $$session: $$(( $$(date +%s) - start )) s, log $$log"; \
 	  sed -n '/^Left out/p; /^Timing at/,/^worst slack/p' $$log | sed 's/^/  /'; \
@@ -113,3 +119,22 @@ $(VIEWS_DIR)/views.stamp: $(VIEWS_DIR)/views.inputs
 # The checks alone, on the views as they stand; VIEW_CHECKS picks some.
 views-check:
 	$(call view_checks)
+
+# -----------------------------------------------------------------------------
+# Views timed alone
+# -----------------------------------------------------------------------------
+
+# OpenSTA on the delivered netlist, parasitics and constraints, one session a
+# mode and corner, against the sign-off's worst slacks. It runs after the
+# sign-off, whose report it reads.
+SIGNOFF_REPORT ?= build/signoff/qot/report.json
+
+.PHONY: views-sta
+
+views-sta: $(VIEWS_DIR)/views.stamp
+	@mkdir -p $(VIEWS_RUN)
+	@VIEWS_DIR=$(abspath $(VIEWS_DIR)) TECH_TCL=$(abspath $(TECH_TCL)) THREADS=$(THREADS) \
+	  REPORT_DIR=$(abspath $(VIEWS_RUN))/views_sta $(STA) -no_init -no_splash -exit scripts/views_sta.tcl \
+	  > $(VIEWS_RUN)/views_sta.txt; status=$$?; \
+	python3 scripts/views_sta_compare.py --views $(VIEWS_RUN)/views_sta.txt --report $(SIGNOFF_REPORT) \
+	  --known flow/views_sta_known.csv && test $$status -eq 0

@@ -154,7 +154,7 @@ Corners
 
 The slow, typical and fast corners use the cells' SS, TT and FF libraries.
 The platform's extraction rules hold one RC model, so the three SPEF files
-carry the same parasitics, but for the last digit of a few coupling values.
+are one extraction, made with the cut resistances of the technology set-up.
 
 Memory models
 -------------
@@ -187,7 +187,7 @@ clock latency, is not in the models, so a top sets its own.
 }
 
 # ------------------------------------------------------------------------------
-# Abstract, netlist and constraints
+# Abstract, netlist, parasitics and constraints
 # ------------------------------------------------------------------------------
 
 switch $session {
@@ -197,8 +197,6 @@ switch $session {
   }
   physical {
     open_stage final
-    write_mode_constraints func $func_sdc
-
     write_abstract_lef -bloat_occupied_layers $views_dir/$design_name.lef
 
     set physical_masters [physical_only_masters]
@@ -208,9 +206,44 @@ switch $session {
     write_port_list $port_list
     exit
   }
+  parasitics {
+    read_physical_views
+    read_def $layout_dir/final.def
+
+    # The technology LEF gives the cuts no resistance, so they take the
+    # set-up's values, in ohms.
+    foreach {via resistance} $via_rc {
+      [[ord::get_db_tech] findLayer $via] setResistance [expr {$resistance * 1000}]
+    }
+
+    # The platform's rules hold one model, so every corner gets this file.
+    define_process_corner -ext_model_index 0 rcx
+    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    set corners [setting VIEW_CORNERS {slow typical fast}]
+    write_spef $views_dir/${design_name}_[lindex $corners 0].spef
+    foreach corner [lrange $corners 1 end] {
+      file copy -force $views_dir/${design_name}_[lindex $corners 0].spef $views_dir/${design_name}_$corner.spef
+    }
+    exit
+  }
+  func -
   shift {
-    open_stage final
-    write_mode_constraints shift $shift_sdc
+    # The port budgets take their reference pin from the extracted clock
+    # arrivals, so every corner and its parasitics are loaded. The pin is
+    # the register nearest the mean arrival at all corners at once.
+    set corners [setting VIEW_CORNERS {slow typical fast}]
+    define_corners {*}$corners
+    foreach corner $corners {
+      foreach lib [set libs_$corner] {
+        read_liberty -corner $corner $lib
+      }
+    }
+    read_physical_views
+    read_def $layout_dir/final.def
+    foreach corner $corners {
+      read_spef -corner $corner $views_dir/${design_name}_$corner.spef
+    }
+    write_mode_constraints $session [expr {$session eq "func" ? $func_sdc : $shift_sdc}]
     exit
   }
   slow    { set libraries $libs_slow }
@@ -225,18 +258,16 @@ switch $session {
 
 # One corner a session, because with several loaded every model takes the
 # slow corner's clock-to-output. The constraints have no driving cell, whose
-# delay would otherwise enter every arc.
+# delay would otherwise enter every arc. The parasitics are those of the
+# parasitics session, since the router's own extraction gives about 10% more
+# wire capacitance than the sign-off's.
 foreach lib $libraries {
   read_liberty $lib
 }
 read_db $layout_dir/final.odb
 set ::clock_tree_built 1
 read_constraints $model_sdc
-
-# The platform's rules hold one model, so every corner gets the same values.
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $views_dir/${design_name}_$session.spef
-read_spef  $views_dir/${design_name}_$session.spef
+read_spef $views_dir/${design_name}_$session.spef
 
 puts "Timing at the $session corner, extraction"
 puts [timing_summary]
