@@ -77,6 +77,7 @@ include flow/views.mk
 include flow/paths.mk
 include flow/integration.mk
 include tools/checks.mk
+include flow/power.mk
 
 .PHONY: all tech synth equiv lint bench FORCE
 
@@ -276,6 +277,9 @@ early-check: $(LAYOUT_DIR)/place.stamp
 # A failing own check does not stop the others; the target fails at the end.
 OWN_CHECKS = check-floorplan spares-check clock-check scan-shift reset-x reset-x-netlist vt-share paths views correlate ir-sparse
 
+# Own checks that read the sign-off's report
+AFTER_CHECKS = views-sta
+
 # Name of the run under which the own checks' figures go to runs/figures.csv,
 # and options of the sign-off run, such as --record
 RUN_NAME      ?= signoff
@@ -290,6 +294,9 @@ signoff: gds
 	done; \
 	python3 scripts/collect_figures.py --run $(RUN_NAME) || failed="$$failed figures"; \
 	signoff run signoff/qot.toml $(SIGNOFF_FLAGS) --out $(CI_DIR)/qot || failed="$$failed signoff"; \
+	for check in $(AFTER_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check SIGNOFF_REPORT=$(CI_DIR)/qot/report.json || failed="$$failed $$check"; \
+	done; \
 	test -z "$$failed" || { echo "signoff: failed:$$failed"; exit 1; }
 
 # -----------------------------------------------------------------------------
