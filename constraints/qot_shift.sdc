@@ -9,8 +9,9 @@ set_units -time ps -capacitance fF
 # Clocks
 # =============================================================================
 
-# scan_clk, 100 MHz on the core clock port. test_mode holds every clock gate
-# open, so the register and macro clocks are copies of it.
+# scan_clk, 100 MHz on the core clock port. test_mode holds the macro and
+# axi_clk gates open and scan_en every register gate, so the register and
+# macro clocks are copies of it.
 create_clock -name scan_clk -period 10000 [get_ports clk]
 
 set_clock_uncertainty -setup 35 [all_clocks]

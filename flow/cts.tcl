@@ -113,20 +113,29 @@ foreach inst [macro_instances] {
     }
   }
 }
-set macro_gates 0
+set macro_gates    0
+set register_gates {}
 foreach gate [instances_of $clock_gate_cell] {
   if {$gate eq $axi_gate} {
     continue
   }
   set gated_net [[$gate findITerm GCLK] getNet]
   set macro_pins {}
+  set flop_pins  0
   foreach iterm [$gated_net getITerms] {
-    if {[[[$iterm getInst] getMaster] isBlock]} {
+    set master [[$iterm getInst] getMaster]
+    if {[$master isBlock]} {
       lappend macro_pins $iterm
+    } elseif {[is_register [$master getName]]} {
+      incr flop_pins
     }
   }
+  if {[llength $macro_pins] == 0 && $flop_pins > 0 && $flop_pins == [$gated_net getITermCount] - 1} {
+    lappend register_gates $gate
+    continue
+  }
   if {[llength $macro_pins] != 1 || [$gated_net getITermCount] != 2} {
-    utl::error FLW 60 "Clock gate [$gate getName] drives neither one macro pin nor axi_clk."
+    utl::error FLW 60 "Clock gate [$gate getName] drives neither one macro pin, nor registers alone, nor axi_clk."
   }
   set iterm  [lindex $macro_pins 0]
   set pin    [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
@@ -197,8 +206,13 @@ detailed_placement
 # Trees
 # ------------------------------------------------------------------------------
 
-# The axi_clk tree is built on its own; its gate is hung on the register tree
-# below.
+# Each register gate gets a branch of its own first, and is then a sink of
+# the tree of its clock. The axi_clk tree is built on its own; its gate is
+# hung on the register tree below.
+set gated_nets [lmap gate $register_gates {[[$gate findITerm GCLK] getNet] getName}]
+if {[llength $gated_nets] > 0} {
+  clock_tree_synthesis -clk_nets $gated_nets -buf_list $tree_buffers {*}$tree_options
+}
 clock_tree_synthesis -clk_nets [list [$axi_root_net getName]] \
   -root_buf $trunk_buffer -buf_list $tree_buffers {*}$tree_options
 clock_tree_synthesis -clk_nets [list [get_full_name $trunk_net]] \
@@ -208,6 +222,162 @@ detailed_placement
 set ::clock_tree_built 1
 read_constraints $func_sdc
 estimate_parasitics -placement
+
+# ------------------------------------------------------------------------------
+# Register gates
+# ------------------------------------------------------------------------------
+
+# Flop clock pins behind a register gate, through the buffers of its branch
+proc gated_sinks {gate} {
+  set sinks {}
+  set nets [list [[$gate findITerm GCLK] getNet]]
+  while {[llength $nets] > 0} {
+    set next {}
+    foreach net $nets {
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set inst   [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[is_register $master]} {
+          lappend sinks [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+        } elseif {[is_buffer_or_inverter $master]} {
+          lappend ::gated_buffers [$inst getName]
+          foreach output [$inst getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+              lappend next [$output getNet]
+            }
+          }
+        }
+      }
+    }
+    set nets $next
+  }
+  return $sinks
+}
+
+proc mean_arrival {pins} {
+  set arrivals [lmap pin $pins {get_property $pin arrival_max_rise}]
+  return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+}
+
+# Tree buffer outputs of a clock that a gate may hang on: not the trunk, the
+# hand-placed stages or a branch behind another gate.
+proc hang_candidates {clock} {
+  set candidates {}
+  foreach inst [[block] getInsts] {
+    set name [$inst getName]
+    if {[lsearch -exact $::tree_buffers [[$inst getMaster] getName]] < 0
+        || [regexp {^(clock_trunk|clock_trim|macro_clock|axi_clock_delay)} $name]
+        || [dict exists $::gated_buffer_names $name]} {
+      continue
+    }
+    set output [get_pins -of_objects [get_cells $name] -filter "direction == output"]
+    if {$clock ni [lmap c [get_property $output clocks] {get_full_name $c}]} {
+      continue
+    }
+    lassign [pin_location [[block] findITerm [get_full_name $output]]] x y
+    lappend candidates [list $output $x $y [get_property $output arrival_max_rise]]
+  }
+  return $candidates
+}
+
+# Each gate's flops arrive later than the free sinks of its clock by the
+# gate and its branch. The gate is hung on the tree buffer near it whose
+# output arrives that much earlier than its clock pin does now.
+proc rehang_register_gates {gates clock} {
+  set ::gated_buffers {}
+  set gated [dict create]
+  foreach gate $gates {
+    set sinks [gated_sinks $gate]
+    dict set gated $gate $sinks
+  }
+  set ::gated_buffer_names [dict create]
+  foreach name $::gated_buffers {
+    dict set ::gated_buffer_names $name 1
+  }
+  set behind [dict create]
+  foreach sinks [dict values $gated] {
+    foreach pin $sinks {
+      dict set behind [get_full_name $pin] 1
+    }
+  }
+  set free {}
+  foreach pin [dict get [clock_sinks] $clock] {
+    if {![dict exists $behind [get_full_name $pin]]} {
+      lappend free $pin
+    }
+  }
+  set free_mean  [mean_arrival $free]
+  set candidates [hang_candidates $clock]
+
+  set moved 0
+  set worst 0.0
+  foreach gate $gates {
+    set late [expr {[mean_arrival [dict get $gated $gate]] - $free_mean}]
+    if {abs($late) <= $::half_stage} {
+      set worst [expr {max($worst, abs($late))}]
+      continue
+    }
+    set clock_iterm [$gate findITerm CLK]
+    set clock_pin   [get_pins "[$gate getName]/CLK"]
+    set needed      [expr {[get_property $clock_pin arrival_max_rise] - $late}]
+    lassign [pin_location $clock_iterm] gate_x gate_y
+    set best ""
+    for {set reach $::gate_reach} {$reach <= 4 * $::gate_reach} {set reach [expr {2 * $reach}]} {
+      set best_error [expr {abs($late)}]
+      foreach candidate $candidates {
+        lassign $candidate output x y arrival
+        if {abs($x - $gate_x) + abs($y - $gate_y) <= $reach && abs($arrival - $needed) < $best_error} {
+          set best       $output
+          set best_error [expr {abs($arrival - $needed)}]
+        }
+      }
+      if {$best ne "" && $best_error <= $::half_stage} {
+        break
+      }
+    }
+    if {$best eq ""} {
+      set worst [expr {max($worst, abs($late))}]
+      continue
+    }
+    $clock_iterm disconnect
+    $clock_iterm connect [[block] findNet [get_full_name [get_nets -of_objects $best]]]
+    set worst [expr {max($worst, $best_error)}]
+    incr moved
+  }
+  estimate_parasitics -placement
+  puts [format "%s register gates: %d of %d hung again, free sinks at %.1f ps, worst expected offset %.1f ps" \
+          $clock $moved [llength $gates] $free_mean $worst]
+  return $moved
+}
+
+# Register gates by the clock at their clock pin
+proc gates_of_clock {gates clock} {
+  set found {}
+  foreach gate $gates {
+    set clocks [get_property [get_pins "[$gate getName]/CLK"] clocks]
+    if {$clock in [lmap c $clocks {get_full_name $c}]} {
+      lappend found $gate
+    }
+  }
+  return $found
+}
+
+unset_timing_derate
+set gated_buffer_names [dict create]
+set core_register_gates [gates_of_clock $register_gates $core_clock]
+set axi_register_gates  [gates_of_clock $register_gates $axi_clock]
+if {[llength $core_register_gates] + [llength $axi_register_gates] != [llength $register_gates]} {
+  utl::error FLW 63 "[llength $register_gates] register gates, but only\
+    [expr {[llength $core_register_gates] + [llength $axi_register_gates]}] on core_clk or axi_clk."
+}
+for {set pass 0} {$pass < $rehang_limit && [llength $core_register_gates] > 0} {incr pass} {
+  if {[rehang_register_gates $core_register_gates $core_clock] == 0} {
+    break
+  }
+}
 
 # ------------------------------------------------------------------------------
 # Latency
@@ -261,7 +431,8 @@ proc hang_point {needed gate_x gate_y} {
   set best_arrival -1.0
   for {set reach $::gate_reach} {$best_pin eq "" && $reach < 2 * $::die_span} {set reach [expr {2 * $reach}]} {
     foreach inst [[block] getInsts] {
-      if {[lsearch -exact $::tree_buffers [[$inst getMaster] getName]] < 0} {
+      if {[lsearch -exact $::tree_buffers [[$inst getMaster] getName]] < 0
+          || [dict exists $::gated_buffer_names [$inst getName]]} {
         continue
       }
       set output [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == output"]
@@ -312,6 +483,12 @@ while {[expected_mean $axi_clock] < $axi_latency} {
   estimate_parasitics -placement
 }
 puts "axi_clk gate: $delay_stages delay stages"
+
+for {set pass 0} {$pass < $rehang_limit && [llength $axi_register_gates] > 0} {incr pass} {
+  if {[rehang_register_gates $axi_register_gates $axi_clock] == 0} {
+    break
+  }
+}
 
 trim_latency $axi_clock $axi_latency [axi_cells $axi_gate_name] expected_mean
 

@@ -22,11 +22,14 @@ read_db $layout_dir/cts_func.odb
 set ::clock_tree_built 1
 read_constraints $shift_sdc
 
-# test_mode holds the test enable of every clock gate at 1 in shift, and
-# OpenSTA passes no rising edge through a gate so held: the registers behind
-# the gates would have no hold checks. The case is lifted for this repair
-# only; sign-off times shift with it in place.
+# In shift test_mode holds the test enable of the macro and axi_clk gates at
+# 1, and scan_en that of every register gate. OpenSTA passes no rising edge
+# through a gate so held, so the registers behind the gates would have no
+# hold checks. Both cases are lifted for this repair only, which also times
+# the functional data inputs on scan_clk; sign-off times shift with the
+# cases in place.
 unset_case_analysis [get_ports test_mode]
+unset_case_analysis [get_ports scan_en]
 
 set_parasitic_estimates
 set_wire_rc -clock -layer M5

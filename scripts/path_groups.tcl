@@ -98,9 +98,29 @@ set axi_data_pins    [get_pins -of_objects $axi_flops  -filter "direction == inp
 set macro_clock_pins [get_pins -of_objects $macros     -filter "is_clock == 1"]
 set macro_data_pins  [get_pins -of_objects $macros     -filter "direction == input && is_clock == 0"]
 
-# Clock gate enables count as register inputs of the core.
-set gates        [get_cells -hierarchical * -filter "is_clock_gate == 1"]
-set gate_enables [get_pins -quiet -of_objects $gates -filter "direction == input && is_clock == 0"]
+# Clock gate enables, by the clock at the gate
+set core_gate_enables {}
+set axi_gate_enables  {}
+foreach gate [get_cells -hierarchical * -filter "is_clock_gate == 1"] {
+  set clock_pin [get_pins -of_objects $gate -filter "is_clock == 1"]
+  set enables   {}
+  foreach pin [get_pins -of_objects $gate -filter "direction == input && is_clock == 0"] {
+    if {[string match */ENA [get_full_name $pin]]} {
+      lappend enables $pin
+    }
+  }
+  set clocks    [lmap clock [get_property $clock_pin clocks] {get_full_name $clock}]
+  if {"axi_clk" in $clocks} {
+    lappend axi_gate_enables {*}$enables
+  } elseif {"core_clk" in $clocks} {
+    lappend core_gate_enables {*}$enables
+  } else {
+    utl::error FLW 140 "Clock gate [get_full_name $gate] has neither core_clk nor axi_clk at its clock pin."
+  }
+}
+if {[llength $core_gate_enables] == 0} {
+  utl::error FLW 141 "No clock gate on core_clk found."
+}
 
 set event_inputs [get_ports -filter "direction == input" {enq_* deq_*}]
 set axi_inputs   [get_ports -filter "direction == input" s_axi_*]
@@ -123,11 +143,13 @@ foreach port [all_outputs] {
 set groups [list \
   event_inputs    core_clk [list -from $event_inputs] \
   test_inputs     core_clk [list -from $test_inputs] \
-  core_to_core    core_clk [list -from $core_clock_pins -to [concat $core_data_pins $gate_enables]] \
+  core_to_core    core_clk [list -from $core_clock_pins -to $core_data_pins] \
+  gate_enable     core_clk [list -to $core_gate_enables] \
   core_to_macro   core_clk [list -from $core_clock_pins -to $macro_data_pins] \
   macro_to_core   core_clk [list -from $macro_clock_pins] \
   core_to_outputs core_clk [list -from $core_clock_pins -to $core_outputs] \
   axi_clk         axi_clk  [list -from [concat $axi_clock_pins $axi_inputs] -to [concat $axi_data_pins $axi_outputs]] \
+  axi_gate_enable axi_clk  [list -to $axi_gate_enables] \
   core_to_axi     axi_clk  [list -from [get_clocks core_clk]] \
   axi_to_core     core_clk [list -from [get_clocks axi_clk]] \
 ]

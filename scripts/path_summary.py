@@ -11,11 +11,13 @@ from pathlib import Path
 GROUPS = [
     ("event_inputs", "Event inputs", "from the enqueue and dequeue input ports"),
     ("test_inputs", "Test inputs", "from the scan and test mode input ports, timed in the functional mode"),
-    ("core_to_core", "Core to core", "from a core_clk flop to a core_clk flop or clock gate enable"),
+    ("core_to_core", "Core to core", "from a core_clk flop to a core_clk flop"),
+    ("gate_enable", "Gate enables", "to the enable of a clock gate on core_clk"),
     ("core_to_macro", "Core to macro", "from a core_clk flop to an input of a table or ring macro"),
     ("macro_to_core", "Macro to core", "from a macro output to a core_clk endpoint"),
     ("core_to_outputs", "Core to outputs", "from a core_clk flop to a core_clk output port"),
     ("axi_clk", "axi_clk", "between axi_clk flops and the AXI4-Lite ports"),
+    ("axi_gate_enable", "Register gate enables", "to the enable of a clock gate on axi_clk"),
     ("core_to_axi", "core_clk to axi_clk", "launched by core_clk and captured by axi_clk"),
     ("axi_to_core", "axi_clk to core_clk", "launched by axi_clk and captured by core_clk"),
 ]
