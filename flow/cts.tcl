@@ -36,8 +36,13 @@ set core_clock        core_clk
 set axi_clock         axi_clk
 set core_latency      350.0
 set axi_latency       420.0
-set half_stage        15.0
 set rehang_limit      4
+
+# A gate whose sinks arrive further than this from the free sinks of its
+# clock is hung again. At 8 ps, which is about the error of the estimates
+# against extraction for one branch, the gates moved back and forth from pass
+# to pass and the spread of core_clk sinks rose from 28 to 53 ps.
+set rehang_tolerance  15.0
 set gate_reach        40.0
 set hold_margin       10.0
 set setup_margin      $stage_margin(cts)
@@ -55,7 +60,18 @@ set trunk_stage       45.0
 set trunk_ratio       0.90
 set axi_branch_bias   12.0
 
+# With the register gates' branches the core_clk sinks came out 8.3 ps
+# earlier after extraction than expected (first gated run), so the tree aims
+# that much later and the trim on the extracted block has room to come down.
+set core_branch_bias  8.0
+
 set trunk_buffer  BUFx16f_ASAP7_75t_L
+set delay_stage_masters {}
+foreach size {2 3 4 4f 5 6f 8 10 12 12f 16f} {
+  foreach flavour {L SL} {
+    lappend delay_stage_masters BUFx${size}_ASAP7_75t_$flavour
+  }
+}
 set macro_buffer  BUFx12_ASAP7_75t_L
 set tree_buffers  [lsearch -all -inline -regexp $cts_buffers {^BUFx1[26]}]
 
@@ -316,7 +332,7 @@ proc rehang_register_gates {gates clock} {
   set worst 0.0
   foreach gate $gates {
     set late [expr {[mean_arrival [dict get $gated $gate]] - $free_mean}]
-    if {abs($late) <= $::half_stage} {
+    if {abs($late) <= $::rehang_tolerance} {
       set worst [expr {max($worst, abs($late))}]
       continue
     }
@@ -334,7 +350,7 @@ proc rehang_register_gates {gates clock} {
           set best_error [expr {abs($arrival - $needed)}]
         }
       }
-      if {$best ne "" && $best_error <= $::half_stage} {
+      if {$best ne "" && $best_error <= $::rehang_tolerance} {
         break
       }
     }
@@ -390,6 +406,8 @@ proc expected_mean {clock} {
   set mean [expr {[sink_mean $clock] - (1.0 - $::trunk_ratio) * [get_property $tap_output arrival_max_rise]}]
   if {$clock eq $::axi_clock} {
     set mean [expr {$mean - $::axi_branch_bias}]
+  } else {
+    set mean [expr {$mean - $::core_branch_bias}]
   }
   return $mean
 }
@@ -483,6 +501,32 @@ while {[expected_mean $axi_clock] < $axi_latency} {
   estimate_parasitics -placement
 }
 puts "axi_clk gate: $delay_stages delay stages"
+
+# A whole stage overshoots by up to its own delay, more than the flavour
+# trim can take back, so the last stage takes the buffer size that brings
+# the expected mean nearest the target without falling short of it.
+if {$delay_stages > 0} {
+  set last_stage  [lindex $hand_buffers end]
+  set best_master [$last_stage getMaster]
+  set best_over   [expr {[expected_mean $axi_clock] - $axi_latency}]
+  foreach master_name $delay_stage_masters {
+    set master [[ord::get_db] findMaster $master_name]
+    if {$master eq "NULL"} {
+      continue
+    }
+    $last_stage swapMaster $master
+    set over [expr {[expected_mean $axi_clock] - $axi_latency}]
+    if {$over >= 0.0 && $over < $best_over} {
+      set best_master $master
+      set best_over   $over
+    }
+  }
+  $last_stage swapMaster $best_master
+  detailed_placement
+  estimate_parasitics -placement
+  puts [format "axi_clk gate: last delay stage %s, %.1f ps over the target" [$best_master getName] \
+          [expr {[expected_mean $axi_clock] - $axi_latency}]]
+}
 
 for {set pass 0} {$pass < $rehang_limit && [llength $axi_register_gates] > 0} {incr pass} {
   if {[rehang_register_gates $axi_register_gates $axi_clock] == 0} {

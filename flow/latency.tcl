@@ -124,3 +124,97 @@ proc axi_cells {gate_name {levels 3}} {
   }
   return $cells
 }
+
+# ------------------------------------------------------------------------------
+# Spread
+# ------------------------------------------------------------------------------
+
+# Clock buffers between a sink and the trunk, nearest first. Register gates
+# are passed through, and a cell of the excluded list ends the path.
+proc clock_path_cells {pin excluded} {
+  set cells {}
+  set iterm [[block] findITerm [get_full_name $pin]]
+  while {1} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      break
+    }
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver $candidate
+      }
+    }
+    if {$driver eq ""} {
+      break
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[dict exists $excluded [$inst getName]]} {
+      break
+    }
+    if {[is_buffer_or_inverter $master]} {
+      lappend cells $inst
+      set iterm [lindex [lmap term [$inst getITerms] {expr {[$term isInputSignal] ? $term : [continue]}}] 0]
+    } elseif {$master eq $::clock_gate_cell} {
+      set iterm [$inst findITerm CLK]
+    } else {
+      break
+    }
+  }
+  return $cells
+}
+
+proc sink_arrivals {clock} {
+  set arrivals {}
+  foreach pin [dict get [clock_sinks] $clock] {
+    lappend arrivals [get_property $pin arrival_max_rise] $pin
+  }
+  return [lsort -real -stride 2 -index 0 $arrivals]
+}
+
+# Narrows a clock's spread of sink arrivals by changing the flavour of the
+# tree buffers above its earliest and latest sinks: an early sink's buffers
+# go from SL to L and a late sink's from L to SL. A swap is kept only when
+# the spread falls. The cells of the excluded list, which carry the mean,
+# are left to trim_latency.
+proc trim_spread {clock excluded_cells {rounds 60}} {
+  set excluded [dict create]
+  foreach inst $excluded_cells {
+    dict set excluded [$inst getName] 1
+  }
+  set arrivals [sink_arrivals $clock]
+  set spread   [expr {[lindex $arrivals end-1] - [lindex $arrivals 0]}]
+  puts [format "Spread of %s: %.1f ps" $clock $spread]
+  set tried [dict create]
+  for {set round 0} {$round < $rounds} {incr round} {
+    set kept 0
+    foreach {end flavour} {0 SL end-1 L} {
+      set pin [lindex $arrivals [expr {$end eq "0" ? 1 : "end"}]]
+      foreach inst [clock_path_cells $pin $excluded] {
+        set name [$inst getName]
+        if {[dict exists $tried $name] || ![string match *_$flavour [[$inst getMaster] getName]]
+            || [flavour_twin $inst] eq ""} {
+          continue
+        }
+        dict set tried $name 1
+        swap_flavour $inst
+        set next [sink_arrivals $clock]
+        set next_spread [expr {[lindex $next end-1] - [lindex $next 0]}]
+        if {$next_spread < $spread - 0.2} {
+          puts [format "  %-40s to %-26s spread %.1f ps" $name [[$inst getMaster] getName] $next_spread]
+          set arrivals $next
+          set spread   $next_spread
+          set kept 1
+          break
+        }
+        swap_flavour $inst
+      }
+    }
+    if {!$kept} {
+      break
+    }
+  }
+  puts [format "  spread now %.1f ps" $spread]
+  return $spread
+}
