@@ -147,14 +147,28 @@ proc serpentine {insts band_height upward} {
   return $order
 }
 
+# The flops behind one register clock gate follow each other in a chain,
+# in the order in which the serpentine first meets them, so that a shift
+# path crosses from one gate's branch to another only once per group. Chains
+# in plain location order crossed branches at most flops, and some 4,300 hold
+# buffers went onto their scan inputs.
+proc by_clock_net {order} {
+  set groups [dict create]
+  foreach inst $order {
+    set net [[$inst findITerm CLK] getNet]
+    dict lappend groups [expr {$net eq "NULL" ? "" : [$net getName]}] $inst
+  }
+  return [concat {*}[dict values $groups]]
+}
+
 set first_stages [lmap inst [synchronizer_first_stages] {$inst getName}]
 set chains {}
 foreach group $groups {
   set by_x   [sort_by_coordinate $group 0]
   set middle [expr {[llength $by_x] / 2}]
-  set chain  [concat \
+  set chain  [by_clock_net [concat \
     [serpentine [lrange $by_x 0 [expr {$middle - 1}]] $band_height 1] \
-    [serpentine [lrange $by_x $middle end] $band_height 0]]
+    [serpentine [lrange $by_x $middle end] $band_height 0]]]
 
   # No chain ends on a synchronizer's first stage.
   set last [expr {[llength $chain] - 1}]
