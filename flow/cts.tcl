@@ -54,11 +54,12 @@ set trunk_stage       45.0
 # The trunk is estimated on its layers' values, but routed with double
 # spacing it is faster: on route-2 the tap's arrival after extraction was
 # 0.90 of the estimate, while the tree below it was within 1%. The axi_clk
-# branch came out a further 5 to 16 ps early over three runs. The trim aims
-# at the arrivals that extraction is expected to give, and the trim on the
+# branch came out a further 5 to 16 ps early over three runs, and with the
+# register gates 5 to 10 ps more than that over four. The trim aims at the
+# arrivals that extraction is expected to give, and the trim on the
 # extracted block takes up the rest.
 set trunk_ratio       0.90
-set axi_branch_bias   12.0
+set axi_branch_bias   20.0
 
 # With the register gates' branches the core_clk sinks came out 8.3 ps
 # earlier after extraction than expected (first gated run), so the tree aims

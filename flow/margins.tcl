@@ -6,7 +6,12 @@
 # block over the endpoints near the worst routed slack, as the correlation
 # report derives it. The clock tree and global route stages repair to their
 # margins. Placement has no timing repair, and its margin is only stated:
-# the repair after the tree makes up what placement lacks.
+# the repair after the tree makes up what placement lacks. With the register
+# gates the read paths into the banks' new word registers lost up to 79 ps
+# from the tree to the routed block, so the tree's margin went from 65 to 85.
+# The event inputs lost up to 38 ps from global route, as the trims on the
+# extracted block move the clock of their port registers against the
+# reference register of the port budgets, so that margin went from 25 to 40.
 set stage_margin(place)         205.0
-set stage_margin(cts)            65.0
-set stage_margin(global_route)   25.0
+set stage_margin(cts)            85.0
+set stage_margin(global_route)   40.0
