@@ -620,7 +620,8 @@ proc spef_nets {spef} {
   set channel [open $spef]
   while {[gets $channel line] >= 0} {
     incr line_number
-    if {[string trim $line] eq ""} {
+    set line [string trimright $line]
+    if {$line eq ""} {
       continue
     }
     switch -exact -- $line {
@@ -757,7 +758,8 @@ proc check_parasitics {corner} {
       continue
     }
     set loads 0
-    foreach net [get_nets -quiet -of_objects $driver] {
+    set driver_nets [expr {[get_pins -quiet $name] eq "" ? [get_nets -quiet $name] : [get_nets -quiet -of_objects $driver]}]
+    foreach net $driver_nets {
       incr loads [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]
       incr loads [llength [get_ports -quiet -of_objects $net -filter "direction == output"]]
     }

@@ -164,6 +164,7 @@ def main():
     parser.add_argument("--cell-models",  required=True)
     parser.add_argument("--models",       nargs="+", required=True)
     parser.add_argument("--physical",     nargs="*", default=[])
+    parser.add_argument("--spares",       help="spare cell list of the placement, whose flops join no chain")
     parser.add_argument("--bench",        required=True)
     parser.add_argument("--out",          required=True)
     parser.add_argument("--simulate",     required=True,
@@ -180,6 +181,20 @@ def main():
     kit_cells = read_cell_models([args.cell_models])
     cells = {**kit_cells, **read_cell_models(args.models)}
     drivers, aliases, netlist_flops = read_netlist(args.netlist, cells, kit_cells)
+
+    # Spare flops stand outside the chains
+    if args.spares:
+        if not Path(args.spares).is_file():
+            fail(f"missing input {args.spares}")
+        spares = set()
+        for number, line in enumerate(Path(args.spares).read_text().splitlines(), 1):
+            if not line.strip() or line.startswith("#"):
+                continue
+            fields = line.split()
+            if len(fields) != 4:
+                fail(f"{args.spares}:{number}: unparsed line '{line}'")
+            spares.add(fields[0])
+        netlist_flops -= spares
 
     # Every flop of the netlist in exactly one chain
     described = [register for flops in chains for register, _ in flops]

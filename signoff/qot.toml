@@ -122,5 +122,5 @@ says    = "views: failed checks: model_fast"
 name    = "spares_in_one_corner"
 build   = "python3 tests/faults/spares_cluster.py --def build/layout/final.def --fault cluster"
 command = "make -o build/layout/final.stamp spares-check"
-says    = "no tile holds more than 20 % of the spares"
+says    = "FAIL  no tile holds more than 20 % of the spares"
 needs   = ["build/layout/final.def", "build/layout/spares.txt"]
