@@ -51,7 +51,7 @@ RESET_X_ARGS       = --bench tests/reset_x_tb.sv --timeout $(RESET_X_TIMEOUT) --
 scan-shift: $(CELL_MODELS) $(SCAN_NETLIST) $(SCAN_CHAINS)
 	@python3 scripts/scan_shift.py --netlist $(SCAN_NETLIST) --chains $(SCAN_CHAINS) \
 	  --cell-models $(CELL_MODELS) --models $(NETLIST_MODELS) \
-	  --physical $(FILL_CELLS) $(TAP_CELL) --bench tests/scan_shift_tb.sv \
+	  --physical $(FILL_CELLS) $(TAP_CELL) --spares $(SPARE_LIST) --bench tests/scan_shift_tb.sv \
 	  --out $(DFT_DIR)/scan_shift --simulate '$(CHECK_SIMULATION)'
 
 reset-x:
