@@ -141,6 +141,15 @@ without macros. A dash marks a figure that the stage does not give.
      - 0
      - 0
      - 6,677
+   * - gated-1
+     - make signoff of the gated block in the working tree; sign-off FAIL (faults, record), four own checks failed
+     - +133.5
+     - -
+     - 0
+     - +8.5
+     - 0
+     - 0
+     - 7,207
 
 2 Records
 =========
@@ -162,4 +171,7 @@ The runs that decided something have a record of their own.
   the frozen outline and the stage margins in one file, signed off from a
   clean checkout. It also records route-3 and full4, whose margins missed.
 - ``release-1.0.rst``: release 1.0, the run of ``make signoff`` and of the
-  sign-off with its release bars from a clean checkout of the tagged commit.
+  sign-off with its release bars from a clean checkout of its commit.
+- ``gated-1.rst``: first sign-off of the block with register clock gates and
+  spare cells, its failures in the project's own checks and their fixes, and
+  its power against release 1.0.
