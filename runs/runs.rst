@@ -150,6 +150,15 @@ without macros. A dash marks a figure that the stage does not give.
      - 0
      - 0
      - 7,207
+   * - release-1.1
+     - make signoff with --record and the release sign-off from a clean checkout, PASS
+     - +127.5
+     - -
+     - 0
+     - +8.3
+     - 0
+     - 0
+     - 6,962
 
 2 Records
 =========
@@ -175,3 +184,8 @@ The runs that decided something have a record of their own.
 - ``gated-1.rst``: first sign-off of the block with register clock gates and
   spare cells, its failures in the project's own checks and their fixes, and
   its power against release 1.0.
+- ``release-1.1.rst``: release 1.1, the run of ``make signoff`` and of the
+  sign-off with its release bars from a clean checkout of its commit, with
+  every README figure at 1.0 and 1.1. ``release-1.1-paths.rst`` gives its
+  worst path of each group, and ``power/`` the power, idle power and area of
+  the builds of release-1.0 and release-1.1.
