@@ -102,7 +102,9 @@ below stage by stage, with the routed length of each driven net by layer.
 ----------------------------
 
 The insertion delay counts from the ``clk`` pin to the clock pins of the
-registers and macros. The arrivals of the routed block with extracted
+registers and macros, those behind the register clock gates included. A
+gate's own clock pin is not a sink, since each gate is hung early in the tree
+by the delay of the gate and of its branch. The arrivals of the routed block with extracted
 parasitics are given below for both corners. Skew is the spread of the
 arrivals without derates, and skew with OCV is the latest late-derated arrival
 less the earliest early-derated one. The target and the verdict apply at the
@@ -206,6 +208,13 @@ power-up is never reset and its outputs stay unknown. Either release gives the
 from time zero, ``axi_phase`` is unknown until cycle *F* + 1 of the first
 release and the register domain until *F* + 3.
 
+``scan_en`` and ``test_mode`` must be held low in functional use. ``scan_en``
+is the test enable of the 259 register clock gates (qot block specification,
+section 5.1), so an unknown or floating ``scan_en`` makes every closed gate
+unknown and lets its registers load where they must hold. Each gated register
+group takes the core reset or ``axi_reset_late`` through its gate's enable, so
+after the reset sequences above every gate's enable is known.
+
 6 Event order
 =============
 
@@ -297,6 +306,12 @@ figures are listed below.
    :start-after: .. begin power
    :end-before: .. end power
 
+Registers and the clock network draw 6.42 mW of the total, against 14.20 mW
+before the register clock gates (release 1.0). With the clock running and no
+events or register access, the block draws 20.41 mW, of which 14 mW is the
+macros' fixed power, by the project's own simulation of the routed netlist
+(``make idle-power``, run release-1.1).
+
 The activity comes from a simulation without cell delays, so glitch power is
 not included. Each macro counts with the power that the qot block
 specification states for it (section 9.4), which the sign-off does not split
@@ -356,10 +371,49 @@ the macros at the slow and fast corners, their power and the static drop.
        decap and tap cells).
    * - Parasitics
      - ``qot_slow.spef``, ``qot_typical.spef``, ``qot_fast.spef``
-     - One SPEF for each corner. The kit's extraction rules hold one model,
-       so the three carry the same values.
+     - One SPEF for each corner, from the extraction that the sign-off
+       times with (OpenROAD's, with the cut resistances of the technology
+       set-up). The kit's extraction rules hold one model, so the three carry
+       the same values.
    * - Constraints
      - ``qot_func.sdc``, ``qot_shift.sdc``
      - The functional and scan shift constraints, written flat for the routed
        netlist. ``axi_clk`` is defined on the divider's clock gate inside the
        block, so a chip analysis that reads the netlist finds it.
+
+The delivered netlist, parasitics and constraints, timed in OpenSTA one mode
+and corner in a session each, give the sign-off's worst setup and hold slack
+of every mode and corner within 1.1 ps (run release-1.1, ``make views-sta``),
+but for hold in shift mode. There ``scan_en`` holds every register gate's test
+enable at 1, OpenSTA passes no rising edge through a gate so held, and the
+registers behind the register gates go untimed, so OpenSTA reads shift hold up
+to 12.8 ps better than the sign-off. The chip should use the sign-off's shift
+hold of +7.2 ps at FF, which times those registers. Views of release 1.0 took
+their parasitics from the router's own extraction, with about 10% more wire
+capacitance than the sign-off's, and their port budgets from a macro clock
+pin, and read setup up to 24 ps off; they should not be used.
+
+The timing models are written from the functional constraints without their
+driving cell, so each arc starts from an ideal edge at the pin. Their hold
+figures apply with the chip's own driver at each input. The signed-off hold
+slack of +8.3 ps at FF assumes every input driven by a ``BUFx4_ASAP7_75t_L``
+with 10 fF on the port, as the specification's port budgets give; in the
+session that writes the fast model, without the driving cell, the worst hold
+slack is +4.6 ps (run release-1.1). A chip that drives an input with a sharper
+edge than that buffer's at FF must time hold at that input with its own
+driver.
+
+11 Spare cells
+==============
+
+Spare cells for later metal-only changes stand in 49 groups of ten on a grid
+over the core, clear of the macros, their halos and the clock entry corner:
+two ``NAND2xp5``, two ``NOR2xp67``, ``INVx2``, ``BUFx2``, ``AOI22xp5``,
+``OAI22xp5``, ``AO22x1`` (the kit has no two-input multiplexer) and one
+``SDFHx1`` scan flop, all LVT. Every input is tied low through the group's
+own two tie cells, every output is open, and the spare flop takes ``clk`` and
+joins no scan chain. The cells are named ``spare_NN_KIND_I`` and are kept
+through repair and fill. ``make spares-check`` counts and locates them on the
+routed block; their locations in run release-1.1 are listed below.
+
+.. include:: spares.rst

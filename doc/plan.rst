@@ -458,7 +458,10 @@ synchronizers, so every flop shifts on ``scan_clk``. The RTL ties
 ``scan_out`` to 0, leaves ``scan_in`` unused and uses ``scan_en`` only at the
 register gates.
 Scan flops are swapped in after the floorplan, and the chains are stitched by
-location after a first global placement.
+location after a first global placement. Within a chain the flops of one
+register gate follow each other, so that a shift path crosses between two
+gated branches only once per gate and the hold repair on scan inputs stays
+small. The spare flops join no chain.
 
 The ASAP7 scan flops have an inverted output only, so data inverts at every
 stage of a chain. The scan shift simulation and any pattern set account for
@@ -519,7 +522,10 @@ netlist at hand at no more than 54%, or the stage stops. The floorplan check
 compares the die with the frozen outline and requires a placed utilization of
 at most 54%. The chip has placed the block, so the outline stays as it is when
 a change makes the netlist smaller, and the utilization falls. The register
-clock gates of section 5.1 remove the hold multiplexers in this way.
+clock gates of section 5.1 remove the hold multiplexers in this way: the
+placed utilization went from 53.0% to 52.4% (run release-1.1). The routed
+block grew from 53.9% to 55.5%, since the gates' branch buffers and the hold
+repair between gated branches added more than the multiplexers freed.
 
 The outline of 177.984 by 126.900 um planned before synthesis rested on an
 estimate of 9,000 um2 of cells, where the synthesized cells with their
@@ -785,7 +791,10 @@ extraction is expected to give, since the trunk, routed with double spacing,
 arrives at 0.90 of its estimate. A trim stage on the extracted routed block
 then swaps trunk and ``axi_clk`` tree buffers between their L and SL twins,
 which share footprint and pins, to bring each mean as close to its target as
-the swaps allow. The routed wires stay as they are.
+the swaps allow. Ahead of that, and once more after it, the stage narrows the
+spread of each clock by swapping the buffers above its earliest sinks from SL
+to L and those above its latest sinks from L to SL, keeping a swap only when
+the spread falls. The routed wires stay as they are.
 
 SLVT cells make up at most 35% of the cells, and LVT cells are unrestricted.
 The share is counted over the logic cells of the final routed netlist, taps,
