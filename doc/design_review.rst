@@ -326,7 +326,7 @@ cycle by cycle.
        was given.
      - editorial
      - The table gives exact widths, parametric counts and the totals of 259
-       gates and 8,513 registers.
+       gates and 8,503 registers.
      - synthesis cell report
    * - R32
      - Section 9.3 judged every sink within 40 ps, while a gate's clock pin

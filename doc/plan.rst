@@ -399,7 +399,7 @@ share an enable, they are clones placed near their own registers.
      - about one step in four; one cycle in eight
 
 The block has 259 register gates, 160 on ``core_clk`` and 99 on ``axi_clk``,
-and 8,513 registers behind them. The output buffer places and lane 1 load in
+and 8,503 registers behind them. The output buffer places and lane 1 load in
 most cycles, and they keep their gates because a gate costs less than the 65
 or 75 hold multiplexers that it replaces.
 
