@@ -438,9 +438,13 @@ held low in functional use: an unknown ``scan_en`` makes every closed gate
 unknown.
 
 Every gate is a sink of its clock's tree, and its registers are reached
-through a branch of their own. The tree stage hangs each gate earlier in its
-clock's tree by the delay of the gate and of its branch, so that its registers
-arrive with the free ones at the insertion delay of section 9.3. The enable
+through a branch of their own, which the tree stage builds first. The tree
+builder then balances each gate as a sink with the delay of the gate and of
+its branch, so that the gate's clock pin arrives that much earlier and its
+registers arrive with the free ones at the insertion delay of section 9.3. A
+gate whose registers are still expected more than 15 ps from the free ones is
+hung again on a tree buffer near it (4 or 5 of 160 gates in each of four
+passes in run release-1.1, the same few moving back and forth). The enable
 paths end at the gates' ``ENA`` pins and are timed against the gate's clock
 pin, which arrives that much earlier than the registers. They are reported as
 the path groups ``gate_enable`` and ``axi_gate_enable``, and section 9.1 gives
