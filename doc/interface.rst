@@ -584,7 +584,7 @@ register to its reset value (section 13).
      - ``ID``
      - RO
      -
-     - 0x514F_5401
+     - 0x514F_5402; [7:0] is the revision (0x01 in release 1.1)
    * - 0x004
      - ``PARAMS``
      - RO
@@ -600,12 +600,12 @@ register to its reset value (section 13).
      - ``IRQ_ENABLE``
      - RW
      - register
-     - [0] ``DROPPED``, [1] ``TAKEN``, reset 0
+     - [0] ``DROPPED``, [1] ``TAKEN``, [2] ``SATURATED``, reset 0
    * - 0x010
      - ``IRQ_STATUS``
      - RO, W1C
      - core
-     - [0] ``DROPPED``, [1] ``TAKEN``, sticky, reset 0
+     - [0] ``DROPPED``, [1] ``TAKEN``, [2] ``SATURATED``, sticky, reset 0
    * - 0x014
      - ``STATUS``
      - RO
@@ -683,8 +683,20 @@ The counters at 0x020 to 0x038 are 32 bits wide and ``QUEUE_COLLISIONS[q]`` is
 counter can count two events in one cycle (one per lane) and counts in the
 cycles given in section 6.
 
-``irq`` is the OR of ``IRQ_STATUS & IRQ_ENABLE``, registered in the core domain,
-so it follows a change of either register one core cycle later.
+``IRQ_STATUS.SATURATED`` is set in every core cycle in which
+``COUNT_SATURATIONS`` or ``TOTAL_SATURATIONS`` counts an event, that is, in
+which a table count or a per-queue total is held at its end. It is set whether
+or not that counter is itself held at its largest value, and reads 1 from the
+next core cycle. Like bits 0 and 1, it is cleared by writing 1 to it, and a
+write of ``COUNTER_CLEAR`` leaves it unchanged.
+
+``irq`` is the OR over all three bits of ``IRQ_STATUS & IRQ_ENABLE``, registered
+in the core domain, so it follows a change of either register one core cycle
+later.
+
+Release 1.1 reads ``ID`` as 0x514F_5401, and its bit 2 of ``IRQ_ENABLE`` and
+``IRQ_STATUS`` reads 0 and ignores writes. Software tells the two releases
+apart by ``ID[7:0]``.
 
 12 Requests that meet
 =====================
@@ -723,7 +735,14 @@ either order.
      - The write takes the port and the read waits. The cycle at which a
        telemetry word appears is free, and the order of words is fixed.
    * - W1C of ``IRQ_STATUS`` and a set of the same bit in one core cycle
-     - The set wins and the bit stays 1.
+     - The set wins and the bit stays 1. For ``SATURATED`` the set is a
+       saturation event counted in that cycle.
+   * - ``COUNTER_CLEAR`` and a saturation event in one core cycle
+     - The clear leaves ``IRQ_STATUS.SATURATED`` alone, so the event sets it,
+       and the cleared counter ends at that cycle's increments.
+   * - Saturation event while ``COUNT_SATURATIONS`` or ``TOTAL_SATURATIONS``
+       holds its largest value
+     - The counter stays held and ``IRQ_STATUS.SATURATED`` is set.
    * - ``COUNTER_CLEAR`` and increments in one core cycle
      - Each counter ends at that cycle's increments, so no event is lost.
    * - Write of ``THRESHOLD[q]`` or ``CTRL`` and a step that uses it
