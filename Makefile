@@ -78,6 +78,8 @@ include flow/paths.mk
 include flow/integration.mk
 include tools/checks.mk
 include flow/power.mk
+include flow/eco_source.mk
+include flow/eco.mk
 
 .PHONY: all tech synth equiv lint bench FORCE
 
