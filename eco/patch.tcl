@@ -7,6 +7,9 @@
 # a net of the base database, =GATE for a gate's output (a flop's QN) or
 # @CELL/PIN for the net on a pin. Net names are those of the 1.1 database.
 
+# The net names below are those of this base netlist (release 1.1).
+eco_base 7cea6b6f0a3370061d91d732328bd3ad5a6e6edf5c20fc0d4c89817351bcc587
+
 # ------------------------------------------------------------------------------
 # IRQ_ENABLE[2], register domain
 # ------------------------------------------------------------------------------
@@ -67,12 +70,17 @@ eco_gate read_low       nand2 {A u_csr._00001_ B u_csr._00002_} -near {u_csr.rea
 eco_gate read_high      nand2 {A u_csr._00003_ B u_csr._00612_} -near {u_csr.read_index[1]$_DFF_P_}
 eco_gate read_id        nor2  {A =read_low B =read_high} -near {u_csr.read_index[1]$_DFF_P_}
 
-# ID[0] falls to 0: the reset gate of bit 0 also blocks the ID word.
-eco_gate read_bit0      nor2  {A net1997 B =read_id} -near {u_csr._04182_}
-eco_connect u_csr._04182_/B =read_bit0
+# ID[0] falls to 0. u_csr._04181_ ORs the control block's bit 0 into the
+# read data through its input A1, the inverted read_select_control, which now
+# also blocks the block at index 0. Read data from other blocks passes as
+# before, whatever the selects hold. A NAND2 with joined inputs inverts.
+eco_gate read_not_id    nand2 {A =read_id B =read_id} -near {u_csr._04181_}
+eco_gate read_bit0      nand2 {A u_csr._00612_ B =read_not_id} -near {u_csr._04181_}
+eco_connect u_csr._04181_/A1 =read_bit0
 
-# ID[1] rises to 1: u_csr._00786_ is the inverted read data of bit 1.
-eco_gate read_bit1_data inv   {A u_csr._00786_} -near {u_csr._04290_}
+# ID[1] rises to 1. The reset gate's other input is the inverted read data
+# of bit 1, behind its hold buffer.
+eco_gate read_bit1_data inv   {A @u_csr._04290_/B} -near {u_csr._04290_}
 eco_gate read_bit1      nor2  {A =read_bit1_data B =read_id} -near {u_csr._04290_}
 eco_connect u_csr._04290_/B =read_bit1
 

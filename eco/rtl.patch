@@ -1,47 +1,6 @@
-diff -ruN a/model/qot_model.py b/model/qot_model.py
---- a/model/qot_model.py	2026-12-21 23:37:55.869236311 +0000
-+++ b/model/qot_model.py	2026-12-21 23:37:57.847395450 +0000
-@@ -35,7 +35,7 @@
- # ----------------------------------------------------------------------------
- # Register map
- # ----------------------------------------------------------------------------
--ID_VALUE         = 0x514F5401
-+ID_VALUE         = 0x514F5402
- 
- REGISTERS = {
-     "ID":                0x000,
-@@ -73,6 +73,7 @@
- 
- IRQ_DROPPED      = 0x1
- IRQ_TAKEN        = 0x2
-+IRQ_SATURATED    = 0x4
- 
- 
- def register_address(name):
-@@ -359,9 +360,9 @@
-         if address == REGISTERS["CTRL"] and strobe & 1:
-             self.ctrl = data & 0x1
-         elif address == REGISTERS["IRQ_ENABLE"] and strobe & 1:
--            self.irq_enable = data & 0x3
-+            self.irq_enable = data & 0x7
-         elif address == REGISTERS["IRQ_STATUS"]:
--            self.pending_irq_clear |= data & 0x3
-+            self.pending_irq_clear |= data & 0x7
-         elif address == REGISTERS["COUNTER_CLEAR"]:
-             self.pending_counter_clear |= bool(data & 0x1)
-         elif QUEUE_REGISTERS["THRESHOLD"] <= address < QUEUE_REGISTERS["THRESHOLD"] + 4 * QUEUES:
-@@ -605,6 +606,8 @@
-             sets |= IRQ_TAKEN
-         if events.counters.get("SNAPSHOTS_DROPPED"):
-             sets |= IRQ_DROPPED
-+        if events.counters.get("COUNT_SATURATIONS") or events.counters.get("TOTAL_SATURATIONS"):
-+            sets |= IRQ_SATURATED
-         self.irq_status = (self.irq_status & ~self.pending_irq_clear) | sets
- 
-         self.pending_counter_clear = False
 diff -ruN a/rtl/qot_csr.sv b/rtl/qot_csr.sv
---- a/rtl/qot_csr.sv	2026-12-21 23:37:55.868294986 +0000
-+++ b/rtl/qot_csr.sv	2026-12-21 23:37:56.230041937 +0000
+--- a/rtl/qot_csr.sv	2026-12-22 00:45:14.836225038 +0000
++++ b/rtl/qot_csr.sv	2026-12-22 00:45:14.862642988 +0000
 @@ -57,7 +57,7 @@
    // --------------------------------------------------------------------------
    // Register map
@@ -123,3 +82,98 @@ diff -ruN a/rtl/qot_csr.sv b/rtl/qot_csr.sv
    assign control_word[5] = {24'd0, status_word & {8{core_visible}}};
    assign control_word[6] = '0;
    assign control_word[7] = '0;
+diff -ruN a/model/qot_model.py b/model/qot_model.py
+--- a/model/qot_model.py	2026-12-22 00:45:14.848728914 +0000
++++ b/model/qot_model.py	2026-12-22 00:45:14.862155239 +0000
+@@ -35,7 +35,7 @@
+ # ----------------------------------------------------------------------------
+ # Register map
+ # ----------------------------------------------------------------------------
+-ID_VALUE         = 0x514F5401
++ID_VALUE         = 0x514F5402
+ 
+ REGISTERS = {
+     "ID":                0x000,
+@@ -73,6 +73,7 @@
+ 
+ IRQ_DROPPED      = 0x1
+ IRQ_TAKEN        = 0x2
++IRQ_SATURATED    = 0x4
+ 
+ 
+ def register_address(name):
+@@ -359,9 +360,9 @@
+         if address == REGISTERS["CTRL"] and strobe & 1:
+             self.ctrl = data & 0x1
+         elif address == REGISTERS["IRQ_ENABLE"] and strobe & 1:
+-            self.irq_enable = data & 0x3
++            self.irq_enable = data & 0x7
+         elif address == REGISTERS["IRQ_STATUS"]:
+-            self.pending_irq_clear |= data & 0x3
++            self.pending_irq_clear |= data & 0x7
+         elif address == REGISTERS["COUNTER_CLEAR"]:
+             self.pending_counter_clear |= bool(data & 0x1)
+         elif QUEUE_REGISTERS["THRESHOLD"] <= address < QUEUE_REGISTERS["THRESHOLD"] + 4 * QUEUES:
+@@ -605,6 +606,8 @@
+             sets |= IRQ_TAKEN
+         if events.counters.get("SNAPSHOTS_DROPPED"):
+             sets |= IRQ_DROPPED
++        if events.counters.get("COUNT_SATURATIONS") or events.counters.get("TOTAL_SATURATIONS"):
++            sets |= IRQ_SATURATED
+         self.irq_status = (self.irq_status & ~self.pending_irq_clear) | sets
+ 
+         self.pending_counter_clear = False
+diff -ruN a/model/test_model.py b/model/test_model.py
+--- a/model/test_model.py	2026-12-22 00:45:14.849037374 +0000
++++ b/model/test_model.py	2026-12-22 00:45:25.078115367 +0000
+@@ -177,6 +177,32 @@
+     tracker.run_until_idle()
+     assert tracker.read("TOTAL[4]") == TOTAL_MAX - 2 * 0x3FFF
+     assert tracker.read("TOTAL_SATURATIONS") == 2
++    assert tracker.read("IRQ_STATUS") == 0x6
++
++
++def test_saturated_status_and_interrupt():
++    tracker = quiet_tracker()
++    tracker.totals[4] = TOTAL_MAX - 5
++    tracker.accept(0, Event(0x1000, 4, 10))
++    assert tracker.read("IRQ_STATUS") & 0x4 == 0
++    tracker.run_until_idle()
++    assert tracker.read("TOTAL_SATURATIONS") == 1
++    assert tracker.read("IRQ_STATUS") & 0x4
++    assert not tracker.irq
++
++    # Enabled, it raises the interrupt; a counter clear leaves it set
++    tracker.write_register(register_address("IRQ_ENABLE"), 0x4)
++    assert tracker.irq
++    tracker.write_register(register_address("COUNTER_CLEAR"), 0x1)
++    tracker.advance()
++    assert tracker.read("TOTAL_SATURATIONS") == 0
++    assert tracker.read("IRQ_STATUS") & 0x4
++
++    # Write 1 to clear
++    tracker.write_register(register_address("IRQ_STATUS"), 0x4)
++    tracker.advance()
++    assert tracker.read("IRQ_STATUS") & 0x4 == 0
++    assert not tracker.irq
+ 
+ 
+ def test_threshold_zero_never_crosses():
+@@ -414,7 +440,7 @@
+ 
+ def test_register_map():
+     tracker = Tracker()
+-    assert tracker.read("ID") == 0x514F5401
++    assert tracker.read("ID") == 0x514F5402
+     assert tracker.read("PARAMS") == 0x080A18
+     assert tracker.read("CTRL") == 1
+     assert tracker.read("THRESHOLD[31]") == 0xFFFFFF
+@@ -426,7 +452,7 @@
+     tracker.write_register(register_address("TOTAL[7]"), 0x55)
+     tracker.write_register(REGISTERS["ID"], 0)
+     assert tracker.read("TOTAL[7]") == 0
+-    assert tracker.read("ID") == 0x514F5401
++    assert tracker.read("ID") == 0x514F5402
+ 
+ 
+ def test_core_reset_keeps_configuration():

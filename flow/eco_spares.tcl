@@ -45,6 +45,17 @@ set used      [dict create]
 set new_nets  [dict create]
 set rewired   [dict create]
 
+# The patch names nets of one base netlist, whose sha256 it gives.
+proc eco_base {sha256} {
+  set channel [open "|sha256sum $::base_dir/final.v"]
+  set found [lindex [read $channel] 0]
+  close $channel
+  if {$found ne $sha256} {
+    utl::error FLW 134 "The base netlist's sha256 is $found; the patch was written for $sha256."
+  }
+  puts "ECO base netlist sha256 $found"
+}
+
 proc find_net {name} {
   set net [[block] findNet $name]
   if {$net eq "NULL"} {
@@ -264,6 +275,47 @@ proc next_scan_flop {net inversions_name} {
   return $inst
 }
 
+# Loads of a net: input pins and output ports
+proc loads_of {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  return [concat $loads [$net getBTerms]]
+}
+
+# Nets and loads from a scan output to the next scan input (or the scan
+# output port) through buffers and hold buffers. A scan input on the net
+# itself is the chain's own; one reached through a buffer counts only when
+# the net has none.
+proc scan_path {net} {
+  set direct {}
+  set through {}
+  foreach load [loads_of $net] {
+    if {[catch {$load getInst} inst]} {
+      lappend direct [list [list $net $load]]
+      continue
+    }
+    set pin    [[$load getMTerm] getName]
+    set master [[$inst getMaster] getName]
+    if {$pin eq "SI"} {
+      lappend direct [list [list $net $load]]
+    } elseif {$pin eq "A" && [regexp {^(BUF|HB)} $master]} {
+      set rest [scan_path [[$inst findITerm Y] getNet]]
+      if {[llength $rest]} {
+        lappend through [concat [list [list $net $load]] $rest]
+      }
+    }
+  }
+  set found [expr {[llength $direct] ? $direct : $through}]
+  if {[llength $found] > 1} {
+    utl::error FLW 133 "Scan net [$net getName] leads to [llength $found] scan inputs."
+  }
+  return [lindex $found 0]
+}
+
 # A new flop into a scan chain, after the chain flop nearest to it on the
 # same clock net, with that flop's scan enable
 proc eco_scan {name} {
@@ -292,30 +344,20 @@ proc eco_scan {name} {
     utl::error FLW 125 "No scan flop shares the clock net [$clock getName] of $name."
   }
 
-  # The load of the scan output that carries the chain on, directly or
-  # through the hold buffers of the shift repair
+  # The path from the flop's scan output to the next scan input, as the
+  # load taken on each net. The new flop takes over the path from the first
+  # net past which every net has that one load, so that no buffer whose
+  # other loads are functional moves with it.
   set scan_out [[$best findITerm QN] getNet]
-  set next {}
-  foreach iterm [$scan_out getITerms] {
-    if {[$iterm isOutputSignal]} {
-      continue
-    }
-    set pin    [[$iterm getMTerm] getName]
-    set master [[[$iterm getInst] getMaster] getName]
-    set flips  0
-    if {$pin eq "SI"
-        || ($pin eq "A" && [regexp {^(BUF|HB|INV)} $master]
-            && [next_scan_flop [[[$iterm getInst] findITerm Y] getNet] flips] ne "NULL")} {
-      lappend next $iterm
-    }
+  set path [scan_path $scan_out]
+  if {[llength $path] == 0} {
+    utl::error FLW 126 "No scan input follows [$best getName]."
   }
-  foreach bterm [$scan_out getBTerms] {
-    lappend next $bterm
+  set cut [expr {[llength $path] - 1}]
+  while {$cut > 0 && [llength [loads_of [lindex $path $cut 0]]] == 1} {
+    incr cut -1
   }
-  if {[llength $next] != 1} {
-    utl::error FLW 126 "The scan output of [$best getName] carries the chain to [llength $next] loads."
-  }
-  set next [lindex $next 0]
+  lassign [lindex $path $cut] from_net next
 
   $spare setDoNotTouch 0
   foreach {pin net} [list SI $scan_out SE [[$best findITerm SE] getNet]] {
@@ -326,7 +368,7 @@ proc eco_scan {name} {
     touch $net
   }
   set own_out [[$spare findITerm QN] getNet]
-  touch $scan_out
+  touch $from_net
   if {![catch {$next getInst} next_cell]} {
     dict set ::rewired [$next_cell getName] 1
   }
