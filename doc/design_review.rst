@@ -18,6 +18,17 @@ work and the changed sections alone (plan section 5 and interface
 specification section 13), working the reset edges and the divider's phases
 cycle by cycle.
 
+R33 to R40 come from the review of the release 1.2 ECO (plan section 13)
+against the statement of work and interface specification sections 6 and 11
+to 13. It was made on the RTL change, the gate patch, the ECO stage and its
+outputs, and the netlists of release 1.1 and of the ECO. The set and W1C clear
+of ``SATURATED`` in one core cycle, with and without ``COUNTER_CLEAR``, each
+reset alone in mid-traffic with an access in the first cycle after it, and the
+polarity of every 1.1 net that the gate patch names were worked through on
+both netlists and agree with the RTL change. The next state of each new flop
+and of ``irq`` is 0 while its reset is asserted, whatever its other inputs,
+so an unknown flop clears at reset. The rows below are what did not hold.
+
 .. list-table::
    :header-rows: 1
    :widths: 6 34 9 31 20
@@ -336,3 +347,131 @@ cycle by cycle.
        pins, those behind register gates included, and not the gates' own
        clock pins.
      - clock report of every routed run
+   * - R33
+     - The ECO stage put ``irq_status[2]`` (``spare_38_sdfh_9``) into chain 6
+       after ``bank[5].u_bank.near_hit`` and moved the input of
+       ``rebuffer3868`` onto the new flop's output, taking it for a shift hold
+       buffer. It is the repair buffer of ``near_hit`` and drives 60 inputs
+       of bank 5's current-word select besides ``far_hit``'s scan input. The
+       forwarded term of bit 0 of the current word is
+       ``near_hit & result[14]`` in the 1.1 netlist and
+       ``irq_status[2] & result[14]`` in the ECO netlist. For two steps on
+       one bank 5 entry in successive cycles (interface specification
+       section 12), the second reads those bits as 0 in place of the first
+       step's word while ``SATURATED`` is 0. While it is 1, every bank 5
+       operation ORs the last result word into the word that it reads. The
+       frozen table of the ECO's sign-off configuration lists
+       ``rebuffer3868`` as an allowed change, and the stage's slow-corner
+       report times a path from ``spare_38_sdfh_9`` through ``rebuffer3868``
+       into ``bank[5].u_bank.result[34]``. The stage's test for a chain buffer
+       (a BUF, HB or INV whose output reaches a scan input) matches 17 buffers
+       of the 1.1 netlist that also drive logic.
+     - serious
+     - Fixed in the ECO stage. It follows the scan path only through
+       buffers and hold buffers, and the new flop takes it over from the
+       first net past which the path carries nothing else: here only
+       ``far_hit``'s scan input moves, and ``rebuffer3868`` stays on
+       ``near_hit``. ``far_hit`` replaces ``rebuffer3868`` in the frozen
+       table's exceptions (plan section 13.3).
+     - run eco-1 failed: equivalence gave 66 registers of bank 5 that differ,
+       and the testbench on the ECO netlist failed every run. Run eco-3 on the
+       fixed database: equivalence and the testbench on both netlists pass
+   * - R34
+     - ``read_bit1_data`` takes ``u_csr._00786_`` ahead of the hold buffer
+       ``hold9267``, whose output 1.1 had on ``u_csr._04290_/B``. The
+       ``NOR5xp2`` ``u_csr._04289_`` then drives a 14 um branch to
+       ``spare_31_inv_4``, and the slow-corner report of the ECO database
+       gives a max slew of 326.2 ps against the 320 ps limit on
+       ``spare_31_inv_4/A`` and ``hold9267/A``, where 1.1 had no violation.
+       ``hold9267`` is left without a load, and bit 1 of ``s_axi_rdata``
+       loses its delay on the hold path from the core-domain counters. The
+       fast-corner report of that database still meets hold in ``func``.
+     - serious
+     - Fixed: ``read_bit1_data`` takes the net after ``hold9267`` (the net on
+       ``u_csr._04290_/B`` in 1.1), so ``u_csr._04289_`` keeps its one short
+       load and the hold buffer stays on the path.
+     - run eco-3: electrical and slack pass at every corner in both modes
+   * - R35
+     - The plan says that the patch takes at most two groups' worth of any
+       type near one cone. The 36 spares are 15 NOR2, 8 INV, 5 NAND2, 2
+       AO22, 2 AOI22, 1 OAI22 and 3 SDFH. The read data cone alone takes 7
+       NOR2 from four groups, and the 8 INV come from 8 groups. Groups 20,
+       30, 31, 37, 38 and 42 keep no INV or NOR2, and group 30 keeps only its
+       BUF, OAI22 and SDFH. The nearest free INV and NOR2 move from 18 and
+       19 um of ``irq`` to 34 um, and the nearest INV from 19 to 47 um of
+       ``read_index[1]`` and from 4 to 20 um of ``u_csr._04398_``. The
+       greedy pick per gate spreads each cone over several groups. The output
+       of ``irq_enable[2]`` spans 76 um, and ``read_index2`` sits beside
+       ``read_index`` in group 46 while its only load is in group 20, 71 um
+       away. Setup still passes
+       (the stage's log gives 281.0 ps on ``axi_clk`` and 118.8 ps on
+       ``core_clk``). Plan section 13.2 calls the five rows three cones and
+       points to a section 13.6 that does not exist.
+     - minor
+     - Plan section 13.2 now gives the spares used by type, the emptied
+       groups, the longest reach and what is left for a repair, without the
+       two-group claim, and points to the generated tables in the
+       integration notes, section 12.
+     - ECO tables of the release run and the spare check on the ECO database
+   * - R36
+     - Plan section 13.3 says that the integration notes give the changed
+       chain inversion, but they give no chain length or polarity at all, and
+       their spare cell section and plan section 6 still say that every spare
+       output is open and that the spare flops join no chain. In the ECO,
+       chains 1, 2 and 6 hold 550 flops and invert from scan input to scan
+       output, where 1.1 had 549 and no inversion. A pattern set built from
+       the 1.1 chain description loads chain 1 one bit short, with every bit
+       after ``irq_enable[0]`` inverted.
+     - minor
+     - Done: integration notes section 12.3 gives the changed chains with
+       their length and inversion and names the three spare flops, with
+       ``irq_enable[2]`` on an ``axi_clk`` leaf, and section 11 and plan
+       section 6 say that the spare flops join no chain in 1.1 only.
+     - scan shift simulation of the ECO netlist with the chain description
+       of 1.2 (own check of the release run)
+   * - R37
+     - Plan section 13.1 names one test change, the new ``ID`` value. It
+       names no test of the new function: ``SATURATED`` set by each of the two
+       counters, a W1C clear and a set in one core cycle, ``COUNTER_CLEAR``
+       and a set in one cycle, a set while a counter is held, ``irq`` from bit
+       2, and each reset alone in mid-traffic with ``SATURATED`` and
+       ``IRQ_ENABLE[2]`` set and an access in the first cycle after it. Without
+       them, mutants of the new logic survive and R33 goes unseen on the
+       netlist.
+     - minor
+     - Done: plan section 13.1 lists the checks of the testbench patch. A set
+       while a counter is held cannot be reached in simulation and is listed
+       as resting on the RTL.
+     - run eco-1: the patched testbench passes on the RTL, mutants 30 of 30
+       and 19 of 20; run eco-3: both netlists
+   * - R38
+     - The gate patch names its signals by generated names of the 1.1
+       database (``net3174``, ``net2003``, ``net1997``, ``net4538``,
+       ``_4763_``, ``u_csr._03790_`` and others), and the stage stops only
+       when a name is missing. A base that is rebuilt with one repair buffer
+       more or less renumbers these nets, and the patch then wires other
+       signals under the same names without an error.
+     - minor
+     - Done: the patch gives the sha256 of the 1.1 netlist that its names
+       come from, and the stage stops (FLW-0134) when the base differs.
+     - ECO stage with a changed digest stops with FLW-0134 (recorded in
+       run eco-3's record)
+   * - R39
+     - The statement of work asks for the ECO's own targets and for
+       ``make signoff`` to rebuild every level from a clean checkout, ECOs
+       included. Plan section 13 gives no target of the ECO as a figure and
+       does not say that ``make signoff`` builds and signs off the ECO after
+       the base.
+     - minor
+     - Done: plan section 13.5 states the targets and the order of
+       ``make signoff``.
+     - ``make signoff`` from a clean checkout (run release-1.2)
+   * - R40
+     - Interface specification section 6 gives the cycle of every visible
+       effect of a step but not of ``SATURATED``, which is set in cycle *s* + 1
+       (a total) or *s* + 3 (a table count) and reads 1 one cycle later.
+       Section 11.3 gives it only by reference to the counters.
+     - editorial
+     - Done: the *s* + 1 and *s* + 3 rows of section 6 say that
+       ``SATURATED`` is set.
+     - specification only

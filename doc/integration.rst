@@ -412,8 +412,68 @@ two ``NAND2xp5``, two ``NOR2xp67``, ``INVx2``, ``BUFx2``, ``AOI22xp5``,
 ``OAI22xp5``, ``AO22x1`` (the kit has no two-input multiplexer) and one
 ``SDFHx1`` scan flop, all LVT. Every input is tied low through the group's
 own two tie cells, every output is open, and the spare flop takes ``clk`` and
-joins no scan chain. The cells are named ``spare_NN_KIND_I`` and are kept
+joins no scan chain in 1.1. The cells are named ``spare_NN_KIND_I`` and are kept
 through repair and fill. ``make spares-check`` counts and locates them on the
 routed block; their locations in run release-1.1 are listed below.
 
 .. include:: spares.rst
+
+12 Release 1.2
+==============
+
+Release 1.2 is the block of release 1.1 with a metal-only ECO on its spare
+cells, which adds ``IRQ_STATUS.SATURATED``, ``IRQ_ENABLE[2]`` and reads
+``ID`` as 0x514F_5402 (interface specification, sections 11 and 12). The
+delivered block is the ECO database. Its cells, fill, taps, pins, outline,
+power grid and the layers M8, M9 and V7 to V9 are those of 1.1, so the chip's
+floorplan, supply connection and keep-outs stay as they are. Its hand-off
+views come from the ECO database, and their LEF equals 1.1's in pins and
+outline. The tables of the sections above are generated from the ECO run
+that this section names.
+
+12.1 Masks
+----------
+
+Only the masks listed below differ from release 1.1, as an own comparison of
+the two GDS files layer by layer finds.
+
+.. include:: eco_tables.rst
+   :start-after: .. begin masks
+   :end-before: .. end masks
+
+12.2 Spare cells
+----------------
+
+The ECO takes the spares below. Their inputs are released from the tie cells
+and wired to the new logic; their outputs drive it.
+
+.. include:: eco_tables.rst
+   :start-after: .. begin spares_used
+   :end-before: .. end spares_used
+
+The spares left for a later change, by type, are listed below. Their places
+are those of section 11 less the cells above.
+
+.. include:: eco_tables.rst
+   :start-after: .. begin spares_left
+   :end-before: .. end spares_left
+
+12.3 Cells rewired and scan chains
+----------------------------------
+
+The ECO moves one input of each of the 1.1 cells below onto the new logic
+or, for a scan flop, onto the new flop that now precedes it in its chain.
+
+.. include:: eco_tables.rst
+   :start-after: .. begin rewired
+   :end-before: .. end rewired
+
+The three new flops join the scan chains below. A pattern set for 1.2 must
+use the chain description of 1.2: each of these chains is one flop longer and
+inverts its data from scan input to scan output, where every chain of 1.1
+passed it uninverted. ``irq_enable[2]`` shifts on an ``axi_clk`` leaf, the
+other two on ``core_clk`` leaves, each beside the chain flop that precedes it.
+
+.. include:: eco_tables.rst
+   :start-after: .. begin scan_chains
+   :end-before: .. end scan_chains

@@ -378,9 +378,12 @@ The effects of a group become visible in the cycles listed below, with *t* =
      - step issued, and the totals take its events at the end of the cycle,
        against the thresholds held in cycle *s*
    * - *s* + 1
-     - ``TOTAL[q]`` shows the step and ``TOTAL_SATURATIONS`` counts
+     - ``TOTAL[q]`` shows the step, and ``TOTAL_SATURATIONS`` counts and
+       ``IRQ_STATUS.SATURATED`` is set for a total held at its end
    * - *s* + 3
-     - ``COLLISIONS``, ``COUNT_SATURATIONS`` and ``QUEUE_COLLISIONS[q]`` count
+     - ``COLLISIONS``, ``COUNT_SATURATIONS`` and ``QUEUE_COLLISIONS[q]``
+       count, and ``IRQ_STATUS.SATURATED`` is set for a table count held at
+       its end
    * - *t* = *s* + 4
      - the list holds the step's update, and a crossing of the step is taken
        or dropped, counted in ``SNAPSHOTS_TAKEN`` or ``SNAPSHOTS_DROPPED`` and
@@ -388,7 +391,8 @@ The effects of a group become visible in the cycles listed below, with *t* =
    * - *t* + 1 to *t* + ``LIST_DEPTH`` + 1
      - a taken snapshot is written to the ring and the shadow is busy
 
-A count made in a cycle shows in its register from the next cycle on. An
+A count made in a cycle, and a status bit set in it, show in their
+registers from the next cycle on. An
 accepted event reaches the list seven cycles after its acceptance cycle when
 no group waits ahead of it.
 

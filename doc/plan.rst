@@ -465,7 +465,8 @@ Scan flops are swapped in after the floorplan, and the chains are stitched by
 location after a first global placement. Within a chain the flops of one
 register gate follow each other, so that a shift path crosses between two
 gated branches only once per gate and the hold repair on scan inputs stays
-small. The spare flops join no chain.
+small. The spare flops join no chain in release 1.1. From release 1.2 three
+of them are registers and have joined chains 1, 2 and 6 (section 13.3).
 
 The ASAP7 scan flops have an inverted output only, so data inverts at every
 stage of a chain. The scan shift simulation and any pattern set account for
@@ -980,3 +981,182 @@ setup margin for placement, clock tree synthesis and global routing, such that
 no endpoint that passes at a stage fails after routing with extraction.
 Figures that rest on the macros' typical-only models are reported as
 estimates.
+
+13 Release 1.2 ECO
+==================
+
+Release 1.2 adds the interrupt bit ``IRQ_STATUS.SATURATED`` with its enable
+``IRQ_ENABLE[2]`` and reads ``ID`` as 0x514F_5402 (interface specification,
+sections 11 and 12). The base layers of release 1.1 are fixed, so the change
+is made as a metal-only ECO on the spare cells that 1.1 placed (section 7.3).
+The RTL, the flow's scripts and the testbench of 1.1 stay as they are and
+still rebuild the 1.1 database exactly. The change to the RTL, the reference
+model and the testbench is a patch in ``eco/`` that is applied to a copy
+under the build folder, and the ECO is a scripted stage on the routed 1.1
+database with its own sign-off configuration, ``signoff/qot_eco.toml``, which
+includes the same limits.
+
+13.1 Change of function
+-----------------------
+
+Only ``qot_csr`` changes. The RTL change is listed in the table below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 12 14 50
+
+   * - Register or signal
+     - Domain
+     - Reset
+     - Change
+   * - ``irq_enable[2]``
+     - register
+     - ``axi_reset_late``, 0
+     - new flop, written with bits 1:0 from ``write_data[2]``
+   * - ``irq_clear[2]``
+     - core
+     - ``core_reset``, 0
+     - new flop, the W1C pulse of bit 2, formed as for bits 1:0
+   * - ``irq_status[2]``
+     - core
+     - ``core_reset``, 0
+     - new flop, set by ``saturation_event``, cleared by ``irq_clear[2]``;
+       a set wins
+   * - ``saturation_event``
+     - core
+     -
+     - OR of both lanes' ``event_valid & saturation`` and
+       ``total_saturations[1:0]``, the increments of ``COUNT_SATURATIONS``
+       and ``TOTAL_SATURATIONS``
+   * - ``irq``
+     - core
+     - ``core_reset``, 0
+     - OR over all three bits of ``irq_status & irq_enable``
+   * - read data bits 0 to 2
+     - register
+     - ``axi_reset_late``, 0
+     - ``ID`` bits 1:0 become 2'b10; bit 2 of ``IRQ_ENABLE`` and of
+       ``IRQ_STATUS`` (the latter masked by ``core_visible``) is read
+
+Each change of the read data keeps the RTL's form, an OR of the blocks'
+words under their selects, for every value of the selects, so that it holds
+register by register in the equivalence proof and not only for the address
+decodes that the slave can reach. Bit 0 therefore blocks the control block's
+bit at index 0 where that block enters the OR, not the whole read data.
+
+The old tests pass on the patched copy except where the specification
+changed: the testbench patch expects the new ``ID`` value, and two directed
+cases that hold a saturation now expect ``IRQ_STATUS`` to read 6 in place of
+2. The patched testbench adds these checks within its twelve runs.
+
+- ``ID`` reads 0x514F_5402 at the start of every run.
+- ``IRQ_ENABLE[2]`` is written and read back under each byte strobe, keeps
+  its value through a core reset and clears in a register reset.
+- ``SATURATED`` is predicted in every cycle from each of the two counters'
+  events, with ``irq`` compared each cycle against the registered OR of all
+  three enabled bits.
+- A W1C of bit 2 is swept across a set one cycle before, in and after its
+  cycle, with and without ``COUNTER_CLEAR`` in the same cycle.
+- Each reset alone is applied in mid-traffic with ``SATURATED`` and
+  ``IRQ_ENABLE[2]`` set, followed by reads of ``ID``, ``IRQ_ENABLE`` and
+  ``IRQ_STATUS`` and a W1C at the first cycle that the slave takes.
+
+A set while a saturation counter is held at its largest value cannot be
+reached in simulation (it takes 2^32 events), so that row of the
+specification rests on the RTL, where the set does not look at the counter.
+
+13.2 Gates on spare cells
+-------------------------
+
+The patch is written in ``eco/patch.tcl`` as gates of the spare types, each
+with its inputs named by nets of the 1.1 database. The ECO stage takes for
+each gate the free spare of its type nearest to a named cell of the logic
+that it joins, releases the spare's inputs from their tie cell and connects
+them. No cell is added, removed, moved or resized, and any timing repair may
+use only spare cells and wiring. The five cones need 34 gates and three
+flops, as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 14 60
+
+   * - Cone
+     - Gates
+     - Built near
+   * - ``irq_enable[2]`` and its hold multiplexer
+     - 4 and a flop
+     - ``irq_enable[1]``
+   * - ``irq_clear[2]``
+     - 4 and a flop
+     - ``write_select_irq_status``, beside the pulse of bits 1:0
+   * - ``irq_status[2]`` and ``saturation_event``
+     - 7 and a flop
+     - ``irq_status[1]``, the lane flops and ``total_saturations``
+   * - ``irq``
+     - 3
+     - ``irq``
+   * - read data bits 0 to 2
+     - 16
+     - ``read_index``, and the gates that form ``s_axi_rdata[2:0]``
+
+1.1 placed 490 spares in 49 groups (section 7.3). The patch takes 37 of
+them: 14 NOR2, 8 INV, 7 NAND2, 2 AO22, 2 AOI22, 1 OAI22 and 3 SDFH, from
+nine groups. The read data cone alone takes six NOR2 from four groups.
+Groups 30, 31, 37, 38 and 42 keep no INV or NOR2, and group 30 keeps only its
+BUF, OAI22 and SDFH, so a later repair near these cones has BUF, NAND2 (an
+inverter with its inputs joined), OAI22, AO22 and SDFH cells at hand, and INV
+and NOR2 cells in the groups about 16 um further out. Each gate takes the
+nearest free spare on its own, so a cone spreads over several groups, and the
+longest reach from a spare to the nearest cell on one of its nets is about
+73 um. The spares taken, their places, the gates they serve, their reach and
+the spares left by type are listed in the integration notes (section 12),
+generated from the ECO run.
+
+13.3 Clocks and scan
+--------------------
+
+The spare flops hang on leaves of the core clock tree, so ``irq_clear[2]``
+and ``irq_status[2]`` keep the leaf of the spare that they take. The
+register-domain flop ``irq_enable[2]`` has its clock pin moved onto the
+``axi_clk`` leaf net that clocks ``irq_enable[1:0]``, which its spare lies
+about 10 um from. Each new flop joins the scan chain of the chain flop
+nearest to it on its own clock net, directly after that flop, and takes that
+flop's scan enable. The new flop takes over the path to the next scan input
+from the first net past which the path carries nothing else: hold buffers
+that serve the scan path alone stay behind the new flop, and a buffer that
+also drives logic stays where it is, with only the scan input beyond it
+moved. Three chains therefore grow by one flop, and
+their inversion from scan input to scan output changes, which the scan chain
+description and the integration notes give. In capture the new flops take
+their functional inputs, as every flop does.
+
+13.4 Layers
+-----------
+
+The router may change M1 to M7 and the vias V1 to V6 on the touched nets and
+their neighbours. The power layers M8 and M9, the vias above M7, the pad
+layer, the power grid and every base layer (cells, fill and taps in their
+places) stay as in 1.1. The sign-off configuration holds them under
+``[frozen]``, and an own script compares the GDS of 1.1 and of the ECO layer
+by layer and lists the masks that changed.
+
+13.5 Sign-off of the ECO
+------------------------
+
+On the ECO database every check passes as on the base: the testbench on the
+patched RTL and on both netlists, coverage and mutants, equivalence with the
+synthesized patched RTL and the project's own equivalence run, timing in both
+modes at every corner, the clocks at the targets of 1.0 with the new sinks,
+DRC, LVS, the grid and the drop, and every own check (scan shift through the
+new flops, the four-state reset check on the patched RTL and the ECO
+netlist, the spare check with the spares used and left, the floorplan and
+the views). The hand-off views of 1.2 come from the ECO database, and their
+LEF equals that of 1.1 in pins and outline.
+
+The ECO's own targets are that no cell is added, removed, moved or resized
+(goals of the configuration), that only M1 to M7 and V1 to V6 change, that
+the LEF equals 1.1's in pins and outline, and that the patch stays on the
+base it was written for: the stage compares a digest of the base netlist with
+the one in the patch and stops on a difference. ``make signoff`` builds the
+base, runs its own checks and its sign-off, then builds the ECO on it and
+runs the ECO's own checks and sign-off.

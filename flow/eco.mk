@@ -24,6 +24,10 @@ ECO_MAKE = $(MAKE) --no-print-directory LAYOUT_DIR=$(ECO_LAYOUT) -o $(ECO_LAYOUT
 
 eco-layout: $(ECO_LAYOUT)/final.stamp
 
+# A run of the base's targets on the ECO's layout (ECO_MAKE) leaves these
+# rules out, so that they do not stand in for the base's final stage.
+ifneq ($(LAYOUT_DIR),$(ECO_LAYOUT))
+
 $(ECO_LAYOUT)/final.inputs: $(LAYOUT_DIR)/final.stamp FORCE
 	$(call stage_inputs,$(PATCH_INPUTS),$(PNR) $(ECO_THREADS))
 
@@ -37,3 +41,35 @@ $(ECO_LAYOUT)/final.stamp: $(ECO_LAYOUT)/final.inputs
 	fi
 	@grep -h '^ECO\|^  gate\|^  scan\|^Rule check' $(ECO_LAYOUT)/eco.log
 	@cp $< $@
+
+endif
+
+# -----------------------------------------------------------------------------
+# GDS and picture of the ECO
+# -----------------------------------------------------------------------------
+
+.PHONY: eco-gds eco-picture
+
+eco-gds: $(ECO_LAYOUT)/final.stamp
+	@$(ECO_MAKE) $(ECO_LAYOUT)/final.gds
+
+eco-picture: $(ECO_LAYOUT)/final.stamp
+	@$(ECO_MAKE) $(ECO_LAYOUT)/final.png
+
+# -----------------------------------------------------------------------------
+# Tables of the ECO for the documents
+# -----------------------------------------------------------------------------
+
+# RUN_NAME names the run whose build the tables come from. No prerequisites,
+# so that a document never rebuilds the layout; the script fails when an
+# input is missing.
+ECO_TABLES ?= doc/eco_tables.rst
+
+.PHONY: eco-tables
+
+eco-tables:
+	@test -n "$(strip $(RUN_NAME))" || { echo "eco-tables: set RUN_NAME"; exit 1; }
+	python3 scripts/eco_tables.py --used $(ECO_LAYOUT)/used_spares.txt --spares $(LAYOUT_DIR)/spares.txt \
+	  --rewired $(ECO_LAYOUT)/rewired_cells.txt --netlist $(ECO_LAYOUT)/final.v --def $(ECO_LAYOUT)/final.def \
+	  --base-chains $(LAYOUT_DIR)/scan_chains.txt --eco-chains $(ECO_LAYOUT)/scan_chains.txt \
+	  --masks $(MASK_OUT) --run $(RUN_NAME) --output $(ECO_TABLES)

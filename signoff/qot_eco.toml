@@ -89,7 +89,7 @@ max    = 0
 # Faults of the own checks
 [[fault]]
 name    = "eco_cell_moved"
-build   = "python3 tests/faults/move_cell.py cell-def --def build/eco/layout/final.def --cell spare_38_nand2_0 --output build/eco/layout/final.def"
+build   = "python3 tests/faults/move_cell.py cell-def --def build/eco/layout/final.def --cell spare_38_nand2_0 --output build/eco/layout/moved.def && mv build/eco/layout/moved.def build/eco/layout/final.def"
 command = "make mask-diff"
 says    = "instances moved: 1"
 needs   = ["build/eco/layout/final.def", "build/eco/layout/final.gds", "build/layout/final.def", "build/layout/final.gds"]
