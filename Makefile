@@ -81,6 +81,7 @@ include flow/power.mk
 include flow/eco_source.mk
 include flow/eco.mk
 include flow/masks.mk
+include flow/eco_checks.mk
 
 .PHONY: all tech synth equiv lint bench FORCE
 

@@ -2,10 +2,12 @@
 # patch.tcl : gates of release 1.2 on the spare cells of release 1.1
 # ==============================================================================
 
-# Each gate takes the free spare of its type nearest to the cells that it
-# joins, so gates are listed from their inputs to their outputs. A signal is
-# a net of the base database, =GATE for a gate's output (a flop's QN) or
-# @CELL/PIN for the net on a pin. Net names are those of the 1.1 database.
+# Each gate takes the free spare of its type nearest to the cell named by
+# -near, or else to the drivers of its inputs, so gates are listed from their
+# inputs to their outputs. A signal is a net of the base database, =GATE for
+# a gate's output (a flop's QN) or @CELL/PIN for the net on a pin. A flop's
+# -register is the name that synthesis of the patched RTL gives the
+# register, by which the project's own equivalence run pairs it.
 
 # The net names below are those of this base netlist (release 1.1).
 eco_base 7cea6b6f0a3370061d91d732328bd3ad5a6e6edf5c20fc0d4c89817351bcc587
@@ -20,7 +22,8 @@ eco_gate enable_write   inv   {A u_csr._03790_} -near {u_csr.irq_enable[1]$_SDFF
 eco_gate enable_reset   inv   {A net2003} -near {u_csr.irq_enable[1]$_SDFFE_PP0P_}
 eco_gate enable_hold    ao22  {A1 =enable_write A2 u_csr._00233_ B1 u_csr._03790_ B2 =irq_enable_2} -near {u_csr.irq_enable[1]$_SDFFE_PP0P_}
 eco_gate enable_next    nor2  {A =enable_hold B =enable_reset} -near {u_csr.irq_enable[1]$_SDFFE_PP0P_}
-eco_gate irq_enable_2   sdfh  {D =enable_next} -clock {@u_csr.irq_enable[1]$_SDFFE_PP0P_/CLK} -near {u_csr.irq_enable[1]$_SDFFE_PP0P_}
+eco_gate irq_enable_2   sdfh  {D =enable_next} -clock {@u_csr.irq_enable[1]$_SDFFE_PP0P_/CLK} -near {u_csr.irq_enable[1]$_SDFFE_PP0P_} \
+  -register {u_csr.irq_enable[2]$_SDFFE_PP0P_}
 
 # ------------------------------------------------------------------------------
 # IRQ_STATUS clear pulse of bit 2, core domain
@@ -32,7 +35,8 @@ eco_gate clear_phase    nor2  {A net3175 B u_csr._03822_} -near {u_csr.write_sel
 eco_gate clear_select   nor2  {A u_csr._00448_ B u_csr._00276_} -near {u_csr.write_select_irq_status$_DFF_P_}
 eco_gate clear_write    nand2 {A =clear_phase B =clear_select} -near {u_csr.write_select_irq_status$_DFF_P_}
 eco_gate clear_next     nor2  {A =clear_write B u_csr._00233_} -near {u_csr.write_select_irq_status$_DFF_P_}
-eco_gate irq_clear_2    sdfh  {D =clear_next} -near {u_csr.write_select_irq_status$_DFF_P_}
+eco_gate irq_clear_2    sdfh  {D =clear_next} -near {u_csr.write_select_irq_status$_DFF_P_} \
+  -register {u_csr.irq_clear[2]$_SDFF_PP0_}
 
 # ------------------------------------------------------------------------------
 # IRQ_STATUS[2] SATURATED, core domain
@@ -48,7 +52,8 @@ eco_gate status_keep    nor2  {A =status_hold B =status_lanes} -near {u_csr.irq_
 eco_gate status_total   inv   {A _2223_} -near {u_qstats.total_saturations[1]$_SDFF_PP0_}
 eco_gate status_totals  nor2  {A =status_total B u_csr._03488_} -near {u_qstats.total_saturations[1]$_SDFF_PP0_}
 eco_gate status_next    aoi22 {A1 =status_keep A2 =status_totals B1 net3174 B2 net3174} -near {u_csr.irq_status[1]$_SDFF_PP0_}
-eco_gate irq_status_2   sdfh  {D =status_next} -near {u_csr.irq_status[1]$_SDFF_PP0_}
+eco_gate irq_status_2   sdfh  {D =status_next} -near {u_csr.irq_status[1]$_SDFF_PP0_} \
+  -register {u_csr.irq_status[2]$_SDFF_PP0_}
 
 # ------------------------------------------------------------------------------
 # irq, core domain

@@ -44,6 +44,7 @@ set touched   [dict create]
 set used      [dict create]
 set new_nets  [dict create]
 set rewired   [dict create]
+set registers [dict create]
 
 # The patch names nets of one base netlist, whose sha256 it gives.
 proc eco_base {sha256} {
@@ -152,12 +153,14 @@ proc nearest_spare {master_name point} {
 # its output on a new net
 proc eco_gate {name type connections args} {
   lassign $::spare_master($type) master_name output_pin
-  set clock ""
-  set near  ""
+  set clock    ""
+  set near     ""
+  set register ""
   foreach {option value} $args {
     switch -- $option {
       -clock  { set clock $value }
       -near   { set near $value }
+      -register { set register $value }
       default { utl::error FLW 131 "Gate $name has an unknown option $option." }
     }
   }
@@ -221,6 +224,9 @@ proc eco_gate {name type connections args} {
     touch $net
   }
   $spare setDoNotTouch 1
+  if {$register ne ""} {
+    dict set ::registers [$spare getName] $register
+  }
   lassign [centre $spare] x y
   lappend ::gates [list $name $type [$spare getName] [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
   return $spare
@@ -483,6 +489,15 @@ set channel [open $layout_dir/rewired_cells.txt w]
 puts $channel "# Cells of the base whose pins the ECO moves, written by flow/eco_spares.tcl"
 foreach name [lsort [dict keys $rewired]] {
   puts $channel $name
+}
+close $channel
+
+# Registers of the patched RTL that spare flops now hold, by the names that
+# its synthesis gives them, for the equivalence run
+set channel [open $layout_dir/registers.txt w]
+puts $channel "# Spare flops and the registers that they hold, written by flow/eco_spares.tcl"
+dict for {spare register} $registers {
+  puts $channel [format "%-24s %s" $spare $register]
 }
 close $channel
 

@@ -174,6 +174,27 @@ def read_list(path):
     return spares
 
 
+def read_used(path):
+    """Spare cells that an ECO took, with master, gate and centre (um)."""
+    used = {}
+    for number, line in enumerate(read_text(path).splitlines(), 1):
+        if not line.strip() or line.startswith("#"):
+            continue
+        words = line.split()
+        try:
+            if len(words) != 5:
+                raise ValueError
+            x, y = float(words[3]), float(words[4])
+        except ValueError:
+            raise CheckError(f"{path}:{number}: unparsed line: {line.strip()}")
+        if words[0] in used:
+            raise CheckError(f"{path}:{number}: {words[0]} is listed twice")
+        used[words[0]] = {"master": words[1], "gate": words[2], "x": x, "y": y}
+    if not used:
+        raise CheckError(f"{path} lists no used spare")
+    return used
+
+
 # ------------------------------------------------------------------------------
 # Checks
 # ------------------------------------------------------------------------------
@@ -207,7 +228,37 @@ def free_share(tile, boxes):
     return free / total if total else 0.0
 
 
-def check(design, listed, pins, sizes, settings, failures):
+def cell_box(component, sizes):
+    width, height = sizes[component["master"]]
+    if component["orient"] in ("E", "W", "FE", "FW"):
+        width, height = height, width
+    return component["x"], component["y"], component["x"] + width, component["y"] + height
+
+
+def check_used(components, spares, used, sizes, failures):
+    """The ECO's list against the DEF: each entry a spare with its master,
+    and its centre inside the cell."""
+    unknown = sorted(name for name in used if name not in components)
+    foreign = sorted(name for name in used if name in components and name not in spares)
+    resized = sorted(name for name in used if name in spares
+                     and spares[name]["master"] != used[name]["master"])
+    moved = []
+    for name in sorted(set(used) & set(spares)):
+        component = spares[name]
+        if name in resized or component["x"] is None or component["master"] not in sizes:
+            continue
+        x0, y0, x1, y1 = cell_box(component, sizes)
+        if not (x0 - 0.001 <= used[name]["x"] <= x1 + 0.001 and y0 - 0.001 <= used[name]["y"] <= y1 + 0.001):
+            moved.append(name)
+    wrong = unknown + foreign + resized + moved
+    failures.check(not wrong, f"every one of the {len(used)} used spares is a spare of the DEF with its master"
+                   f" and place ({len(unknown)} not in the DEF, {len(foreign)} not spares,"
+                   f" {len(resized)} other masters, {len(moved)} elsewhere)"
+                   + (f": {', '.join(wrong[:5])}" if wrong else ""))
+    return set(used) & set(spares)
+
+
+def check(design, listed, pins, sizes, settings, failures, used=None):
     components, nets = design["components"], design["nets"]
     prefix = settings["prefix"]
     tie_masters = {master for master in pins if TIE_PATTERN.match(master)}
@@ -237,8 +288,11 @@ def check(design, listed, pins, sizes, settings, failures):
     unplaced = sorted(name for name, c in spares.items() if c["status"] not in ("PLACED", "FIXED"))
     failures.check(not unplaced, f"every spare placed ({len(unplaced)} not)")
 
+    # Spares taken by an ECO, whose inputs and outputs are wired
+    taken = check_used(components, spares, used, sizes, failures) if used is not None else set()
+
     # Inputs, clocks and outputs
-    untied, unclocked, loaded = [], [], []
+    untied, unclocked, loaded, idle = [], [], [], []
     for name, component in sorted(spares.items()):
         master = component["master"]
         if master not in pins:
@@ -258,16 +312,23 @@ def check(design, listed, pins, sizes, settings, failures):
                                .get(owner_pin, {}).get("direction") == "OUTPUT"]
                     if net is None or drivers or not sources:
                         unclocked.append(f"{name}/{pin}")
-                elif net is None or not drivers:
+                elif name not in taken and (net is None or not drivers):
                     untied.append(f"{name}/{pin}")
+            elif name in taken:
+                if net is None or len(connections) < 2:
+                    idle.append(f"{name}/{pin}")
             elif net is not None and len(connections) > 1:
                 loaded.append(f"{name}/{pin}")
-    failures.check(not untied, f"every spare data input driven by a tie cell ({len(untied)} not)"
+    unused = "unused " if used is not None else ""
+    failures.check(not untied, f"every {unused}spare data input driven by a tie cell ({len(untied)} not)"
                    + (f": {', '.join(untied[:5])}" if untied else ""))
     failures.check(not unclocked, f"every spare clock pin on a clock net ({len(unclocked)} not)"
                    + (f": {', '.join(unclocked[:5])}" if unclocked else ""))
-    failures.check(not loaded, f"every spare output unloaded ({len(loaded)} loaded)"
+    failures.check(not loaded, f"every {unused}spare output unloaded ({len(loaded)} loaded)"
                    + (f": {', '.join(loaded[:5])}" if loaded else ""))
+    if used is not None:
+        failures.check(not idle, f"every used spare output drives a load ({len(idle)} not)"
+                       + (f": {', '.join(idle[:5])}" if idle else ""))
 
     # Spread
     x0, y0, x1, y1 = design["core"]
@@ -302,6 +363,13 @@ def check(design, listed, pins, sizes, settings, failures):
     mix = Counter(c["master"] for c in spares.values())
     flops = sum(count for master, count in mix.items() if REGISTER.match(master))
     failures.check(flops > 0, f"{flops} spare flops among {len(mix)} masters")
+
+    if used is not None:
+        used_mix = Counter(spares[name]["master"] for name in taken)
+        print("Spares by master: cells, used, left")
+        for master, count in sorted(mix.items()):
+            print(f"  {master:<24} {count:5d} {used_mix[master]:5d} {count - used_mix[master]:5d}")
+        print(f"  {'total':<24} {len(spares):5d} {len(taken):5d} {len(spares) - len(taken):5d}")
     return spares, mix
 
 
@@ -309,7 +377,10 @@ def check(design, listed, pins, sizes, settings, failures):
 # Location table
 # ------------------------------------------------------------------------------
 
-def write_table(path, sources, spares, mix):
+def write_table(path, sources, spares, mix, used=None):
+    if used is not None:
+        write_eco_table(path, sources, spares, mix, used)
+        return
     lines = [f".. Generated by scripts/check_spares.py from {', '.join(sources)}; do not edit.", "",
              ".. begin spare_mix", "",
              ".. list-table::", "   :header-rows: 1", "   :widths: 60 40", "",
@@ -327,6 +398,38 @@ def write_table(path, sources, spares, mix):
     Path(path).write_text("\n".join(lines))
 
 
+# Mix with the spares used and left, the used spares with their gates, and
+# the locations of the spares left
+def write_eco_table(path, sources, spares, mix, used):
+    taken = {name: spares[name] for name in used if name in spares}
+    left = {name: component for name, component in spares.items() if name not in taken}
+    used_mix = Counter(component["master"] for component in taken.values())
+    lines = [f".. Generated by scripts/check_spares.py from {', '.join(sources)}; do not edit.", "",
+             ".. begin spare_mix", "",
+             ".. list-table::", "   :header-rows: 1", "   :widths: 40 20 20 20", "",
+             "   * - Master", "     - Cells", "     - Used", "     - Left"]
+    for master, count in sorted(mix.items()):
+        lines += [f"   * - {master}", f"     - {count}", f"     - {used_mix[master]}",
+                  f"     - {count - used_mix[master]}"]
+    lines += ["   * - Total", f"     - {sum(mix.values())}", f"     - {len(taken)}", f"     - {len(left)}",
+              "", ".. end spare_mix", "",
+              ".. begin spare_used", "",
+              ".. list-table::", "   :header-rows: 1", "   :widths: 26 28 18 10 10 8", "",
+              "   * - Cell", "     - Master", "     - Gate", "     - x (um)", "     - y (um)", "     - Orientation"]
+    for name, component in sorted(taken.items()):
+        lines += [f"   * - {name}", f"     - {component['master']}", f"     - {used[name]['gate']}",
+                  f"     - {component['x']:.3f}", f"     - {component['y']:.3f}", f"     - {component['orient']}"]
+    lines += ["", ".. end spare_used", "",
+              ".. begin spare_locations", "",
+              ".. list-table::", "   :header-rows: 1", "   :widths: 34 30 12 12 12", "",
+              "   * - Cell", "     - Master", "     - x (um)", "     - y (um)", "     - Orientation"]
+    for name, component in sorted(left.items()):
+        lines += [f"   * - {name}", f"     - {component['master']}", f"     - {component['x']:.3f}",
+                  f"     - {component['y']:.3f}", f"     - {component['orient']}"]
+    lines += ["", ".. end spare_locations", ""]
+    Path(path).write_text("\n".join(lines))
+
+
 # ------------------------------------------------------------------------------
 # Main
 # ------------------------------------------------------------------------------
@@ -338,6 +441,7 @@ def main():
     parser.add_argument("--tech", required=True, help="technology settings (tech.tcl)")
     parser.add_argument("--flow", default="flow", help="folder of common.tcl and spares.tcl")
     parser.add_argument("--table", required=True, help="RST location table to write")
+    parser.add_argument("--used", help="spares that an ECO took: cell, master, gate, x, y (um)")
     arguments = parser.parse_args()
 
     failures = Failures()
@@ -355,8 +459,10 @@ def main():
         sizes, pins = read_lef(lefs)
         design = read_def(arguments.def_path)
         listed = read_list(arguments.list)
-        spares, mix = check(design, listed, pins, sizes, settings, failures)
-        write_table(arguments.table, [arguments.def_path, arguments.list], spares, mix)
+        used = read_used(arguments.used) if arguments.used else None
+        spares, mix = check(design, listed, pins, sizes, settings, failures, used)
+        sources = [arguments.def_path, arguments.list] + ([arguments.used] if used is not None else [])
+        write_table(arguments.table, sources, spares, mix, used)
     except CheckError as error:
         print(f"check_spares: FAIL: {error}")
         sys.exit(1)
