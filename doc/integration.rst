@@ -340,8 +340,10 @@ drop rests on the estimated power and is an estimate too.
 10 Hand-off
 ===========
 
-The views below are built from the routed block by ``make views`` into
-``build/views``. The macros have typical-only Liberty models, so every figure
+The views of release 1.2 below are built from the ECO database by
+``make eco-views`` into ``build/eco/views`` (``make views`` builds those of
+the 1.1 base into ``build/views``). Their abstract equals 1.1's in outline,
+pins and obstructions (``make lef-compare``). The macros have typical-only Liberty models, so every figure
 that rests on them is an estimate, in particular the timing of paths through
 the macros at the slow and fast corners, their power and the static drop.
 
@@ -383,12 +385,12 @@ the macros at the slow and fast corners, their power and the static drop.
 
 The delivered netlist, parasitics and constraints, timed in OpenSTA one mode
 and corner in a session each, give the sign-off's worst setup and hold slack
-of every mode and corner within 1.1 ps (run release-1.1, ``make views-sta``),
-but for hold in shift mode. There ``scan_en`` holds every register gate's test
-enable at 1, OpenSTA passes no rising edge through a gate so held, and the
-registers behind the register gates go untimed, so OpenSTA reads shift hold up
-to 12.8 ps better than the sign-off. The chip should use the sign-off's shift
-hold of +7.2 ps at FF, which times those registers. Views of release 1.0 took
+of every mode and corner within 0.4 ps (run release-1.2, ``make
+eco-views-sta``), but for hold in shift mode. There ``scan_en`` holds every
+register gate's test enable at 1, OpenSTA passes no rising edge through a gate
+so held, and the registers behind the register gates go untimed, so OpenSTA
+reads shift hold up to 12.9 ps better than the sign-off. The chip should use
+the sign-off's shift hold of +6.7 ps at FF, which times those registers. Views of release 1.0 took
 their parasitics from the router's own extraction, with about 10% more wire
 capacitance than the sign-off's, and their port budgets from a macro clock
 pin, and read setup up to 24 ps off; they should not be used.
@@ -399,7 +401,7 @@ figures apply with the chip's own driver at each input. The signed-off hold
 slack of +8.3 ps at FF assumes every input driven by a ``BUFx4_ASAP7_75t_L``
 with 10 fF on the port, as the specification's port budgets give; in the
 session that writes the fast model, without the driving cell, the worst hold
-slack is +4.6 ps (run release-1.1). A chip that drives an input with a sharper
+slack is +4.6 ps (run release-1.2, as in release-1.1). A chip that drives an input with a sharper
 edge than that buffer's at FF must time hold at that input with its own
 driver.
 

@@ -63,3 +63,61 @@ the read data's OR at ``u_csr._04181_`` through the inverted
 ``read_select_control``, and the patch now blocks that input at index 0
 alone (two NAND2, one of them an inverter with joined inputs), as the RTL
 does. The ECO takes 37 spares.
+
+3 eco-3
+=======
+
+The whole sign-off of ``signoff/qot_eco.toml`` on the fixed database passed
+every check but two that could not pass yet: ``record``, since
+``runs/signoff.csv`` had no row of the ECO before its first ``--record``, and
+the planted fault, whose build wrote its output over its input. The fault's
+build was corrected and caught alone (``eco_cell_moved``: "the command exited
+with 2 and printed 'instances moved: 1'")::
+
+    PASS  equiv        6 of 6 items passed, 467 s
+    PASS  mutants      2 of 2 items passed, 486 s
+    PASS  frozen       15 of 15 items passed, 507 s
+    PASS  gatesim      24 of 24 items passed, 598 s
+    PASS  rtl          7 of 7 items passed, 1024 s
+    PASS  goals        6 of 6 items passed, 0 s
+    SIGNOFF FAIL qot_eco (not signed off): 29 passed; failed: faults, record
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - release-1.1
+     - eco-3
+   * - Setup slack, SS
+     - +127.5 ps
+     - +127.5 ps
+   * - Hold slack, FF, functional
+     - +8.3 ps
+     - +8.3 ps
+   * - Hold slack, FF, shift
+     - +7.2 ps
+     - +6.7 ps
+   * - Power on the workload, TT
+     - 32.84 mW
+     - 32.84 mW
+   * - Static drop
+     - 0.50%
+     - 0.50%
+   * - Cells added, removed, moved, resized
+     - -
+     - 0, 0, 0, 0
+   * - Nets rerouted
+     - -
+     - 86
+
+The project's own equivalence run of the ECO netlist against the patched
+RTL was inconclusive after 884 s, since neither the synthesis hints nor the
+search paired the three new registers with spare flops under their cell
+names. The stage now writes the register name that the patch gives each
+flop, and the run reads a copy of the netlist so named: equivalent in 22 s.
+With that, every own check of the ECO passed on this database in the working
+tree (floorplan, spares, clock report with core skew 77.6 ps with OCV, scan
+shift through 16 chains of 548 to 550 flops, four-state reset on the
+patched RTL and the ECO netlist, SLVT share, paths, views and their checks,
+LEF equal to 1.1's, masks M2 to M7 and V1 to V6, and equivalence).

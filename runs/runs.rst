@@ -159,6 +159,42 @@ without macros. A dash marks a figure that the stage does not give.
      - 0
      - 0
      - 6,962
+   * - eco-1
+     - ECO on the 1.1 database; sign-off FAIL (equivalence of bank 5, testbench on the ECO netlist)
+     - +127.5
+     - +275.4
+     - 0
+     - +9.0
+     - 0
+     - 0
+     - 6,962
+   * - eco-2
+     - ECO with the scan insertion fixed; sign-off FAIL (equivalence of s_axi_rdata[0])
+     - +127.5
+     - -
+     - 0
+     - -
+     - 0
+     - 0
+     - 6,962
+   * - eco-3
+     - ECO with bit 0 fixed; sign-off FAIL only on record and a fault's build, own checks PASS
+     - +127.5
+     - -
+     - 0
+     - +6.7
+     - 0
+     - 0
+     - 6,962
+   * - release-1.2
+     - make signoff with --record and both release sign-offs from a clean checkout, PASS (base and ECO)
+     - +127.5
+     - +275.4
+     - 0
+     - +6.7
+     - 0
+     - 0
+     - 6,962
 
 2 Records
 =========
@@ -189,3 +225,11 @@ The runs that decided something have a record of their own.
   every README figure at 1.0 and 1.1. ``release-1.1-paths.rst`` gives its
   worst path of each group, and ``power/`` the power, idle power and area of
   the builds of release-1.0 and release-1.1.
+- ``eco-1.rst``: the first ECO databases of release 1.2 (eco-1 to eco-3),
+  the two equivalence failures and the review finding behind them, and
+  their fixes.
+- ``release-1.2.rst``: release 1.2, the run of ``make signoff`` over the base
+  and the ECO and of both sign-offs with their release bars from a clean
+  checkout of its commit, with every README figure at 1.1 and 1.2.
+  ``release-1.2-paths.rst`` gives the worst path of each group of the ECO
+  database.

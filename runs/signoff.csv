@@ -14,3 +14,18 @@ qot,setup_slack_ns,0.12752
 qot,synth_cells,40787
 qot,timed_endpoints,37290
 qot,wire_length_um,363858
+qot_eco,bench_cycles,5750
+qot_eco,bench_updates_per_cycle,1.781
+qot_eco,cell_area_um2,6962.14
+qot_eco,core_area_um2,18051.2
+qot_eco,die_area_um2,19245.6
+qot_eco,excepted_endpoints,8238
+qot_eco,exceptions,8
+qot_eco,hold_slack_ns,0.006662
+qot_eco,max_delays_ns,1.1765
+qot_eco,period_ns,1.1765
+qot_eco,power_mw,32.8405
+qot_eco,setup_slack_ns,0.127519
+qot_eco,synth_cells,40407
+qot_eco,timed_endpoints,37302
+qot_eco,wire_length_um,365009

@@ -10,69 +10,86 @@ with nine SRAM macros, closed at 850 MHz at SS, 0.63 V, 100 C with OCV.
 
 ![Routed qot block](doc/images/qot_routed.png)
 
-The picture shows the routed block of run release-1.1
-(`make readme-picture`). The table macros stand in facing pairs at the north
+The picture shows the routed block of release 1.2, the ECO database of run
+release-1.2 (`make readme-picture` with the ECO's layout folder). The table macros stand in facing pairs at the north
 and south edges with the ring macro between the north pairs, and the clock
 enters at the south-west corner.
 
-**Status: signed off, release 1.1.** Each release is named by the commit that
-it was built from, and its run record gives both verdicts of a clean rebuild
+**Status: signed off, release 1.2.** Each release is named by the commit that
+it was built from, and its run record gives the verdicts of a clean rebuild
 of that commit.
 
 | Release | Commit | Run record | What changed |
 |---|---|---|---|
 | 1.0 | `24876ce` | `runs/release-1.0.rst` | first signed-off block: insertion delay trimmed to its targets, register clock divider phased by either reset, hand-off views checked |
 | 1.1 | `ef2e3b4` | `runs/release-1.1.rst` | register clock gates on 96% of the flops, spare cells, hand-off views that OpenSTA times as the sign-off does, the clock spread trimmed on the extracted block |
+| 1.2 | `a861686` | `runs/release-1.2.rst` | interrupt bit `IRQ_STATUS.SATURATED` with `IRQ_ENABLE[2]`, `ID` 0x514F_5402, made as a metal-only ECO on 37 spare cells of 1.1 |
 
-From a clean checkout of `ef2e3b4` with an empty build folder,
-`make signoff SIGNOFF_FLAGS=--record` rebuilt the block from the RTL, passed
-every own check and gave SIGNOFF PASS, and `signoff run signoff/qot.toml
---release` then gave SIGNOFF PASS with every planted fault caught (run
-release-1.1). Later commits hold records and documents only. The figures
-below come from that run unless the table names another.
+The delivered block is now the ECO database of release 1.2. Its base layers,
+cells, pins, outline, power grid and M8 and M9 are those of 1.1; only the
+masks M2 to M7 and V1 to V6 changed. `rtl/`, `tb/`, `tests/cases/` and the
+base flow are those of 1.1, and `make` still rebuilds the 1.1 database
+exactly (its netlist's sha256 is the one that the ECO's patch names). The
+change of function is a patch in `eco/` (RTL and model, and testbench) that
+`make` applies to a copy under `build/eco`, and the ECO is the scripted stage
+`make eco-layout` on the routed 1.1 database, with its own sign-off
+configuration `signoff/qot_eco.toml` over the same limits.
+
+From a clean checkout of `a861686` with an empty build folder, placed beside
+the locked files so that the lock check compares them, `make signoff
+SIGNOFF_FLAGS=--record` rebuilt the base and the ECO, passed every own check
+of both and gave SIGNOFF PASS for both configurations, and `signoff run
+--release` then gave SIGNOFF PASS for both with every planted fault caught
+(run release-1.2). Later commits hold records and documents only. The
+figures below come from that run unless the table names another.
 
 ## Targets and results
 
 Each figure below names the run and the commit that made it; the runs are
-recorded in `runs/`. The 1.0 column repeats the release 1.0 figure where 1.1
-changed it. Figures that rest on the macros' typical-only models are marked
-as estimates.
+recorded in `runs/`. The 1.1 column gives the release 1.1 figures, which the
+base of release-1.2 reproduced; the 1.0 figures are in
+`runs/release-1.1.rst`. Figures that rest on the macros' typical-only models
+are marked as estimates.
 
-| Target | Specification | Release 1.1 (release-1.1, `ef2e3b4`) | Release 1.0 (full5, `ac7a5ac`) |
+| Target | Specification | Release 1.2 (release-1.2, `a861686`) | Release 1.1 (release-1.1, `ef2e3b4`) |
 |---|---|---|---|
-| Core clock | 850 MHz at SS, 35 ps setup uncertainty, 5% OCV | setup slack +127.5 ps at SS, hold +8.3 ps at FF | +114.6 ps, +8.2 ps |
-| Register clock | 425 MHz, divided from the core clock | setup +268.6 ps at SS, hold +10.0 ps at FF (`make paths`) | +315.8 ps, +9.5 ps |
-| Gate enables | timed as a path group | setup +137.1 ps at SS, hold +56.4 ps at FF on `core_clk`; setup +1789.7 ps on `axi_clk` (`make paths`) | no register gates |
-| Scan shift | 100 MHz | setup +343.8 ps at SS, hold +7.2 ps at FF | +328.2 ps, met |
-| Throughput | at least 1.75 updates per cycle | 1.781 (workload run) | 1.781 |
-| Cells | about 49,000 planned, 1.5 times that at most | 40,796 at synthesis, 50,605 routed | 42,514, 48,918 |
-| Register clock gating | registers of eight bits or more that do not load in every cycle behind a gate | 259 gates; 8,503 of 8,832 flops (96.3%) behind a register gate | none |
-| Power | registers and clock network at least 25% below 14.2 mW | 32.84 mW on the workload, of which registers 3.47 and clock network 2.95 mW, together 6.42 mW, 54.8% below (estimate) | 40.93 mW; 10.13 and 4.07 mW |
-| Idle power | clock running, no events, no register access | 20.41 mW by an own simulation of the routed netlist (`make idle-power`), of which registers 0.99 and clock network 1.65 mW (estimate) | 30.83 mW; registers 9.03, clock network 4.02 mW |
-| Cell area, utilization | frozen die 162.00 x 118.80 um (at most 19,250 um2) | 19,246 um2; 6,962 um2 of cells; 52.4% placed, 55.5% routed | 6,677 um2; 53.0% placed, 53.9% routed |
-| Spare cells | about 1% of the cells, spread, kept through repair and fill | 490 in 49 groups, inputs tied (`make spares-check`) | none |
-| SLVT share | at most 35% of cells | 6.24% at synthesis, 4.65% routed, over logic cells (taps, fill, decap and tie cells apart) | 5.82%, 6.01% |
-| Insertion delay | 350 ps core, 420 ps register clock, mean within 10 ps, every sink within 40 ps | 350.2 ps (sinks 334.8 to 362.5) and 420.4 ps (416.1 to 424.6) at SS | 350.8 ps, 420.2 ps |
-| Skew | 80 ps over every sink of a clock | 27.7 and 8.5 ps nominal, 76.1 and 74.2 ps with OCV | 19.3 and 4.6 ps, 66.5 and 63.1 ps |
-| Routing | signals on M2 to M7, M8 and M9 for power | 0 overflow, 0 router and DRC violations, LVS clean | same |
-| Static IR drop | 2% per rail | 0.50% fed over every M9 strap, 0.57% over every second strap (estimates) | 0.47%, 0.53% |
-| Four-state reset | no control output unknown after reset | none, RTL and routed netlist, four sequences | same |
-| Equivalence | routed netlist equal to the RTL | proved by the sign-off (`rtl`, `equiv`) and by the project's own run on the routed netlist | same |
-| Hand-off views | OpenSTA on the views gives the sign-off's worst slacks within 2 ps, or the difference listed | within 1.1 ps but shift hold, listed with its cause (`make views-sta`) | setup up to 24 ps off |
-| RC fit to extraction | delay and total C within 5% | delay +0.12% and +0.99%, C -3.32% and -1.98% (placement, global route; fitted on route-1) | +1.25% and +1.18%, -0.03% and -0.23% |
-| Stage setup margins | stated for placement, tree, global route | 205, 85 and 40 ps stated; 196.8, 67.4 and 31.3 ps needed | 205, 65 and 25 ps; 170.8, 23.7 and 13.7 ps |
-| Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 100% and 97.9%; 30 of 30 and 19 of 20 | 100% and 98.2%; 29 of 30 and 20 of 20 |
+| Core clock | 850 MHz at SS, 35 ps setup uncertainty, 5% OCV | as 1.1 | setup slack +127.5 ps at SS, hold +8.3 ps at FF |
+| Register clock | 425 MHz, divided from the core clock | setup +275.4 ps at SS, hold +10.0 ps at FF (`make eco-paths`) | setup +268.6 ps at SS, hold +10.0 ps at FF (`make paths`) |
+| Gate enables | timed as a path group | as 1.1, but +1789.3 ps on `axi_clk` | setup +137.1 ps at SS, hold +56.4 ps at FF on `core_clk`; setup +1789.7 ps on `axi_clk` (`make paths`) |
+| Scan shift | 100 MHz | setup +343.4 ps at SS, hold +6.7 ps at FF | setup +343.8 ps at SS, hold +7.2 ps at FF |
+| Throughput | at least 1.75 updates per cycle | 1.781 (workload run of the patched testbench) | 1.781 (workload run) |
+| Cells | about 49,000 planned, 1.5 times that at most | 50,605 routed, as 1.1; the patched RTL alone synthesizes to 40,407 for the equivalence proofs | 40,796 at synthesis, 50,605 routed |
+| Register clock gating | registers of eight bits or more that do not load in every cycle behind a gate | as 1.1; the three new one-bit registers are not gated | 259 gates; 8,503 of 8,832 flops (96.3%) behind a register gate |
+| Power | registers and clock network at least 25% below 14.2 mW | 32.84 mW on the workload (estimate) | 32.84 mW on the workload, of which registers 3.47 and clock network 2.95 mW, together 6.42 mW, 54.8% below (estimate) |
+| Idle power | clock running, no events, no register access | not measured again | 20.41 mW by an own simulation of the routed netlist (`make idle-power`), of which registers 0.99 and clock network 1.65 mW (estimate) |
+| Cell area, utilization | frozen die 162.00 x 118.80 um (at most 19,250 um2) | as 1.1 | 19,246 um2; 6,962 um2 of cells; 52.4% placed, 55.5% routed |
+| Spare cells | about 1% of the cells, spread, kept through repair and fill | 37 used by the ECO, 453 left, unused ones still tied (`make eco-spares-check`) | 490 in 49 groups, inputs tied (`make spares-check`) |
+| Metal-only ECO | no cell added, removed, moved or resized; base layers, M8, M9 and the grid as in 1.1 | 0, 0, 0 and 0 (`signoff` frozen and goals); masks M2 to M7 and V1 to V6 changed, 86 nets rerouted (`make mask-diff`); LEF equal to 1.1's | - |
+| SLVT share | at most 35% of cells | 4.65% routed, as 1.1 | 6.24% at synthesis, 4.65% routed, over logic cells (taps, fill, decap and tie cells apart) |
+| Insertion delay | 350 ps core, 420 ps register clock, mean within 10 ps, every sink within 40 ps | 350.2 ps (sinks 334.9 to 362.5) and 420.4 ps (416.1 to 424.6) at SS | 350.2 ps (sinks 334.8 to 362.5) and 420.4 ps (416.1 to 424.6) at SS |
+| Skew | 80 ps over every sink of a clock | 27.6 and 8.5 ps nominal, 77.6 and 74.2 ps with OCV | 27.7 and 8.5 ps nominal, 76.1 and 74.2 ps with OCV |
+| Routing | signals on M2 to M7, M8 and M9 for power | as 1.1 | 0 overflow, 0 router and DRC violations, LVS clean |
+| Static IR drop | 2% per rail | 0.50% fed over every M9 strap, 0.57% over every second strap (estimates) | 0.50% fed over every M9 strap, 0.57% over every second strap (estimates) |
+| Four-state reset | no control output unknown after reset | none, patched RTL and ECO netlist, four sequences | none, RTL and routed netlist, four sequences |
+| Equivalence | routed netlist equal to the RTL | ECO netlist proved equal to the patched RTL by the sign-off (`rtl`, `equiv`) and by the project's own run (`make eco-equiv`) | proved by the sign-off (`rtl`, `equiv`) and by the project's own run on the routed netlist |
+| Hand-off views | OpenSTA on the views gives the sign-off's worst slacks within 2 ps, or the difference listed | within 0.4 ps but shift hold, listed with its cause (`make eco-views-sta`) | within 1.1 ps but shift hold, listed with its cause (`make views-sta`) |
+| RC fit to extraction | delay and total C within 5% | as 1.1; the ECO adds no estimate | delay +0.12% and +0.99%, C -3.32% and -1.98% (placement, global route; fitted on route-1) |
+| Stage setup margins | stated for placement, tree, global route | as 1.1 | 205, 85 and 40 ps stated; 196.8, 67.4 and 31.3 ps needed |
+| Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 100% and 97.9%; 30 of 30 and 19 of 20, on the patched RTL and testbench | 100% and 97.9%; 30 of 30 and 19 of 20 |
 
-The power and area figures, before and after, are split by group in
+The ECO of release 1.2 adds no cell, so its area, power and clock gating are
+those of 1.1 to within the new wires. The power and area figures of release
+1.0 and 1.1 are split by group in
 `runs/power/`, from `make power-breakdown`, `make idle-power` and
 `make area-report` on the builds of release-1.0 and release-1.1. The worst
 routed path of each path group, with where its delay goes, is in
+`runs/release-1.2-paths.rst` (the ECO database) and
 `runs/release-1.1-paths.rst`, and the correlation of the wire estimates with
 extraction, fitted on route-1 and checked on release-1.1, in
 `doc/correlation.rst`.
 
-The cell area rose by 285 um2 (4.3%) although the gates removed 146 um2 of
-hold multiplexers from the logic. The gates' own branches added 658 clock
+From 1.0 to 1.1 the cell area rose by 285 um2 (4.3%) although the gates
+removed 146 um2 of hold multiplexers from the logic. The gates' own branches added 658 clock
 buffers (165 um2), the gates 68 um2, the spare cells 58 um2, and the hold
 repair 1,508 hold buffers (105 um2) on paths between gated branches. The
 outline stays as the chip placed it.
@@ -94,7 +111,12 @@ the project's own checks: floorplan and scan targets, spare cells, clock
 insertion and skew, scan shift simulation, four-state reset check of the RTL
 and of the routed netlist, SLVT share, worst paths by group, hand-off views,
 RC correlation with its stage margins, the drop with a sparser supply feed,
-and, after the sign-off, the views timed alone in OpenSTA.
+and, after the sign-off, the views timed alone in OpenSTA. It then builds
+the ECO of release 1.2 on the routed base (`make eco-source`, `eco-synth`,
+`eco-layout` and `eco-gds`), runs the same own checks on it together with the
+comparison of its masks and LEF with 1.1 and the project's own equivalence
+run, and signs it off with `signoff/qot_eco.toml`. `make eco-bench` runs the
+patched testbench on the patched RTL alone.
 `SIGNOFF_FLAGS=--record` records the sign-off's figures. `make
 power-breakdown`, `make idle-power` and `make area-report` measure the power
 by group, the idle power and the area of a routed build.
@@ -102,13 +124,15 @@ by group, the idle power and the area of a routed build.
 The project needs the sign-off command `signoff`, which judges the block, and
 the synthesis, layout, simulation and equivalence tools listed with their
 versions and steps in [tools/README.rst](tools/README.rst). Only a
-`SIGNOFF PASS` of `signoff run signoff/qot.toml` signs the block off.
+`SIGNOFF PASS` of `signoff run signoff/qot.toml` signs the 1.1 base off, and
+one of `signoff run signoff/qot_eco.toml` the delivered block of 1.2.
 `build/` is a work folder that the flow fills; nothing in it is committed.
 
 ## Hand-off views
 
-`make views` writes the hand-off views of the signed-off database into
-`build/views` and reads each one back against the routed block:
+`make eco-views` writes the hand-off views of release 1.2 from the ECO
+database into `build/eco/views` (`make views` those of the 1.1 base into
+`build/views`) and reads each one back against the routed block:
 
 | View | Files |
 |---|---|
@@ -140,10 +164,48 @@ specification, section 5.1, and design review R24 to R32). The testbench is
 the one of release 1.0 and was not changed for the gates. A later change to
 `rtl/` needs a reason from a report, a review or a failing test.
 
+Release 1.2 leaves `rtl/`, `tb/` and `tests/cases/` as they are. Its change
+of `qot_csr` and of the reference model is `eco/rtl.patch`, and the
+testbench's is `eco/bench.patch`, written from the interface specification;
+the old tests pass on the patched copy except for the new `ID` value and two
+cases that now see `SATURATED` (qot block specification, section 13, and
+design review R33 to R40).
+
 ## Open items
 
-No sign-off check is open, and `signoff/pending` is empty. These weaknesses
-are known and stay listed:
+No sign-off check is open in either configuration, and `signoff/pending` is
+empty. These weaknesses are known and stay listed. The first ones come from
+the ECO of release 1.2:
+
+- The patch took 37 spares, each the nearest free one of its type, so its
+  cones spread over nine groups and the longest reach from a spare to a cell
+  that it joins is 73 um. Groups 30, 31, 37, 38 and 42 keep no INV or NOR2, so
+  a later change near the register file has BUF, NAND2, OAI22, AO22 and SDFH
+  cells at hand and INV and NOR2 cells one group further out (integration
+  notes, section 12).
+- The core clock's skew with OCV rose from 76.1 to 77.6 ps of 80 with the new
+  sinks (the flow's clock report).
+- The ECO changes twelve masks, M2 to M7 and V1 to V6. M6, M7, V5 and V6
+  change because the two clock leaf nets that lost and gained the moved
+  flop's clock pin were routed anew.
+- The router also rerouted three nets that the ECO did not touch, one of
+  them the gated clock net `clknet_0_u_csr__00287_` of counter 4. Hold in
+  shift at FF fell from +7.2 to +6.7 ps on the same path as in 1.1
+  (`s_axi_wdata[8]` to `write_data[8]`): in the sign-off's report the
+  input delay starts from a register clock arrival 0.5 ps earlier than in
+  1.1, after the ECO changed the loads of two clock leaf nets.
+- Chains 1, 2 and 6 are one flop longer and now invert from scan input to
+  scan output; a pattern set for 1.2 must use its chain description.
+- The spare flops keep their cell names in the layout. The sign-off's
+  equivalence pairs them by itself; the project's own equivalence run was
+  inconclusive so and reads a copy of the netlist in which they carry the
+  register names that the patch gives them.
+- The floorplan check judges the placement stage and runs on the base's
+  placement; on the ECO it is joined by a cell-by-cell comparison of the
+  placement with 1.1, and the chain rules are judged by the scan shift run.
+- A saturation event while `COUNT_SATURATIONS` or `TOTAL_SATURATIONS` is
+  held at its largest value sets `SATURATED` in the RTL, but 2^32 events
+  cannot be simulated, so no test reaches it.
 
 - One mutant survives in the release run's draw: `qot_bank.sv:251`, the
   reset value of `result_forward` stuck at 1. It changes no output, since
@@ -199,6 +261,7 @@ are known and stay listed:
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog RTL, one module per file |
+| `eco/` | the change of release 1.2: RTL, model and testbench patches, and the gate patch on spare cells |
 | `sim/` | behavioural models of the two SRAM macros and of the kit cells that the RTL instantiates |
 | `tb/` | self-checking testbench and the port event-order checker |
 | `model/` | Python reference model and the generator of `tests/cases/` |
