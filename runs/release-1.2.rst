@@ -7,8 +7,9 @@ release-1.2: qot release
 
 Release 1.2 is commit ``a861686``. A fresh checkout of it, placed beside the
 locked files so that the lock check compares them, was built with an empty
-build folder and judged by these commands, the two release runs side by
-side once the first had recorded:
+build folder and judged by these commands. Each release run started once
+``make signoff`` had recorded its configuration, the base's while
+``make signoff`` went on with the ECO:
 
 .. code-block:: text
 

@@ -11,9 +11,10 @@ with nine SRAM macros, closed at 850 MHz at SS, 0.63 V, 100 C with OCV.
 ![Routed qot block](doc/images/qot_routed.png)
 
 The picture shows the routed block of release 1.2, the ECO database of run
-release-1.2 (`make readme-picture` with the ECO's layout folder). The table macros stand in facing pairs at the north
-and south edges with the ring macro between the north pairs, and the clock
-enters at the south-west corner.
+release-1.2 (`make LAYOUT_DIR=build/eco/layout -o
+build/eco/layout/final.stamp readme-picture`). The table macros stand in
+facing pairs at the north and south edges with the ring macro between the
+north pairs, and the clock enters at the south-west corner.
 
 **Status: signed off, release 1.2.** Each release is named by the commit that
 it was built from, and its run record gives the verdicts of a clean rebuild
