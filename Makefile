@@ -78,10 +78,8 @@ include flow/paths.mk
 include flow/integration.mk
 include tools/checks.mk
 include flow/power.mk
-include flow/eco_source.mk
-include flow/eco.mk
 include flow/masks.mk
-include flow/eco_checks.mk
+include flow/release.mk
 
 .PHONY: all tech synth equiv lint bench FORCE
 
@@ -259,9 +257,9 @@ ir-sparse: $(LAYOUT_DIR)/final.stamp
 # the placed layout; about 20 minutes.
 CI_DIR = build/signoff
 
-.PHONY: ci model-test function-check eco-function-check early-check
+.PHONY: ci model-test function-check early-check
 
-ci: model-test depth-check function-check eco-function-check place check-floorplan equiv early-check
+ci: model-test depth-check function-check place check-floorplan equiv early-check
 	@echo "ci: all checks passed"
 
 model-test:
@@ -269,11 +267,6 @@ model-test:
 
 function-check:
 	signoff run signoff/qot.toml --only lock,design,bench,coverage,mutants --out $(CI_DIR)/ci_function
-
-# The same checks on the patched sources of the ECO
-eco-function-check: eco-source
-	python3 -m pytest -q -p no:cacheprovider $(ECO_SOURCE)/model
-	signoff run signoff/qot_eco.toml --only lock,design,bench,coverage,mutants --out $(CI_DIR)/ci_eco_function
 
 early-check: $(LAYOUT_DIR)/place.stamp
 	signoff run signoff/qot.toml --early $(LAYOUT_DIR)/place.def --out $(CI_DIR)/ci_early
@@ -296,9 +289,8 @@ SIGNOFF_FLAGS ?=
 
 .PHONY: signoff
 
-# The base first, then the ECO of release 1.2 on it, each with its own checks
-# and its own sign-off configuration.
-signoff: gds eco-gds eco-synth
+# The block to GDS, its own checks and its sign-off.
+signoff: gds
 	@failed=""; for check in $(OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check SCAN_NETLIST=$(LAYOUT_DIR)/final.v PATHS_RUN=$(RUN_NAME) \
 	    || failed="$$failed $$check"; \
@@ -307,13 +299,6 @@ signoff: gds eco-gds eco-synth
 	signoff run signoff/qot.toml $(SIGNOFF_FLAGS) --out $(CI_DIR)/qot || failed="$$failed signoff"; \
 	for check in $(AFTER_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check SIGNOFF_REPORT=$(CI_DIR)/qot/report.json || failed="$$failed $$check"; \
-	done; \
-	for check in $(ECO_CHECKS); do \
-	  $(MAKE) --no-print-directory $$check PATHS_RUN=$(RUN_NAME)-eco || failed="$$failed $$check"; \
-	done; \
-	signoff run signoff/qot_eco.toml $(SIGNOFF_FLAGS) --out $(CI_DIR)/qot_eco || failed="$$failed signoff-eco"; \
-	for check in $(ECO_AFTER_CHECKS); do \
-	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
 	test -z "$$failed" || { echo "signoff: failed:$$failed"; exit 1; }
 

@@ -340,10 +340,11 @@ drop rests on the estimated power and is an estimate too.
 10 Hand-off
 ===========
 
-The views of release 1.2 below are built from the ECO database by
-``make eco-views`` into ``build/eco/views`` (``make views`` builds those of
-the 1.1 base into ``build/views``). Their abstract equals 1.1's in outline,
-pins and obstructions (``make lef-compare``). The macros have typical-only Liberty models, so every figure
+The views of release 1.2 below were built from its ECO database by that
+release's own flow (``make release-1.2-views`` rebuilds them); ``make
+views`` builds those of the current database into ``build/views``. The
+abstract of 1.2 equals 1.1's in outline, pins and obstructions (run
+release-1.2). The macros have typical-only Liberty models, so every figure
 that rests on them is an estimate, in particular the timing of paths through
 the macros at the slow and fast corners, their power and the static drop.
 
@@ -385,8 +386,7 @@ the macros at the slow and fast corners, their power and the static drop.
 
 The delivered netlist, parasitics and constraints, timed in OpenSTA one mode
 and corner in a session each, give the sign-off's worst setup and hold slack
-of every mode and corner within 0.4 ps (run release-1.2, ``make
-eco-views-sta``), but for hold in shift mode. There ``scan_en`` holds every
+of every mode and corner within 0.4 ps (run release-1.2), but for hold in shift mode. There ``scan_en`` holds every
 register gate's test enable at 1, OpenSTA passes no rising edge through a gate
 so held, and the registers behind the register gates go untimed, so OpenSTA
 reads shift hold up to 12.9 ps better than the sign-off. The chip should use
@@ -433,49 +433,10 @@ views come from the ECO database, and their LEF equals 1.1's in pins and
 outline. The tables of the sections above are generated from the ECO run
 that this section names.
 
-12.1 Masks
-----------
-
-Only the masks listed below differ from release 1.1, as an own comparison of
-the two GDS files layer by layer finds.
-
-.. include:: eco_tables.rst
-   :start-after: .. begin masks
-   :end-before: .. end masks
-
-12.2 Spare cells
-----------------
-
-The ECO takes the spares below. Their inputs are released from the tie cells
-and wired to the new logic; their outputs drive it.
-
-.. include:: eco_tables.rst
-   :start-after: .. begin spares_used
-   :end-before: .. end spares_used
-
-The spares left for a later change, by type, are listed below. Their places
-are those of section 11 less the cells above.
-
-.. include:: eco_tables.rst
-   :start-after: .. begin spares_left
-   :end-before: .. end spares_left
-
-12.3 Cells rewired and scan chains
-----------------------------------
-
-The ECO moves one input of each of the 1.1 cells below onto the new logic
-or, for a scan flop, onto the new flop that now precedes it in its chain.
-
-.. include:: eco_tables.rst
-   :start-after: .. begin rewired
-   :end-before: .. end rewired
-
-The three new flops join the scan chains below. A pattern set for 1.2 must
-use the chain description of 1.2: each of these chains is one flop longer and
-inverts its data from scan input to scan output, where every chain of 1.1
-passed it uninverted. ``irq_enable[2]`` shifts on an ``axi_clk`` leaf, the
-other two on ``core_clk`` leaves, each beside the chain flop that precedes it.
-
-.. include:: eco_tables.rst
-   :start-after: .. begin scan_chains
-   :end-before: .. end scan_chains
+The masks that the ECO changed, the spares that it used and left, the cells
+that it rewired and its scan chains are tabled in section 12 of the
+integration notes of release 1.2 (commit ``a861686``), generated from the
+ECO run; ``make release-1.2`` rebuilds that run. In short: M2 to M7 and V1
+to V6 changed, 37 spares were used (14 NOR2, 8 INV, 7 NAND2, 2 AO22, 2
+AOI22, 1 OAI22 and 3 SDFH) and 453 were left, and chains 1, 2 and 6 grew by
+one flop each and invert from scan input to scan output (run release-1.2).

@@ -996,6 +996,12 @@ under the build folder, and the ECO is a scripted stage on the routed 1.1
 database with its own sign-off configuration, ``signoff/qot_eco.toml``, which
 includes the same limits.
 
+For release 2.0 these patches were folded into ``rtl/``, ``model/``,
+``tb/`` and ``tests/cases/``, and the ECO's stage, patches and
+configuration were retired with them (section 14). The files that this
+section names stand in commit ``a861686``, which ``make release-1.2``
+rebuilds.
+
 13.1 Change of function
 -----------------------
 

@@ -35,7 +35,7 @@ LIST_DELAY       = 4
 # ----------------------------------------------------------------------------
 # Register map
 # ----------------------------------------------------------------------------
-ID_VALUE         = 0x514F5401
+ID_VALUE         = 0x514F5402
 
 REGISTERS = {
     "ID":                0x000,
@@ -73,6 +73,7 @@ COUNTERS = [
 
 IRQ_DROPPED      = 0x1
 IRQ_TAKEN        = 0x2
+IRQ_SATURATED    = 0x4
 
 
 def register_address(name):
@@ -359,9 +360,9 @@ class Tracker:
         if address == REGISTERS["CTRL"] and strobe & 1:
             self.ctrl = data & 0x1
         elif address == REGISTERS["IRQ_ENABLE"] and strobe & 1:
-            self.irq_enable = data & 0x3
+            self.irq_enable = data & 0x7
         elif address == REGISTERS["IRQ_STATUS"]:
-            self.pending_irq_clear |= data & 0x3
+            self.pending_irq_clear |= data & 0x7
         elif address == REGISTERS["COUNTER_CLEAR"]:
             self.pending_counter_clear |= bool(data & 0x1)
         elif QUEUE_REGISTERS["THRESHOLD"] <= address < QUEUE_REGISTERS["THRESHOLD"] + 4 * QUEUES:
@@ -605,6 +606,8 @@ class Tracker:
             sets |= IRQ_TAKEN
         if events.counters.get("SNAPSHOTS_DROPPED"):
             sets |= IRQ_DROPPED
+        if events.counters.get("COUNT_SATURATIONS") or events.counters.get("TOTAL_SATURATIONS"):
+            sets |= IRQ_SATURATED
         self.irq_status = (self.irq_status & ~self.pending_irq_clear) | sets
 
         self.pending_counter_clear = False

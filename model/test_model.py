@@ -177,6 +177,32 @@ def test_total_saturates_and_crosses_reset_threshold():
     tracker.run_until_idle()
     assert tracker.read("TOTAL[4]") == TOTAL_MAX - 2 * 0x3FFF
     assert tracker.read("TOTAL_SATURATIONS") == 2
+    assert tracker.read("IRQ_STATUS") == 0x6
+
+
+def test_saturated_status_and_interrupt():
+    tracker = quiet_tracker()
+    tracker.totals[4] = TOTAL_MAX - 5
+    tracker.accept(0, Event(0x1000, 4, 10))
+    assert tracker.read("IRQ_STATUS") & 0x4 == 0
+    tracker.run_until_idle()
+    assert tracker.read("TOTAL_SATURATIONS") == 1
+    assert tracker.read("IRQ_STATUS") & 0x4
+    assert not tracker.irq
+
+    # Enabled, it raises the interrupt; a counter clear leaves it set
+    tracker.write_register(register_address("IRQ_ENABLE"), 0x4)
+    assert tracker.irq
+    tracker.write_register(register_address("COUNTER_CLEAR"), 0x1)
+    tracker.advance()
+    assert tracker.read("TOTAL_SATURATIONS") == 0
+    assert tracker.read("IRQ_STATUS") & 0x4
+
+    # Write 1 to clear
+    tracker.write_register(register_address("IRQ_STATUS"), 0x4)
+    tracker.advance()
+    assert tracker.read("IRQ_STATUS") & 0x4 == 0
+    assert not tracker.irq
 
 
 def test_threshold_zero_never_crosses():
@@ -414,7 +440,7 @@ def test_irq_status_set_wins_over_clear():
 
 def test_register_map():
     tracker = Tracker()
-    assert tracker.read("ID") == 0x514F5401
+    assert tracker.read("ID") == 0x514F5402
     assert tracker.read("PARAMS") == 0x080A18
     assert tracker.read("CTRL") == 1
     assert tracker.read("THRESHOLD[31]") == 0xFFFFFF
@@ -426,7 +452,7 @@ def test_register_map():
     tracker.write_register(register_address("TOTAL[7]"), 0x55)
     tracker.write_register(REGISTERS["ID"], 0)
     assert tracker.read("TOTAL[7]") == 0
-    assert tracker.read("ID") == 0x514F5401
+    assert tracker.read("ID") == 0x514F5402
 
 
 def test_core_reset_keeps_configuration():

@@ -57,7 +57,7 @@ module qot_csr
   // --------------------------------------------------------------------------
   // Register map
   // --------------------------------------------------------------------------
-  localparam logic [31:0] ID_VALUE     = 32'h514F_5401;
+  localparam logic [31:0] ID_VALUE     = 32'h514F_5402;
   localparam logic [31:0] PARAMS_VALUE = {8'd0, 8'(BANKS), 8'(RING_SLOTS), 8'(LIST_DEPTH)};
 
   localparam logic [11:0] CTRL_ADDRESS          = 12'h008;
@@ -109,9 +109,10 @@ module qot_csr
   logic                     read_clk;
   logic                     read_data_clk;
 
-  logic [1:0]               irq_enable;
-  logic [1:0]               irq_clear;
-  logic [1:0]               irq_status;
+  logic [2:0]               irq_enable;
+  logic [2:0]               irq_clear;
+  logic [2:0]               irq_status;
+  logic                     saturation_event;
   logic                     core_visible;
   logic [7:0]               status_word;
   logic [31:0]              control_word [8];
@@ -212,13 +213,13 @@ module qot_csr
   always_ff @(posedge axi_clk) begin
     if (axi_reset_late) begin
       refresh_enable <= 1'b1;
-      irq_enable     <= 2'b00;
+      irq_enable     <= 3'b000;
     end else if (write_pending && write_strobe[0]) begin
       if (write_select_ctrl) begin
         refresh_enable <= write_data[0];
       end
       if (write_select_irq_enable) begin
-        irq_enable <= write_data[1:0];
+        irq_enable <= write_data[2:0];
       end
     end
   end
@@ -262,10 +263,10 @@ module qot_csr
   always_ff @(posedge clk) begin
     if (core_reset) begin
       counter_clear <= 1'b0;
-      irq_clear     <= 2'b00;
+      irq_clear     <= 3'b000;
     end else begin
       counter_clear <= write_in_phase & write_select_counter_clear & write_strobe[0] & write_data[0];
-      irq_clear     <= {2{write_in_phase & write_select_irq_status & write_strobe[0]}} & write_data[1:0];
+      irq_clear     <= {3{write_in_phase & write_select_irq_status & write_strobe[0]}} & write_data[2:0];
     end
   end
 
@@ -273,12 +274,15 @@ module qot_csr
   // Interrupt
   // --------------------------------------------------------------------------
 
+  // Saturations that the two saturation counters count in this cycle
+  assign saturation_event = (|counter_increment[3]) | (|counter_increment[4]);
+
   // Status bits, a set wins over a clear in the same cycle
   always_ff @(posedge clk) begin
     if (core_reset) begin
-      irq_status <= 2'b00;
+      irq_status <= 3'b000;
     end else begin
-      irq_status <= (irq_status & ~irq_clear) | {snapshot_taken, snapshot_dropped};
+      irq_status <= (irq_status & ~irq_clear) | {saturation_event, snapshot_taken, snapshot_dropped};
     end
   end
 
@@ -350,8 +354,8 @@ module qot_csr
   assign control_word[0] = ID_VALUE;
   assign control_word[1] = PARAMS_VALUE;
   assign control_word[2] = {31'd0, refresh_enable};
-  assign control_word[3] = {30'd0, irq_enable};
-  assign control_word[4] = {30'd0, irq_status & {2{core_visible}}};
+  assign control_word[3] = {29'd0, irq_enable};
+  assign control_word[4] = {29'd0, irq_status & {3{core_visible}}};
   assign control_word[5] = {24'd0, status_word & {8{core_visible}}};
   assign control_word[6] = '0;
   assign control_word[7] = '0;

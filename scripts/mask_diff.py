@@ -760,10 +760,13 @@ def compare_lef(arguments, report):
     report.names("port shapes", shapes)
     report.say(f"  note  pins with other attributes (antenna and the like): {len(attributes)}")
     report.names("attributes", attributes)
-    report.check(base_obstructions == eco_obstructions,
-                 f"obstructions {len(base_obstructions)} shapes"
-                 + ("" if base_obstructions == eco_obstructions
-                    else f" (ECO {len(eco_obstructions)}, different)"))
+    same = base_obstructions == eco_obstructions
+    text = (f"obstructions {len(base_obstructions)} shapes"
+            + ("" if same else f" (new {len(eco_obstructions)}, different)"))
+    if arguments.obstructions == "compare":
+        report.check(same, text)
+    else:
+        report.say(f"  note  {text}; not judged, since every layer may change")
     size = "; ".join(base_outline.get("SIZE", ["none"]))
     return f"abstract {base_name} size {size}, {len(base_pins)} pins"
 
@@ -836,6 +839,9 @@ def parse_arguments():
                         help="technology LEF with the via definitions "
                              "(default: the one the technology file names)")
     parser.add_argument("--top", help="macro name in the LEF files")
+    parser.add_argument("--obstructions", choices=("compare", "report"), default="compare",
+                        help="judge the LEF obstructions (a metal-only change) or only report "
+                             "them (a full-layer release, which keeps pins and outline)")
     parser.add_argument("--jobs", type=int, default=JOBS_MAX,
                         help=f"worker processes of the GDS comparison, at most {JOBS_MAX}")
     parser.add_argument("--flat", action="store_true",

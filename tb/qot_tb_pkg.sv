@@ -47,7 +47,7 @@ package qot_tb_pkg;
   localparam logic [11:0] REG_TOTAL             = 12'h200;
   localparam logic [11:0] REG_QUEUE_COLLISIONS  = 12'h300;
 
-  localparam logic [31:0] ID_VALUE              = 32'h514F_5401;
+  localparam logic [31:0] ID_VALUE              = 32'h514F_5402;
 
   // ==========================================================================
   // Counters
@@ -63,8 +63,13 @@ package qot_tb_pkg;
   localparam int COUNTERS        = CNT_QUEUE + QUEUES;
 
   // Sticky status bits
-  localparam int STATUS_DROPPED  = 0;
-  localparam int STATUS_TAKEN    = 1;
+  localparam int STATUS_DROPPED   = 0;
+  localparam int STATUS_TAKEN     = 1;
+  localparam int STATUS_SATURATED = 2;
+  localparam int STATUS_BITS      = 3;
+
+  // Set cycles kept per status bit for reads of an earlier cycle
+  localparam int STATUS_RECENT    = 64;
 
   // ==========================================================================
   // Records
@@ -169,14 +174,22 @@ package qot_tb_pkg;
     int unsigned clear_delay_seen;
 
     // Sticky status and its write-one-to-clear
-    int          status_set_tag   [2];
-    int          status_clear_tag [2];
+    int          status_set_tag    [STATUS_BITS];
+    int          status_clear_tag  [STATUS_BITS];
+    int          status_clear_prev [STATUS_BITS];
+    int          status_recent     [STATUS_BITS][STATUS_RECENT];
+    int          status_written    [STATUS_BITS];
+    int          status_aged       [STATUS_BITS];
     bit          w1c_pending;
     int          w1c_from;
-    logic [1:0]  w1c_bits;
+    logic [2:0]  w1c_bits;
     int unsigned w1c_feasible;
     bit          w1c_placed;
     int unsigned w1c_delay_seen;
+
+    // Saturation events by source, and the cycle of the last one
+    int          saturations_seen [2];
+    int          last_saturation;
 
     // Crossings in order, with their snapshot words
     int          cand_total;
@@ -213,6 +226,7 @@ package qot_tb_pkg;
       settled_dropped      = 0;
       clear_delay_seen     = 0;
       w1c_delay_seen       = 0;
+      saturations_seen     = '{0, 0};
       for (int q = 0; q < QUEUES; q++) begin
         threshold[q]      = 24'hFF_FFFF;
         threshold_old[q]  = 24'hFF_FFFF;
@@ -243,10 +257,14 @@ package qot_tb_pkg;
         counter[k] = 0;
       counter_clear_at = NEVER;
       clear_pending    = 1'b0;
-      for (int b = 0; b < 2; b++) begin
-        status_set_tag[b]   = NEVER;
-        status_clear_tag[b] = NEVER + 1;
+      for (int b = 0; b < STATUS_BITS; b++) begin
+        status_set_tag[b]    = NEVER;
+        status_clear_tag[b]  = NEVER + 1;
+        status_clear_prev[b] = NEVER + 1;
+        status_written[b]    = 0;
+        status_aged[b]       = NEVER;
       end
+      last_saturation  = NEVER;
       w1c_pending      = 1'b0;
       cand_total       = 0;
       cand_head        = 0;
@@ -263,6 +281,14 @@ package qot_tb_pkg;
     // Counters
     // ------------------------------------------------------------------------
     function void count(int k, int tag, int amount = 1);
+      // SATURATED follows the events, not the counters, so a counter clear
+      // or a counter held at its top changes nothing here
+      if (k == CNT_COUNT_SAT || k == CNT_TOTAL_SAT) begin
+        status_set(STATUS_SATURATED, tag);
+        saturations_seen[k == CNT_TOTAL_SAT] += amount;
+        if (tag > last_saturation)
+          last_saturation = tag;
+      end
       if (clear_pending) begin
         if (tag < clear_from)
           return;
@@ -359,8 +385,66 @@ package qot_tb_pkg;
     // Sticky status
     // ------------------------------------------------------------------------
     function void status_set(int b, int tag);
+      bit known;
+      int slot;
       if (tag > status_set_tag[b])
         status_set_tag[b] = tag;
+
+      // Sets arrive a few cycles out of order, so duplicates sit near the end.
+      // The ring drops the oldest set into status_aged, which keeps the latest.
+      known = 1'b0;
+      for (int i = 1; i <= 8 && i <= status_written[b]; i++)
+        if (status_recent[b][(status_written[b] - i) % STATUS_RECENT] == tag)
+          known = 1'b1;
+      if (known)
+        return;
+      slot = status_written[b] % STATUS_RECENT;
+      if (status_written[b] >= STATUS_RECENT && status_recent[b][slot] > status_aged[b])
+        status_aged[b] = status_recent[b][slot];
+      status_recent[b][slot] = tag;
+      status_written[b]++;
+    endfunction
+
+    // A set of bit b in cycles low to high
+    function bit status_set_between(int b, int low, int high);
+      if (status_aged[b] >= low && status_aged[b] <= high)
+        return 1'b1;
+      for (int i = 0; i < status_written[b] && i < STATUS_RECENT; i++)
+        if (status_recent[b][i] >= low && status_recent[b][i] <= high)
+          return 1'b1;
+      return 1'b0;
+    endfunction
+
+    // Last resolved clear of bit b that acted before cycle c
+    function int status_clear_before(int b, int c);
+      return (status_clear_tag[b] <= c - 1) ? status_clear_tag[b] : status_clear_prev[b];
+    endfunction
+
+    // Bit b as read in cycle c: 0, 1, or 2 while a clear or a crossing is
+    // open. Sets up to cycle c - 1 must be known, later ones are ignored.
+    function int status_at(int b, int c);
+      int value;
+      if (!(w1c_pending && w1c_bits[b])) begin
+        value = status_set_between(b, status_clear_before(b, c), c - 1);
+      end else begin
+        value = -1;
+        for (int i = 0; i < WRITE_SPAN; i++)
+          if (w1c_feasible[i]) begin
+            int clear_cycle;
+            int candidate;
+            clear_cycle = (w1c_from + i <= c - 1) ? w1c_from + i : status_clear_before(b, c);
+            candidate   = status_set_between(b, clear_cycle, c - 1);
+            if (value < 0)
+              value = candidate;
+            else if (candidate != value)
+              value = 2;
+          end
+        if (value < 0)
+          value = 2;
+      end
+      if (value == 0 && b != STATUS_SATURATED && crossing_open_before(c))
+        value = 2;
+      return value;
     endfunction
 
     // Value after cycle now: 0, 1, or 2 while the cycle of a pending
@@ -391,7 +475,7 @@ package qot_tb_pkg;
     function int status_bit(int b, int now);
       int value;
       value = status_window_bit(b, now);
-      if (value == 0 && crossing_open())
+      if (value == 0 && b != STATUS_SATURATED && crossing_open())
         value = 2;
       return value;
     endfunction
@@ -403,13 +487,21 @@ package qot_tb_pkg;
       return 1'b0;
     endfunction
 
-    function void status_clear(int request, logic [1:0] bits, int now);
+    function bit crossing_open_before(int cycle);
+      for (int c = cand_head; c < cand_total; c++)
+        if (!cand_resolved[c % CANDIDATES] && cand_outcome[c % CANDIDATES] == OUTCOME_EITHER &&
+            cand_cycle[c % CANDIDATES] <= cycle - 1)
+          return 1'b1;
+      return 1'b0;
+    endfunction
+
+    function void status_clear(int request, logic [2:0] bits, int now);
       status_clear_settle(now);
       if (w1c_pending) begin
         bench_error("bench: second status clear before the first was resolved");
         return;
       end
-      if (bits == 2'b00)
+      if (bits == 3'b000)
         return;
       w1c_pending  = 1'b1;
       w1c_placed   = 1'b0;
@@ -445,35 +537,47 @@ package qot_tb_pkg;
       end
     endfunction
 
-    function void status_observed(logic [1:0] value, int now);
+    // Value read in cycle sample, compared once every set up to it is known
+    function void status_observed(logic [2:0] value, int sample);
       int unsigned fit;
       if (!w1c_pending) begin
-        for (int b = 0; b < 2; b++)
-          if (status_bit(b, now) != 2 && value[b] != status_bit(b, now))
-            bench_error($sformatf("IRQ_STATUS read 0x%0h, expected 0x%0h", value,
-                                  {status_bit(1, now) == 1, status_bit(0, now) == 1}));
+        logic [2:0] expected;
+        bit         wrong;
+        wrong = 1'b0;
+        for (int b = 0; b < STATUS_BITS; b++) begin
+          int bit_value;
+          bit_value   = status_at(b, sample);
+          expected[b] = bit_value == 1;
+          if (bit_value != 2 && value[b] != bit_value)
+            wrong = 1'b1;
+        end
+        if (wrong)
+          bench_error($sformatf("IRQ_STATUS read 0x%0h in cycle %0d, expected 0x%0h", value, sample,
+                                expected));
         return;
       end
       fit = 0;
       for (int i = 0; i < WRITE_SPAN; i++) begin
         bit ok;
         ok = 1'b1;
-        for (int b = 0; b < 2; b++) begin
+        for (int b = 0; b < STATUS_BITS; b++) begin
           bit expected;
-          if (w1c_bits[b])
-            expected = status_set_tag[b] >= w1c_from + i;
-          else
-            expected = status_set_tag[b] >= status_clear_tag[b];
-          if (expected != value[b])
+          int clear_cycle;
+          clear_cycle = status_clear_before(b, sample);
+          if (w1c_bits[b] && w1c_from + i <= sample - 1)
+            clear_cycle = w1c_from + i;
+          expected = status_set_between(b, clear_cycle, sample - 1);
+          if (expected != value[b] &&
+              !(!expected && b != STATUS_SATURATED && crossing_open_before(sample)))
             ok = 1'b0;
         end
         if (ok)
           fit |= 32'd1 << i;
       end
       if ((fit & w1c_feasible) == 0)
-        bench_error($sformatf("IRQ_STATUS read 0x%0h after a clear: no clear cycle in %0d..%0d gives it (last sets at %0d and %0d, clear cycles mask 0x%0h)",
-                              value, w1c_from, w1c_from + WRITE_SPAN - 1,
-                              status_set_tag[0], status_set_tag[1], w1c_feasible));
+        bench_error($sformatf("IRQ_STATUS read 0x%0h in cycle %0d after a clear: no clear cycle in %0d..%0d gives it (last sets at %0d, %0d and %0d, clear cycles mask 0x%0h)",
+                              value, sample, w1c_from, w1c_from + WRITE_SPAN - 1,
+                              status_set_tag[0], status_set_tag[1], status_set_tag[2], w1c_feasible));
       else
         w1c_feasible &= fit;
       status_clear_resolve();
@@ -494,9 +598,11 @@ package qot_tb_pkg;
           first = i;
       if (first < 0)
         first = 0;
-      for (int b = 0; b < 2; b++)
-        if (w1c_bits[b])
-          status_clear_tag[b] = w1c_from + first;
+      for (int b = 0; b < STATUS_BITS; b++)
+        if (w1c_bits[b]) begin
+          status_clear_prev[b] = status_clear_tag[b];
+          status_clear_tag[b]  = w1c_from + first;
+        end
       w1c_pending = 1'b0;
     endfunction
 
@@ -504,7 +610,7 @@ package qot_tb_pkg;
     function void status_clear_settle(int now);
       if (!w1c_pending || now < w1c_from + WRITE_SPAN + 8)
         return;
-      for (int b = 0; b < 2; b++)
+      for (int b = 0; b < STATUS_BITS; b++)
         if (w1c_bits[b] && status_window_bit(b, now) == 2)
           return;
       status_clear_resolve();

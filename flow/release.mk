@@ -1,0 +1,36 @@
+# ==============================================================================
+# release.mk : rebuild of release 1.2 from its commit
+# ==============================================================================
+
+# Release 1.2 is the metal-only ECO on release 1.1, built by the Makefile of
+# its own commit. `make release-1.2` checks that commit out into the build
+# folder (a detached work tree, so that its views name their commit) and
+# runs its `make signoff` there, with a build folder of its own, so that no
+# old source stands in the tree. The export has no locked files
+# beside it, so the sign-off's lock check has nothing to compare: the run
+# reproduces the figures of release 1.2 and is not a new sign-off of it.
+# `make release-1.2-views` builds only its hand-off views (the ECO's), whose
+# abstract the LEF comparison of this release reads.
+
+RELEASE_12_COMMIT := a861686
+RELEASE_12_DIR    := build/release-1.2
+RELEASE_12_SOURCE := $(RELEASE_12_DIR)/source
+RELEASE_12_VIEWS  := $(RELEASE_12_SOURCE)/build/eco/views
+RELEASE_12_RUN    ?= release-1.2-rebuild
+
+.PHONY: release-1.2 release-1.2-views
+
+# The export, redone only when the commit named above changes
+$(RELEASE_12_DIR)/export.stamp:
+	@rm -rf $(RELEASE_12_SOURCE) && mkdir -p $(RELEASE_12_DIR) && git worktree prune
+	git worktree add --force --detach $(RELEASE_12_SOURCE) $(RELEASE_12_COMMIT)
+	@echo "$(RELEASE_12_COMMIT)" > $@
+
+release-1.2: $(RELEASE_12_DIR)/export.stamp
+	$(MAKE) -C $(RELEASE_12_SOURCE) signoff RUN_NAME=$(RELEASE_12_RUN) THREADS=$(THREADS)
+
+release-1.2-views: $(RELEASE_12_DIR)/export.stamp
+	$(MAKE) -C $(RELEASE_12_SOURCE) eco-views THREADS=$(THREADS)
+
+$(RELEASE_12_VIEWS)/%.lef: $(RELEASE_12_DIR)/export.stamp
+	$(MAKE) -C $(RELEASE_12_SOURCE) eco-views THREADS=$(THREADS)

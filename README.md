@@ -11,8 +11,8 @@ with nine SRAM macros, closed at 850 MHz at SS, 0.63 V, 100 C with OCV.
 ![Routed qot block](doc/images/qot_routed.png)
 
 The picture shows the routed block of release 1.2, the ECO database of run
-release-1.2 (`make LAYOUT_DIR=build/eco/layout -o
-build/eco/layout/final.stamp readme-picture`). The table macros stand in
+release-1.2, made by that release's `make readme-picture` on its ECO
+database. The table macros stand in
 facing pairs at the north and south edges with the ring macro between the
 north pairs, and the clock enters at the south-west corner.
 
@@ -26,23 +26,23 @@ of that commit.
 | 1.1 | `ef2e3b4` | `runs/release-1.1.rst` | register clock gates on 96% of the flops, spare cells, hand-off views that OpenSTA times as the sign-off does, the clock spread trimmed on the extracted block |
 | 1.2 | `a861686` | `runs/release-1.2.rst` | interrupt bit `IRQ_STATUS.SATURATED` with `IRQ_ENABLE[2]`, `ID` 0x514F_5402, made as a metal-only ECO on 37 spare cells of 1.1 |
 
-The delivered block is now the ECO database of release 1.2. Its base layers,
-cells, pins, outline, power grid and M8 and M9 are those of 1.1; only the
-masks M2 to M7 and V1 to V6 changed. `rtl/`, `tb/`, `tests/cases/` and the
-base flow are those of 1.1, and `make` still rebuilds the 1.1 database
-exactly (its netlist's sha256 is the one that the ECO's patch names). The
-change of function is a patch in `eco/` (RTL and model, and testbench) that
-`make` applies to a copy under `build/eco`, and the ECO is the scripted stage
-`make eco-layout` on the routed 1.1 database, with its own sign-off
-configuration `signoff/qot_eco.toml` over the same limits.
+The delivered block is the ECO database of release 1.2: the cells, pins,
+outline, power grid and M8 and M9 of 1.1, with the masks M2 to M7 and V1 to
+V6 changed to wire 37 spare cells. Its sources are now folded into `rtl/`,
+`model/`, `tb/` and `tests/cases/`, so that the RTL describes the function of
+1.2 and the testbench is the released one of 1.2; `make` builds a new
+database from them, which is not a release.
 
-From a clean checkout of `a861686` with an empty build folder, placed beside
-the locked files so that the lock check compares them, `make signoff
-SIGNOFF_FLAGS=--record` rebuilt the base and the ECO, passed every own check
-of both and gave SIGNOFF PASS for both configurations, and `signoff run
---release` then gave SIGNOFF PASS for both with every planted fault caught
-(run release-1.2). Later commits hold records and documents only. The
-figures below come from that run unless the table names another.
+Release 1.2 is rebuilt by `make release-1.2`: it checks out commit `a861686`
+as a detached work tree under `build/release-1.2/source` and runs that
+commit's own `make signoff` there, with a build folder of its own. No locked
+files stand beside that copy, so its lock check has nothing to compare, and
+the run reproduces the figures of release 1.2 without signing it off again.
+From a clean checkout of `a861686` beside the locked files, with an empty
+build folder, `make signoff SIGNOFF_FLAGS=--record` gave SIGNOFF PASS for
+the base and the ECO configuration, and `signoff run --release` then gave
+SIGNOFF PASS for both with every planted fault caught (run release-1.2).
+The figures below come from that run unless the table names another.
 
 ## Targets and results
 
@@ -55,7 +55,7 @@ are marked as estimates.
 | Target | Specification | Release 1.2 (release-1.2, `a861686`) | Release 1.1 (release-1.1, `ef2e3b4`) |
 |---|---|---|---|
 | Core clock | 850 MHz at SS, 35 ps setup uncertainty, 5% OCV | as 1.1 | setup slack +127.5 ps at SS, hold +8.3 ps at FF |
-| Register clock | 425 MHz, divided from the core clock | setup +275.4 ps at SS, hold +10.0 ps at FF (`make eco-paths`) | setup +268.6 ps at SS, hold +10.0 ps at FF (`make paths`) |
+| Register clock | 425 MHz, divided from the core clock | setup +275.4 ps at SS, hold +10.0 ps at FF (paths of the ECO database) | setup +268.6 ps at SS, hold +10.0 ps at FF (`make paths`) |
 | Gate enables | timed as a path group | as 1.1, but +1789.3 ps on `axi_clk` | setup +137.1 ps at SS, hold +56.4 ps at FF on `core_clk`; setup +1789.7 ps on `axi_clk` (`make paths`) |
 | Scan shift | 100 MHz | setup +343.4 ps at SS, hold +6.7 ps at FF | setup +343.8 ps at SS, hold +7.2 ps at FF |
 | Throughput | at least 1.75 updates per cycle | 1.781 (workload run of the patched testbench) | 1.781 (workload run) |
@@ -64,16 +64,16 @@ are marked as estimates.
 | Power | registers and clock network at least 25% below 14.2 mW | 32.84 mW on the workload (estimate) | 32.84 mW on the workload, of which registers 3.47 and clock network 2.95 mW, together 6.42 mW, 54.8% below (estimate) |
 | Idle power | clock running, no events, no register access | not measured again | 20.41 mW by an own simulation of the routed netlist (`make idle-power`), of which registers 0.99 and clock network 1.65 mW (estimate) |
 | Cell area, utilization | frozen die 162.00 x 118.80 um (at most 19,250 um2) | as 1.1 | 19,246 um2; 6,962 um2 of cells; 52.4% placed, 55.5% routed |
-| Spare cells | about 1% of the cells, spread, kept through repair and fill | 37 used by the ECO, 453 left, unused ones still tied (`make eco-spares-check`) | 490 in 49 groups, inputs tied (`make spares-check`) |
-| Metal-only ECO | no cell added, removed, moved or resized; base layers, M8, M9 and the grid as in 1.1 | 0, 0, 0 and 0 (`signoff` frozen and goals); masks M2 to M7 and V1 to V6 changed, 86 nets rerouted (`make mask-diff`); LEF equal to 1.1's | - |
+| Spare cells | about 1% of the cells, spread, kept through repair and fill | 37 used by the ECO, 453 left, unused ones still tied (spare check of the ECO database) | 490 in 49 groups, inputs tied (`make spares-check`) |
+| Metal-only ECO | no cell added, removed, moved or resized; base layers, M8, M9 and the grid as in 1.1 | 0, 0, 0 and 0 (`signoff` frozen and goals); masks M2 to M7 and V1 to V6 changed, 86 nets rerouted (mask comparison of release 1.2); LEF equal to 1.1's | - |
 | SLVT share | at most 35% of cells | 4.65% routed, as 1.1 | 6.24% at synthesis, 4.65% routed, over logic cells (taps, fill, decap and tie cells apart) |
 | Insertion delay | 350 ps core, 420 ps register clock, mean within 10 ps, every sink within 40 ps | 350.2 ps (sinks 334.9 to 362.5) and 420.4 ps (416.1 to 424.6) at SS | 350.2 ps (sinks 334.8 to 362.5) and 420.4 ps (416.1 to 424.6) at SS |
 | Skew | 80 ps over every sink of a clock | 27.6 and 8.5 ps nominal, 77.6 and 74.2 ps with OCV | 27.7 and 8.5 ps nominal, 76.1 and 74.2 ps with OCV |
 | Routing | signals on M2 to M7, M8 and M9 for power | as 1.1 | 0 overflow, 0 router and DRC violations, LVS clean |
 | Static IR drop | 2% per rail | 0.50% fed over every M9 strap, 0.57% over every second strap (estimates) | 0.50% fed over every M9 strap, 0.57% over every second strap (estimates) |
 | Four-state reset | no control output unknown after reset | none, patched RTL and ECO netlist, four sequences | none, RTL and routed netlist, four sequences |
-| Equivalence | routed netlist equal to the RTL | ECO netlist proved equal to the patched RTL by the sign-off (`rtl`, `equiv`) and by the project's own run (`make eco-equiv`) | proved by the sign-off (`rtl`, `equiv`) and by the project's own run on the routed netlist |
-| Hand-off views | OpenSTA on the views gives the sign-off's worst slacks within 2 ps, or the difference listed | within 0.4 ps but shift hold, listed with its cause (`make eco-views-sta`) | within 1.1 ps but shift hold, listed with its cause (`make views-sta`) |
+| Equivalence | routed netlist equal to the RTL | ECO netlist proved equal to the patched RTL by the sign-off (`rtl`, `equiv`) and by the project's own run | proved by the sign-off (`rtl`, `equiv`) and by the project's own run on the routed netlist |
+| Hand-off views | OpenSTA on the views gives the sign-off's worst slacks within 2 ps, or the difference listed | within 0.4 ps but shift hold, listed with its cause | within 1.1 ps but shift hold, listed with its cause (`make views-sta`) |
 | RC fit to extraction | delay and total C within 5% | as 1.1; the ECO adds no estimate | delay +0.12% and +0.99%, C -3.32% and -1.98% (placement, global route; fitted on route-1) |
 | Stage setup margins | stated for placement, tree, global route | as 1.1 | 205, 85 and 40 ps stated; 196.8, 67.4 and 31.3 ps needed |
 | Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 100% and 97.9%; 30 of 30 and 19 of 20, on the patched RTL and testbench | 100% and 97.9%; 30 of 30 and 19 of 20 |
@@ -112,12 +112,8 @@ the project's own checks: floorplan and scan targets, spare cells, clock
 insertion and skew, scan shift simulation, four-state reset check of the RTL
 and of the routed netlist, SLVT share, worst paths by group, hand-off views,
 RC correlation with its stage margins, the drop with a sparser supply feed,
-and, after the sign-off, the views timed alone in OpenSTA. It then builds
-the ECO of release 1.2 on the routed base (`make eco-source`, `eco-synth`,
-`eco-layout` and `eco-gds`), runs the same own checks on it together with the
-comparison of its masks and LEF with 1.1 and the project's own equivalence
-run, and signs it off with `signoff/qot_eco.toml`. `make eco-bench` runs the
-patched testbench on the patched RTL alone.
+and, after the sign-off, the views timed alone in OpenSTA.
+`make release-1.2` rebuilds release 1.2 from its commit (see above).
 `SIGNOFF_FLAGS=--record` records the sign-off's figures. `make
 power-breakdown`, `make idle-power` and `make area-report` measure the power
 by group, the idle power and the area of a routed build.
@@ -125,15 +121,14 @@ by group, the idle power and the area of a routed build.
 The project needs the sign-off command `signoff`, which judges the block, and
 the synthesis, layout, simulation and equivalence tools listed with their
 versions and steps in [tools/README.rst](tools/README.rst). Only a
-`SIGNOFF PASS` of `signoff run signoff/qot.toml` signs the 1.1 base off, and
-one of `signoff run signoff/qot_eco.toml` the delivered block of 1.2.
+`SIGNOFF PASS` of `signoff run signoff/qot.toml` signs the block off.
 `build/` is a work folder that the flow fills; nothing in it is committed.
 
 ## Hand-off views
 
-`make eco-views` writes the hand-off views of release 1.2 from the ECO
-database into `build/eco/views` (`make views` those of the 1.1 base into
-`build/views`) and reads each one back against the routed block:
+`make views` writes the hand-off views of the routed database into
+`build/views` and reads each one back against the routed block (those of
+release 1.2 come from its commit, `make release-1.2-views`):
 
 | View | Files |
 |---|---|
@@ -165,12 +160,11 @@ specification, section 5.1, and design review R24 to R32). The testbench is
 the one of release 1.0 and was not changed for the gates. A later change to
 `rtl/` needs a reason from a report, a review or a failing test.
 
-Release 1.2 leaves `rtl/`, `tb/` and `tests/cases/` as they are. Its change
-of `qot_csr` and of the reference model is `eco/rtl.patch`, and the
-testbench's is `eco/bench.patch`, written from the interface specification;
-the old tests pass on the patched copy except for the new `ID` value and two
-cases that now see `SATURATED` (qot block specification, section 13, and
-design review R33 to R40).
+Release 1.2 made its change of `qot_csr`, of the reference model and of the
+testbench as patches on a copy, written from the interface specification
+(qot block specification, section 13, and design review R33 to R40). Those
+patches are now applied to `rtl/`, `model/`, `tb/` and `tests/cases/`, and
+the testbench equals the locked one of release 1.2.
 
 ## Open items
 
@@ -262,7 +256,6 @@ the ECO of release 1.2:
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog RTL, one module per file |
-| `eco/` | the change of release 1.2: RTL, model and testbench patches, and the gate patch on spare cells |
 | `sim/` | behavioural models of the two SRAM macros and of the kit cells that the RTL instantiates |
 | `tb/` | self-checking testbench and the port event-order checker |
 | `model/` | Python reference model and the generator of `tests/cases/` |
