@@ -10,7 +10,7 @@ SHELL         := bash
 TOP           := qot
 SYNTH_THREADS := 8
 THREADS       := 4
-PERIOD_NS     := 1.1765
+PERIOD_NS     := 1.0
 
 # -----------------------------------------------------------------------------
 # Sources
@@ -31,7 +31,8 @@ ifeq ($(strip $(RTL_FILES)),)
 $(error no RTL files: design.json lists none)
 endif
 
-FUNC_SDC        := constraints/qot_func.sdc
+FUNC_SDC        := constraints/qot_func_1000.sdc
+FUNC_SDC_FILES  := $(FUNC_SDC) constraints/qot_func.sdc
 SIGNOFF_SDC_DIR := /opt/signoff
 MODEL_FILES     := $(wildcard sim/*.v)
 BLACK_BOXES     := fakeregfile_128x64 fakeram_256x64 ICGx1_ASAP7_75t_L
@@ -115,7 +116,7 @@ $(TECH_TCL) $(TECH_MK) &: $(TECH_DIR)/inputs.sha256
 # Synthesis
 # -----------------------------------------------------------------------------
 
-SYNTH_INPUTS = $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl $(TECH_TCL)
+SYNTH_INPUTS = $(RTL_FILES) $(FUNC_SDC_FILES) tools/synth.tcl $(TECH_TCL)
 
 synth: $(SYNTH_NETLIST)
 

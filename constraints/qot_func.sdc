@@ -9,8 +9,14 @@ set_units -time ps -capacitance fF
 # Clocks
 # =============================================================================
 
-# core_clk, 850 MHz
-create_clock -name core_clk -period 1176.5 [get_ports clk]
+# core_clk: 850 MHz, or the period in ps that a speed grade's file sets in
+# qot_grade_period before it reads this one (qot_func_1000.sdc)
+if {[info exists ::qot_grade_period]} {
+  set core_period $::qot_grade_period
+} else {
+  set core_period 1176.5
+}
+create_clock -name core_clk -period $core_period [get_ports clk]
 
 # Divider's clock gate, by its cell under the divider's instance
 set axi_gate {}
@@ -150,7 +156,11 @@ set reset_inputs [get_ports {rst_n s_axi_aresetn}]
 
 # The reset pins are asynchronous and reach the first stage of their two-flop
 # synchronizers. The bound holds their wires to one core period.
-set_max_delay 1176.5 -ignore_clock_latency -from $reset_inputs
+set_max_delay $core_period -ignore_clock_latency -from $reset_inputs
 
 # A synchronizer takes an asynchronous edge at any time, so hold is not timed.
 set_false_path -hold -from $reset_inputs
+
+# The grade's period is read once: a later read of this file in the same
+# session is the 850 MHz grade again unless the grade's file sets it anew.
+unset -nocomplain ::qot_grade_period

@@ -83,10 +83,11 @@ set reset_inputs [get_ports {rst_n s_axi_aresetn}]
 
 # The reset pins are asynchronous in every mode. In this one they reach the
 # first stages of their synchronizers and, through the test bypass, the reset
-# logic of the registers, and the bound holds those paths to one core period.
-# It ends at the registers because the bypass also reaches three outputs,
-# whose external delay of 4 ns no bound of one core period can include.
-set_max_delay 1176.5 -ignore_clock_latency -from $reset_inputs -to [all_registers -data_pins]
+# logic of the registers, and the bound holds those paths to one core period
+# of the faster grade, 1,000 ps, which serves the 850 MHz grade too. It ends
+# at the registers because the bypass also reaches three outputs, whose
+# external delay of 4 ns no bound of one core period can include.
+set_max_delay 1000 -ignore_clock_latency -from $reset_inputs -to [all_registers -data_pins]
 
 # A synchronizer takes an asynchronous edge at any time, and the bypassed
 # reset is held steady while the chains shift, so hold is not timed.

@@ -42,19 +42,19 @@ of the block outline on which the pin is placed.
      -
      -
      - south-west
-     - core clock ``core_clk`` (850 MHz), and scan clock ``scan_clk`` in shift
+     - core clock ``core_clk`` (850 or 1,000 MHz, section 14), and scan clock ``scan_clk`` in shift
    * - ``rst_n``
      - in
      - 1
      - none
-     - 1176 max delay
+     - one core period max delay
      - south-west
      - core reset, asynchronous, active low
    * - ``s_axi_aresetn``
      - in
      - 1
      - none
-     - 1176 max delay
+     - one core period max delay
      - north
      - register reset, asynchronous, active low
    * - ``enq_valid``, ``enq_ready``
@@ -183,7 +183,7 @@ has one rising edge every two core cycles, each at a core edge. ``axi_phase``
 is high in the core cycle that ends on an ``axi_clk`` rising edge. An AXI
 master on ``core_clk`` uses ``axi_phase`` as its clock enable. It samples the
 AXI outputs and changes its own AXI outputs only at core edges that end a cycle
-with ``axi_phase`` high, which gives its paths the 2352 ps of an ``axi_clk``
+with ``axi_phase`` high, which gives its paths the two core periods of an ``axi_clk``
 period. The phase is continuous except at the start of a register reset
 (section 13.2).
 
@@ -867,3 +867,52 @@ and ``axi_clk`` are unknown until cycle *F* + 1 of the first release, and the
 register domain until the first ``axi_clk`` edge after that, at *F* + 3, at
 which ``axi_reset`` is still asserted. The core domain's outputs are known from
 the edge at which ``core_reset`` first asserts.
+
+14 Speed grades
+===============
+
+The block is delivered as one layout that serves two speed grades. They differ
+only in the core clock's period and in what follows from it, as listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Item
+     - 850 MHz grade
+     - 1,000 MHz grade
+   * - ``core_clk`` period
+     - 1176.5 ps
+     - 1000 ps
+   * - ``axi_clk``, divided by 2
+     - 425 MHz, 2353 ps
+     - 500 MHz, 2000 ps
+   * - Reset pins, maximum delay to the synchronizers
+     - 1176.5 ps
+     - 1000 ps
+   * - Power of each table macro and of the ring
+     - 1.5 mW and 2 mW
+     - 1.765 mW and 2.353 mW
+
+Everything else holds at both grades:
+
+- Timing at SS, 0.63 V, 100 C with 5% OCV on cells and nets and 10% on the
+  macros, hold also at FF, with 35 ps of setup and 10 ps of hold uncertainty.
+  The scan clock runs at 100 MHz, and in shift mode the reset pins are held
+  to 1000 ps.
+- The port budgets of section 2 in absolute time: 530 ps input delay on the
+  event ports and ``tlm_ready``, 470 ps output delay on the telemetry port,
+  ``irq`` and ``axi_phase``, and 1180 ps both ways on AXI4-Lite. The
+  neighbouring blocks and the chip's wires are the same for both grades.
+- Clock insertion delay of 350 ps on ``core_clk`` and 420 ps on ``axi_clk``,
+  with a skew of at most 80 ps over every sink of a clock.
+- The outline of 162.00 x 118.80 um, with every pin on the edge and track of
+  release 1.2 and the clock at the south-west corner.
+- A static IR drop of at most 2% on each rail, with the macro power of the
+  grade.
+- A throughput of at least 1.75 updates per cycle, and the function of this
+  specification, ``ID`` reading 0x514F_5402.
+
+Every result is given by cycle in this specification, so it is the same at
+both grades.
+

@@ -37,7 +37,7 @@ FORCE:
 # Inputs by content
 # ------------------------------------------------------------------------------
 
-SESSION_FILES     = flow/common.tcl scripts/correlate.tcl $(TECH_TCL) $(FUNC_SDC)
+SESSION_FILES     = flow/common.tcl scripts/correlate.tcl $(TECH_TCL) $(FUNC_SDC_FILES)
 EXTRACTION_INPUTS = $(SESSION_FILES) $(ROUTED_DB)
 FIT_INPUTS        = $(EXTRACTION_INPUTS) scripts/fit_rc.py
 CORRELATE_INPUTS  = $(EXTRACTION_INPUTS) $(STAGE_DBS) $(RC_ESTIMATE) scripts/correlation_report.py \

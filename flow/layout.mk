@@ -8,7 +8,8 @@ LAYOUT_DIR    ?= build/layout
 TECH_TCL      ?= build/tech/tech.tcl
 SYNTH_DIR     ?= build/synth
 SYNTH_NETLIST ?= $(SYNTH_DIR)/qot.v
-FUNC_SDC      ?= constraints/qot_func.sdc
+FUNC_SDC      ?= constraints/qot_func_1000.sdc
+FUNC_SDC_FILES ?= $(FUNC_SDC) constraints/qot_func.sdc
 OPENROAD      ?= openroad
 PYTHON        ?= python3
 
@@ -33,7 +34,7 @@ FLOORPLAN_INPUTS = flow/common.tcl flow/floorplan.tcl flow/scan_swap.tcl \
                    $(TECH_TCL) $(SYNTH_NETLIST)
 PDN_INPUTS       = flow/common.tcl flow/pdn.tcl $(TECH_TCL) $(LAYOUT_DIR)/scan_swap.odb
 PLACE_INPUTS     = flow/common.tcl flow/rc_estimate.tcl flow/place.tcl flow/scan_stitch.tcl $(TECH_TCL) \
-                   $(FUNC_SDC) $(LAYOUT_DIR)/pdn.odb
+                   $(FUNC_SDC_FILES) $(LAYOUT_DIR)/pdn.odb
 
 define hash_inputs
 	@mkdir -p $(@D)

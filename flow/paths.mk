@@ -8,7 +8,8 @@
 
 LAYOUT_DIR ?= build/layout
 TECH_TCL   ?= build/tech/tech.tcl
-FUNC_SDC   ?= constraints/qot_func.sdc
+FUNC_SDC   ?= constraints/qot_func_1000.sdc
+FUNC_SDC_FILES ?= $(FUNC_SDC) constraints/qot_func.sdc
 PYTHON     ?= python3
 THREADS    ?= 4
 PATHS_DIR  ?= $(LAYOUT_DIR)/paths
@@ -17,7 +18,7 @@ PATHS_RUN  ?= $(notdir $(abspath $(LAYOUT_DIR)))
 PATHS_ENV = TECH_TCL=$(abspath $(TECH_TCL)) FUNC_SDC=$(abspath $(FUNC_SDC)) \
             LAYOUT_DIR=$(abspath $(LAYOUT_DIR)) PATHS_DIR=$(abspath $(PATHS_DIR)) THREADS=$(THREADS)
 
-PATHS_INPUTS = flow/common.tcl scripts/path_groups.tcl scripts/path_summary.py $(TECH_TCL) $(FUNC_SDC) \
+PATHS_INPUTS = flow/common.tcl scripts/path_groups.tcl scripts/path_summary.py $(TECH_TCL) $(FUNC_SDC_FILES) \
                $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.slow.spef $(LAYOUT_DIR)/final.fast.spef
 
 .PHONY: paths FORCE

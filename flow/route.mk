@@ -39,7 +39,7 @@ route-picture: $(ROUTE_PNG)
 # Each .inputs file holds the sha256 of every input and of the command, and
 # is rewritten only when one changes; the stamp keeps those a stage last
 # finished on.
-REPORT_FILES     = flow/common.tcl flow/rc_estimate.tcl flow/report.tcl scripts/clock_report.tcl $(TECH_TCL) $(FUNC_SDC)
+REPORT_FILES     = flow/common.tcl flow/rc_estimate.tcl flow/report.tcl scripts/clock_report.tcl $(TECH_TCL) $(FUNC_SDC_FILES)
 CTS_INPUTS       = $(REPORT_FILES) flow/cts.tcl flow/latency.tcl flow/margins.tcl $(LAYOUT_DIR)/place.odb
 CTS_SHIFT_INPUTS = $(REPORT_FILES) flow/cts_shift.tcl $(SHIFT_SDC) $(LAYOUT_DIR)/cts_func.odb
 ROUTE_INPUTS     = $(REPORT_FILES) flow/route.tcl flow/margins.tcl $(LAYOUT_DIR)/cts.odb

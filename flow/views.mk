@@ -41,7 +41,7 @@ FORCE:
 # ------------------------------------------------------------------------------
 
 VIEWS_INPUTS = flow/common.tcl flow/views.tcl flow/views_check.tcl $(TECH_TCL) \
-               $(FUNC_SDC) $(SHIFT_SDC) $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.def \
+               $(FUNC_SDC_FILES) $(SHIFT_SDC) $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.def \
                $(LAYOUT_DIR)/final.gds
 
 define views_inputs
