@@ -1,5 +1,5 @@
 # =============================================================================
-# checks.mk : scan shift and four-state reset simulations
+# checks.mk : scan shift, reset and saturation-hold simulations
 # =============================================================================
 
 DFT_DIR      := build/dft
@@ -16,6 +16,10 @@ RESET_X_NETLIST ?= $(LAYOUT_DIR)/final.v
 RESET_X_DIR     ?= $(DFT_DIR)/reset_x
 RESET_X_TIMEOUT ?= 1800
 RESET_X_SEEDS   ?= 8
+
+# Directed bench of saturations at full-scale saturation counters
+SATURATION_HOLD_DIR ?= build/saturation_hold
+SATURATION_HOLD_LOG  = $(SATURATION_HOLD_DIR)/sim.log
 
 # Models beside a netlist: the macros and the clock gate, which the Liberty
 # models leave out
@@ -46,7 +50,7 @@ CHECK_RANDOM_START = $(CHECK_SIMULATION) --two-state=random:{seed} --two-state-m
 RESET_X_ARGS       = --bench tests/reset_x_tb.sv --timeout $(RESET_X_TIMEOUT) --seeds $(RESET_X_SEEDS) \
                      --simulate '$(CHECK_SIMULATION)' --simulate-random '$(CHECK_RANDOM_START)'
 
-.PHONY: scan-shift reset-x reset-x-netlist
+.PHONY: scan-shift reset-x reset-x-netlist saturation-hold
 
 scan-shift: $(CELL_MODELS) $(SCAN_NETLIST) $(SCAN_CHAINS)
 	@python3 scripts/scan_shift.py --netlist $(SCAN_NETLIST) --chains $(SCAN_CHAINS) \
@@ -61,3 +65,16 @@ reset-x:
 reset-x-netlist: $(CELL_MODELS)
 	@python3 scripts/reset_x.py --design $(RESET_X_NETLIST) $(CELL_MODELS) --models $(NETLIST_MODELS) \
 	  --physical $(FILL_CELLS) $(TAP_CELL) --out $(RESET_X_DIR)/netlist $(RESET_X_ARGS)
+
+# Passes only on a clean exit with the pass line as the last line of the log
+saturation-hold:
+	@mkdir -p $(SATURATION_HOLD_DIR)
+	@printf '%s\n' $(RTL_FILES) $(MODEL_FILES) tests/saturation_hold_tb.sv > $(SATURATION_HOLD_DIR)/sources.f
+	@status=0; \
+	  $(SIMULATION) -f $(SATURATION_HOLD_DIR)/sources.f --top saturation_hold_tb \
+	    > $(SATURATION_HOLD_LOG) 2>&1 || status=$$?; \
+	  grep -E 'saturation-hold|SATURATION-HOLD' $(SATURATION_HOLD_LOG) || true; \
+	  if [ $$status -ne 0 ] || ! tail -n 1 $(SATURATION_HOLD_LOG) | grep -qx 'SATURATION-HOLD PASS'; then \
+	    tail -n 20 $(SATURATION_HOLD_LOG); \
+	    echo "saturation-hold: FAIL, simulator exit $$status, log $(SATURATION_HOLD_LOG)"; exit 1; \
+	  fi
