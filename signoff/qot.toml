@@ -124,3 +124,9 @@ build   = "python3 tests/faults/spares_cluster.py --def build/layout/final.def -
 command = "make -o build/layout/final.stamp spares-check"
 says    = "FAIL  no tile holds more than 20 % of the spares"
 needs   = ["build/layout/final.def", "build/layout/spares.txt"]
+
+[[fault]]
+name    = "saturation_at_full_scale_not_flagged"
+patch   = "tests/faults/saturation_hold_drop.patch"
+command = "make saturation-hold"
+says    = "count saturation at full scale, SATURATED masked: IRQ_STATUS.SATURATED not set"
