@@ -260,7 +260,7 @@ CI_DIR = build/signoff
 
 .PHONY: ci model-test function-check early-check
 
-ci: model-test depth-check function-check place check-floorplan equiv early-check
+ci: model-test depth-check function-check saturation-hold place check-floorplan equiv early-check
 	@echo "ci: all checks passed"
 
 model-test:
