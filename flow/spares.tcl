@@ -103,6 +103,47 @@ if {$clock_bterm eq "NULL" || [$clock_bterm getNet] eq "NULL"} {
 }
 set clock_net [$clock_bterm getNet]
 
+# Register clock flops
+# Groups over the register clock's sinks get a second spare flop on axi_clk,
+# the divider gate's output, so that a later change in the register domain
+# moves no clock pin and reroutes no clock net.
+set spare_axi_kind   sdfh_axi
+set spare_axi_master SDFHx1_ASAP7_75t_L
+set spare_axi_reach  8.0
+
+set axi_gate [[block] findInst [get_full_name [get_cells -of_objects \
+                 [get_property [get_clocks axi_clk] sources]]]]
+set axi_net  [[$axi_gate findITerm GCLK] getNet]
+
+proc clock_sink_box {net box} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] ne "INPUT"} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {$master eq [lindex $::clock_gate_cell 0] || [string match ICG* $master]} {
+      set box [clock_sink_box [[$inst findITerm GCLK] getNet] $box]
+      continue
+    }
+    lassign [$inst getLocation] x y
+    if {$box eq {}} {
+      set box [list $x $y $x $y]
+    }
+    lassign $box x0 y0 x1 y1
+    set box [list [expr {min($x0, $x)}] [expr {min($y0, $y)}] [expr {max($x1, $x)}] [expr {max($y1, $y)}]]
+  }
+  return $box
+}
+
+set axi_box [clock_sink_box $axi_net {}]
+if {$axi_box eq {}} {
+  utl::error FLW 98 "axi_clk at [$axi_gate getName] has no sinks."
+}
+set reach [dbu $spare_axi_reach]
+lassign $axi_box x0 y0 x1 y1
+set axi_box [list [expr {$x0 - $reach}] [expr {$y0 - $reach}] [expr {$x1 + $reach}] [expr {$y1 + $reach}]]
+
 set spare_list [open $layout_dir/spares.txt w]
 puts $spare_list "# Spare cells written by flow/spares.tcl: name, master, x, y (um, before legalization)"
 
@@ -116,16 +157,25 @@ foreach {kind master_name} $spare_group {
   set group_width [expr {$group_width + [$master getWidth]}]
 }
 
+set axi_width [[[ord::get_db] findMaster $spare_axi_master] getWidth]
+
 set spare_count 0
+set axi_count   0
 set tie_count   0
 set group       0
 foreach point $points {
   lassign $point x y
+  set kinds $spare_group
+  set width $group_width
+  if {[inside_any $x $y [list $axi_box]]} {
+    lappend kinds $spare_axi_kind $spare_axi_master
+    set width [expr {$width + $axi_width}]
+  }
   set row         [row_at $x $y]
   set site_width  [[$row getSite] getWidth]
   set row_box     [$row getBBox]
   set orientation [$row getOrient]
-  set next_x      [expr {$x - $group_width / 2}]
+  set next_x      [expr {$x - $width / 2}]
   set next_x      [expr {[$row_box xMin] + $site_width * (($next_x - [$row_box xMin]) / $site_width)}]
   set group_name  [format "%s_%02d" $spare_prefix $group]
 
@@ -133,7 +183,7 @@ foreach point $points {
   set tie_net  NULL
   set tie_load $spare_tie_load
   set index    0
-  foreach {kind master_name} $spare_group {
+  foreach {kind master_name} $kinds {
     set master [[ord::get_db] findMaster $master_name]
     set inputs {}
     set clocks {}
@@ -173,7 +223,14 @@ foreach point $points {
       [$inst findITerm $pin] connect $tie_net
     }
     foreach pin $clocks {
-      [$inst findITerm $pin] connect $clock_net
+      if {$kind eq $spare_axi_kind} {
+        [$inst findITerm $pin] connect $axi_net
+      } else {
+        [$inst findITerm $pin] connect $clock_net
+      }
+    }
+    if {$kind eq $spare_axi_kind} {
+      incr axi_count
     }
     incr tie_load [llength $inputs]
 
@@ -196,5 +253,6 @@ foreach point $points {
 }
 close $spare_list
 
-puts [format "Spares: %d cells in %d groups of %d, %d tie cells, grid %d x %d" \
-        $spare_count $group [expr {[llength $spare_group] / 2}] $tie_count $spare_columns $spare_rows]
+puts [format "Spares: %d cells in %d groups of %d, %d more flops on axi_clk, %d tie cells, grid %d x %d" \
+        $spare_count $group [expr {[llength $spare_group] / 2}] $axi_count $tie_count \
+        $spare_columns $spare_rows]

@@ -23,6 +23,10 @@ RASTER_UM       = 0.5
 FILL_PATTERN    = re.compile(r"^(FILLER|DECAP)")
 TIE_PATTERN     = re.compile(r"^TIE(HI|LO)x\d+_")
 REGISTER        = re.compile(r"^(DFF|SDF|DHL|DLL)")
+CLOCK_BUFFER    = re.compile(r"^(BUF|INV|HB)[^_]*_ASAP7_75t_[A-Z]+$")
+CORE_CLOCK_PORT = "clk"
+AXI_GATE        = "u_axi_gate"
+AXI_SPARE       = "_sdfh_axi_"
 
 
 class CheckError(Exception):
@@ -258,6 +262,50 @@ def check_used(components, spares, used, sizes, failures):
     return set(used) & set(spares)
 
 
+def clock_root(net, nets, components, pins):
+    """Port or cell at the root of a clock net, through buffers and inverters."""
+    seen = set()
+    while net is not None and net not in seen:
+        seen.add(net)
+        drivers = [(owner, pin) for owner, pin in nets.get(net, [])
+                   if owner == "PIN" or pins.get(components[owner]["master"], {})
+                   .get(pin, {}).get("direction") == "OUTPUT"]
+        if len(drivers) != 1:
+            return None
+        owner, pin = drivers[0]
+        if owner == "PIN":
+            return ("port", pin)
+        master = components[owner]["master"]
+        if not CLOCK_BUFFER.match(master):
+            return ("cell", owner)
+        inputs = [name for name, view in pins[master].items()
+                  if view["direction"] == "INPUT" and view["use"] not in ("POWER", "GROUND")]
+        net = components[owner]["pins"].get(inputs[0]) if len(inputs) == 1 else None
+    return None
+
+
+def check_flop_clocks(spares, design, pins, failures):
+    """Spare flops of the register clock hang on the divider's gate, the rest
+    on the core clock port."""
+    components, nets = design["components"], design["nets"]
+    core, axi, wrong = [], [], []
+    for name, component in sorted(spares.items()):
+        master = component["master"]
+        if not REGISTER.match(master):
+            continue
+        clock_pins = [pin for pin, view in pins[master].items() if view["use"] == "CLOCK"]
+        root = clock_root(component["pins"].get(clock_pins[0]) if clock_pins else None,
+                          nets, components, pins)
+        if AXI_SPARE in name:
+            (axi if root and root[0] == "cell" and AXI_GATE in root[1] else wrong).append(name)
+        else:
+            (core if root == ("port", CORE_CLOCK_PORT) else wrong).append(name)
+    failures.check(core and axi and not wrong,
+                   f"spare flops on both clocks: {len(core)} on the core clock port, {len(axi)} on the"
+                   f" register clock gate, {len(wrong)} elsewhere"
+                   + (f": {', '.join(wrong[:5])}" if wrong else ""))
+
+
 def check(design, listed, pins, sizes, settings, failures, used=None):
     components, nets = design["components"], design["nets"]
     prefix = settings["prefix"]
@@ -363,6 +411,7 @@ def check(design, listed, pins, sizes, settings, failures, used=None):
     mix = Counter(c["master"] for c in spares.values())
     flops = sum(count for master, count in mix.items() if REGISTER.match(master))
     failures.check(flops > 0, f"{flops} spare flops among {len(mix)} masters")
+    check_flop_clocks(spares, design, pins, failures)
 
     if used is not None:
         used_mix = Counter(spares[name]["master"] for name in taken)
