@@ -33,11 +33,11 @@ set axi_latency  420.0
 # trunk carries both.
 unset_timing_derate
 set axi_gate [get_full_name [get_cells -of_objects [get_property [get_clocks $axi_clock] sources]]]
-set mean_cells [concat [trunk_cells] [axi_cells $axi_gate] [list [[block] findInst $axi_gate]]]
+set mean_cells [concat [trunk_cells] [axi_cells $axi_gate 1] [list [[block] findInst $axi_gate]]]
 trim_spread $core_clock $mean_cells
 trim_spread $axi_clock  $mean_cells
 trim_latency $core_clock $core_latency [trunk_cells]
-trim_latency $axi_clock  $axi_latency  [axi_cells $axi_gate]
+trim_latency $axi_clock  $axi_latency  [axi_cells $axi_gate 1]
 
 # The mean trim of axi_clk reaches into its tree, so the spread is narrowed
 # once more.
