@@ -1166,3 +1166,203 @@ base it was written for: the stage compares a digest of the base netlist with
 the one in the patch and stops on a difference. ``make signoff`` builds the
 base, runs its own checks and its sign-off, then builds the ECO on it and
 runs the ECO's own checks and sign-off.
+
+14 Release 2.0, the 1,000 MHz grade
+===================================
+
+Release 2.0 closes the block at 1,000 MHz with the function of release 1.2,
+in the outline and pins of 1.2, so that one database serves both speed
+grades (interface specification, section 14). The change of 1.2 is part of
+the RTL now, and every layer may change. The flow builds at 1,000 MHz and
+the same database is signed off twice, by ``signoff/qot_1000.toml`` at
+1,000 MHz and by ``signoff/qot.toml`` at 850 MHz.
+
+Only changes within the cycle are allowed: adder and comparator form,
+threshold voltage, sizing, placement and useful skew. The interface
+specification fixes the cycle of every visible result, so a change of
+pipeline depth would be a change of specification and is not made.
+
+14.1 Budget
+-----------
+
+The table below takes the worst setup path of each group of release 1.2
+(run release-1.2, 850 MHz) and moves it to a period of 1000 ps at the same
+layout. Paths inside one core clock domain lose the 176.5 ps of the shorter
+period, ``axi_clk`` paths lose 353 ps and the crossings, which have one core
+period, lose 176.5 ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 12 12 58
+
+   * - Group
+     - 850 MHz (ps)
+     - 1,000 ps (ps)
+     - Cause and lever
+   * - Macro to core
+     - +118.8
+     - -57.7
+     - The table macro's read data arrives 240 ps after its clock (typical
+       model with its derate), and the bank's update adder follows: ten full
+       adders in ripple (465 ps) with the MAJI carry chain behind the read
+       data. Levers: a faster adder form from synthesis at the 1,000 ps
+       clock, and SLVT on the carry chain.
+   * - Core to core
+     - +129.0
+     - -47.5
+     - The same adder, started from the bank's operation register. Same
+       levers.
+   * - Gate enables
+     - +137.1
+     - -39.4
+     - The top-k list's OAI221 compare chain into a list gate's enable, and
+       the gate's clock pin, which is hung 110 to 147 ps ahead of its flops.
+       Levers: comparator form and SLVT; a later gate clock (useful skew)
+       only as far as the gate's own flops allow.
+   * - Event inputs
+     - +258.7
+     - +82.2
+     - No lever needed.
+   * - Core to outputs
+     - +263.0
+     - +86.5
+     - No lever needed.
+   * - Test inputs
+     - +326.1
+     - +149.6
+     - No lever needed.
+   * - Core to macro
+     - +460.4
+     - +283.9
+     - No lever needed.
+   * - ``core_clk`` to ``axi_clk``
+     - +275.4
+     - +98.9
+     - No lever needed.
+   * - ``axi_clk`` to ``core_clk``
+     - +276.8
+     - +100.3
+     - No lever needed.
+   * - ``axi_clk``
+     - +605.1
+     - +252.1
+     - No lever needed.
+
+Hold is timed at FF and does not depend on the period. The hold buffers of
+the register gates' branches stand on short paths, and the repair after the
+tree inserts them with the setup margin of the stage, so that a hold buffer
+on a setup-critical path shows as a setup miss at that stage.
+
+The die is frozen and the floorplan check's ceiling of 54% placed
+utilization stays. Release 1.2 placed 52.4%, which leaves about 290 um2 of
+cell growth for the levers below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Lever
+     - Gain
+     - Area
+   * - Synthesis to the 1,000 ps clock
+     - At 850 MHz synthesis had about 237 ps to spare by its own estimate and
+       traded it for area. At 1,000 ps it builds the adders and compares for
+       speed: placed slack +58.4 ps at 1,000 ps against +63.6 ps at 1176.5 ps
+       for release 1.2.
+     - +22 um2 at synthesis, +66 um2 placed (run t1)
+   * - SLVT, at most 35% of cells
+     - Synthesis and repair take SLVT where a path needs it: 8.27% at
+       synthesis and 7.49% routed (run t1), against 4.65% routed in 1.2.
+     - none; leakage rises
+   * - Sizing in the repair after the tree and at global route
+     - Repair to the stage margins of 85 and 40 ps.
+     - part of the placed growth
+   * - Useful skew on gate enables
+     - Not needed: gate enables have +113.6 ps (run t1).
+     - none
+   * - RTL: adder or comparator form
+     - Not needed: no path report at 1,000 MHz calls for it.
+     - none
+
+No RTL change is made for the grade, since no path report of the trials
+calls for one.
+
+14.2 Trials
+-----------
+
+Each trial ran the whole flow at 1,000 MHz from synthesis, and was judged at
+placement first (ideal clocks at SS, with scan flops, clock gates, OCV and
+uncertainty) and then on the routed block. The figures are the flow's own
+reports, whose extraction gives about 10% more wire capacitance than the
+sign-off's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 40 12 12 12 12
+
+   * - Run
+     - Change
+     - Placed setup (ps)
+     - Placed utilization
+     - Routed setup, hold (ps)
+     - Skew with OCV, core and register clock (ps)
+   * - t0
+     - The 1.2 flow with the 1,000 MHz constraints
+     - +62.9
+     - 52.7%
+     - +110.1, +9.7
+     - 78.7, 83.4
+   * - t1
+     - Spare flops on both clocks (section 14.3)
+     - +58.4
+     - 52.8%
+     - +113.6, +5.7
+     - 78.6, 80.0
+   * - t1, trim
+     - Lower register clock tree opened to the spread trim (section 14.3)
+     - as t1
+     - as t1
+     - as t1
+     - 78.6, 79.8
+   * - t2
+     - Register gates of ``axi_clk`` hung again at 6 ps from the free
+       sinks instead of 15
+     - as t1
+     - as t1
+     - stopped at the tree
+     - gates moved back and forth on every pass, skew 127.5 ps at FF
+
+The sign-off's timing of t0 passed at both grades, with setup +121.1 ps and
+hold +9.3 ps at 1,000 MHz (run t0, timing checks only).
+
+14.3 Clocks and spares
+----------------------
+
+The insertion delay targets stay at 350 and 420 ps, and skew with OCV at
+80 ps, judged by the clock report as in section 9.3. That measure takes the
+late arrival of the latest sink against the early arrival of the earliest,
+without reconvergence credit, so a single sink already counts its own late
+and early arrivals: 54.6 ps on ``core_clk`` and 68.1 ps on ``axi_clk`` at
+these targets (run t1). The own target is 78 ps on both clocks, which leaves
+the nominal spread 23 ps on ``core_clk`` and 10 ps on ``axi_clk``. The
+threshold-flavour trim on the routed block reaches 24.0 and 11.7 ps (run t1),
+so the own target is not met by 0.6 and 1.8 ps, while the limit of 80 ps is.
+
+Every spare group that lies over the register clock's sinks, grown by 8 um,
+holds a second spare flop on ``axi_clk``, hung on the divider gate's output
+before the tree is built. A later change in the register domain then finds
+a flop on its own clock and needs no clock pin moved and no clock net
+rerouted on the upper layers. Run t1 has 504 spares, 1.00% of the cells, 14
+of them flops on ``axi_clk``. The spare check traces every spare flop's clock
+back through the tree.
+
+14.4 Sign-off of both grades
+----------------------------
+
+``make signoff`` builds the block once at 1,000 MHz and runs every own check
+of release 1.2 on it, then both sign-off configurations. The hand-off views
+carry a timing model and functional constraints for each grade, and the
+worst paths, views timed alone, the sparse-feed drop and the power are
+reported for each grade. The LEF must equal 1.2's in pins and outline;
+release 1.2 is rebuilt from its commit for that comparison
+(``make release-1.2``).
