@@ -195,6 +195,33 @@ without macros. A dash marks a figure that the stage does not give.
      - 0
      - 0
      - 6,962
+   * - t0
+     - 1,000 MHz trial, routed; sign-off timing PASS at both grades, own skew miss on axi_clk
+     - +110.1
+     - +170.4
+     - 0
+     - +9.7
+     - 0
+     - 0
+     - 7,152
+   * - t1
+     - 1,000 MHz trial with spare flops on both clocks, routed
+     - +113.6
+     - +195.7
+     - 0
+     - +5.7
+     - 0
+     - 0
+     - 7,070
+   * - t2
+     - register gate rehang at 6 ps on axi_clk, stopped after the tree
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
 
 2 Records
 =========
@@ -233,3 +260,5 @@ The runs that decided something have a record of their own.
   checkout of its commit, with every README figure at 1.1 and 1.2.
   ``release-1.2-paths.rst`` gives the worst path of each group of the ECO
   database.
+- ``trials-2.0.rst``: the trials of the 1,000 MHz grade (t0 to t2), the
+  clock skew with OCV and the trims and rehang that were tried on it.
