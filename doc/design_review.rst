@@ -29,6 +29,33 @@ both netlists and agree with the RTL change. The next state of each new flop
 and of ``irq`` is 0 while its reset is asserted, whatever its other inputs,
 so an unknown flop clears at reset. The rows below are what did not hold.
 
+R41 onwards come from the review of the 1,000 MHz grade (plan section 14)
+against the statement of work and interface specification sections 3, 13 and
+14. It was made on the RTL of release 2.0, whose one change is the folded 1.2
+change in ``qot_csr``, the constraints of both grades, the path table and
+clock report of the routed trial t1, and the sign-off timing of t0 at both
+grades. Trial t1 was also timed again with OpenSTA at both grades, and no
+trial was rerun. The following was worked through and holds. The generated
+register clock (edges 1, 2 and 5 of ``core_clk``) gives the paths between the
+two clocks one core period in either direction, 1,000 ps, which the read data
+(section 11.1) and a configuration write used by the next step (section 12)
+both need. In t1 the worst is +289.8 ps from ``core_clk`` to ``axi_clk`` and
++215.9 ps back, with hold at +27.3 and +30.8 ps. The divider's phase after a
+core reset alone, a register reset alone, and both released together or in
+successive cycles, agrees with sections 13.2 and 13.3 cycle by cycle, with no
+``axi_clk`` period shorter than two core cycles. Hold at FF of t1 is the same
+under the constraints of both grades (+5.7 ps worst, crossings as above, the
+divider's gate enable +113.8 ps), the reset pins are excluded from hold by
+design in both modes, and shift hold is +10.7 ps. Every enable of a register
+gate on ``axi_clk`` comes from ``axi_clk`` flops and has two core periods
+(+1442.6 ps), the core gate enables, the list gates among them, have +113.6 ps
+against the gate's early clock, and every gate is the kit's latch-based gate,
+whose output cannot glitch on an enable that meets setup and hold. The
+constraints of the 1,000 MHz grade keep the port budgets in absolute time and
+bound the reset pins to 1,000 ps, t1 holds spare flops on both clocks (14 on
+``axi_clk``), and the throughput target is stated per cycle, so the bench's
+figure serves both grades.
+
 .. list-table::
    :header-rows: 1
    :widths: 6 34 9 31 20
@@ -475,3 +502,137 @@ so an unknown flop clears at reset. The rows below are what did not hold.
      - Done: the *s* + 1 and *s* + 3 rows of section 6 say that
        ``SATURATED`` is set.
      - specification only
+   * - R41
+     - Interface specification section 3 says that the ``axi_clk`` phase is
+       continuous except at the start of a register reset. The RTL, as
+       sections 13.2 and 13.3 state, loads the toggle in the first cycle
+       after either synchronized reset falls. With ``rst_n`` alone released,
+       ``core_reset`` low first in cycle *F* and an ``axi_clk`` edge at *F*,
+       the next edge comes at *F* + 3 with no register reset. A master that
+       counts its phase from its own last register reset, as section 3
+       alone allows, takes *F* + 2 as the edge. From then on its AXI outputs
+       change 1000 ps before the block samples them, less than the 1180 ps
+       budget, and a write whose AWVALID it drops after seeing AWREADY at
+       *F* + 4 is not taken by the block at *F* + 5, so its response never
+       comes.
+     - minor
+     - Done: section 3 says that the phase can move after the release of
+       either reset (sections 13.2 and 13.3), so a master must follow
+       ``axi_phase``.
+     - specification only; the bench's ``axi_phase`` check of cycle *F* + 1
+       after either reset already holds the RTL to sections 13.2 and 13.3
+   * - R42
+     - Interface specification section 13.2 asks a master to use
+       ``axi_phase`` as its clock enable "or ``axi_clk`` itself" and speaks
+       of a master clocked by ``axi_clk``, and the reset table of the
+       integration notes (section 5) of a master that follows ``axi_clk``.
+       ``axi_clk`` is not a port (section 2) and never leaves the block
+       (integration notes, section 3), so no master can use it.
+     - editorial
+     - Done: both places name ``axi_phase`` alone.
+     - specification only
+   * - R43
+     - Plan section 14.4 and interface specification section 14 require the
+       abstract of release 2.0 to equal that of 1.2 in outline and pins, with
+       every pin on 1.2's edge and track, because the chip has placed 1.2.
+       ``make signoff`` runs no comparison with 1.2's abstract. Its own
+       checks are the floorplan, spare, clock, scan shift, four-state reset,
+       threshold flavour, path, view, correlation and sparse-feed drop
+       checks, and the floorplan check holds only the die size and the edge
+       of each pin. The comparison ``lef-compare`` ran in release 1.2 among
+       the ECO's checks, which were retired with the ECO. A north pin moved
+       by one M5 track in the 1,000 MHz build therefore passes every step of
+       ``make signoff``, and the chip's wire to it stays open.
+     - serious
+     - Add ``lef-compare`` to the own checks of ``make signoff``, after the
+       views, so that any difference of outline, pin, layer or place fails
+       it. It reads release 1.2's views (``make release-1.2-views``).
+     - ``lef-compare`` in ``make signoff`` of the release run, and one run
+       with a pin moved by one track, which must fail
+   * - R44
+     - The budget of plan section 14.1 and the path table of ``make paths``
+       leave out paths that interface specification section 14 bounds.
+       ``tlm_ready`` (530 ps) falls in no group, since the event group takes
+       ``enq_*`` and ``deq_*`` alone, yet the sign-off timing of t0 gives it
+       as the worst setup path of the block at both grades, +121.1 ps at
+       1,000 MHz and +297.6 ps at 850 MHz into
+       ``u_snapshot.buffer_count[1]``. In t1, timed again, it has +147.3 ps
+       there and +146.2 ps into the enable of ``u_snapshot.g_buffer[0]``'s
+       gate. The reset pins' maximum delay (1,000 ps) has +835.7 ps for
+       ``rst_n`` and +903.1 ps for ``s_axi_aresetn`` in t1, and +210.1 ps
+       through the bypass in shift, in no table. The register gate enables
+       have no budget row (+1789.3 ps in 1.2, +1442.6 ps in t1). The row for
+       ``core_clk`` to ``axi_clk`` (+275.4 ps, +98.9 ps) is 1.2's path from
+       ``scan_in[2]`` to the scan input of ``u_csr.threshold[718]``, not a
+       path between flops of the two clocks, whose worst in t1 is
+       +289.8 ps. The macro rows rest on the typical-only macro model and are
+       not marked as estimates.
+     - minor
+     - Done: ``tlm_ready`` has a group of its own in the path table
+       (Telemetry ready). Plan section 14.1 adds ``tlm_ready``, the reset
+       pins and the register gate enables to the budget with the trials'
+       figures, names the crossing row's path and marks the macro rows as
+       estimates. The reset pins get no group in the path table, since
+       their hold is not timed and every group reports both checks.
+     - ``make paths`` and ``make paths-850`` of the release run; sign-off
+       timing at both grades
+   * - R45
+     - Plan section 9.4 gives the macro power and the grid's basis at
+       850 MHz only, and section 14 gives neither. At 1,000 MHz the stated
+       figures are 1.765 and 2.353 mW, 16.5 mW for the nine macros against
+       14.0 mW, and the Liberty's clock pin power ungated is 4 x 1.345 pJ x
+       1,000 MHz = 5.38 mW for a table macro and 2.69 mW for the ring,
+       45.7 mW for the nine. Section 9.4 says that the grid is sized for the
+       ungated figures (38.9 mW), so the analysis is conservative, which at
+       1,000 MHz rests on no figure. The only drop figures are those of
+       release 1.2 at 850 MHz (0.50% over every M9 strap, 0.57% over every
+       second), and no drop of t0 or t1 at 1,000 MHz has been recorded.
+     - minor
+     - Done: plan section 14.4 gives the macros' power at 1,000 MHz and
+       takes the sign-off's drop at that grade as the judged figure; the
+       drop of each grade, from its sign-off and its sparse-feed run, is
+       recorded in the release run.
+     - sign-off power and drop of the 1,000 MHz configuration; ``make
+       ir-sparse`` at both grades
+   * - R46
+     - Plan sections 1, 5 and 9 give the 850 MHz grade alone. Section 1
+       says that the block closes at 850 MHz, section 5 gives ``core_clk`` at
+       1176 ps and ``axi_clk`` at 2352 ps with no ``axi_clk`` period shorter
+       than 2352 ps, and section 9.1 derives every budget from 1176 ps,
+       the reset pins' 1176 ps maximum delay included. At 1,000 MHz the
+       periods are 1000 and 2000 ps and the reset bound 1000 ps, and the
+       absolute port budgets leave 435 ps for event and telemetry inputs
+       (611 ps at 850 MHz), 495 ps for outputs (671 ps), 785 ps for AXI
+       (1137 ps), 895 and 1035 ps for the crossings and 758 ps for a core gate
+       enable with the gate 147 ps early (section 14.1). Section 14 moves
+       1.2's slacks by the period but states none of these budgets and no
+       reset bound, and the 850 MHz periods are 1176.5 and 2353 ps in
+       interface specification section 14 and in the constraints.
+     - minor
+     - Done: sections 1 and 5 name both grades with 1176.5 and 2353 ps,
+       section 9.1 says that its budgets are the 850 MHz grade's, and
+       section 14.1 lists them at 1,000 MHz.
+     - specification only; the constraints, which have these values, are
+       held by the sign-off's timing and constraint checks at both grades
+   * - R47
+     - Plan section 14.3 sets an own skew target of 78 ps that no check
+       applies (the clock report judges 80 ps), and derives from it nominal
+       spreads of 23 and 10 ps, while the trial record of the grade derives
+       25 and 12 ps from the 80 ps limit. Its figures for a single sink,
+       54.6 ps on ``core_clk`` and 68.1 ps on ``axi_clk``, are the skew with
+       OCV less the nominal spread of t1 (78.6 - 24.0 and 79.8 - 11.7 ps).
+       Timed again, one sink's late less early arrival in t1 spans 47.5 to
+       56.8 ps on ``core_clk`` and 62.8 to 68.7 ps on ``axi_clk``.
+     - editorial
+     - Done: the clock report prints the own target of 78 ps beside the
+       judged limit, with the margin or miss of each clock. Plan section
+       14.3 derives both spreads (25 and 12 ps for the limit, 23 and 10 ps
+       for the own target) and gives the single-sink range of t1.
+     - clock report of the release run
+   * - R48
+     - The functional constraints of the 1,000 MHz grade cite interface
+       specification section 6 for the speed grade. Section 6 is the issue
+       schedule, and the grades are specified in section 14.
+     - editorial
+     - Done: the constraints cite section 14.
+     - review of the constraints only

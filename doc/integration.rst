@@ -198,7 +198,7 @@ when both are.
      - Each release delays the next ``axi_clk`` edge by at most one core
        cycle, and two releases in successive cycles delay it by two. Two
        ``axi_clk`` edges are never less than two core cycles apart, so a
-       master that follows ``axi_phase`` or ``axi_clk`` loses no cycle.
+       master that follows ``axi_phase`` loses no cycle.
 
 At power-up, and after every scan test, both pins must have been asserted and
 released before the first event is presented, because tracking reads ``CTRL``

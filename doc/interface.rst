@@ -183,9 +183,11 @@ has one rising edge every two core cycles, each at a core edge. ``axi_phase``
 is high in the core cycle that ends on an ``axi_clk`` rising edge. An AXI
 master on ``core_clk`` uses ``axi_phase`` as its clock enable. It samples the
 AXI outputs and changes its own AXI outputs only at core edges that end a cycle
-with ``axi_phase`` high, which gives its paths the two core periods of an ``axi_clk``
-period. The phase is continuous except at the start of a register reset
-(section 13.2).
+with ``axi_phase`` high, which gives its paths the two core periods of an
+``axi_clk`` period. The phase is continuous except after the release of
+either reset, which can delay the next ``axi_clk`` edge by one core cycle
+(sections 13.2 and 13.3), so a master must follow ``axi_phase`` rather than
+keep a phase of its own.
 
 Operational cycle 0 is the first cycle in which ``enq_ready`` is high after a
 core reset. All cycle numbers below count operational cycles from it. The
@@ -801,7 +803,7 @@ otherwise shifts one place towards its upper bit in each cycle in which
 ``axi_phase`` is high, so at each ``axi_clk`` edge. The register reset is
 ``axi_reset`` = ``axi_reset_sync`` or the shift register's upper bit. The pin
 must be held low over at least two ``axi_clk`` rising edges, as AXI asks of an
-interface reset, so that a master clocked by ``axi_clk`` or ``axi_phase`` sees
+interface reset, so that a master that follows ``axi_phase`` sees
 it too. The block's own stretch covers a shorter pulse on its side, but a
 master that misses the reset then waits for a response that has been
 withdrawn. Let *R1* be the first ``axi_clk`` rising edge at which
@@ -832,8 +834,8 @@ delays the next edge by at most one core cycle, and two releases in successive
 cycles (of the two resets) delay it by two. ``axi_reset`` stays asserted over
 the next two ``axi_clk`` rising edges after cycle *F*, which fall in cycles
 *F* + 3 and *F* + 5 when no other release intervenes. A master must use
-``axi_phase`` as its clock enable, or ``axi_clk`` itself, so that it follows
-the change without losing a cycle of its own.
+``axi_phase`` as its clock enable (``axi_clk`` is not a port), so that it
+follows the change without losing a cycle of its own.
 
 After ``axi_reset`` falls, the slave is idle with its readies low. A request
 presented in the first ``axi_clk`` cycle after the reset is taken at a later

@@ -14,8 +14,9 @@ a time stamp into a ring of ten snapshots, which drains on a 64-bit telemetry
 stream. Registers sit behind AXI4-Lite at half the core clock.
 
 The block is one flat level on ASAP7 with about 46,000 cells at synthesis and
-nine SRAM macros. It closes at 850 MHz at SS, 0.63 V, 100 C with OCV, and for
-hold at FF as well. What is seen at the ports and registers is specified in the
+nine SRAM macros. It closes at 1,000 MHz and at 850 MHz, the two speed grades
+of one database (section 14), at SS, 0.63 V, 100 C with OCV, and for hold at
+FF as well. What is seen at the ports and registers is specified in the
 qot interface specification, and this document gives the architecture,
 floorplan, clocking and budgets behind it.
 
@@ -198,12 +199,12 @@ The clocks are listed below. None of them is asynchronous to another.
      - Mode
    * - ``core_clk``
      - port ``clk``
-     - 1176 ps (850 MHz)
+     - 1176.5 ps (850 MHz) or 1000 ps (1,000 MHz)
      - func
    * - ``axi_clk``
      - generated on the output of the divider's clock gate, edges 1, 2, 5 of
        ``core_clk``
-     - 2352 ps (425 MHz)
+     - 2353 ps (425 MHz) or 2000 ps (500 MHz)
      - func
    * - ``scan_clk``
      - port ``clk``
@@ -218,7 +219,7 @@ Each synchronized reset is also held for one more cycle, and in the first
 cycle in which either synchronized reset is low while its held copy is high,
 the toggle loads 0. That
 can delay one ``axi_clk`` edge, never advance one, so no ``axi_clk`` period is
-shorter than 2352 ps and a master that uses ``axi_phase`` as its clock enable
+shorter than two core periods and a master that uses ``axi_phase`` as its clock enable
 is never clocked faster than its paths allow. The load gives the toggle a
 known phase at the end of either reset, including a reset held from power-up
 and one after a scan test.
@@ -724,7 +725,9 @@ sign-off measures the whole drop from the M9 pins.
 9.1 Timing
 ----------
 
-The core period is 1176 ps, with 35 ps of setup and 10 ps of hold uncertainty.
+The budgets below are those of the 850 MHz grade, whose core period is
+1176.5 ps; section 14.1 gives them at 1,000 MHz. The uncertainty is 35 ps
+for setup and 10 ps for hold.
 OCV is 5% on cells and nets and 10% on the macros, whose Liberty is typical
 only. The table macro reads in 218 ps typical, 240 ps with its derate (an
 estimate). ``axi_clk`` has an insertion delay 70 ps longer than ``core_clk``
@@ -1199,7 +1202,7 @@ period, lose 176.5 ps.
      - 850 MHz (ps)
      - 1,000 ps (ps)
      - Cause and lever
-   * - Macro to core
+   * - Macro to core (estimate)
      - +118.8
      - -57.7
      - The table macro's read data arrives 240 ps after its clock (typical
@@ -1231,14 +1234,16 @@ period, lose 176.5 ps.
      - +326.1
      - +149.6
      - No lever needed.
-   * - Core to macro
+   * - Core to macro (estimate)
      - +460.4
      - +283.9
      - No lever needed.
    * - ``core_clk`` to ``axi_clk``
      - +275.4
      - +98.9
-     - No lever needed.
+     - The worst of 1.2 runs from ``scan_in[2]`` to a scan input, timed at
+       the core budget. The worst flop-to-flop crossing of trial t1 has
+       +289.8 ps. No lever needed.
    * - ``axi_clk`` to ``core_clk``
      - +276.8
      - +100.3
@@ -1247,6 +1252,49 @@ period, lose 176.5 ps.
      - +605.1
      - +252.1
      - No lever needed.
+   * - Register gate enables
+     - +1789.3
+     - +1436.3
+     - Two core periods, as ``axi_clk``. No lever needed.
+   * - ``tlm_ready``
+     - -
+     - +121.1
+     - In no group of the path tables. The input's budget of 530 ps leaves
+       435 ps at 1,000 MHz, and it was the worst setup path of the sign-off
+       on trial t0 at both grades (+121.1 ps at 1,000 MHz). No lever needed.
+   * - Reset pins
+     - -
+     - +835.7
+     - Held to one core period by a maximum delay (trial t1). No lever
+       needed.
+
+The 1,000 MHz budgets that follow from section 9.1 are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Path
+     - Time for logic and wire
+   * - core flop to core flop
+     - 1000 - 35 = 965 ps
+   * - macro read data to the new word register
+     - 965 - 240 = 725 ps (estimate)
+   * - event or telemetry input to its port register
+     - 1000 - 530 - 35 = 435 ps
+   * - core flop to an output with 470 ps outside
+     - 1000 - 470 - 35 = 495 ps
+   * - AXI input to its ``axi_clk`` flop, or flop to AXI output
+     - 2000 - 1180 - 35 = 785 ps
+   * - ``axi_clk`` flop to core flop
+     - 1000 - 35 - 70 = 895 ps
+   * - core flop to ``axi_clk`` flop
+     - 1000 - 35 + 70 = 1035 ps
+   * - reset pin to its synchronizer
+     - 1000 ps maximum delay, no hold check
+   * - core flop to a clock gate enable, 60 ps setup, gate hung up to 147 ps
+       early
+     - 965 - 60 - 147 = 758 ps at least
 
 Hold is timed at FF and does not depend on the period. The hold buffers of
 the register gates' branches stand on short paths, and the repair after the
@@ -1341,12 +1389,15 @@ hold +9.3 ps at 1,000 MHz (run t0, timing checks only).
 The insertion delay targets stay at 350 and 420 ps, and skew with OCV at
 80 ps, judged by the clock report as in section 9.3. That measure takes the
 late arrival of the latest sink against the early arrival of the earliest,
-without reconvergence credit, so a single sink already counts its own late
-and early arrivals: 54.6 ps on ``core_clk`` and 68.1 ps on ``axi_clk`` at
-these targets (run t1). The own target is 78 ps on both clocks, which leaves
-the nominal spread 23 ps on ``core_clk`` and 10 ps on ``axi_clk``. The
-threshold-flavour trim on the routed block reaches 24.0 and 11.7 ps (run t1),
-so the own target is not met by 0.6 and 1.8 ps, while the limit of 80 ps is.
+without reconvergence credit, so each sink's own late and early arrivals
+already differ by 47.5 to 56.8 ps on ``core_clk`` and 62.8 to 68.7 ps on
+``axi_clk`` at these targets (run t1). The OCV derates thus add 54.6 and
+68.1 ps to the nominal spread, and the limit of 80 ps leaves that spread 25
+and 12 ps. The own target is 78 ps on both clocks, which leaves 23 and 10 ps.
+The clock report judges the limit; the own target is read from its figures
+in the run records. The threshold-flavour trim on the routed block reaches
+24.0 and 11.7 ps (run t1), so the own target is not met, by 0.6 and 1.8 ps,
+while the limit is.
 
 Every spare group that lies over the register clock's sinks, grown by 8 um,
 holds a second spare flop on ``axi_clk``, hung on the divider gate's output
@@ -1363,6 +1414,13 @@ back through the tree.
 of release 1.2 on it, then both sign-off configurations. The hand-off views
 carry a timing model and functional constraints for each grade, and the
 worst paths, views timed alone, the sparse-feed drop and the power are
-reported for each grade. The LEF must equal 1.2's in pins and outline;
-release 1.2 is rebuilt from its commit for that comparison
-(``make release-1.2``).
+reported for each grade. The LEF must equal 1.2's in pins and outline,
+which ``make signoff`` checks on the views against the LEF of release 1.2,
+rebuilt from its commit (``make release-1.2-views``).
+
+At 1,000 MHz the macros' stated power is 8 x 1.765 + 2.353 = 16.5 mW, and
+their clock pins, ungated, would draw 4 x 1.345 pJ x 1,000 MHz = 5.38 mW for
+each table and 2.69 mW for the ring, 45.7 mW together, above the 38.9 mW of
+section 9.4 for which the grid was sized. The sign-off's drop of release 2.0
+at 1,000 MHz, with the grade's macro power and the workload's gated clocks,
+is the figure that the limit of 2% judges.

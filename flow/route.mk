@@ -166,4 +166,4 @@ clock-check: $(LAYOUT_DIR)/final.stamp
 	@STAGE=final CORNER=slow CLOCK_CHECK=1 $(ROUTE_ENV) $(PNR) flow/report.tcl \
 	  > $(LAYOUT_DIR)/clock_check.log 2>&1 \
 	  || { grep -h 'FLW\|Error' $(LAYOUT_DIR)/clock_check.log; cat $(LAYOUT_DIR)/final.slow.clocks.rpt; exit 1; }
-	@head -n 5 $(LAYOUT_DIR)/final.slow.clocks.rpt
+	@head -n 9 $(LAYOUT_DIR)/final.slow.clocks.rpt

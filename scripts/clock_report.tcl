@@ -20,6 +20,10 @@ set clock_mean_tolerance 10.0
 set clock_sink_tolerance 40.0
 set clock_skew_limit     80.0
 
+# The plan's own, tighter skew target is reported beside the limit and not
+# judged, so that a miss shows without failing the check
+set clock_skew_target    78.0
+
 # ------------------------------------------------------------------------------
 # Sinks
 # ------------------------------------------------------------------------------
@@ -95,7 +99,7 @@ proc clock_net_depth {net} {
 # where no figure can be made. It removes the session's derates, so it runs
 # last.
 proc clock_report {file corner judged} {
-  global clock_targets clock_mean_tolerance clock_sink_tolerance clock_skew_limit
+  global clock_targets clock_mean_tolerance clock_sink_tolerance clock_skew_limit clock_skew_target
 
   foreach clock [all_clocks] {
     if {![get_property $clock is_propagated]} {
@@ -158,6 +162,7 @@ proc clock_report {file corner judged} {
   puts $channel [format "%-10s %6s %6s %8s %8s %8s %8s %8s %8s %8s  %s" \
     clock sinks macros earliest mean latest skew "with OCV" slew target verdict]
 
+  set own_lines {}
   dict for {name arrivals} $nominal {
     set values  [dict values $arrivals]
     set count   [llength $values]
@@ -194,12 +199,21 @@ proc clock_report {file corner judged} {
         incr misses [llength $faults]
       }
     }
+    if {$ocv <= $clock_skew_target} {
+      set own "met"
+    } else {
+      set own [format "missed by %.1f ps" [expr {$ocv - $clock_skew_target}]]
+    }
+    lappend own_lines [format "  %-10s %8.1f ps, %s" $name $ocv $own]
     puts "FIGURE clock_latency_${name}_${corner}_ps [format %.1f $mean]"
     puts "FIGURE clock_skew_${name}_${corner}_ps [format %.1f $ocv]"
     puts "FIGURE clock_slew_${name}_${corner}_ps [format %.1f [dict get $slews $name]]"
     puts $channel [format "%-10s %6d %6d %8.1f %8.1f %8.1f %8.1f %8.1f %8.1f %8s  %s" \
       $name $count $macros $first $mean $last $skew $ocv [dict get $slews $name] $target $verdict]
   }
+
+  puts $channel "\nOwn target, skew with OCV of at most $clock_skew_target ps (not judged)"
+  puts $channel [join $own_lines "\n"]
 
   dict for {name arrivals} $nominal {
     set ordered [lsort -real -stride 2 -index 1 $arrivals]

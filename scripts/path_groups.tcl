@@ -123,6 +123,7 @@ if {[llength $core_gate_enables] == 0} {
 }
 
 set event_inputs [get_ports -filter "direction == input" {enq_* deq_*}]
+set stream_input [get_ports tlm_ready]
 set axi_inputs   [get_ports -filter "direction == input" s_axi_*]
 set test_inputs  [get_ports -filter "direction == input" {scan_* test_mode}]
 set axi_outputs  [get_ports -filter "direction == output" s_axi_*]
@@ -142,6 +143,7 @@ foreach port [all_outputs] {
 # one of its groups.
 set groups [list \
   event_inputs    core_clk [list -from $event_inputs] \
+  stream_input    core_clk [list -from $stream_input] \
   test_inputs     core_clk [list -from $test_inputs] \
   core_to_core    core_clk [list -from $core_clock_pins -to $core_data_pins] \
   gate_enable     core_clk [list -to $core_gate_enables] \

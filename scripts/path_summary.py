@@ -10,6 +10,7 @@ from pathlib import Path
 
 GROUPS = [
     ("event_inputs", "Event inputs", "from the enqueue and dequeue input ports"),
+    ("stream_input", "Telemetry ready", "from the telemetry stream's tlm_ready input"),
     ("test_inputs", "Test inputs", "from the scan and test mode input ports, timed in the functional mode"),
     ("core_to_core", "Core to core", "from a core_clk flop to a core_clk flop"),
     ("gate_enable", "Gate enables", "to the enable of a clock gate on core_clk"),
