@@ -625,9 +625,10 @@ figure serves both grades.
        56.8 ps on ``core_clk`` and 62.8 to 68.7 ps on ``axi_clk``.
      - editorial
      - Done: the clock report prints the own target of 78 ps beside the
-       judged limit, with the margin or miss of each clock. Plan section
-       14.3 derives both spreads (25 and 12 ps for the limit, 23 and 10 ps
-       for the own target) and gives the single-sink range of t1.
+       judged limit, with the margin or miss of each clock, and the trim now
+       works on skew with OCV itself (76.6 and 77.3 ps in run t3). Plan
+       section 14.3 derives both spreads (25 and 12 ps for the limit, 23 and
+       10 ps for the own target) and gives the single-sink range of t1.
      - clock report of the release run
    * - R48
      - The functional constraints of the 1,000 MHz grade cite interface

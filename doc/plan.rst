@@ -1372,6 +1372,12 @@ sign-off's.
      - as t1
      - as t1
      - 78.6, 79.8
+   * - t3
+     - Skew with OCV trimmed itself (section 14.3)
+     - as t1
+     - as t1
+     - +113.8, +5.6
+     - 76.6, 77.3
    * - t2
      - Register gates of ``axi_clk`` hung again at 6 ps from the free
        sinks instead of 15
@@ -1394,10 +1400,15 @@ already differ by 47.5 to 56.8 ps on ``core_clk`` and 62.8 to 68.7 ps on
 ``axi_clk`` at these targets (run t1). The OCV derates thus add 54.6 and
 68.1 ps to the nominal spread, and the limit of 80 ps leaves that spread 25
 and 12 ps. The own target is 78 ps on both clocks, which leaves 23 and 10 ps.
-The clock report judges the limit; the own target is read from its figures
-in the run records. The threshold-flavour trim on the routed block reaches
-24.0 and 11.7 ps (run t1), so the own target is not met, by 0.6 and 1.8 ps,
-while the limit is.
+The clock report judges the limit and prints the own target beside it. A
+trim of the nominal spread reaches 24.0 and 11.7 ps (run t1), which misses
+the own target by 0.6 and 1.8 ps, because the sinks with the extreme late
+and early arrivals need not be the nominal ones. The last step of the trim
+therefore works on skew with OCV itself: with the derates loaded, it swaps
+the buffers above the latest late sinks from L to SL and those above the
+earliest early sinks from SL to L, keeping a swap only when the skew falls,
+and the mean trim then brings each mean back to its target. Run t3 gives
+76.6 and 77.3 ps, with the means at 350.3 and 419.9 ps.
 
 Every spare group that lies over the register clock's sinks, grown by 8 um,
 holds a second spare flop on ``axi_clk``, hung on the divider gate's output

@@ -218,3 +218,85 @@ proc trim_spread {clock excluded_cells {rounds 60}} {
   puts [format "  spread now %.1f ps" $spread]
   return $spread
 }
+
+# Skew with OCV as the clock report judges it: the latest late arrival less
+# the earliest early arrival, with the session's derates. Returns the skew,
+# the pin of each end, and the sinks within trim_window of each end.
+set trim_window 1.0
+
+proc ocv_skew {clock} {
+  set late  {}
+  set early {}
+  foreach pin [dict get [clock_sinks] $clock] {
+    lappend late  [get_property $pin arrival_max_rise] $pin
+    lappend early [get_property $pin arrival_min_rise] $pin
+  }
+  set late  [lsort -real -decreasing -stride 2 -index 0 $late]
+  set early [lsort -real -stride 2 -index 0 $early]
+  set latest   [lindex $late 0]
+  set earliest [lindex $early 0]
+  set late_pins  {}
+  set early_pins {}
+  foreach {arrival pin} $late {
+    if {$arrival < $latest - $::trim_window} {
+      break
+    }
+    lappend late_pins $pin
+  }
+  foreach {arrival pin} $early {
+    if {$arrival > $earliest + $::trim_window} {
+      break
+    }
+    lappend early_pins $pin
+  }
+  return [list [expr {$latest - $earliest}] $early_pins $late_pins]
+}
+
+# Narrows the skew with OCV in the same way as trim_spread narrows the
+# nominal spread: the buffers above the sinks of the earliest early arrival
+# go from SL to L, those above the latest late arrival from L to SL, and a
+# swap is kept only when the skew falls. The session must hold the derates.
+proc trim_ocv_skew {clock excluded_cells {rounds 40}} {
+  set excluded [dict create]
+  foreach inst $excluded_cells {
+    dict set excluded [$inst getName] 1
+  }
+  lassign [ocv_skew $clock] skew early_pins late_pins
+  puts [format "Skew with OCV of %s: %.1f ps" $clock $skew]
+  set tried [dict create]
+  for {set round 0} {$round < $rounds} {incr round} {
+    set kept 0
+    foreach {pins flavour} [list $early_pins SL $late_pins L] {
+      set candidates {}
+      foreach pin $pins {
+        foreach inst [clock_path_cells $pin $excluded] {
+          if {[lsearch -exact $candidates $inst] < 0} {
+            lappend candidates $inst
+          }
+        }
+      }
+      foreach inst $candidates {
+        set name [$inst getName]
+        if {[dict exists $tried $name] || ![string match *_$flavour [[$inst getMaster] getName]]
+            || [flavour_twin $inst] eq ""} {
+          continue
+        }
+        dict set tried $name 1
+        swap_flavour $inst
+        lassign [ocv_skew $clock] next next_early next_late
+        if {$next < $skew - 0.2} {
+          puts [format "  %-40s to %-26s skew %.1f ps" $name [[$inst getMaster] getName] $next]
+          lassign [list $next $next_early $next_late] skew early_pins late_pins
+          set kept 1
+          break
+        }
+        swap_flavour $inst
+      }
+    }
+    if {!$kept} {
+      break
+    }
+  }
+  puts [format "  skew with OCV now %.1f ps" $skew]
+  return $skew
+}

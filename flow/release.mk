@@ -8,7 +8,9 @@
 # runs its `make signoff` there, with a build folder of its own, so that no
 # old source stands in the tree. The export has no locked files
 # beside it, so the sign-off's lock check has nothing to compare: the run
-# reproduces the figures of release 1.2 and is not a new sign-off of it.
+# reproduces the figures of release 1.2 and is not a new sign-off of it. As
+# in the release run, the sign-off records its figures (into the work tree's
+# own runs/signoff.csv, which at that commit has no row for the ECO).
 # `make release-1.2-views` builds only its hand-off views (the ECO's), whose
 # abstract the LEF comparison of this release reads.
 
@@ -27,7 +29,7 @@ $(RELEASE_12_DIR)/export.stamp:
 	@echo "$(RELEASE_12_COMMIT)" > $@
 
 release-1.2: $(RELEASE_12_DIR)/export.stamp
-	$(MAKE) -C $(RELEASE_12_SOURCE) signoff RUN_NAME=$(RELEASE_12_RUN) THREADS=$(THREADS)
+	$(MAKE) -C $(RELEASE_12_SOURCE) signoff RUN_NAME=$(RELEASE_12_RUN) THREADS=$(THREADS) SIGNOFF_FLAGS=--record
 
 release-1.2-views: $(RELEASE_12_DIR)/export.stamp
 	$(MAKE) -C $(RELEASE_12_SOURCE) eco-views THREADS=$(THREADS)

@@ -213,6 +213,15 @@ without macros. A dash marks a figure that the stage does not give.
      - 0
      - 0
      - 7,070
+   * - t3
+     - 1,000 MHz, trim of skew with OCV; clock report 76.6 and 77.3 ps
+     - +113.8
+     - +190.8
+     - 0
+     - +5.6
+     - 0
+     - 0
+     - 7,070
    * - t2
      - register gate rehang at 6 ps on axi_clk, stopped after the tree
      - -

@@ -42,6 +42,13 @@ sign-off is named.
      - as t1
      - as t1
      - 78.6, 79.8
+   * - t3
+     - trim of skew with OCV after the spread trim
+     - as t1
+     - +113.8, +190.8
+     - +5.6
+     - as t1
+     - 76.6, 77.3
    * - t2
      - register gates of ``axi_clk`` hung again at 6 ps instead of 15
      - as t1
@@ -83,3 +90,22 @@ was kept. In t2 a rehang tolerance of 6 ps on ``axi_clk`` moved 96 of 99
 register gates on the second pass and 76 on the third, the free sinks'
 mean ran from 459 to 499 ps, and the register clock's skew at FF rose to
 127.5 ps, so the change was dropped after the tree.
+
+The nominal spread is not the figure that the clock report judges: the sinks
+with the latest late and the earliest early arrival differ from the nominal
+extremes. In release 1.2 the same measure gave 48.4 ps above the nominal
+spread on ``core_clk``; in t1 it gave 54.6 ps. t3 (the main build at the
+commit that added it) ends the trim with a step that works on skew with OCV
+itself, with the derates loaded, and then trims each mean back to its
+target. Its clock report::
+
+   clock       sinks macros earliest     mean   latest     skew with OCV     slew   target  verdict
+   core_clk     7994     17    338.2    350.3    362.0     23.7     76.6     33.3    350.0  pass
+   axi_clk       872      0    409.4    419.9    424.5     15.2     77.3     28.7    420.0  pass
+
+   Own target, skew with OCV of at most 78.0 ps (not judged)
+     core_clk       76.6 ps, met
+     axi_clk        77.3 ps, met
+
+The routed setup and hold of t3 (+113.8 and +5.6 ps by the flow's report)
+are those of t1 within 0.2 ps, and the final repair found nothing to do.
