@@ -271,3 +271,6 @@ The runs that decided something have a record of their own.
   database.
 - ``trials-2.0.rst``: the trials of the 1,000 MHz grade (t0 to t2), the
   clock skew with OCV and the trims and rehang that were tried on it.
+- ``release-1.2-rebuild.rst``: release 1.2 rebuilt from its commit with
+  ``make release-1.2`` after the fold, and its figures against the release
+  record.
