@@ -239,15 +239,22 @@ vt-share: $(LAYOUT_DIR)/final.stamp $(SYNTH_NETLIST)
 # The sign-off feeds each supply over every M9 strap. This run of its power
 # and drop checks feeds only every second strap of each net, with points
 # along the whole strap, to show the margin that a sparser connection leaves.
-IR_DIR    = build/ir
-IR_CONFIG = $(IR_DIR)/qot_ir_every2.toml
+# It runs on the configuration of each speed grade, whose workload power
+# differs, and a failing run does not stop the other.
+IR_DIR     = build/ir
+IR_CONFIGS = signoff/qot_1000.toml signoff/qot.toml
 
 .PHONY: ir-sparse
 
 ir-sparse: $(LAYOUT_DIR)/final.stamp
-	@python3 scripts/ir_sources.py --def $(LAYOUT_DIR)/final.def --config signoff/qot.toml \
-	  --every 2 --output $(IR_CONFIG)
-	signoff run $(IR_CONFIG) --only power,ir --out $(CI_DIR)/ir_every2
+	@failed=""; for config in $(IR_CONFIGS); do \
+	  name=$$(basename $$config .toml)_ir_every2; \
+	  python3 scripts/ir_sources.py --def $(LAYOUT_DIR)/final.def --config $$config \
+	    --every 2 --output $(IR_DIR)/$$name.toml || { failed="$$failed $$name"; continue; }; \
+	  echo "signoff run $(IR_DIR)/$$name.toml --only power,ir --out $(CI_DIR)/$$name"; \
+	  signoff run $(IR_DIR)/$$name.toml --only power,ir --out $(CI_DIR)/$$name || failed="$$failed $$name"; \
+	done; \
+	test -z "$$failed" || { echo "ir-sparse: failed:$$failed"; exit 1; }
 
 # -----------------------------------------------------------------------------
 # Continuous integration
@@ -278,28 +285,40 @@ early-check: $(LAYOUT_DIR)/place.stamp
 
 # Rebuilds the block to GDS and runs the sign-off and the project's own checks.
 # A failing own check does not stop the others; the target fails at the end.
-OWN_CHECKS = check-floorplan spares-check clock-check scan-shift reset-x reset-x-netlist vt-share paths views correlate ir-sparse
+OWN_CHECKS = check-floorplan spares-check clock-check scan-shift reset-x reset-x-netlist vt-share paths paths-850 \
+             views lef-compare correlate ir-sparse
 
-# Own checks that read the sign-off's report
-AFTER_CHECKS = views-sta
+# Own checks that read a sign-off's report, one for each speed grade
+AFTER_CHECKS = views-sta-1000 views-sta-850
+
+# The one routed database is signed off at each speed grade, 1,000 MHz and
+# 850 MHz, by its own configuration into the folder of that name.
+SIGNOFF_CONFIGS = signoff/qot_1000.toml signoff/qot.toml
 
 # Name of the run under which the own checks' figures go to runs/figures.csv,
-# and options of the sign-off run, such as --record
+# and options of the sign-off runs, such as --record
 RUN_NAME      ?= signoff
 SIGNOFF_FLAGS ?=
 
+# make runs a recipe line that calls make even under -n, so there the
+# figures and the sign-off runs are printed instead of run.
+DRY_RUN = $(if $(findstring n,$(firstword -$(MAKEFLAGS))),echo)
+
 .PHONY: signoff
 
-# The block to GDS, its own checks and its sign-off.
-signoff: gds
+# The block to GDS, its own checks and its sign-off at each grade.
+signoff: gds release-1.2-views
 	@failed=""; for check in $(OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check SCAN_NETLIST=$(LAYOUT_DIR)/final.v PATHS_RUN=$(RUN_NAME) \
 	    || failed="$$failed $$check"; \
 	done; \
-	python3 scripts/collect_figures.py --run $(RUN_NAME) || failed="$$failed figures"; \
-	signoff run signoff/qot.toml $(SIGNOFF_FLAGS) --out $(CI_DIR)/qot || failed="$$failed signoff"; \
+	$(DRY_RUN) python3 scripts/collect_figures.py --run $(RUN_NAME) || failed="$$failed figures"; \
+	for config in $(SIGNOFF_CONFIGS); do \
+	  name=$$(basename $$config .toml); \
+	  $(DRY_RUN) signoff run $$config $(SIGNOFF_FLAGS) --out $(CI_DIR)/$$name || failed="$$failed signoff-$$name"; \
+	done; \
 	for check in $(AFTER_CHECKS); do \
-	  $(MAKE) --no-print-directory $$check SIGNOFF_REPORT=$(CI_DIR)/qot/report.json || failed="$$failed $$check"; \
+	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
 	test -z "$$failed" || { echo "signoff: failed:$$failed"; exit 1; }
 

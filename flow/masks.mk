@@ -15,6 +15,9 @@ LEF_OBSTRUCTIONS ?= report
 
 .PHONY: lef-compare
 
-lef-compare: $(LEF_REFERENCE)
+# The reference is read as it stands; make release-1.2-views builds it.
+lef-compare:
+	@test -f $(LEF_REFERENCE) \
+	  || { echo "lef-compare: no abstract of release 1.2 at $(LEF_REFERENCE) (make release-1.2-views)"; exit 1; }
 	$(PYTHON_EXE) scripts/mask_diff.py --base-lef $(LEF_REFERENCE) --eco-lef $(LEF_VIEWS)/$(MASK_TOP).lef \
 	  --top $(MASK_TOP) --obstructions $(LEF_OBSTRUCTIONS) --out $(LEF_OUT)

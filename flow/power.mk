@@ -4,32 +4,52 @@
 
 # Routed design and sign-off results under study; any build can be given.
 # The parasitics are the sign-off's typical extraction, which its workload
-# power reads too.
+# power reads too. GRADE picks the speed grade, 1000 or 850 (MHz), whose
+# sign-off, functional constraints and clock period the power is taken at.
+GRADE             ?= 1000
 POWER_LAYOUT_DIR  ?= $(LAYOUT_DIR)
 POWER_NETLIST     ?= $(POWER_LAYOUT_DIR)/final.v
 POWER_DEF         ?= $(POWER_LAYOUT_DIR)/final.def
 POWER_SPEF        ?= $(POWER_SIGNOFF_DIR)/parasitics/TT.spef
-POWER_SIGNOFF_DIR ?= $(CI_DIR)/qot
-POWER_CONFIG      ?= signoff/qot.toml
+POWER_SIGNOFF_DIR ?= $(POWER_SIGNOFF_DIR_$(GRADE))
+POWER_CONFIG      ?= $(POWER_CONFIG_$(GRADE))
+POWER_SDC         ?= $(POWER_SDC_$(GRADE))
 POWER_DIR         ?= build/power
 
-IDLE_DIR     ?= $(POWER_DIR)/idle
-IDLE_CYCLES  ?= 2000
-IDLE_SEED    ?= 1
-IDLE_TIMEOUT ?= 3600
-POWER_STA    ?= sta -no_init -no_splash -threads $(THREADS) -exit
+# Speed grades
+POWER_SIGNOFF_DIR_1000 ?= $(CI_DIR)/qot_1000
+POWER_SIGNOFF_DIR_850  ?= $(CI_DIR)/qot
+POWER_CONFIG_1000      ?= signoff/qot_1000.toml
+POWER_CONFIG_850       ?= signoff/qot.toml
+POWER_SDC_1000         ?= constraints/qot_func_1000.sdc
+POWER_SDC_850          ?= constraints/qot_func.sdc
+IDLE_PERIOD_NS_1000    ?= 1.0
+IDLE_PERIOD_NS_850     ?= 1.1765
+
+IDLE_DIR       ?= $(POWER_DIR)/idle_$(GRADE)
+IDLE_CYCLES    ?= 2000
+IDLE_SEED      ?= 1
+IDLE_TIMEOUT   ?= 3600
+IDLE_PERIOD_NS ?= $(IDLE_PERIOD_NS_$(GRADE))
+POWER_STA      ?= sta -no_init -no_splash -threads $(THREADS) -exit
 
 .PHONY: power-breakdown idle-power area-report
+
+define power_grade
+	@test -n "$(POWER_CONFIG)" -a -n "$(POWER_SIGNOFF_DIR)" -a -n "$(POWER_SDC)" -a -n "$(IDLE_PERIOD_NS)" \
+	  || { echo "$@: GRADE is 1000 or 850, not '$(GRADE)'"; exit 1; }
+endef
 
 # -----------------------------------------------------------------------------
 # Workload power by group
 # -----------------------------------------------------------------------------
 
 power-breakdown:
+	$(call power_grade)
 	@python3 scripts/power_breakdown.py --instances $(POWER_SIGNOFF_DIR)/power/instances.tsv \
 	  --report $(POWER_SIGNOFF_DIR)/report.json --config $(POWER_CONFIG) \
 	  --netlist $(POWER_NETLIST) --def $(POWER_DEF) --liberty $(LIBS_TYPICAL) \
-	  --output $(POWER_DIR)/power_breakdown.rst
+	  --output $(POWER_DIR)/power_breakdown_$(GRADE).rst
 
 # -----------------------------------------------------------------------------
 # Idle power
@@ -38,12 +58,13 @@ power-breakdown:
 # The design starts from a random two-state state, so that the dumped
 # activity holds no unknown values.
 idle-power: $(CELL_MODELS)
+	$(call power_grade)
 	@python3 scripts/idle_power.py --netlist $(POWER_NETLIST) --def $(POWER_DEF) \
-	  --spef $(POWER_SPEF) --sdc $(FUNC_SDC) --tech-tcl $(TECH_TCL) --liberty $(LIBS_TYPICAL) \
+	  --spef $(POWER_SPEF) --sdc $(POWER_SDC) --tech-tcl $(TECH_TCL) --liberty $(LIBS_TYPICAL) \
 	  --config $(POWER_CONFIG) --cell-models $(CELL_MODELS) --models $(NETLIST_MODELS) \
 	  --bench tests/idle_tb.sv --simulate '$(CHECK_RANDOM_START)' --seed $(IDLE_SEED) \
 	  --sta '$(POWER_STA)' --tcl scripts/idle_power.tcl --window-cycles $(IDLE_CYCLES) \
-	  --period-ns $(PERIOD_NS) --timeout $(IDLE_TIMEOUT) --out $(IDLE_DIR)
+	  --period-ns $(IDLE_PERIOD_NS) --timeout $(IDLE_TIMEOUT) --out $(IDLE_DIR)
 
 # -----------------------------------------------------------------------------
 # Area, utilization and gated flops

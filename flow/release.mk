@@ -33,6 +33,3 @@ release-1.2: $(RELEASE_12_DIR)/export.stamp
 
 release-1.2-views: $(RELEASE_12_DIR)/export.stamp
 	$(MAKE) -C $(RELEASE_12_SOURCE) eco-views THREADS=$(THREADS)
-
-$(RELEASE_12_VIEWS)/%.lef: $(RELEASE_12_DIR)/export.stamp
-	$(MAKE) -C $(RELEASE_12_SOURCE) eco-views THREADS=$(THREADS)

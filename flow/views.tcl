@@ -8,7 +8,6 @@ set_thread_count 4
 set session   [setting SESSION physical]
 set views_dir [setting VIEWS_DIR $root_dir/build/views]
 set shift_sdc [setting SHIFT_SDC $root_dir/constraints/qot_shift.sdc]
-set model_sdc [setting MODEL_SDC ""]
 set port_list [setting PORT_LIST $views_dir/ports.txt]
 file mkdir $views_dir
 
@@ -47,6 +46,15 @@ proc write_port_list {file} {
   close $channel
 }
 
+# A file of one speed grade, such as FUNC_SDC_1000
+proc grade_file {name grade} {
+  set file [setting ${name}_$grade ""]
+  if {$file eq ""} {
+    utl::error FLW 106 "No $name for the $grade MHz grade."
+  }
+  return $file
+}
+
 # One mode's constraints, written flat
 proc write_mode_constraints {mode sdc} {
   set ::clock_tree_built 1
@@ -63,10 +71,10 @@ proc source_commit {} {
   return $commit
 }
 
-# What a corner's timing model takes from the memories' typical view, from
-# the notes that the routed_ checks leave beside their port figures
-proc memory_note {corner} {
-  set file $::views_dir/run/port_timing_$corner.txt
+# What a timing model takes from the memories' typical view, from the notes
+# that the routed_ checks leave beside their port figures
+proc memory_note {grade corner} {
+  set file $::views_dir/run/port_timing_${grade}_$corner.txt
   set ports  {}
   set clocks {}
   set channel [open $file]
@@ -95,41 +103,70 @@ proc memory_note {corner} {
   return $note
 }
 
+# Period of a clock in written constraints, in ps as the cell libraries give
+# time
+proc clock_period {sdc clock} {
+  set channel [open $sdc]
+  set text    [read $channel]
+  close $channel
+  if {![regexp -line "^create_clock -name $clock -period (\\S+) " $text -> period]} {
+    utl::error FLW 107 "$sdc creates no clock $clock."
+  }
+  return $period
+}
+
 # Short manifest of the views, written once every check has passed
 proc write_manifest {file} {
   set design  $::design_name
   set corners [setting VIEW_CORNERS {slow typical fast}]
-  set rows    [list [list $design.gds "layout (GDSII)" all] \
-                    [list $design.lef "abstract (LEF)" all] \
-                    [list $design.v "netlist (Verilog)" all]]
-  foreach corner $corners {
-    lappend rows [list ${design}_$corner.lib "timing model (Liberty)" $corner]
+  set grades  [setting VIEW_GRADES {1000 850}]
+  set rows    [list [list $design.gds "layout (GDSII)" all all] \
+                    [list $design.lef "abstract (LEF)" all all] \
+                    [list $design.v "netlist (Verilog)" all all]]
+  foreach grade $grades {
+    foreach corner $corners {
+      lappend rows [list ${design}_${grade}_$corner.lib "timing model (Liberty)" $grade $corner]
+    }
   }
   foreach corner $corners {
-    lappend rows [list ${design}_$corner.spef "parasitics (SPEF)" $corner]
+    lappend rows [list ${design}_$corner.spef "parasitics (SPEF)" all $corner]
   }
-  foreach mode {func shift} {
-    lappend rows [list ${design}_$mode.sdc "constraints (SDC)" $mode]
+  foreach grade $grades {
+    lappend rows [list ${design}_func_$grade.sdc "constraints (SDC)" $grade func]
   }
+  lappend rows [list ${design}_shift.sdc "constraints (SDC)" all shift]
 
-  set layout  "%-18s  %-24s  %-11s  %s"
-  set ruler   [format $layout [string repeat = 18] [string repeat = 24] [string repeat = 11] [string repeat = 64]]
-  set table   [list $ruler [format $layout File View "Corner/mode" sha256] $ruler]
+  set layout  "%-20s  %-24s  %-5s  %-11s  %s"
+  set ruler   [format $layout [string repeat = 20] [string repeat = 24] [string repeat = 5] [string repeat = 11] \
+                 [string repeat = 64]]
+  set table   [list $ruler [format $layout File View Grade "Corner/mode" sha256] $ruler]
   foreach row $rows {
-    lassign $row name view scope
+    lassign $row name view grade scope
     if {![file isfile $::views_dir/$name]} {
       utl::error FLW 101 "View $::views_dir/$name is missing."
     }
-    lappend table [format $layout $name $view $scope [lindex [exec sha256sum $::views_dir/$name] 0]]
+    lappend table [format $layout $name $view $grade $scope [lindex [exec sha256sum $::views_dir/$name] 0]]
   }
   lappend table $ruler
 
+  set period_layout "%-5s  %-15s  %s"
+  set period_ruler  [format $period_layout [string repeat = 5] [string repeat = 15] [string repeat = 40]]
+  set periods [list $period_ruler [format $period_layout Grade "core_clk period" Files] $period_ruler]
+  foreach grade $grades {
+    set period [clock_period $::views_dir/${design}_func_$grade.sdc core_clk]
+    lappend periods [format $period_layout $grade [format "%g ps" $period] \
+                       "${design}_func_$grade.sdc, ${design}_${grade}_*.lib"]
+  }
+  lappend periods $period_ruler
+
   set notes {}
-  foreach corner $corners {
-    if {$corner eq "typical"} {
-      lappend notes "* ${design}_$corner.lib: the memories' own corner."
-    } else {
-      lappend notes "* ${design}_$corner.lib: [memory_note $corner]."
+  foreach grade $grades {
+    foreach corner $corners {
+      if {$corner eq "typical"} {
+        lappend notes "* ${design}_${grade}_$corner.lib: the memories' own corner."
+      } else {
+        lappend notes "* ${design}_${grade}_$corner.lib: [memory_note $grade $corner]."
+      }
     }
   }
 
@@ -140,14 +177,25 @@ Generated by flow/views.tcl (make views) from the signed-off database
 final.odb and its final.gds, at commit [source_commit].
 Every view was read back against the routed block by flow/views_check.tcl,
 and the port figures of each timing model matched the routed block's at its
-corner. The logs are in run/.
+grade and corner. The logs are in run/.
 
 Files
 -----
 
-The files of the hand-off are listed below.
+The files of the hand-off are listed below. A file of grade "all" serves
+every speed grade.
 
 [join $table \n]
+
+Speed grades
+------------
+
+The one database is signed off at each speed grade below. The grades differ
+in the core clock's period, and in the bound on the asynchronous reset
+inputs that follows it, so each has its own functional constraints and
+timing models.
+
+[join $periods \n]
 
 Corners
 -------
@@ -164,17 +212,18 @@ typical corner (0.7 V, 25 C), which serves every corner. A figure that rests
 on it at another corner is an estimate:
 
 [join $notes \n]
-* ${design}_func.sdc and ${design}_shift.sdc give the memories a wider derate
-  than the cells at every corner, for this reason.
+* ${design}_func_*.sdc and ${design}_shift.sdc give the memories a wider
+  derate than the cells at every corner, for this reason.
 
 Use
 ---
 
 Every arc of the timing models is related to the clock port. Clock to output
 delays are written without the derate and timing checks with it, so a top
-applies the derate of ${design}_func.sdc to the cell and adds its own clock
-uncertainty. The models were written without the input driving cell, and have
-no arc on the ports that the functional mode holds by case analysis.
+applies the derate of its grade's ${design}_func_*.sdc to the cell and adds
+its own clock uncertainty. The models were written without the input driving
+cell, and have no arc on the ports that the functional mode holds by case
+analysis.
 
 The asynchronous resets [join $::asynchronous_ports { and }] have setup arcs against
 the clock port, less the clock's insertion delay, and no hold arc. The bound
@@ -190,7 +239,7 @@ clock latency, is not in the models, so a top sets its own.
 # Abstract, netlist, parasitics and constraints
 # ------------------------------------------------------------------------------
 
-switch $session {
+switch -glob $session {
   manifest {
     write_manifest $views_dir/manifest.rst
     exit
@@ -226,7 +275,7 @@ switch $session {
     }
     exit
   }
-  func -
+  func_* -
   shift {
     # The port budgets take their reference pin from the extracted clock
     # arrivals, so every corner and its parasitics are loaded. The pin is
@@ -243,17 +292,23 @@ switch $session {
     foreach corner $corners {
       read_spef -corner $corner $views_dir/${design_name}_$corner.spef
     }
-    write_mode_constraints $session [expr {$session eq "func" ? $func_sdc : $shift_sdc}]
+    if {$session eq "shift"} {
+      write_mode_constraints shift $shift_sdc
+    } else {
+      write_mode_constraints $session [grade_file FUNC_SDC [string range $session 5 end]]
+    }
     exit
   }
-  slow    { set libraries $libs_slow }
-  typical { set libraries $libs_typical }
-  fast    { set libraries $libs_fast }
-  default { utl::error FLW 100 "Unknown view session $session." }
+  default {
+    if {![regexp {^([0-9]+)_([a-z]+)$} $session -> grade corner] || ![info exists libs_$corner]} {
+      utl::error FLW 100 "Unknown view session $session."
+    }
+    set libraries [set libs_$corner]
+  }
 }
 
 # ------------------------------------------------------------------------------
-# Timing model and parasitics at one corner
+# Timing model at one grade and corner
 # ------------------------------------------------------------------------------
 
 # One corner a session, because with several loaded every model takes the
@@ -266,10 +321,10 @@ foreach lib $libraries {
 }
 read_db $layout_dir/final.odb
 set ::clock_tree_built 1
-read_constraints $model_sdc
-read_spef $views_dir/${design_name}_$session.spef
+read_constraints [grade_file MODEL_SDC $grade]
+read_spef $views_dir/${design_name}_$corner.spef
 
-puts "Timing at the $session corner, extraction"
+puts "Timing at the $corner corner, $grade MHz grade, extraction"
 puts [timing_summary]
 report_worst_slack -min
 

@@ -11,6 +11,10 @@ import sys
 from pathlib import Path
 
 
+# Speed grades: name in the figures, sign-off configuration, paths folder
+GRADES = [("1000mhz", "qot_1000", "paths"), ("850mhz", "qot", "paths_850")]
+
+
 class Missing(Exception):
     pass
 
@@ -47,12 +51,31 @@ def flavours(build):
             for name in ("slvt_share_synth_pct", "slvt_share_routed_pct")]
 
 
+# The workload power, and so the drop, differs between the grades.
 def drop(build):
-    source = f"{build}/signoff/ir_every2/report.json"
-    figures = json.loads(read(source)).get("figures", {})
-    if "ir_drop_pct" not in figures:
-        raise Missing(f"{source}: no ir_drop_pct")
-    return [("ir_drop_every_second_strap_pct", round(figures["ir_drop_pct"], 3), source)]
+    figures = []
+    for grade, config, _ in GRADES:
+        source = f"{build}/signoff/{config}_ir_every2/report.json"
+        found = json.loads(read(source)).get("figures", {})
+        if not isinstance(found.get("ir_drop_pct"), (int, float)):
+            raise Missing(f"{source}: no ir_drop_pct")
+        figures.append((f"ir_drop_every_second_strap_{grade}_pct", round(found["ir_drop_pct"], 3), source))
+    return figures
+
+
+# Worst setup slack at the slow corner and hold slack at the fast one, by
+# clock and grade
+def paths(build):
+    figures = []
+    for grade, _, folder in GRADES:
+        for corner, check in (("slow", "setup"), ("fast", "hold")):
+            source = f"{build}/layout/{folder}/paths.{corner}.rpt"
+            text = read(source)
+            for clock in ("core_clk", "axi_clk"):
+                found = match(rf"^WORST clock={clock} check={check} corner={corner} slack_ps=(-?[\d.]+) ",
+                              text, source)
+                figures.append((f"worst_{check}_slack_{clock}_{grade}_ps", float(found.group(1)), source))
+    return figures
 
 
 def placement(build):
@@ -109,7 +132,7 @@ def main():
 
     try:
         figures = []
-        for collect in (synthesis, flavours, placement, clocks, correlation, drop):
+        for collect in (synthesis, flavours, placement, clocks, paths, correlation, drop):
             figures += collect(arguments.build)
     except Missing as fault:
         print(f"collect_figures: FAIL: {fault}")

@@ -468,6 +468,7 @@ class Constraints:
         self.time_unit = None
         self.clocks = {}
         self.variables = {}
+        self.numbers = {}
         self.budgets = defaultdict(dict)
         self.uncertainty = {}
         self.derates = []
@@ -495,6 +496,8 @@ class Constraints:
             raise InputError(f"{self.path}: no clock")
 
     def time(self, value, number):
+        if isinstance(value, str) and value.startswith("$"):
+            value = self.numbers.get(value[1:].lstrip(":"), value)
         try:
             return float(value) * self.time_unit
         except (TypeError, ValueError):
@@ -639,8 +642,15 @@ class Constraints:
     def command_set(self, number, words):
         if len(words) != 2:
             self.fail(number, "unparsed set")
-        name = words[0][2]
+        name = words[0][2].lstrip(":")
         prefix, kind, text = words[1]
+        # A period, plain or from another variable, as a speed grade sets it
+        if not kind and re.fullmatch(r"[-+]?\d+(\.\d*)?", text):
+            self.numbers[name] = text
+            return
+        if not kind and text.startswith("$") and text[1:].lstrip(":") in self.numbers:
+            self.numbers[name] = self.numbers[text[1:].lstrip(":")]
+            return
         if kind == "{" and not text.strip():
             self.variables[name] = "objects"
             return
@@ -670,11 +680,59 @@ class Constraints:
             self.propagated = True
 
     command_foreach = control
-    command_if = control
 
+    # The one condition read is whether a speed grade has set its period;
+    # the branch taken is read as commands.
+    def command_if(self, number, words):
+        condition = words[0][2] if words else ""
+        found = re.fullmatch(r"\[info exists (?:::)?(\w+)\]", condition.strip())
+        if not found:
+            self.control(number, words)
+            return
+        if len(words) == 4 and words[2][2] == "else":
+            branch = words[1] if found.group(1) in self.numbers else words[3]
+        elif len(words) == 2:
+            branch = words[1] if found.group(1) in self.numbers else None
+        else:
+            self.fail(number, "unparsed if")
+        if branch is not None:
+            self.read_commands(branch[2], number)
+
+    def read_commands(self, text, number):
+        for inner, command in tcl_commands(text, f"{self.path}:{number}"):
+            words = tcl_words(command, f"{self.path}:{number}")
+            handler = getattr(self, "command_" + words[0][2], None)
+            if handler is None:
+                self.fail(number, f"unparsed command: {command.splitlines()[0]}")
+            handler(number, words[1:])
+
+    def command_unset(self, number, words):
+        for word in words:
+            if word[2] != "-nocomplain":
+                self.numbers.pop(word[2].lstrip(":"), None)
+
+    # A speed grade's file reads the common constraints beside it
     def command_source(self, number, words):
         if len(words) != 1:
             self.fail(number, "unparsed source")
+        text = words[0][2]
+        found = re.fullmatch(r"\[file join \[file dirname \[info script\]\] (\S+)\]", text)
+        if not found:
+            return
+        path = Path(self.path).parent / found.group(1)
+        if not path.is_file():
+            self.fail(number, f"sourced file {path} is missing")
+        outer = self.path
+        self.path = path
+        try:
+            for inner, command in tcl_commands(path.read_text(), path):
+                words = tcl_words(command, f"{path}:{inner}")
+                handler = getattr(self, "command_" + words[0][2], None)
+                if handler is None:
+                    self.fail(inner, f"unparsed command: {command.splitlines()[0]}")
+                handler(inner, words[1:])
+        finally:
+            self.path = outer
 
     def command_set_clock_uncertainty(self, number, words):
         found, rest = self.options(words, {"-setup", "-hold"}, set())

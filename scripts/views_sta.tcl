@@ -3,7 +3,8 @@
 # ==============================================================================
 
 # Each mode and corner is timed in a session of its own, as a chip team reads
-# the views: netlist, one corner's SPEF and one mode's SDC, nothing else.
+# the views: netlist, one corner's SPEF and one mode's SDC, nothing else. The
+# functional mode takes the SDC of the speed grade in VIEW_GRADE.
 # Every result is one line
 #   views_sta MODE CORNER setup|hold SLACK_NS
 # and a session that cannot time gives
@@ -17,6 +18,7 @@ proc setting {name default} {
 }
 
 set views_dir   [setting VIEWS_DIR build/views]
+set grade       [setting VIEW_GRADE ""]
 set tech_file   [setting TECH_TCL build/tech/tech.tcl]
 set modes       [setting VIEW_MODES {func shift}]
 set corners     [setting VIEW_CORNERS {slow typical fast}]
@@ -87,8 +89,11 @@ if {[catch {source $tech_file} error]} {
 if {![info exists libs_$corner]} {
   stop "no libraries for corner $corner in $tech_file"
 }
+if {$mode eq "func" && $grade eq ""} {
+  stop "no VIEW_GRADE for the functional constraints"
+}
 set netlist $views_dir/$design_name.v
-set sdc     $views_dir/${design_name}_$mode.sdc
+set sdc     $views_dir/${design_name}_[expr {$mode eq "func" ? "func_$grade" : $mode}].sdc
 set spef    $views_dir/${design_name}_$corner.spef
 foreach file [list $netlist $sdc $spef] {
   if {![file isfile $file] || [file size $file] == 0} {

@@ -5,7 +5,8 @@
 """Compares the worst setup and hold slack that scripts/views_sta.tcl prints
 with the sign-off's figures (report.json), for every mode and corner. A
 difference over the tolerance fails unless the known-differences table lists
-it with a cause. Missing or unparsed data fails too."""
+it with a cause. Missing or unparsed data fails too, and so does a report
+whose clock period differs from that of the views' functional constraints."""
 
 import argparse
 import csv
@@ -16,6 +17,7 @@ import sys
 CORNERS = {"slow": "SS", "typical": "TT", "fast": "FF"}
 CHECKS = ("setup", "hold")
 RESULT = re.compile(r"^views_sta (\S+) (\S+) (setup|hold|error) (.+)$")
+CLOCK = re.compile(r"^create_clock -name \S+ -period (\S+) \[get_ports \{(\S+)\}\]", re.M)
 
 
 def read_views(path):
@@ -55,6 +57,15 @@ def read_known(path):
     return known
 
 
+# Period of each clock port in the written constraints, in ps
+def read_periods(path):
+    with open(path) as handle:
+        found = CLOCK.findall(handle.read())
+    if not found:
+        raise ValueError(f"{path}: no create_clock on a port")
+    return {port: float(period) for period, port in found}
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--views", required=True, help="output of scripts/views_sta.tcl")
@@ -63,6 +74,8 @@ def main():
     parser.add_argument("--modes", default="func shift")
     parser.add_argument("--corners", default="slow typical fast")
     parser.add_argument("--tolerance-ps", type=float, default=2.0)
+    parser.add_argument("--grade", help="speed grade of the views and the report, MHz")
+    parser.add_argument("--sdc", help="the views' functional constraints, whose clock periods the report must share")
     args = parser.parse_args()
 
     faults = []
@@ -71,9 +84,19 @@ def main():
         known = read_known(args.known)
         with open(args.report) as handle:
             figures = json.load(handle)["figures"]
+        periods = read_periods(args.sdc) if args.sdc else {}
     except (OSError, ValueError, KeyError) as error:
         print(f"views_sta_compare: cannot read the inputs: {error}")
         return 1
+
+    # A report of another speed grade differs in the clock's period.
+    for port, period_ps in sorted(periods.items()):
+        key = f"period_{port}_ns"
+        signoff = figures.get(key)
+        if not isinstance(signoff, (int, float)) or isinstance(signoff, bool):
+            faults.append(f"report has no figure {key}")
+        elif abs(signoff * 1000 - period_ps) > 0.1:
+            faults.append(f"{port}: period {signoff * 1000:g} ps in the report, {period_ps:g} ps in {args.sdc}")
     faults += [f"views session failed, {error}" for error in errors]
     faults += [f"unparsed line {line}" for line in unparsed]
 
@@ -112,7 +135,8 @@ def main():
     for fault in faults:
         print(f"  fault: {fault}")
     compared = len(rows)
-    print(f"views_sta_compare: {compared} compared, {len(faults)} faults, tolerance {args.tolerance_ps} ps")
+    grade = f"{args.grade} MHz grade, " if args.grade else ""
+    print(f"views_sta_compare: {grade}{compared} compared, {len(faults)} faults, tolerance {args.tolerance_ps} ps")
     return 1 if faults or compared == 0 else 0
 
 

@@ -114,9 +114,9 @@ release = true
 
 [[fault]]
 name    = "slow_figures_in_fast_model"
-build   = "python3 tests/faults/views_slow_model.py --views build/views"
-command = "make views-check VIEW_CHECKS=model_fast"
-says    = "views: failed checks: model_fast"
+build   = "python3 tests/faults/views_slow_model.py --views build/views --grade 1000"
+command = "make views-check VIEW_CHECKS=model_1000_fast"
+says    = "views: failed checks: model_1000_fast"
 
 [[fault]]
 name    = "spares_in_one_corner"
@@ -130,3 +130,10 @@ name    = "saturation_at_full_scale_not_flagged"
 patch   = "tests/faults/saturation_hold_drop.patch"
 command = "make saturation-hold"
 says    = "count saturation at full scale, SATURATED masked: IRQ_STATUS.SATURATED not set"
+
+[[fault]]
+name    = "pin_off_track_in_abstract"
+build   = "python3 tests/faults/move_lef_pin.py --lef build/views/qot.lef --pin enq_valid"
+command = "make lef-compare"
+says    = "pins with other port shapes: 1"
+needs   = ["build/views/qot.lef", "build/release-1.2/source/build/eco/views/qot.lef"]

@@ -2,8 +2,9 @@
 # views_slow_model.py : deliberate test bug, slow figures in the fast model
 # ==============================================================================
 
-# The fast timing model is replaced by the slow one under the fast library's
-# name, as a model written with both corners loaded would read.
+# The fast timing model of one speed grade is replaced by the slow one under
+# the fast library's name, as a model written with both corners loaded would
+# read.
 
 import argparse
 import re
@@ -12,16 +13,19 @@ from pathlib import Path
 
 parser = argparse.ArgumentParser()
 parser.add_argument("--views", required=True, help="folder of the hand-off views")
+parser.add_argument("--grade", default="1000", help="speed grade of the models, MHz")
 arguments = parser.parse_args()
 
 views = Path(arguments.views)
-slow = (views / "qot_slow.lib").read_text()
-fast, count = re.subn(r"^library \(qot_slow\)", "library (qot_fast)", slow, count=1, flags=re.M)
+slow_name = f"qot_{arguments.grade}_slow"
+fast_name = f"qot_{arguments.grade}_fast"
+slow = (views / f"{slow_name}.lib").read_text()
+fast, count = re.subn(rf"^library \({slow_name}\)", f"library ({fast_name})", slow, count=1, flags=re.M)
 if count != 1:
-    sys.exit("views_slow_model: qot_slow.lib has no library group qot_slow")
+    sys.exit(f"views_slow_model: {slow_name}.lib has no library group {slow_name}")
 
 # A link is replaced, never written through.
-target = views / "qot_fast.lib"
+target = views / f"{fast_name}.lib"
 target.unlink(missing_ok=True)
 target.write_text(fast)
-print("views_slow_model: qot_fast.lib holds the slow corner's figures")
+print(f"views_slow_model: {fast_name}.lib holds the slow corner's figures")
