@@ -294,72 +294,35 @@ if {$short_rows > 0} {
 # Pins
 # ------------------------------------------------------------------------------
 
-proc ports_matching {patterns} {
-  set names {}
-  foreach bterm [[block] getBTerms] {
-    foreach pattern $patterns {
-      if {[string match $pattern [$bterm getName]]} {
-        lappend names [$bterm getName]
-        break
-      }
-    }
-  }
-  return $names
-}
-
-# The clock and the core reset enter at the south-west corner, which is kept
-# free of other pins.
-set corner_ports  {clk rst_n}
+# Every signal pin keeps the layer, place and shape of release 1.2, whose
+# layout the chip has placed, so that the chip's wires reach the block as
+# before. The clock and the core reset stand alone at the south-west corner.
+# flow/pins.txt is generated from that release's routed DEF.
 set corner_length 20.0
-set corner_x      [expr {$core_x0 + 2.0}]
-foreach port $corner_ports {
-  place_pin -pin_name $port -layer $pin_layer_along -location [list $corner_x 0] -force_to_die_boundary
-  set corner_x [expr {$corner_x + 1.0}]
-}
+set pin_table     [file join $flow_dir pins.txt]
 
-set band_y0      [expr {$core_y0 + $table_height + $macro_halo}]
-set band_y1      [expr {$core_y1 - $table_height - $macro_halo}]
-set ring_x0      [lindex $ring_slot 0]
-set ring_x1      [expr {$ring_x0 + $ring_width}]
-set south_gap_x0 [expr {$west_pair_x + $pair_width}]
-set south_gap_x1 $east_pair_x
-
-set pin_groups [list \
-  left   $band_y0                 $band_y1                {enq_*} \
-  right  $band_y0                 $band_y1                {deq_*} \
-  top    [expr {$core_x0 + $gap}] $ring_x0                {s_axi_*} \
-  top    $ring_x0                 [expr {$ring_x1 + $gap}] {tlm_* irq axi_phase} \
-  bottom $south_gap_x0            $south_gap_x1           {scan_* test_mode}]
-
-set placed_ports $corner_ports
-foreach {edge begin end patterns} $pin_groups {
-  set names [ports_matching $patterns]
-  if {[llength $names] == 0} {
-    utl::error FLW 20 "No port matches $patterns."
+set listed {}
+set channel [open $pin_table]
+while {[gets $channel line] >= 0} {
+  if {[regexp {^\s*(#|$)} $line]} {
+    continue
   }
-  set_io_pin_constraint -pin_names $names -region [format "%s:%.3f-%.3f" $edge $begin $end]
-  set placed_ports [concat $placed_ports $names]
+  lassign $line name layer x y width height
+  if {[[block] findBTerm $name] eq "NULL"} {
+    utl::error FLW 22 "Pin $name of $pin_table is not a port of the design."
+  }
+  place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size [list $width $height]
+  lappend listed $name
 }
+close $channel
+
 set unplaced [lmap bterm [[block] getBTerms] {
-  if {[lsearch -exact $placed_ports [$bterm getName]] >= 0} continue
+  if {[$bterm getSigType] ne "SIGNAL" || [lsearch -exact $listed [$bterm getName]] >= 0} continue
   $bterm getName
 }]
 if {[llength $unplaced] > 0} {
-  utl::error FLW 21 "Ports without an edge: $unplaced"
+  utl::error FLW 21 "Ports without a place in $pin_table: $unplaced"
 }
-
-# Each chain's scan input and output sit side by side, chain 0 westmost.
-set scan_ports {}
-for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
-  lappend scan_ports "$scan_in_port\[$chain\]" "$scan_out_port\[$chain\]"
-}
-set_io_pin_constraint -pin_names $scan_ports -group -order
-
-place_pins \
-  -hor_layers $pin_layer_across \
-  -ver_layers $pin_layer_along \
-  -exclude    [format "bottom:0-%.1f" [expr {$core_x0 + $corner_length}]] \
-  -exclude    [format "left:0-%.1f" [expr {$core_y0 + $corner_length}]]
 
 # ------------------------------------------------------------------------------
 # Clock entry

@@ -255,8 +255,9 @@ proc ocv_skew {clock} {
 # Narrows the skew with OCV in the same way as trim_spread narrows the
 # nominal spread: the buffers above the sinks of the earliest early arrival
 # go from SL to L, those above the latest late arrival from L to SL, and a
-# swap is kept only when the skew falls. The session must hold the derates.
-proc trim_ocv_skew {clock excluded_cells {rounds 40}} {
+# swap is kept when the skew falls, or holds with fewer sinks at its end.
+# The session must hold the derates.
+proc trim_ocv_skew {clock excluded_cells {rounds 200}} {
   set excluded [dict create]
   foreach inst $excluded_cells {
     dict set excluded [$inst getName] 1
@@ -266,13 +267,20 @@ proc trim_ocv_skew {clock excluded_cells {rounds 40}} {
   set tried [dict create]
   for {set round 0} {$round < $rounds} {incr round} {
     set kept 0
-    foreach {pins flavour} [list $early_pins SL $late_pins L] {
-      set candidates {}
+    # A buffer above both ends moves both, and is left to the mean trim
+    set above [dict create]
+    foreach {pins side} [list $early_pins early $late_pins late] {
       foreach pin $pins {
         foreach inst [clock_path_cells $pin $excluded] {
-          if {[lsearch -exact $candidates $inst] < 0} {
-            lappend candidates $inst
-          }
+          dict set above $side [$inst getName] $inst
+        }
+      }
+    }
+    foreach {side other flavour} {early late SL late early L} {
+      set candidates {}
+      dict for {name inst} [dict get $above $side] {
+        if {![dict exists $above $other $name]} {
+          lappend candidates $inst
         }
       }
       foreach inst $candidates {
@@ -284,7 +292,14 @@ proc trim_ocv_skew {clock excluded_cells {rounds 40}} {
         dict set tried $name 1
         swap_flavour $inst
         lassign [ocv_skew $clock] next next_early next_late
-        if {$next < $skew - 0.2} {
+        # Where several branches share the extreme, one swap only thins them
+        # out: it is kept when the skew holds and fewer sinks stand there.
+        if {$flavour eq "SL"} {
+          set thinner [expr {[llength $next_early] < [llength $early_pins]}]
+        } else {
+          set thinner [expr {[llength $next_late] < [llength $late_pins]}]
+        }
+        if {$next < $skew - 0.2 || ($next <= $skew + 0.05 && $thinner)} {
           puts [format "  %-40s to %-26s skew %.1f ps" $name [[$inst getMaster] getName] $next]
           lassign [list $next $next_early $next_late] skew early_pins late_pins
           set kept 1

@@ -30,7 +30,7 @@ place-picture:   $(LAYOUT_DIR)/place.png
 # Each stage's .inputs file lists the content hashes of its inputs and of the
 # tool's command, and is rewritten only when one of them changes, so a stage
 # reruns only then. The stamp keeps the hashes that the stage last ran on.
-FLOORPLAN_INPUTS = flow/common.tcl flow/floorplan.tcl flow/scan_swap.tcl \
+FLOORPLAN_INPUTS = flow/common.tcl flow/floorplan.tcl flow/pins.txt flow/scan_swap.tcl \
                    $(TECH_TCL) $(SYNTH_NETLIST)
 PDN_INPUTS       = flow/common.tcl flow/pdn.tcl $(TECH_TCL) $(LAYOUT_DIR)/scan_swap.odb
 PLACE_INPUTS     = flow/common.tcl flow/rc_estimate.tcl flow/place.tcl flow/scan_stitch.tcl $(TECH_TCL) \
