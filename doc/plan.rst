@@ -1378,6 +1378,13 @@ sign-off's.
      - as t1
      - +113.8, +5.6
      - 76.6, 77.3
+   * - t4
+     - Every pin on its track of release 1.2 (section 14.4); skew trim
+       that thins shared extremes
+     - as t1
+     - as t1
+     - +102.7, +9.7
+     - 78.7, 78.4
    * - t2
      - Register gates of ``axi_clk`` hung again at 6 ps from the free
        sinks instead of 15
@@ -1408,7 +1415,14 @@ therefore works on skew with OCV itself: with the derates loaded, it swaps
 the buffers above the latest late sinks from L to SL and those above the
 earliest early sinks from SL to L, keeping a swap only when the skew falls,
 and the mean trim then brings each mean back to its target. Run t3 gives
-76.6 and 77.3 ps, with the means at 350.3 and 419.9 ps.
+76.6 and 77.3 ps, with the means at 350.3 and 419.9 ps. With the pins of
+release 1.2 (section 14.4) the tree came out with a wider spread, and the
+trim left 81.2 ps on ``core_clk`` (run t4, first pass), because several
+gated branches shared its earliest arrival and no single swap moved it. The
+trim therefore also keeps a swap that holds the skew with fewer sinks at its
+end, and leaves the buffers above both ends to the mean trim. Run t4 then
+gives 78.7 and 78.4 ps, within the limit and 0.7 and 0.4 ps over the own
+target, which stays open.
 
 Every spare group that lies over the register clock's sinks, grown by 8 um,
 holds a second spare flop on ``axi_clk``, hung on the divider gate's output
@@ -1427,7 +1441,10 @@ carry a timing model and functional constraints for each grade, and the
 worst paths, views timed alone, the sparse-feed drop and the power are
 reported for each grade. The LEF must equal 1.2's in pins and outline,
 which ``make signoff`` checks on the views against the LEF of release 1.2,
-rebuilt from its commit (``make release-1.2-views``).
+rebuilt from its commit (``make release-1.2-views``). The pin placer assigns
+tracks from the netlist, so on the new netlist it moved 265 pins off their
+1.2 tracks (run t3). Every signal pin is therefore placed from a table of
+1.2's pins, generated from that release's routed DEF.
 
 At 1,000 MHz the macros' stated power is 8 x 1.765 + 2.353 = 16.5 mW, and
 their clock pins, ungated, would draw 4 x 1.345 pJ x 1,000 MHz = 5.38 mW for

@@ -222,6 +222,15 @@ without macros. A dash marks a figure that the stage does not give.
      - 0
      - 0
      - 7,070
+   * - t4
+     - 1,000 MHz with every pin of release 1.2; clock report 78.7 and 78.4 ps
+     - +102.7
+     - +140.3
+     - 0
+     - +9.7
+     - 0
+     - 0
+     - -
    * - t2
      - register gate rehang at 6 ps on axi_clk, stopped after the tree
      - -

@@ -49,6 +49,13 @@ sign-off is named.
      - +5.6
      - as t1
      - 76.6, 77.3
+   * - t4
+     - pins of release 1.2; skew trim that thins shared extremes
+     - as t1
+     - +102.7, +140.3
+     - +9.7
+     - as t1
+     - 78.7, 78.4
    * - t2
      - register gates of ``axi_clk`` hung again at 6 ps instead of 15
      - as t1
@@ -109,3 +116,22 @@ target. Its clock report::
 
 The routed setup and hold of t3 (+113.8 and +5.6 ps by the flow's report)
 are those of t1 within 0.2 ps, and the final repair found nothing to do.
+
+The views of t3 failed the comparison with release 1.2's abstract::
+
+   pass  pins 320: added 0, removed 0
+   fail  pins with other port shapes: 265
+         port shapes: deq_flow[0] deq_flow[10] deq_flow[11] ...
+
+The pin placer had assigned the tracks of each edge anew for the new
+netlist. t4 places every signal pin from a table generated from release
+1.2's routed DEF, and its 318 signal pins equal 1.2's. The placement that
+followed gave a core tree with a wider spread (34.5 ps before the trims),
+and the trim of skew with OCV stopped at 81.2 ps on ``core_clk``: its
+earliest arrival was shared by several gated branches, so no single swap
+moved it. Keeping a swap that holds the skew with fewer sinks at the end,
+and leaving buffers above both ends to the mean trim, gave::
+
+   Skew with OCV after the trims: core_clk 78.7 ps, axi_clk 78.4 ps
+
+within the 80 ps limit and 0.7 and 0.4 ps over the own target of 78 ps.
