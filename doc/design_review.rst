@@ -544,11 +544,13 @@ figure serves both grades.
        by one M5 track in the 1,000 MHz build therefore passes every step of
        ``make signoff``, and the chip's wire to it stays open.
      - serious
-     - Add ``lef-compare`` to the own checks of ``make signoff``, after the
-       views, so that any difference of outline, pin, layer or place fails
-       it. It reads release 1.2's views (``make release-1.2-views``).
-     - ``lef-compare`` in ``make signoff`` of the release run, and one run
-       with a pin moved by one track, which must fail
+     - Done: ``lef-compare`` is an own check of ``make signoff``, after the
+       views, and reads release 1.2's views (``make release-1.2-views``).
+       It failed at once on 265 pins that the pin placer had moved (trial
+       t3), so every signal pin is now placed from a table of 1.2's pins.
+     - ``lef-compare`` in ``make signoff`` of the release run, and the
+       planted fault ``pin_off_track_in_abstract`` (one pin moved by a
+       track), which must fail it
    * - R44
      - The budget of plan section 14.1 and the path table of ``make paths``
        leave out paths that interface specification section 14 bounds.
@@ -626,7 +628,9 @@ figure serves both grades.
      - editorial
      - Done: the clock report prints the own target of 78 ps beside the
        judged limit, with the margin or miss of each clock, and the trim now
-       works on skew with OCV itself (76.6 and 77.3 ps in run t3). Plan
+       works on skew with OCV itself (76.6 and 77.3 ps in run t3, 78.7 and
+       78.4 ps in run t4 with the pins of 1.2, so the own target stays
+       open). Plan
        section 14.3 derives both spreads (25 and 12 ps for the limit, 23 and
        10 ps for the own target) and gives the single-sink range of t1.
      - clock report of the release run
