@@ -31,5 +31,7 @@ $(RELEASE_12_DIR)/export.stamp:
 release-1.2: $(RELEASE_12_DIR)/export.stamp
 	$(MAKE) -C $(RELEASE_12_SOURCE) signoff RUN_NAME=$(RELEASE_12_RUN) THREADS=$(THREADS) SIGNOFF_FLAGS=--record
 
+# Its views take the ECO's database as built, so that is built first.
 release-1.2-views: $(RELEASE_12_DIR)/export.stamp
+	$(MAKE) -C $(RELEASE_12_SOURCE) eco-gds THREADS=$(THREADS)
 	$(MAKE) -C $(RELEASE_12_SOURCE) eco-views THREADS=$(THREADS)
