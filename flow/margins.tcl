@@ -12,6 +12,10 @@
 # The event inputs lost up to 38 ps from global route, as the trims on the
 # extracted block move the clock of their port registers against the
 # reference register of the port budgets, so that margin went from 25 to 40.
-set stage_margin(place)         205.0
+# At 1,000 MHz the routed block of release 2.0 lost up to 369.7 ps from
+# placement, where the clocks are ideal and the gates' early clocks are not
+# yet seen, and up to 41.8 ps from global route, so those margins went to
+# 380 and 45; the global route's repair then leaves the same layout.
+set stage_margin(place)         380.0
 set stage_margin(cts)            85.0
-set stage_margin(global_route)   40.0
+set stage_margin(global_route)   45.0
