@@ -209,13 +209,17 @@ def read_clock_results(cts_log, trim_log, clock_report, clocks):
                                 "expected to give", clocks, cts_log)
 
     text = read(trim_log)
+    after_title = "Clock latency at the slow corner after the trim, extraction, without derates"
+    # The insertion trim is the one before its result block; the skew trim
+    # that may follow trims the mean again after each of its passes, and its
+    # result is the finished block's.
+    insertion_trim = text[:one_match(rf"^{re.escape(after_title)}$", text, trim_log).start()]
     before = {}
     for clock in clocks:
         match = one_match(rf"^Trim of {re.escape(clock)}: mean ({NUMBER}) ps, target ({NUMBER}) ps, "
-                          rf"(\d+) candidate cells$", text, trim_log)
+                          rf"(\d+) candidate cells$", insertion_trim, trim_log)
         before[clock] = match.group(1)
-    after = mean_block(text, "Clock latency at the slow corner after the trim, extraction, without derates",
-                       clocks, trim_log)
+    after = mean_block(text, after_title, clocks, trim_log)
 
     text = read(clock_report)
     one_match(r"^Clock arrivals at the slow corner, rising edge, in ps$", text, clock_report)
