@@ -826,6 +826,7 @@ def read_clock_report(path):
                      rf"({NUMBER})\s+({NUMBER})\s+({NUMBER})\s+(pass|fail|-)")
     clocks = {}
     seen_header = False
+    seen_own_target = False
     for number, line in enumerate(lines[1:], 2):
         line = line.strip()
         if not line:
@@ -843,6 +844,12 @@ def read_clock_report(path):
                                  "latest": float(values[5]), "skew": float(values[6]),
                                  "skew_ocv": float(values[7]), "slew": float(values[8]),
                                  "target": float(values[9]), "verdict": values[10]}
+            continue
+        # The plan's own skew target, which the report states but does not judge
+        if re.fullmatch(rf"Own target, skew with OCV of at most {NUMBER} ps \(not judged\)", line):
+            seen_own_target = True
+            continue
+        if seen_own_target and re.fullmatch(rf"\S+\s+{NUMBER} ps, (met|missed by {NUMBER} ps)", line):
             continue
         if re.fullmatch(r"\S+ (earliest|latest) sinks", line):
             continue
