@@ -283,3 +283,10 @@ The runs that decided something have a record of their own.
 - ``release-1.2-rebuild.rst``: release 1.2 rebuilt from its commit with
   ``make release-1.2`` after the fold, and its figures against the release
   record.
+- ``release-2.0.rst``: release 2.0, the run of ``make signoff`` and of both
+  configurations' sign-off with their release bars from a clean checkout of
+  its commit, with each figure at 1.2 (850 MHz) and at 2.0 (1,000 and
+  850 MHz). ``release-2.0-paths.rst`` and ``release-2.0-paths-850.rst`` give
+  the worst path of each group at each grade, and ``power/release-2.0`` the
+  power, idle power and area of the build (``power/release-1.2`` the idle
+  power of release 1.2's rebuilt ECO database).
