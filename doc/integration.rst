@@ -13,9 +13,14 @@ at every port and the register map are specified in the qot interface
 specification. These notes give what the chip needs to place, connect, clock,
 reset and supply the block.
 
-The tables of sections 2, 3, 4, 7, 8 and 9 are generated from the routed block,
-its functional constraints, its clock reports and the sign-off run that the
-power and drop tables name, which was made on the same layout and constraints.
+One layout serves two speed grades, 1,000 MHz and 850 MHz (qot interface
+specification, section 14). ``signoff/qot_1000.toml`` signs it off at
+1,000 MHz and ``signoff/qot.toml`` at 850 MHz, each with its own functional
+constraints, and the hand-off views carry a timing model and constraints for
+each grade. The tables of sections 2, 3, 4, 7, 8 and 9 are generated from the
+routed block, the functional constraints of the 1,000 MHz grade, its clock
+reports and the sign-off run that the power and drop tables name, which was
+made on the same layout and constraints.
 
 2 Outline and pins
 ==================
@@ -54,8 +59,9 @@ delay (section 4.3) after the pin.
    :start-after: .. begin budgets
    :end-before: .. end budgets
 
-The reset pins are asynchronous and are bounded only by a maximum delay to
-their synchronizers. ``scan_en`` and ``test_mode`` are held low in the
+The budgets are the same absolute times at both grades. The reset pins are
+asynchronous and are bounded only by a maximum delay to their synchronizers,
+one core period of the grade (1000 ps at 1,000 MHz, 1176.5 ps at 850 MHz). ``scan_en`` and ``test_mode`` are held low in the
 functional mode, and the chip must hold them low outside scan test. In scan
 shift every port has the budget that the qot interface specification gives
 in section 2, against ``scan_clk`` on ``clk``.
@@ -71,9 +77,10 @@ describes in section 3.
 4.1 Definitions
 ---------------
 
-The functional constraints define the clocks below. None of them is
-asynchronous to another, and the chip provides only the core clock, on
-``clk``.
+The functional constraints of the 1,000 MHz grade define the clocks below;
+at 850 MHz ``core_clk`` has a period of 1176.5 ps and ``axi_clk`` of 2353 ps.
+None of them is asynchronous to another, and the chip provides only the core
+clock, on ``clk``.
 
 .. include:: integration_tables.rst
    :start-after: .. begin clocks
@@ -340,13 +347,14 @@ drop rests on the estimated power and is an estimate too.
 10 Hand-off
 ===========
 
-The views of release 1.2 below were built from its ECO database by that
-release's own flow (``make release-1.2-views`` rebuilds them); ``make
-views`` builds those of the current database into ``build/views``. The
-abstract of 1.2 equals 1.1's in outline, pins and obstructions (run
-release-1.2). The macros have typical-only Liberty models, so every figure
-that rests on them is an estimate, in particular the timing of paths through
-the macros at the slow and fast corners, their power and the static drop.
+The views of release 2.0 below are built from the routed database by ``make
+views`` into ``build/views``. The layout, abstract, netlist, parasitics and
+shift constraints serve both grades; the functional constraints and the
+timing models come once for each grade. The abstract equals that of release
+1.2 in outline and pins (``make lef-compare``, run release-2.0). The macros
+have typical-only Liberty models, so every figure that rests on them is an
+estimate, in particular the timing of paths through the macros at the slow
+and fast corners, their power and the static drop.
 
 .. list-table::
    :header-rows: 1
@@ -364,10 +372,13 @@ the macros at the slow and fast corners, their power and the static drop.
      - Outline, pins and the obstruction of every occupied layer (section
        7.3).
    * - Timing models
-     - ``qot_slow.lib``, ``qot_typical.lib``, ``qot_fast.lib``
-     - One Liberty model for each corner, written from the functional
-       constraints without their driving cell. ``scan_en`` and ``test_mode``
-       have no arcs, because the functional mode holds them.
+     - ``qot_1000_slow.lib``, ``qot_1000_typical.lib``,
+       ``qot_1000_fast.lib``, and ``qot_850_*.lib`` alike
+     - One Liberty model for each grade and corner, each written in a
+       session of its own from the grade's functional constraints without
+       their driving cell. ``scan_en`` and ``test_mode`` have no arcs,
+       because the functional mode holds them. No arc depends on the period,
+       so the two grades' models differ only in their names.
    * - Netlist
      - ``qot.v``
      - The routed netlist without the cells that have no signal pins (fill,
@@ -379,31 +390,29 @@ the macros at the slow and fast corners, their power and the static drop.
        set-up). The kit's extraction rules hold one model, so the three carry
        the same values.
    * - Constraints
-     - ``qot_func.sdc``, ``qot_shift.sdc``
-     - The functional and scan shift constraints, written flat for the routed
-       netlist. ``axi_clk`` is defined on the divider's clock gate inside the
-       block, so a chip analysis that reads the netlist finds it.
+     - ``qot_func_1000.sdc``, ``qot_func_850.sdc``, ``qot_shift.sdc``
+     - The functional constraints of each grade and the scan shift
+       constraints, written flat for the routed netlist. ``axi_clk`` is
+       defined on the divider's clock gate inside the block, so a chip
+       analysis that reads the netlist finds it.
 
-The delivered netlist, parasitics and constraints, timed in OpenSTA one mode
-and corner in a session each, give the sign-off's worst setup and hold slack
-of every mode and corner within 0.4 ps (run release-1.2), but for hold in shift mode. There ``scan_en`` holds every
-register gate's test enable at 1, OpenSTA passes no rising edge through a gate
-so held, and the registers behind the register gates go untimed, so OpenSTA
-reads shift hold up to 12.9 ps better than the sign-off. The chip should use
-the sign-off's shift hold of +6.7 ps at FF, which times those registers. Views of release 1.0 took
-their parasitics from the router's own extraction, with about 10% more wire
-capacitance than the sign-off's, and their port budgets from a macro clock
-pin, and read setup up to 24 ps off; they should not be used.
+The delivered netlist, parasitics and constraints of each grade, timed in
+OpenSTA one mode and corner in a session each, give the sign-off's worst
+setup and hold slack of every mode and corner within 1.7 ps at both grades
+(run release-2.0, ``make views-sta-1000`` and ``make views-sta-850``), but
+for hold in shift mode at SS. There ``scan_en`` holds every register gate's
+test enable at 1, OpenSTA passes no rising edge through a gate so held, and
+the registers behind the register gates go untimed, so OpenSTA reads shift
+hold 5.1 ps better than the sign-off. The chip should use the sign-off's
+shift hold of +8.8 ps at FF, which times those registers.
 
 The timing models are written from the functional constraints without their
 driving cell, so each arc starts from an ideal edge at the pin. Their hold
 figures apply with the chip's own driver at each input. The signed-off hold
-slack of +8.3 ps at FF assumes every input driven by a ``BUFx4_ASAP7_75t_L``
-with 10 fF on the port, as the specification's port budgets give; in the
-session that writes the fast model, without the driving cell, the worst hold
-slack is +4.6 ps (run release-1.2, as in release-1.1). A chip that drives an input with a sharper
-edge than that buffer's at FF must time hold at that input with its own
-driver.
+slack assumes every input driven by a ``BUFx4_ASAP7_75t_L`` with 10 fF on the
+port, as the specification's port budgets give. A chip that drives an input
+with a sharper edge than that buffer's at FF must time hold at that input
+with its own driver.
 
 11 Spare cells
 ==============
@@ -412,31 +421,60 @@ Spare cells for later metal-only changes stand in 49 groups of ten on a grid
 over the core, clear of the macros, their halos and the clock entry corner:
 two ``NAND2xp5``, two ``NOR2xp67``, ``INVx2``, ``BUFx2``, ``AOI22xp5``,
 ``OAI22xp5``, ``AO22x1`` (the kit has no two-input multiplexer) and one
-``SDFHx1`` scan flop, all LVT. Every input is tied low through the group's
-own two tie cells, every output is open, and the spare flop takes ``clk`` and
-joins no scan chain in 1.1. The cells are named ``spare_NN_KIND_I`` and are kept
-through repair and fill. ``make spares-check`` counts and locates them on the
-routed block; their locations in run release-1.1 are listed below.
+``SDFHx1`` scan flop, all LVT. The 16 groups that lie over the register
+clock's sinks hold a second ``SDFHx1`` on ``axi_clk``, so a later change in
+the register domain needs no clock pin moved and no clock net rerouted. Every
+input is tied low through the group's own tie cells, every output is open,
+and the spare flops join no scan chain. The cells are named
+``spare_NN_KIND_I`` (the register clock's flops ``spare_NN_sdfh_axi_10``)
+and are kept through repair and fill. ``make spares-check`` counts and
+locates them on the routed block and traces each spare flop's clock; their
+locations in run release-2.0 are listed below.
 
 .. include:: spares.rst
 
-12 Release 1.2
+12 Release 2.0
 ==============
 
-Release 1.2 is the block of release 1.1 with a metal-only ECO on its spare
-cells, which adds ``IRQ_STATUS.SATURATED``, ``IRQ_ENABLE[2]`` and reads
-``ID`` as 0x514F_5402 (interface specification, sections 11 and 12). The
-delivered block is the ECO database. Its cells, fill, taps, pins, outline,
-power grid and the layers M8, M9 and V7 to V9 are those of 1.1, so the chip's
-floorplan, supply connection and keep-outs stay as they are. Its hand-off
-views come from the ECO database, and their LEF equals 1.1's in pins and
-outline. The tables of the sections above are generated from the ECO run
-that this section names.
+Release 2.0 is a new layout of the block with the function of release 1.2,
+``ID`` reading 0x514F_5402, in the outline of 1.2 with every signal pin on
+the layer, track and place of 1.2. The chip places it where 1.2 stood, and
+its supply connection to the M9 straps and its keep-outs are as before. Every
+layer inside the block changed.
 
-The masks that the ECO changed, the spares that it used and left, the cells
-that it rewired and its scan chains are tabled in section 12 of the
-integration notes of release 1.2 (commit ``a861686``), generated from the
-ECO run; ``make release-1.2`` rebuilds that run. In short: M2 to M7 and V1
-to V6 changed, 37 spares were used (14 NOR2, 8 INV, 7 NAND2, 2 AO22, 2
-AOI22, 1 OAI22 and 3 SDFH) and 453 were left, and chains 1, 2 and 6 grew by
-one flop each and invert from scan input to scan output (run release-1.2).
+``signoff/qot_1000.toml`` signs the block off at 1,000 MHz and
+``signoff/qot.toml`` at 850 MHz. The changes for the chip are listed below.
+
+* Timing views: one Liberty model for each grade and corner,
+  ``qot_1000_*.lib`` and ``qot_850_*.lib``, and functional constraints for
+  each grade, ``qot_func_1000.sdc`` and ``qot_func_850.sdc``, in place of
+  1.2's ``qot_*.lib`` and ``qot_func.sdc``. A chip analysis takes the files
+  of the grade that it closes. The port budgets are the same absolute times
+  as in 1.2; the reset pins' bound is one core period of the grade.
+* Timing: worst setup slack at SS +115.8 ps at 1,000 MHz and +240.1 ps at
+  850 MHz, hold at FF +8.8 ps, by the sign-off (1.2: +127.5 and +8.3 ps at
+  850 MHz). Clock insertion 351.6 ps on ``core_clk`` and 417.9 ps on
+  ``axi_clk`` at SS (1.2: 350.2 and 420.4 ps), skew with OCV 78.7 and
+  78.4 ps (1.2: 77.6 and 74.2 ps).
+* Power (estimates, typical corner, ``runs/power/release-2.0``): 38.65 mW on
+  the workload at 1,000 MHz and 33.05 mW at 850 MHz (1.2: 32.84 mW); idle
+  23.99 mW at 1,000 MHz and 20.58 mW at 850 MHz (1.2: 20.41 mW). Static
+  drop 0.48% at 1,000 MHz and 0.41% at 850 MHz fed over every M9 strap.
+  The supply budget of the chip must take the 1,000 MHz figures for the
+  faster bin.
+* Spare cells: 506 in 49 groups, all unused and tied, with 16 spare flops
+  on ``axi_clk`` beside the 49 on ``clk`` (section 11). 1.2 had 453 left
+  after its ECO, with spare flops on ``clk`` only. A later ECO must take its
+  spares from the list of this release (``doc/spares.rst``).
+* Scan chains: 16 chains of 549 to 550 flops, none inverting, as built by
+  the flow; 1.2's chains 1, 2 and 6 had one more flop each from its ECO and
+  inverted from scan input to scan output. The chip's scan patterns must be
+  generated again from this netlist.
+* Function and ``ID``: unchanged from 1.2, with ``ID`` reading 0x514F_5402,
+  ``IRQ_STATUS.SATURATED`` and ``IRQ_ENABLE[2]``; the testbench of 1.2
+  passes on it unchanged.
+* Outline, pins, supply pins, keep-outs: unchanged. The abstract is the
+  same file as 1.2's, with the same sha256, since its obstructions cover
+  whole occupied layers (``make lef-compare``, run release-2.0).
+* Netlist, parasitics and GDS: new, since every layer inside the block
+  changed.

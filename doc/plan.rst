@@ -1429,7 +1429,8 @@ holds a second spare flop on ``axi_clk``, hung on the divider gate's output
 before the tree is built. A later change in the register domain then finds
 a flop on its own clock and needs no clock pin moved and no clock net
 rerouted on the upper layers. Run t1 has 504 spares, 1.00% of the cells, 14
-of them flops on ``axi_clk``. The spare check traces every spare flop's clock
+of them flops on ``axi_clk``; with the pins of 1.2 (run t4 and the release)
+the register clock's sinks cover 16 groups, and there are 506 spares. The spare check traces every spare flop's clock
 back through the tree.
 
 14.4 Sign-off of both grades
