@@ -16,9 +16,7 @@ open_stage filled
 set ::clock_tree_built 1
 read_constraints $func_sdc
 set_parasitic_estimates
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $layout_dir/trim.spef
-read_spef  $layout_dir/trim.spef
+read_reference_parasitics $layout_dir/trim.spef
 
 # ------------------------------------------------------------------------------
 # Trim

@@ -98,6 +98,34 @@ proc set_platform_estimates {} {
   set_wire_rc -clock  -resistance [lindex $::wire_rc_clock 0]  -capacitance [lindex $::wire_rc_clock 1]
 }
 
+# The router's own extraction gives about 10% more wire capacitance than the
+# sign-off, so the block is extracted by OpenROAD in a session of its own
+# (extract.tcl), from a DEF written beside the SPEF, and the SPEF is read
+# back, to each of the given corners.
+proc read_reference_parasitics {spef {corners {}}} {
+  set base    [file rootname $spef]
+  set def     $base.extract.def
+  set log     $base.extract.log
+  set command [setting OPENROAD openroad]
+  set start   [clock milliseconds]
+  file delete -force $spef
+  write_def $def
+  if {[catch {exec env EXTRACT_DEF=$def EXTRACT_SPEF=$spef TECH_TCL=$::tech_file \
+                {*}$command -no_init -no_splash -exit [file join $::flow_dir extract.tcl] >& $log}] ||
+      ![file isfile $spef]} {
+    catch {puts [exec tail -n 20 $log]}
+    utl::error FLW 53 "The extraction of $def failed, log $log."
+  }
+  file delete $def
+  puts [format "Extraction by OpenROAD: %s, %.1f s" $spef [expr {([clock milliseconds] - $start) / 1000.0}]]
+  if {[llength $corners] == 0} {
+    read_spef $spef
+  }
+  foreach corner $corners {
+    read_spef -corner $corner $spef
+  }
+}
+
 proc block {} {
   return [[[ord::get_db] getChip] getBlock]
 }

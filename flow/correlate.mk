@@ -2,7 +2,8 @@
 # correlate.mk : estimate fit and correlation with extraction
 # ==============================================================================
 
-# PNR runs the place and route tool on a Tcl script and exits (tools/tools.mk).
+# PNR runs the place and route tool on a Tcl script and exits (tools/tools.mk),
+# and OPENROAD extracts the routed database for the extraction session.
 # CORRELATE_LAYOUT holds the stage databases: place, cts, global_route and the
 # routed stage.
 
@@ -22,7 +23,7 @@ MARGIN_WINDOW    ?= 200
 
 CORRELATE_ENV = TECH_TCL=$(abspath $(TECH_TCL)) FUNC_SDC=$(abspath $(FUNC_SDC)) \
                 LAYOUT_DIR=$(abspath $(CORRELATE_LAYOUT)) THREADS=$(THREADS) \
-                PATH_COUNT=$(PATH_COUNT)
+                PATH_COUNT=$(PATH_COUNT) OPENROAD='$(OPENROAD)'
 ROUTED_DB     = $(CORRELATE_LAYOUT)/$(ROUTED_STAGE).odb
 STAGE_DBS     = $(foreach stage,place cts global_route,$(CORRELATE_LAYOUT)/$(stage).odb)
 
@@ -38,7 +39,7 @@ FORCE:
 # ------------------------------------------------------------------------------
 
 SESSION_FILES     = flow/common.tcl scripts/correlate.tcl $(TECH_TCL) $(FUNC_SDC_FILES)
-EXTRACTION_INPUTS = $(SESSION_FILES) $(ROUTED_DB)
+EXTRACTION_INPUTS = $(SESSION_FILES) flow/extract.tcl $(ROUTED_DB)
 FIT_INPUTS        = $(EXTRACTION_INPUTS) scripts/fit_rc.py
 CORRELATE_INPUTS  = $(EXTRACTION_INPUTS) $(STAGE_DBS) $(RC_ESTIMATE) scripts/correlation_report.py \
                     scripts/fit_rc.py
@@ -50,7 +51,7 @@ define correlate_inputs
 endef
 
 $(CORRELATE_DIR)/extraction.inputs: FORCE
-	$(call correlate_inputs,$(EXTRACTION_INPUTS),$(PNR) $(PATH_COUNT))
+	$(call correlate_inputs,$(EXTRACTION_INPUTS),$(PNR) $(OPENROAD) $(PATH_COUNT))
 
 $(CORRELATE_DIR)/fit.inputs: $(CORRELATE_DIR)/extraction.stamp FORCE
 	$(call correlate_inputs,$(FIT_INPUTS),$(PNR) $(PYTHON) $(RC_ESTIMATE))

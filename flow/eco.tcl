@@ -26,11 +26,7 @@ set_dont_use $dont_use_cells
 # The parasitics go to each corner on their own; read once, the fast corner's
 # hold came out a few ps off.
 set_thread_count 4
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $layout_dir/eco_before.spef
-foreach corner {slow fast} {
-  read_spef -corner $corner $layout_dir/eco_before.spef
-}
+read_reference_parasitics $layout_dir/eco_before.spef {slow fast}
 
 # ------------------------------------------------------------------------------
 # Settings
@@ -209,11 +205,7 @@ write_final
 # Result
 # ------------------------------------------------------------------------------
 
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $layout_dir/final.spef
-foreach corner {slow fast} {
-  read_spef -corner $corner $layout_dir/final.spef
-}
+read_reference_parasitics $layout_dir/final.spef {slow fast}
 puts "After the ECO, extraction, both corners"
 puts [timing_summary]
 puts [format "  hold worst slack %.1f ps, %d slew violations" [hold_slack] [slew_violations]]

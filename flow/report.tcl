@@ -41,9 +41,7 @@ switch $stage {
   }
   default {
     set parasitics "extraction"
-    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-    write_spef $layout_dir/$stage.$corner.spef
-    read_spef  $layout_dir/$stage.$corner.spef
+    read_reference_parasitics $layout_dir/$stage.$corner.spef
   }
 }
 

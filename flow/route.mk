@@ -3,14 +3,15 @@
 # ==============================================================================
 
 # PNR runs the place and route tool on a Tcl script and exits, and CTS_ARGS
-# holds the tree builder's own options (tools/tools.mk). OPENROAD draws the
-# picture, and PYTHON_EXE is the Python that has KLayout's module.
+# holds the tree builder's own options (tools/tools.mk). OPENROAD extracts
+# the routed stages and draws the picture, and PYTHON_EXE is the Python that
+# has KLayout's module.
 
 SHIFT_SDC ?= constraints/qot_shift.sdc
 
 ROUTE_ENV = TECH_TCL=$(abspath $(TECH_TCL)) FUNC_SDC=$(abspath $(FUNC_SDC)) \
             SHIFT_SDC=$(abspath $(SHIFT_SDC)) LAYOUT_DIR=$(abspath $(LAYOUT_DIR)) \
-            CTS_ARGS='$(CTS_ARGS)'
+            CTS_ARGS='$(CTS_ARGS)' OPENROAD='$(OPENROAD)'
 
 PYTHON_EXE   ?= python3
 ROUTE_PNG    ?= $(LAYOUT_DIR)/final.png
@@ -39,7 +40,8 @@ route-picture: $(ROUTE_PNG)
 # Each .inputs file holds the sha256 of every input and of the command, and
 # is rewritten only when one changes; the stamp keeps those a stage last
 # finished on.
-REPORT_FILES     = flow/common.tcl flow/rc_estimate.tcl flow/report.tcl scripts/clock_report.tcl $(TECH_TCL) $(FUNC_SDC_FILES)
+REPORT_FILES     = flow/common.tcl flow/rc_estimate.tcl flow/report.tcl flow/extract.tcl scripts/clock_report.tcl \
+                   $(TECH_TCL) $(FUNC_SDC_FILES)
 CTS_INPUTS       = $(REPORT_FILES) flow/cts.tcl flow/latency.tcl flow/margins.tcl $(LAYOUT_DIR)/place.odb
 CTS_SHIFT_INPUTS = $(REPORT_FILES) flow/cts_shift.tcl $(SHIFT_SDC) $(LAYOUT_DIR)/cts_func.odb
 ROUTE_INPUTS     = $(REPORT_FILES) flow/route.tcl flow/margins.tcl $(LAYOUT_DIR)/cts.odb
@@ -64,16 +66,16 @@ $(LAYOUT_DIR)/cts_shift.inputs: $(LAYOUT_DIR)/cts.stamp FORCE
 	$(call stage_inputs,$(CTS_SHIFT_INPUTS),$(PNR))
 
 $(LAYOUT_DIR)/route.inputs: $(LAYOUT_DIR)/cts_shift.stamp FORCE
-	$(call stage_inputs,$(ROUTE_INPUTS),$(PNR))
+	$(call stage_inputs,$(ROUTE_INPUTS),$(PNR) $(OPENROAD))
 
 $(LAYOUT_DIR)/filled.inputs: $(LAYOUT_DIR)/route.stamp FORCE
 	$(call stage_inputs,$(FINISH_INPUTS),$(PNR))
 
 $(LAYOUT_DIR)/trimmed.inputs: $(LAYOUT_DIR)/filled.stamp FORCE
-	$(call stage_inputs,$(TRIM_INPUTS),$(PNR))
+	$(call stage_inputs,$(TRIM_INPUTS),$(PNR) $(OPENROAD))
 
 $(LAYOUT_DIR)/final.inputs: $(LAYOUT_DIR)/trimmed.stamp FORCE
-	$(call stage_inputs,$(ECO_INPUTS),$(PNR))
+	$(call stage_inputs,$(ECO_INPUTS),$(PNR) $(OPENROAD))
 
 $(LAYOUT_DIR)/$(GDS_STAGE).gds.inputs: $(LAYOUT_DIR)/$(GDS_STAGE).stamp FORCE
 	$(call stage_inputs,$(GDS_INPUTS),$(PYTHON_EXE) $(GDS_EMPTY))

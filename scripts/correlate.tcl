@@ -179,9 +179,7 @@ switch $parasitics {
     estimate_parasitics -global_routing -spef_file $output.spef
   }
   extraction {
-    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-    write_spef $output.spef
-    read_spef  $output.spef
+    read_reference_parasitics $output.spef
   }
 }
 
