@@ -16,6 +16,14 @@ POWER_CONFIG      ?= $(POWER_CONFIG_$(GRADE))
 POWER_SDC         ?= $(POWER_SDC_$(GRADE))
 POWER_DIR         ?= build/power
 
+# Synthesized netlist and stage databases in flow order, the routed one last,
+# for the cells that the layout adds. The netlist must be the one that the
+# layout under study started from.
+POWER_SYNTH_NETLIST ?= $(SYNTH_DIR)/qot.v
+POWER_STAGES        ?= floorplan scan_swap pdn global_place place cts_func cts global_route route \
+                       filled trimmed final
+POWER_STAGE_DEFS    ?= $(POWER_STAGES:%=$(POWER_LAYOUT_DIR)/%.def)
+
 # Speed grades
 POWER_SIGNOFF_DIR_1000 ?= $(CI_DIR)/qot_1000
 POWER_SIGNOFF_DIR_850  ?= $(CI_DIR)/qot
@@ -49,6 +57,7 @@ power-breakdown:
 	@python3 scripts/power_breakdown.py --instances $(POWER_SIGNOFF_DIR)/power/instances.tsv \
 	  --report $(POWER_SIGNOFF_DIR)/report.json --config $(POWER_CONFIG) \
 	  --netlist $(POWER_NETLIST) --def $(POWER_DEF) --liberty $(LIBS_TYPICAL) \
+	  --synth-netlist $(POWER_SYNTH_NETLIST) --stage-defs $(POWER_STAGE_DEFS) \
 	  --output $(POWER_DIR)/power_breakdown_$(GRADE).rst
 
 # -----------------------------------------------------------------------------
@@ -73,4 +82,5 @@ idle-power: $(CELL_MODELS)
 area-report:
 	@python3 scripts/area_report.py --netlist $(POWER_NETLIST) --def $(POWER_DEF) \
 	  --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) --liberty $(LIBS_TYPICAL) \
-	  --floorplan flow/floorplan.tcl --output $(POWER_DIR)/area.rst
+	  --floorplan flow/floorplan.tcl --synth-netlist $(POWER_SYNTH_NETLIST) \
+	  --stage-defs $(POWER_STAGE_DEFS) --output $(POWER_DIR)/area.rst

@@ -10,7 +10,8 @@ from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 from power_breakdown import (FILL_CELL, MACRO_CELL, PHYSICAL_CELL, TAP_CELL, TIE_CELL,  # noqa: E402
-                             InputError, gate_fanout, load_design, rst_table)
+                             InputError, gate_fanout, load_design, read_netlist, rst_table)
+import cell_origin  # noqa: E402
 
 DIVIDER_GATE = re.compile(r"^u_clkrst\.")
 
@@ -50,6 +51,111 @@ def tcl_value(path, name):
         raise InputError(f"{path}: unparsed setting {name}: {match.group(1)}")
 
 
+# ------------------------------------------------------------------------------
+# Cells added after synthesis
+# ------------------------------------------------------------------------------
+
+def area_of(master, sizes):
+    return sizes[master][0] * sizes[master][1]
+
+
+def origin_line(origin, sizes):
+    routed = origin.steps[-1].cells
+    added = sum(area_of(routed[name], sizes) for name in origin.classes)
+    change = sum(area_of(after, sizes) - area_of(before, sizes) for before, after in origin.resized.values())
+    return (f"area-report: {len(origin.classes)} logic cells added after synthesis ({added:.1f} um2), "
+            f"{len(origin.resized)} synthesized cells resized ({change:+.1f} um2), "
+            f"{len(origin.reasons)} added cells in others")
+
+
+def origin_tables(origin, sizes, synth_netlist):
+    routed = origin.steps[-1].cells
+    summary, masters = cell_origin.class_summary(origin, sizes)
+    logic_area = sum(area_of(master, sizes) for master in routed.values())
+    tables = [f".. Read also: synthesized netlist {synth_netlist}, stage DEFs "
+              + " ".join(step.path for step in origin.steps), ""]
+
+    # Rules
+    rule_rows = [[cls, ", ".join(stages), f"``{cell_origin.rule_pattern(pattern)}``",
+                  cell_origin.FUNCTIONS[function]]
+                 for cls, stages, pattern, function in cell_origin.RULES]
+    tables.append(rst_table(
+        "Rules that class a logic cell that the synthesized netlist lacks. A cell takes the first "
+        "rule that the stage where it first appears, its instance name and its function all fit, "
+        "and goes to others when none does. Tie cells, macros, taps, fill and decap are left out.",
+        ["Class", "First stage", "Instance name", "Function"], rule_rows, text_columns=4))
+
+    # Classes
+    added_count = sum(entry[0] for entry in summary.values())
+    added_area = sum(entry[1] for entry in summary.values())
+    class_rows = []
+    for cls in cell_origin.CLASSES:
+        count, area, delay, stages = summary[cls]
+        first = ", ".join(f"{stage} {stages[stage]}" for stage in cell_origin.STAGES if stages[stage])
+        class_rows.append([cls, count, f"{area:.1f}", f"{100 * area / logic_area:.1f}", delay, first or "-"])
+    class_rows.append(["All added cells", added_count, f"{added_area:.1f}",
+                       f"{100 * added_area / logic_area:.1f}",
+                       sum(entry[2] for entry in summary.values()), ""])
+    tables.append(rst_table(
+        "Logic cells added after synthesis, by the flow step that made them, with their share of the "
+        "routed logic area, their delay cells (HB) and the stage where they first appear.",
+        ["Class", "Cells", "Area (um2)", "Logic area (%)", "Delay cells", "First stage and cells"],
+        class_rows))
+
+    master_rows = [[cls, master, count, f"{area:.1f}"]
+                   for (cls, master), (count, area) in sorted(
+                       masters.items(), key=lambda item: (cell_origin.CLASSES.index(item[0][0]), -item[1][1],
+                                                          item[0][1]))]
+    tables.append(rst_table("Added cells by class and master.", ["Class", "Master", "Cells", "Area (um2)"],
+                            master_rows or [["none", "", 0, "0.0"]], text_columns=2))
+
+    # Others
+    others = cell_origin.others_summary(origin, sizes)
+    if others:
+        other_rows = [[f"``{pattern}``", stage, reason, count, f"{area:.1f}"]
+                      for (pattern, stage, reason), (count, area) in sorted(others.items())]
+        tables.append(rst_table("Added cells in others, by instance name pattern (N for a number).",
+                                ["Instance name", "First stage", "Reason", "Cells", "Area (um2)"],
+                                other_rows, text_columns=3))
+    else:
+        tables.append("Every added cell fits a rule, so others is empty.\n")
+
+    # Resizing
+    resizes = {kind: [0, 0.0, 0.0] for kind in cell_origin.RESIZES}
+    for before, after in origin.resized.values():
+        entry = resizes[cell_origin.resize_class(before, after, sizes)]
+        entry[0] += 1
+        entry[1] += area_of(before, sizes)
+        entry[2] += area_of(after, sizes)
+    resize_rows = [[kind, count, f"{before:.1f}", f"{after:.1f}", f"{after - before:+.1f}"]
+                   for kind, (count, before, after) in resizes.items() if count]
+    total = [sum(entry[index] for entry in resizes.values()) for index in range(3)]
+    resize_rows.append(["All resized cells", total[0], f"{total[1]:.1f}", f"{total[2]:.1f}",
+                        f"{total[2] - total[1]:+.1f}"])
+    tables.append(rst_table(
+        "Synthesized cells that the routed block keeps by name with another master, by the change "
+        "from the synthesized master to the routed one. Scan swap is a plain flop made a scan "
+        "flop. A Vt swap changes between the LVT (L) and SLVT (SL) twins.",
+        ["Change", "Cells", "Area before (um2)", "Area after (um2)", "Change (um2)"], resize_rows))
+
+    # Stage walk
+    synthesized_area = sum(area_of(master, sizes) for master in origin.synthesized.values())
+    walk_rows = [["synthesis", "", "", "", "", "", "", "", len(origin.synthesized), f"{synthesized_area:.1f}"]]
+    for step in origin.steps:
+        added = sum(area_of(step.cells[name], sizes) for name in step.added)
+        removed = sum(area_of(master, sizes) for _, master in step.removed)
+        change = sum(area_of(after, sizes) - area_of(before, sizes) for _, before, after in step.changed)
+        area = sum(area_of(master, sizes) for master in step.cells.values())
+        walk_rows.append([step.stage, cell_origin.STAGES[step.stage], len(step.added), f"{added:.1f}", len(step.removed), f"{removed:.1f}",
+                          len(step.changed), f"{change:+.1f}", len(step.cells), f"{area:.1f}"])
+    tables.append(rst_table(
+        "Logic cells from the synthesized netlist through each stage database: cells that the stage "
+        "adds and removes, cells whose master it changes, and what it leaves.",
+        ["Stage", "Script", "Added", "Area (um2)", "Removed", "Area (um2)", "New master", "Change (um2)",
+         "Logic cells", "Logic area (um2)"], walk_rows, text_columns=2))
+    return "\n".join(tables)
+
+
 def main():
     parser = argparse.ArgumentParser(description="area, utilization and gated flops of a routed block")
     parser.add_argument("--netlist",   required=True)
@@ -58,7 +164,11 @@ def main():
     parser.add_argument("--liberty",   required=True, nargs="+")
     parser.add_argument("--floorplan", required=True, help="floorplan script with the frozen die")
     parser.add_argument("--output",    required=True)
+    parser.add_argument("--synth-netlist", help="synthesized netlist, for the cells added after synthesis")
+    parser.add_argument("--stage-defs", nargs="+", help="stage DEFs in flow order, the routed one last")
     args = parser.parse_args()
+    if bool(args.synth_netlist) != bool(args.stage_defs):
+        parser.error("--synth-netlist and --stage-defs go together")
 
     try:
         if not Path(args.floorplan).is_file():
@@ -71,6 +181,16 @@ def main():
         unknown = sorted({cell for cell in components.values() if cell not in sizes})
         if unknown:
             raise InputError(f"cells without a LEF size: {' '.join(unknown[:5])}")
+        origin = None
+        if args.synth_netlist:
+            _, ports = read_netlist(args.netlist)
+            origin = cell_origin.trace_origin(args.synth_netlist, args.stage_defs, components, liberty,
+                                              instances, ports, network)
+            stage_masters = {master for step in origin.steps for master in step.cells.values()}
+            unknown = sorted((set(origin.synthesized.values()) | stage_masters) - set(sizes))
+            if unknown:
+                raise InputError(f"cells of the synthesized netlist or stages without a LEF size: "
+                                 f"{' '.join(unknown[:5])}")
 
         # Core
         units = floorplan["units"]
@@ -178,6 +298,8 @@ def main():
                   ["Clock", "Flops", "Share (%)"], flop_rows),
         rst_table("Clock gates by what they drive.", ["Gate", "Count"], gate_rows),
     ])
+    if origin:
+        text += "\n" + origin_tables(origin, sizes, args.synth_netlist)
     output = Path(args.output)
     output.parent.mkdir(parents=True, exist_ok=True)
     output.write_text(text)
@@ -188,6 +310,8 @@ def main():
     if unclocked:
         print(f"area-report: FAIL: {len(unclocked)} flops are not reached from port clk, first {unclocked[0]}")
         sys.exit(1)
+    if origin:
+        print(origin_line(origin, sizes))
     print(f"area-report: PASS: utilization {utilization:.1f} %, "
           f"{share(behind_register_gate)} % of flops behind register clock gates, written {output}")
 

@@ -10,7 +10,7 @@ import re
 import sys
 import textwrap
 import tomllib
-from collections import defaultdict, deque
+from collections import Counter, defaultdict, deque
 from pathlib import Path
 
 GROUPS = ("clock", "register", "combinational", "macro", "macro_fixed", "physical")
@@ -30,6 +30,32 @@ SIGNOFF_FIGURES = {
 }
 TOLERANCE_MW = 0.01
 CLOCK_PORT   = "clk"
+
+# Unit instances and their modules, in the plan's order. Synthesis keeps the
+# unit instance name as the prefix of every cell; cells of the top level have
+# none.
+UNITS = (
+    ("u_enq", "qot_ingress"), ("u_deq", "qot_ingress"), ("u_issue", "qot_issue"),
+    *((f"bank[{index}].u_bank", "qot_bank") for index in range(8)),
+    ("u_result", "qot_result"), ("u_topk", "qot_topk"), ("u_qstats", "qot_qstats"),
+    ("u_snapshot", "qot_snapshot"), ("u_csr", "qot_csr"), ("u_clkrst", "qot_clkrst"),
+    ("qot", "qot"),
+)
+TOP_UNIT      = "qot"
+SHARED_CLOCK  = "clock tree, shared"
+NO_UNIT       = "no unit"
+PHYSICAL_ROW  = "physical cells"
+UNIT_RULE = (
+    "A synthesized cell or macro belongs to the unit whose instance name begins its own name, "
+    "and a cell without such a prefix to the top level (qot). An added cell on the clock network "
+    "belongs to the unit of the register, macro and clock gate clock pins that it reaches, or to "
+    "'clock tree, shared' where these lie in more than one unit; spare flops are left out of "
+    "that count. Any other added cell belongs to the unit that holds most of its load pins, an "
+    "added load counting for the unit that its own loads give in the same way. On a tie, or "
+    "without a load in a unit, it takes the unit of most of its drivers (clock pins and tie "
+    "cells left out). A tie left after that goes to the first unit in the plan's order, and a "
+    "cell with neither loads nor drivers in a unit to 'no unit'. Tap, fill, decap and tie cells "
+    "stay in the physical row.")
 
 MACRO_CELL    = re.compile(r"^(fakeram|fakeregfile)")
 PHYSICAL_CELL = re.compile(r"^(TAPCELL|FILLER|DECAP|TIEHI|TIELO)")
@@ -234,6 +260,27 @@ def read_def_components(path):
         rows.append((site, int(x), int(y), int(count_x), int(count_y), int(step_x), int(step_y)))
     return components, {"units": int(units.group(1)),
                         "die": [int(value) for value in die.groups()], "rows": rows}
+
+
+class Connections:
+    def __init__(self):
+        self.pins    = {}
+        self.drivers = defaultdict(list)
+        self.loads   = defaultdict(list)
+
+
+def net_connections(instances, liberty):
+    """Pins of each instance, and the driver and load pins of each net."""
+    connections = Connections()
+    for name, (cell, pins) in instances.items():
+        connections.pins[name] = pins
+        lib = liberty.get(cell)
+        for pin, nets in pins.items():
+            direction = lib.pins.get(pin, "input") if lib else "input"
+            for net in nets:
+                side = connections.drivers if direction == "output" else connections.loads
+                side[net].append((name, pin))
+    return connections
 
 
 # ------------------------------------------------------------------------------
@@ -457,6 +504,185 @@ def clock_summary(instances, network, groups):
 
 
 # ------------------------------------------------------------------------------
+# Units
+# ------------------------------------------------------------------------------
+
+def synthesized_unit(name):
+    for unit, _ in UNITS:
+        if name.startswith(unit + "."):
+            return unit
+    if "." in name:
+        raise InputError(f"synthesized cell {name} has no unit prefix of the plan")
+    return TOP_UNIT
+
+
+def assign_units(components, synthesized, added, instances, liberty, network):
+    """Unit of every routed instance, by the rule stated in UNIT_RULE."""
+    sys.setrecursionlimit(max(sys.getrecursionlimit(), 20000))
+    connections = net_connections(instances, liberty)
+    order = [unit for unit, _ in UNITS]
+    units = {}
+    for name, cell in components.items():
+        if PHYSICAL_CELL.match(cell):
+            units[name] = PHYSICAL_ROW
+        elif name in synthesized or MACRO_CELL.match(cell):
+            units[name] = synthesized_unit(name)
+
+    def outputs(name):
+        lib = liberty[instances[name][0]]
+        return [net for pin in lib.outputs() for net in connections.pins[name].get(pin, [])]
+
+    # Clock cells: units of the clock pins below them, through repeaters
+    reach = {}
+
+    def clock_reach(name):
+        if name in reach:
+            return reach[name]
+        reach[name] = set()
+        found = set()
+        for net in outputs(name):
+            for load, _ in connections.loads.get(net, []):
+                if load in network.cells and load not in network.gates:
+                    found |= clock_reach(load)
+                elif load in network.gates or load in network.register_sinks or MACRO_CELL.match(
+                        instances[load][0]):
+                    if units.get(load) in order:
+                        found.add(units[load])
+        reach[name] = found
+        return found
+
+    # Most common unit, the first in plan order on a tie, and whether it tied
+    def majority(candidates):
+        counts = Counter(unit for unit in candidates if unit in order)
+        if not counts:
+            return None, False
+        tied = [unit for unit in order if counts[unit] == max(counts.values())]
+        return tied[0], len(tied) > 1
+
+    # Loads are followed downstream and drivers upstream in separate passes,
+    # so that neither pass meets a cell that the other has left half done.
+    by_loads = {}
+
+    def load_unit(name):
+        if name in units:
+            return units[name], False
+        if name not in added:
+            return None, False
+        if name in network.cells:
+            found = clock_reach(name)
+            units[name] = found.pop() if len(found) == 1 else SHARED_CLOCK if found else NO_UNIT
+            return units[name], False
+        if name not in by_loads:
+            by_loads[name] = (None, False)
+            by_loads[name] = majority(load_unit(load)[0] for net in outputs(name)
+                                      for load, _ in connections.loads.get(net, []))
+        return by_loads[name]
+
+    def unit_of(name):
+        if name in units:
+            return units[name]
+        if name not in added:
+            return None
+        unit, tied = load_unit(name)
+        if name in units:
+            return units[name]
+        units[name] = None
+        if unit is None or tied:
+            lib = liberty[instances[name][0]]
+            driver_unit, _ = majority(unit_of(driver) for pin in lib.inputs() if pin not in lib.clock_pins
+                                      for net in connections.pins[name].get(pin, [])
+                                      for driver, _ in connections.drivers.get(net, []))
+            unit = driver_unit or unit
+        units[name] = unit or NO_UNIT
+        return units[name]
+
+    for name in components:
+        unit_of(name)
+    return units
+
+
+def sum_by_unit(power_rows, groups, units, classes, macro_mw):
+    """Power in mW by unit and by class of added cells, each split by group."""
+    columns = ("cells", "clock", "register", "combinational", "macro", "physical", "total", "added")
+    by_unit = defaultdict(lambda: dict.fromkeys(columns, 0.0))
+    by_class = defaultdict(lambda: dict.fromkeys(columns, 0.0))
+    matrix = defaultdict(float)
+    for name, (cell, _, _, _, total) in power_rows.items():
+        power = total * 1e3
+        group = groups[name]
+        if group == "macro":
+            power += macro_mw.get(cell, 0.0)
+        row_class = (classes[name] if name in classes else "macros" if group == "macro"
+                     else PHYSICAL_ROW if group == "physical" else "synthesized cells")
+        for entry in (by_unit[units[name]], by_class[row_class]):
+            entry["cells"] += 1
+            entry[group] += power
+            entry["total"] += power
+        if name in classes:
+            by_unit[units[name]]["added"] += power
+            matrix[(units[name], classes[name])] += power
+    return by_unit, by_class, matrix
+
+
+def unit_rows(by_unit, grand_total):
+    rows = []
+    names = [*(unit for unit, _ in UNITS), SHARED_CLOCK, NO_UNIT, PHYSICAL_ROW]
+    modules = dict(UNITS)
+    for unit in names:
+        entry = by_unit.get(unit)
+        if entry is None:
+            continue
+        rows.append([unit, modules.get(unit, ""), int(entry["cells"]), f"{entry['clock']:.3f}",
+                     f"{entry['register']:.3f}", f"{entry['combinational']:.3f}", f"{entry['macro']:.3f}",
+                     f"{entry['physical']:.3f}", f"{entry['total']:.3f}",
+                     f"{100 * entry['total'] / grand_total:.1f}", f"{entry['added']:.3f}"])
+    sums = {key: sum(entry[key] for entry in by_unit.values()) for key in
+            ("cells", "clock", "register", "combinational", "macro", "physical", "total", "added")}
+    rows.append(["Total", "", int(sums["cells"]), *(f"{sums[key]:.3f}" for key in
+                 ("clock", "register", "combinational", "macro", "physical", "total")), "100.0",
+                 f"{sums['added']:.3f}"])
+    return rows
+
+
+def class_rows(by_class, grand_total, class_names):
+    rows = []
+    for name in ("synthesized cells", *class_names, "macros", PHYSICAL_ROW):
+        entry = by_class.get(name)
+        if entry is None:
+            continue
+        rows.append([name, int(entry["cells"]), f"{entry['clock']:.3f}", f"{entry['register']:.3f}",
+                     f"{entry['combinational']:.3f}", f"{entry['macro']:.3f}", f"{entry['physical']:.3f}",
+                     f"{entry['total']:.3f}", f"{100 * entry['total'] / grand_total:.1f}"])
+    sums = [sum(entry[key] for entry in by_class.values()) for key in
+            ("cells", "clock", "register", "combinational", "macro", "physical", "total")]
+    rows.append(["Total", int(sums[0]), *(f"{value:.3f}" for value in sums[1:]), "100.0"])
+    return rows
+
+
+def matrix_rows(matrix, class_names):
+    rows = []
+    for unit in [*(unit for unit, _ in UNITS), SHARED_CLOCK, NO_UNIT]:
+        values = [matrix.get((unit, name), 0.0) for name in class_names]
+        if any(values):
+            rows.append([unit, *(f"{value:.3f}" for value in values), f"{sum(values):.3f}"])
+    totals = [sum(value for (_, name), value in matrix.items() if name == column) for column in class_names]
+    rows.append(["Total", *(f"{value:.3f}" for value in totals), f"{sum(totals):.3f}"])
+    return rows
+
+
+def check_unit_sums(by_unit, totals):
+    """The unit rows must hold every group's power once."""
+    for group, keys in (("clock", ["clock"]), ("register", ["register"]),
+                        ("combinational", ["combinational"]), ("macro", ["macro", "macro_fixed"]),
+                        ("physical", ["physical"])):
+        units_sum = sum(entry[group] for entry in by_unit.values())
+        groups_sum = sum(totals[key][3] for key in keys)
+        if abs(units_sum - groups_sum) > 1e-6:
+            raise InputError(f"{group} power of the unit rows is {units_sum:.6f} mW, "
+                             f"of the groups {groups_sum:.6f} mW")
+
+
+# ------------------------------------------------------------------------------
 # Report
 # ------------------------------------------------------------------------------
 
@@ -492,6 +718,36 @@ def breakdown_rows(totals, counts, reference=None):
     return rows
 
 
+def unit_tables(origin, class_order, by_unit, by_class, matrix, total, args):
+    class_names = [name for name in class_order if name in by_class]
+    others = sorted({re.sub(r"\d+", "N", name) for name in origin.reasons})
+    tables = [
+        f".. Read also: synthesized netlist {args.synth_netlist}, stage DEFs "
+        + " ".join(step.path for step in origin.steps), "",
+        rst_table(
+            "Workload power by unit of the plan, split by group. The macro column holds the Liberty "
+            "and the fixed macro power, and the last column the part of the unit's power in cells "
+            "added after synthesis.",
+            ["Unit", "Module", "Cells", "Clock (mW)", "Registers (mW)", "Combinational (mW)",
+             "Macros (mW)", "Physical (mW)", "Total (mW)", "Share (%)", "Added cells (mW)"],
+            unit_rows(by_unit, total), text_columns=2),
+        textwrap.fill(UNIT_RULE, 88), "",
+        rst_table(
+            "Workload power by the flow step that made the cells. Synthesized cells are those that "
+            "the synthesized netlist names, resized ones included. A cell's switching power is that "
+            "of the net that it drives, wire and load pins included, so most of a removed buffer's "
+            "switching power moves to the cell that drives it.",
+            ["Cells", "Count", "Clock (mW)", "Registers (mW)", "Combinational (mW)", "Macros (mW)",
+             "Physical (mW)", "Total (mW)", "Share (%)"],
+            class_rows(by_class, total, class_names)),
+        rst_table("Workload power of the added cells by unit and class (mW).",
+                  ["Unit", *class_names, "Total"], matrix_rows(matrix, class_names)),
+    ]
+    if others:
+        tables.append(f"Added cells in others, by name: {', '.join(f'``{name}``' for name in others)}.\n")
+    return "\n".join(tables)
+
+
 def main():
     parser = argparse.ArgumentParser(description="sign-off power by group")
     parser.add_argument("--instances", required=True, help="the sign-off's power/instances.tsv")
@@ -501,7 +757,11 @@ def main():
     parser.add_argument("--def",       required=True, dest="def_path")
     parser.add_argument("--liberty",   required=True, nargs="+")
     parser.add_argument("--output",    required=True, help="RST table")
+    parser.add_argument("--synth-netlist", help="synthesized netlist, for power by unit and added cells")
+    parser.add_argument("--stage-defs", nargs="+", help="stage DEFs in flow order, the routed one last")
     args = parser.parse_args()
+    if bool(args.synth_netlist) != bool(args.stage_defs):
+        parser.error("--synth-netlist and --stage-defs go together")
 
     try:
         try:
@@ -510,10 +770,21 @@ def main():
             signoff["total"] = float(figures["power_mw"])
         except (OSError, ValueError, KeyError, TypeError) as error:
             raise InputError(f"no power figures in {args.report}: {error!r}")
-        _, instances, _, _, network, groups = load_design(args.netlist, args.def_path, args.liberty)
+        liberty, instances, components, _, network, groups = load_design(args.netlist, args.def_path,
+                                                                         args.liberty)
         macro_mw = read_macro_power(args.config)
         power_rows = read_instance_power(args.instances)
         totals, counts = sum_by_group(power_rows, groups, macro_mw)
+        origin = None
+        if args.synth_netlist:
+            # cell_origin imports this module, so it is loaded once this one is complete
+            import cell_origin
+            _, ports = read_netlist(args.netlist)
+            origin = cell_origin.trace_origin(args.synth_netlist, args.stage_defs, components, liberty,
+                                              instances, ports, network)
+            units = assign_units(components, origin.synthesized, origin.classes, instances, liberty, network)
+            by_unit, by_class, matrix = sum_by_unit(power_rows, groups, units, origin.classes, macro_mw)
+            check_unit_sums(by_unit, totals)
     except InputError as error:
         print(f"power-breakdown: FAIL: {error}")
         sys.exit(1)
@@ -542,11 +813,18 @@ def main():
     if abs(difference) > TOLERANCE_MW:
         print(f"power-breakdown: FAIL: instance sum {total:.4f} mW against sign-off {signoff['total']:.4f} mW")
         sys.exit(1)
+    extra = ""
+    if origin:
+        extra = "\n" + unit_tables(origin, cell_origin.CLASSES, by_unit, by_class, matrix, total, args)
+        print(extra)
     output.parent.mkdir(parents=True, exist_ok=True)
     output.write_text(f".. Generated by scripts/power_breakdown.py; do not edit\n"
-                      f".. Read: {source}\n\n{table}\n{textwrap.fill(notes, 88)}\n")
+                      f".. Read: {source}\n\n{table}\n{textwrap.fill(notes, 88)}\n{extra}")
     print(f"power-breakdown: PASS: {total:.3f} mW in {len(groups)} instances, written {output}")
 
 
 if __name__ == "__main__":
+    # cell_origin imports this module by name; run as a script, it must find
+    # this copy, so that its InputError is the one that main catches.
+    sys.modules.setdefault("power_breakdown", sys.modules[__name__])
     main()
