@@ -79,6 +79,8 @@ include flow/paths.mk
 include flow/integration.mk
 include tools/checks.mk
 include flow/power.mk
+include tools/estimate.mk
+include flow/estimate.mk
 include flow/masks.mk
 include flow/release.mk
 
