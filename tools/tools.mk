@@ -26,6 +26,26 @@ PNR = laypnr -no_init -no_splash -exit
 SIMULATION = poppy sim --threads $(THREADS)
 
 # -----------------------------------------------------------------------------
+# Workload of the layout's power aims (poppy)
+# -----------------------------------------------------------------------------
+
+# The locked bench's workload run on the RTL, dumped as VCD, whose ports the
+# router plays through the netlist (tools/layout_hooks.tcl).
+POWER_TEST_DIR     := build/power_test
+POWER_TEST_VCD     := $(POWER_TEST_DIR)/workload.vcd
+POWER_TEST_COMMAND  = $(SIMULATION) -f $(BENCH_F) --top $(BENCH_TOP) --seed 1 -vcd $(POWER_TEST_VCD) \
+                      +test=workload +period_ns=$(PERIOD_NS)
+
+$(POWER_TEST_DIR)/inputs.sha256: FORCE
+	$(call content_hash,$(BENCH_F) $(shell cat $(BENCH_F)),$(POWER_TEST_COMMAND))
+
+$(POWER_TEST_VCD): $(POWER_TEST_DIR)/inputs.sha256
+	@$(POWER_TEST_COMMAND) > $(POWER_TEST_DIR)/simulation.log 2>&1 \
+	  || { tail -n 20 $(POWER_TEST_DIR)/simulation.log; echo "workload run failed"; exit 1; }
+	@tail -n 1 $(POWER_TEST_DIR)/simulation.log | grep -qx 'BENCH PASS' \
+	  || { tail -n 20 $(POWER_TEST_DIR)/simulation.log; rm -f $@; echo "workload run did not pass"; exit 1; }
+
+# -----------------------------------------------------------------------------
 # Equivalence (eqcheck, with a reference from gatesyn)
 # -----------------------------------------------------------------------------
 
