@@ -21,6 +21,10 @@ PYTHON           ?= python3
 STAGE_MARGINS    ?= $(shell sed -n 's/^set stage_margin(\([a-z_]*\)) *\([0-9]*\).*/\1:\2/p' flow/margins.tcl)
 MARGIN_WINDOW    ?= 200
 
+# Endpoints that lose more than this at placement, in ps, get their routed
+# paths traced and a cause in the correlation report.
+LOSS_THRESHOLD   ?= 100
+
 CORRELATE_ENV = TECH_TCL=$(abspath $(TECH_TCL)) FUNC_SDC=$(abspath $(FUNC_SDC)) \
                 LAYOUT_DIR=$(abspath $(CORRELATE_LAYOUT)) THREADS=$(THREADS) \
                 PATH_COUNT=$(PATH_COUNT) OPENROAD='$(OPENROAD)'
@@ -42,7 +46,7 @@ SESSION_FILES     = flow/common.tcl scripts/correlate.tcl $(TECH_TCL) $(FUNC_SDC
 EXTRACTION_INPUTS = $(SESSION_FILES) flow/extract.tcl $(ROUTED_DB)
 FIT_INPUTS        = $(EXTRACTION_INPUTS) scripts/fit_rc.py
 CORRELATE_INPUTS  = $(EXTRACTION_INPUTS) $(STAGE_DBS) $(RC_ESTIMATE) scripts/correlation_report.py \
-                    scripts/fit_rc.py
+                    scripts/fit_rc.py scripts/loss_paths.tcl scripts/placement_loss.py
 
 define correlate_inputs
 	@mkdir -p $(@D)
@@ -57,7 +61,8 @@ $(CORRELATE_DIR)/fit.inputs: $(CORRELATE_DIR)/extraction.stamp FORCE
 	$(call correlate_inputs,$(FIT_INPUTS),$(PNR) $(PYTHON) $(RC_ESTIMATE))
 
 $(CORRELATE_DIR)/correlate.inputs: $(CORRELATE_DIR)/extraction.stamp FORCE
-	$(call correlate_inputs,$(CORRELATE_INPUTS),$(PNR) $(PYTHON) $(STAGE_MARGINS) $(MARGIN_WINDOW))
+	$(call correlate_inputs,$(CORRELATE_INPUTS),$(PNR) $(PYTHON) $(STAGE_MARGINS) $(MARGIN_WINDOW) \
+	  $(LOSS_THRESHOLD))
 
 # ------------------------------------------------------------------------------
 # Sessions
@@ -116,13 +121,30 @@ $(CORRELATE_DIR)/fit.stamp: $(CORRELATE_DIR)/fit.inputs
 	  --pin-loads $(CORRELATE_DIR)/sensitivity.pin_loads.tsv --output $(RC_ESTIMATE) $(FIT_COMMON)
 	@cp $< $@
 
+# The placement loss is traced on the routed block with the extraction's
+# SPEF and appended to the report as its section 3. A failed result defers
+# the target's failure until after the trace, which is most wanted then.
+LOSS_ENDPOINTS = $(CORRELATE_DIR)/placement_loss.endpoints.txt
+LOSS_PATHS     = $(CORRELATE_DIR)/placement_loss.paths.tsv
+LOSS_COMMON    = --dir $(CORRELATE_DIR) --threshold $(LOSS_THRESHOLD)
+REPORT_FAILED  = $(CORRELATE_DIR)/correlation.failed
+
 $(CORRELATE_DIR)/correlate.stamp: $(CORRELATE_DIR)/correlate.inputs
-	@rm -f $@
+	@rm -f $@ $(REPORT_FAILED) $(CORRELATE_DIR)/correlation.rpt $(CORRELATE_DIR)/correlation_endpoints.csv \
+	  $(LOSS_ENDPOINTS) $(LOSS_PATHS)
 	$(call estimate_sessions,platform,)
 	$(call estimate_sessions,fitted,$(abspath $(RC_ESTIMATE)))
 	$(PYTHON) scripts/correlation_report.py --dir $(CORRELATE_DIR) --run $(CORRELATE_LAYOUT) \
 	  --routed $(ROUTED_STAGE) --estimates $(RC_ESTIMATE) --margins '$(STAGE_MARGINS)' \
-	  --window $(MARGIN_WINDOW)
+	  --window $(MARGIN_WINDOW) || touch $(REPORT_FAILED)
+	$(PYTHON) scripts/placement_loss.py endpoints $(LOSS_COMMON) --output $(LOSS_ENDPOINTS)
+	@log=$(CORRELATE_DIR)/placement_loss.log; \
+	DATABASE=$(abspath $(ROUTED_DB)) PARASITICS=$(abspath $(CORRELATE_DIR))/routed_extraction.spef \
+	  ENDPOINTS=$(abspath $(LOSS_ENDPOINTS)) OUTPUT=$(abspath $(LOSS_PATHS)) \
+	  $(CORRELATE_ENV) $(PNR) scripts/loss_paths.tcl > $$log 2>&1 \
+	  || { tail -n 20 $$log; echo "loss path session failed, log $$log"; exit 1; }
+	$(PYTHON) scripts/placement_loss.py report $(LOSS_COMMON) --window $(MARGIN_WINDOW) --paths $(LOSS_PATHS)
+	@if [ -e $(REPORT_FAILED) ]; then echo "correlation failed, report $(CORRELATE_DIR)/correlation.rpt"; exit 1; fi
 	@cp $< $@
 
 # ------------------------------------------------------------------------------

@@ -14,6 +14,9 @@ GENERATOR = "scripts/correlation_doc.py"
 
 STAGE_TITLES = {"place": "placement", "cts": "clock tree", "global_route": "global route"}
 ESTIMATE_TITLES = ("placement estimate", "global-route estimate")
+LOSS_CLASSES = ("clock gate enable", "macro input", "output port", "register")
+LOSS_CAUSES = ("hold repair cells", "port reference", "early gate clock", "other")
+WORST_COUNT = 5
 NUMBER = r"[+-]?\d+(?:\.\d+)?(?:[eE][+-]?\d+)?"
 
 
@@ -171,7 +174,51 @@ def read_report(path):
         report["judged_margins"][match.group(1)] = (float(match.group(2)), match.group(3))
     if set(report["judged_margins"]) != set(STAGE_TITLES.values()):
         raise InputError(f"{path}: RESULT 2 names {sorted(report['judged_margins'])}")
+    report["loss"] = read_loss(text, path)
     return report
+
+
+# Section 3: placement loss by endpoint class and cause, and the worst
+# endpoints of each class
+def read_loss(text, path):
+    heading = one_match(rf"^3\. Placement loss above ({NUMBER}) ps with the fitted values, (\d+) endpoints, "
+                        rf"(\d+) within the window of ({NUMBER}) ps \(not judged\)$", text, path)
+    loss = dict(zip(("threshold", "endpoints", "near", "window"), heading.groups()))
+    section = text[heading.end():]
+    classes, causes = "|".join(LOSS_CLASSES), "|".join(LOSS_CAUSES)
+
+    loss["groups"] = []
+    row = (rf"^   ({classes})\s+({causes})\s+(\d+)\s+(\d+)\s+({NUMBER}) ps\s+({NUMBER}) ps\s+"
+           rf"({NUMBER}) ps$")
+    for match in re.finditer(row, section, re.M):
+        loss["groups"].append(dict(zip(("class", "cause", "endpoints", "near", "largest", "hold", "clock"),
+                                       match.groups())))
+    keys = [(group["class"], group["cause"]) for group in loss["groups"]]
+    if len(set(keys)) != len(keys):
+        raise InputError(f"{path}: a class and cause of the placement loss is listed twice")
+    if sum(int(group["endpoints"]) for group in loss["groups"]) != int(loss["endpoints"]) or \
+       sum(int(group["near"]) for group in loss["groups"]) != int(loss["near"]):
+        raise InputError(f"{path}: the placement loss table does not add up to {loss['endpoints']} "
+                         f"endpoints, {loss['near']} in the window")
+
+    loss["changed"] = one_match(r"^   With every HB cell on the path counted as a hold cell, (\d+) endpoints "
+                                r"take another cause\.$", section, path).group(1)
+    loss["untimed"] = one_match(r"^   (\d+) routed endpoints have no slack at placement and are not "
+                                r"classed\.$", section, path).group(1)
+
+    loss["worst"] = []
+    row = (rf"^   ({classes})\s+({NUMBER})\s+({NUMBER})\s+({NUMBER})\s+({NUMBER})\s+({causes})\s+"
+           rf"(\S+) <- (\S+)$")
+    for match in re.finditer(row, section, re.M):
+        loss["worst"].append(dict(zip(("class", "loss", "slack", "hold", "clock", "cause", "endpoint",
+                                       "startpoint"), match.groups())))
+    for kind in LOSS_CLASSES:
+        count = sum(int(group["endpoints"]) for group in loss["groups"] if group["class"] == kind)
+        listed = sum(1 for row in loss["worst"] if row["class"] == kind)
+        if listed != min(count, WORST_COUNT):
+            raise InputError(f"{path}: {listed} worst endpoints listed for {kind}, "
+                             f"expected {min(count, WORST_COUNT)}")
+    return loss
 
 
 # ------------------------------------------------------------------------------
@@ -283,7 +330,7 @@ def document(arguments, estimates, report, settings, clocks):
         f"parasitics that are estimated before the block is routed. The values of these estimates were "
         f"fitted on run {fit}, by least squares against the extraction of its routed database "
         f"(``{estimates['database']}``). They were then checked against extraction on run {check}, "
-        f"which made every figure in sections 2 to 4. Resistance is given in kohm/um and capacitance "
+        f"which made every figure in sections 2 to 5. Resistance is given in kohm/um and capacitance "
         f"in fF/um.")
     lines += paragraph(
         f"After the least-squares step the resistance of each estimate was scaled so that its summed "
@@ -356,8 +403,49 @@ def document(arguments, estimates, report, settings, clocks):
     lines += table(["Stage", "Margin (ps)", "Largest loss in the window (ps)", "Largest loss overall (ps)",
                     "Covered"], rows)
 
+    # Placement loss
+    loss = report["loss"]
+    lines += heading(4, "Placement loss")
+    lines += paragraph(
+        f"Placement is timed with ideal clocks and before the hold repair, so most endpoints lose slack "
+        f"from placement to the routed block. On run {check}, {thousands(loss['endpoints'])} endpoints "
+        f"lose more than {loss['threshold']} ps with the fitted values, {thousands(loss['near'])} of them "
+        f"within {loss['window']} ps of the worst routed slack. The worst routed setup path of each was "
+        f"traced on the routed block with extraction. The hold-cell delay sums the cells that the hold "
+        f"repair inserted on that path. The clock part is the launch less the capture clock arrival, less "
+        f"the clock reconvergence pessimism removal, and is zero at placement.")
+    lines += paragraph(
+        "Each endpoint is classed by its pin and given one cause. The cause is the hold repair cells "
+        "where their delay is at least half the loss. Otherwise an input port startpoint gives the port "
+        "reference, because the port's input delay refers to a register clock pin whose arrival "
+        "placement takes as zero. Otherwise a clock gate enable gives an early gate clock, because the "
+        "gate's clock pin is reached ahead of the registers that launch its enable. The remaining "
+        "endpoints are counted as other.")
+    if loss["groups"]:
+        lines += paragraph(f"The endpoints that lose more than {loss['threshold']} ps on run {check} fall "
+                           f"into the following classes and causes.")
+        lines += table(["Endpoint class", "Cause", "Endpoints", "In the window", "Largest loss (ps)",
+                        "Mean hold-cell delay (ps)", "Mean clock part (ps)"],
+                       [[group["class"], group["cause"], group["endpoints"], group["near"], group["largest"],
+                         group["hold"], group["clock"]] for group in loss["groups"]])
+        lines += paragraph(
+            f"Buffering before the clock tree also uses HB cells, which placement already times, so only "
+            f"the hold repair's own cells are counted. Had every HB cell on the path been counted, "
+            f"{loss['changed']} endpoints would have taken another cause.")
+        lines += paragraph(f"The worst endpoints of each class on run {check} are listed below, with up "
+                           f"to {WORST_COUNT} for each.")
+        lines += table(["Endpoint class", "Endpoint", "Startpoint", "Loss (ps)", "Routed slack (ps)",
+                        "Hold-cell delay (ps)", "Clock part (ps)", "Cause"],
+                       [[row["class"], f"``{row['endpoint']}``", f"``{row['startpoint']}``", row["loss"],
+                         row["slack"], row["hold"], row["clock"], row["cause"]] for row in loss["worst"]])
+    else:
+        lines += paragraph(f"No endpoint loses more than {loss['threshold']} ps on run {check}.")
+    if loss["untimed"] != "0":
+        lines += paragraph(f"{thousands(loss['untimed'])} routed endpoints have no slack at placement "
+                           f"and are not classed.")
+
     # Clock
-    lines += heading(4, "Clock insertion delay")
+    lines += heading(5, "Clock insertion delay")
     lines += paragraph(
         f"The clock tree stage aims its insertion delays at the arrivals that extraction will give. "
         f"The trunk is estimated on its layers' values but routed with double spacing, so the "
@@ -387,14 +475,14 @@ def document(arguments, estimates, report, settings, clocks):
             + ". This document records the figures as they were measured.")
 
     # Results
-    lines += heading(5, "Results")
+    lines += heading(6, "Results")
     lines += paragraph(f"The correlation of run {check} gave the following results.")
     lines += table(["Result", "Subject", "Verdict", "Figures"],
                    [["1", "estimate errors against extraction", report["result_1"][0], report["result_1"][1]],
                     ["2", "stage setup margins", report["result_2"][0], report["result_2"][1]]])
 
     # Sources
-    lines += heading(6, "Sources")
+    lines += heading(7, "Sources")
     lines += paragraph("The figures were read from the following files and settings.")
     lines += table(["Content", "File"],
                    [["estimate values in force", f"``{arguments.estimates}``"],
@@ -443,6 +531,9 @@ def check_consistency(arguments, report):
             problems.append(f"{title} margin is {margins[stage]:g} ps, the report judged {judged:g} ps")
     if float(arguments.window) != float(report["window"]):
         problems.append(f"margin window is {arguments.window} ps, the report used {report['window']} ps")
+    if float(report["loss"]["window"]) != float(report["window"]):
+        problems.append(f"the placement loss used a window of {report['loss']['window']} ps, "
+                        f"the margins {report['window']} ps")
 
     if recorded_hash(arguments.cts_inputs, arguments.cts) != sha256(arguments.cts):
         problems.append(f"{arguments.cts} differs from the file that built the clock tree "
