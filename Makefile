@@ -148,6 +148,12 @@ $(EQUIV_DIR)/proved: $(EQUIV_DIR)/inputs.sha256
 	@$(EQUIVALENCE) --netlist $(EQUIV_NETLIST) --rtl $(RTL_FILES) --out $(EQUIV_DIR)/run
 	@cp $< $@
 
+# The routed netlist against the RTL, in a folder of its own
+.PHONY: equiv-routed
+
+equiv-routed:
+	@$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(LAYOUT_DIR)/final.v EQUIV_DIR=build/equiv_routed
+
 # -----------------------------------------------------------------------------
 # Lint
 # -----------------------------------------------------------------------------
@@ -288,7 +294,7 @@ early-check: $(LAYOUT_DIR)/place.stamp
 # Rebuilds the block to GDS and runs the sign-off and the project's own checks.
 # A failing own check does not stop the others; the target fails at the end.
 OWN_CHECKS = check-floorplan spares-check clock-check scan-shift reset-x reset-x-netlist vt-share paths paths-850 \
-             views lef-compare correlate ir-sparse
+             views lef-compare correlate ir-sparse equiv-routed
 
 # Own checks that read a sign-off's report, one for each speed grade
 AFTER_CHECKS = views-sta-1000 views-sta-850
