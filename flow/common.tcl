@@ -439,3 +439,22 @@ proc draw_layout {def image} {
   }
   save_image -resolution 0.08 $image
 }
+
+# ------------------------------------------------------------------------------
+# Hooks
+# ------------------------------------------------------------------------------
+
+# Commands of the router's own stand in tools/layout_hooks.tcl. A hook that
+# the file does not define is skipped, and the log says so.
+proc run_hook {name} {
+  set file [file join $::root_dir tools layout_hooks.tcl]
+  if {[info procs ::hook_$name] eq "" && [file isfile $file]} {
+    uplevel #0 [list source $file]
+  }
+  if {[info procs ::hook_$name] eq ""} {
+    puts "Hook $name: not defined, skipped"
+    return
+  }
+  ::hook_$name
+  puts "Hook $name: done"
+}
