@@ -41,8 +41,9 @@ release-1.2-views: $(RELEASE_12_DIR)/export.stamp
 # its `make signoff` there with a build folder of its own (which builds
 # release 1.2's views in turn, for its abstract comparison). No locked files
 # stand beside the work tree, so the run reproduces the figures of release
-# 2.0 and is not a new sign-off of it. The measurements of this tree that
-# 2.0 lacks read its database afterwards (`make release-2.0-measure`).
+# 2.0 and is not a new sign-off of it. The measurements that 2.0 lacks are
+# made afterwards by this tree's targets on its build folder, as the run
+# record of the rebuild gives them.
 
 RELEASE_20_COMMIT := 982bdca
 RELEASE_20_DIR    := build/release-2.0

@@ -240,6 +240,15 @@ without macros. A dash marks a figure that the stage does not give.
      - -
      - -
      - -
+   * - release-2.0-rebuild
+     - make release-2.0, make signoff of release 2.0 from its commit in a work tree, PASS at both grades, figures as released
+     - +115.8
+     - +140.3
+     - 0
+     - +8.8
+     - 0
+     - 0
+     - 6,956
 
 2 Records
 =========
@@ -290,3 +299,9 @@ The runs that decided something have a record of their own.
   the worst path of each group at each grade, and ``power/release-2.0`` the
   power, idle power and area of the build (``power/release-1.2`` the idle
   power of release 1.2's rebuilt ECO database).
+- ``release-2.0-rebuild.rst``: release 2.0 rebuilt from its commit with
+  ``make release-2.0``, its figures against the release record, the cells
+  added after synthesis by class, power by unit, the clocks, fit and margins
+  restated on OpenROAD's extraction, and the endpoints that lose most from
+  placement by cause. ``power/release-2.0-rebuild`` holds its area, power
+  and idle power reports.
