@@ -78,6 +78,7 @@ include flow/views.mk
 include flow/paths.mk
 include flow/integration.mk
 include tools/checks.mk
+include tools/mutants.mk
 include flow/power.mk
 include tools/estimate.mk
 include flow/estimate.mk
@@ -294,7 +295,7 @@ early-check: $(LAYOUT_DIR)/place.stamp
 # Rebuilds the block to GDS and runs the sign-off and the project's own checks.
 # A failing own check does not stop the others; the target fails at the end.
 OWN_CHECKS = check-floorplan spares-check clock-check scan-shift reset-x reset-x-netlist vt-share paths paths-850 \
-             views lef-compare correlate ir-sparse equiv-routed
+             views lef-compare correlate ir-sparse equiv-routed mutant-checks
 
 # Own checks that read a sign-off's report, one for each speed grade
 AFTER_CHECKS = views-sta-1000 views-sta-850
