@@ -15,6 +15,8 @@ import time
 import tomllib
 from pathlib import Path
 
+# Gates that sit on a gated clock, as the register file's do on axi_clk,
+# become enables only in a second declockgate pass.
 PROOF_SCRIPT = """\
 [tasks]
 prove
@@ -30,7 +32,7 @@ cover: depth {cover_depth}
 smtbmc yices
 
 [script]
-read_slang --top {top} -G BANK={bank} --ignore-timing {files}
+read_slang --top {top} {parameters}--ignore-timing {files}
 hierarchy -top {top}
 proc
 flatten
@@ -38,6 +40,8 @@ setundef -undriven -anyseq
 opt_clean -purge
 opt_expr
 opt_clean -purge
+formalff -declockgate
+opt_clean
 formalff -declockgate
 opt_clean
 select -assert-none t:$dlatch
@@ -154,14 +158,21 @@ def check_test(survivor, design, mutant, models, out, arguments):
 
 
 # ------------------------------------------------------------------------------
-# Proof: the mutant's bank against the design's, behind the block's front end
+# Proof: the mutant's unit against the design's, side by side in one harness
 # ------------------------------------------------------------------------------
 
 # The rest of the block is taken from the design, so the patch may change
-# the bank's own file alone.
+# the unit's own file alone. A set-up names the harness, the unit and the
+# harness parameters that the survivor fills in (BANK from its bank).
 def check_proof(survivor, design, mutant, changed, models, out, settings, arguments):
-    if "bank" not in survivor:
-        raise Miss("no bank for the proof")
+    for key in ("top", "files", "module", "depth", "cover_depth", "changes", "keeps"):
+        if key not in settings:
+            raise Miss(f"no {key} in the proof set-up")
+    parameters = ""
+    for parameter, key in settings.get("parameters", {}).items():
+        if key not in survivor:
+            raise Miss(f"no {key} for the proof")
+        parameters += f"-G {parameter}={survivor[key]} "
     module = settings["module"]
     source = next((path for path in mutant if Path(path).name == f"{module}.sv"), None)
     if source is None:
@@ -178,13 +189,13 @@ def check_proof(survivor, design, mutant, changed, models, out, settings, argume
     renamed = proof / f"{module}_mutant.sv"
     renamed.write_text(text)
 
-    kept = [path for path in design if path != settings["replaces"]]
-    if len(kept) == len(design):
+    kept = [path for path in design if path != settings.get("replaces")]
+    if "replaces" in settings and len(kept) == len(design):
         raise Miss(f"{settings['replaces']} is not in the design")
     files = [str(Path(path).resolve()) for path in kept + models]
     files += [str(renamed.resolve())] + [str(Path(path).resolve()) for path in settings["files"]]
     config = proof / "proof.sby"
-    config.write_text(PROOF_SCRIPT.format(top=settings["top"], bank=survivor["bank"],
+    config.write_text(PROOF_SCRIPT.format(top=settings["top"], parameters=parameters,
                                           depth=settings["depth"],
                                           cover_depth=settings["cover_depth"],
                                           files=" ".join(files)))
@@ -207,9 +218,9 @@ def check_proof(survivor, design, mutant, changed, models, out, settings, argume
     if prove != "PASS":
         raise Miss(f"proof did not run ({prove.lower()}), log {proof / 'prove.log'}")
     if cover != "PASS":
-        raise Miss(f"proof holds, but the mutant is not seen to change the bank ({cover.lower()}), "
-                   f"log {proof / 'cover.log'}")
-    return "proof PROVED, the mutant changes the bank's registers but no lane or macro command", seconds
+        raise Miss(f"proof holds, but the mutant is not seen to change {settings['changes']} "
+                   f"({cover.lower()}), log {proof / 'cover.log'}")
+    return f"proof PROVED, the mutant changes {settings['changes']} but {settings['keeps']}", seconds
 
 
 # ------------------------------------------------------------------------------
@@ -286,9 +297,11 @@ def main():
             sys.exit(1)
         print(f"mutant-checks: design: {verdict} ({seconds:.0f} s)", flush=True)
 
+    # Survivors of an older draw may have no recorded number
     for survivor in survivors:
         name = survivor.get("name", "?")
-        label = (f"draw {survivor.get('draw', '?')} mutant {survivor.get('number', '?')} "
+        number = f" mutant {survivor['number']}" if "number" in survivor else ""
+        label = (f"draw {survivor.get('draw', '?')}{number} "
                  f"{survivor.get('change', '?').split(': ')[0]} ({name})")
         out = out_root / name
         out.mkdir(parents=True, exist_ok=True)
@@ -300,10 +313,12 @@ def main():
                 verdict, seconds = check_test(survivor, arguments.design, mutant,
                                               arguments.models, out, arguments)
             elif survivor.get("answer") == "proof":
-                if "proof" not in table:
-                    raise Miss("no [proof] set-up")
+                setup = survivor.get("setup")
+                if setup not in table.get("setup", {}):
+                    raise Miss(f"no [setup.{setup}] for the proof")
                 verdict, seconds = check_proof(survivor, arguments.design, mutant, changed,
-                                               arguments.models, out, table["proof"], arguments)
+                                               arguments.models, out, table["setup"][setup],
+                                               arguments)
             else:
                 raise Miss(f"answer {survivor.get('answer')!r} is neither test nor proof")
             print(f"mutant-checks: {label}: {verdict} ({seconds:.0f} s)", flush=True)
