@@ -441,6 +441,57 @@ proc draw_layout {def image} {
 }
 
 # ------------------------------------------------------------------------------
+# Clock model before the tree
+# ------------------------------------------------------------------------------
+
+# Before the tree the clocks are ideal. The model gives each clock its
+# insertion target as latency, brings the clock pin of each gate ahead by
+# its branch, and adds the tree's OCV to the setup uncertainty, so that
+# placement times what the routed block will. The gates' branches took 57 ps
+# (register gates, median) and 61 ps (macro gates) on the routed block of
+# run u0. The latency on a gate's pin also holds for the registers behind
+# it, which are thus timed early too; giving the gates' outputs the target
+# again moved the register clock's skew over its limit (runs E1 to E3).
+set clock_targets        {core_clk 350.0 axi_clk 420.0}
+set register_gate_ahead  57.0
+set macro_gate_ahead     61.0
+set tree_ocv_setup       20.0
+
+proc model_tree_clocks {} {
+  foreach {clock latency} $::clock_targets {
+    set_clock_latency $latency [get_clocks $clock]
+  }
+  set clock_sources {}
+  foreach clock [all_clocks] {
+    foreach pin [get_property $clock sources] {
+      lappend clock_sources [get_full_name [get_cells -quiet -of_objects $pin]]
+    }
+  }
+  set gates 0
+  foreach inst [instances_of $::clock_gate_cell] {
+    set net [[$inst findITerm GCLK] getNet]
+    if {[$inst getName] in $clock_sources || $net eq "NULL"} {
+      continue
+    }
+    set clock_pin [get_pins "[$inst getName]/CLK"]
+    set clocks [lmap c [get_property $clock_pin clocks] {get_full_name $c}]
+    if {[llength $clocks] != 1} {
+      continue
+    }
+    set ahead $::register_gate_ahead
+    foreach iterm [$net getITerms] {
+      if {[[[$iterm getInst] getMaster] isBlock]} {
+        set ahead $::macro_gate_ahead
+      }
+    }
+    set_clock_latency [expr {[dict get $::clock_targets [lindex $clocks 0]] - $ahead}] $clock_pin
+    incr gates
+  }
+  set_clock_uncertainty -setup [expr {35.0 + $::tree_ocv_setup}] [all_clocks]
+  puts "Clock model: insertion targets, $gates gate clock pins ahead, setup uncertainty +$::tree_ocv_setup ps"
+}
+
+# ------------------------------------------------------------------------------
 # Hooks
 # ------------------------------------------------------------------------------
 

@@ -7,9 +7,11 @@ set_thread_count 4
 
 open_stage pdn
 read_constraints $func_sdc
+model_tree_clocks
 set_parasitic_estimates
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 set_dont_use $dont_use_cells
+run_hook power_aims
 
 # ------------------------------------------------------------------------------
 # Global placement

@@ -36,6 +36,9 @@ if {$propagated} {
   set ::clock_tree_built 1
 }
 read_constraints $func_sdc
+if {!$propagated} {
+  model_tree_clocks
+}
 
 # The fitted file stands alone, as in the layout stages that source it
 if {$rc_file eq ""} {
