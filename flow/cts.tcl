@@ -26,6 +26,7 @@ set_parasitic_estimates
 set_wire_rc -clock -layer M5
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M6-M7
 set_dont_use $dont_use_cells
+run_hook power_aims
 
 # ------------------------------------------------------------------------------
 # Settings
@@ -59,12 +60,14 @@ set trunk_stage       45.0
 # arrivals that extraction is expected to give, and the trim on the
 # extracted block takes up the rest.
 set trunk_ratio       0.90
-set axi_branch_bias   20.0
+set axi_branch_bias   10.0
 
 # With the register gates' branches the core_clk sinks came out 8.3 ps
-# earlier after extraction than expected (first gated run), so the tree aims
-# that much later and the trim on the extracted block has room to come down.
-set core_branch_bias  8.0
+# earlier after extraction than expected (first gated run), so the tree aimed
+# that much later. Against OpenROAD's extraction and the refitted estimates
+# both branches came out about 10 and 8 ps later than before (run u0), so
+# the biases went from 20 and 8 ps to 10 and 0 ps.
+set core_branch_bias  0.0
 
 set trunk_buffer  BUFx16f_ASAP7_75t_L
 set delay_stage_masters {}
@@ -75,6 +78,21 @@ foreach size {2 3 4 4f 5 6f 8 10 12 12f 16f} {
 }
 set macro_buffer  BUFx12_ASAP7_75t_L
 set tree_buffers  [lsearch -all -inline -regexp $cts_buffers {^BUFx1[26]}]
+
+# Leaves of the core_clk register gates, built here rather than by the tree
+# builder, whose leaves of 15 to 25 sinks on BUFx12f drew 2.3 mW (run
+# release-2.0-rebuild). A leaf's edge stays under 45 ps at SS.
+set leaf_sinks     40
+set leaf_span      50.0
+set leaf_slew      45.0
+set branch_leaves  3
+set leaf_masters   {}
+foreach size {3 4 5 6f 8 10} {
+  foreach flavour {L SL} {
+    lappend leaf_masters BUFx${size}_ASAP7_75t_$flavour
+  }
+}
+set gated_buffers  {BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L}
 
 # Extra tree options of the router's own, such as a skew bound
 set tree_options [setting CTS_ARGS ""]
@@ -226,9 +244,73 @@ detailed_placement
 # Each register gate gets a branch of its own first, and is then a sink of
 # the tree of its clock. The axi_clk tree is built on its own; its gate is
 # hung on the register tree below.
-set gated_nets [lmap gate $register_gates {[[$gate findITerm GCLK] getNet] getName}]
+
+# Sinks as {pin x y}, cut in two across their longer side until each part
+# fits one leaf
+proc sink_clusters {sinks} {
+  set xs [lmap sink $sinks {lindex $sink 1}]
+  set ys [lmap sink $sinks {lindex $sink 2}]
+  set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $sinks] <= $::leaf_sinks && $width + $height <= $::leaf_span} {
+    return [list $sinks]
+  }
+  set index  [expr {$width >= $height ? 1 : 2}]
+  set sorted [lsort -real -index $index $sinks]
+  set half   [expr {[llength $sorted] / 2}]
+  return [concat [sink_clusters [lrange $sorted 0 [expr {$half - 1}]]] \
+                 [sink_clusters [lrange $sorted $half end]]]
+}
+
+proc centre_of {points} {
+  set count [llength $points]
+  return [list [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point end-1}]] / $count}] \
+               [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point end}]] / $count}]]
+}
+
+# core_clk gates: a leaf buffer for each cluster, sized by its sinks, and one
+# branch buffer ahead of three leaves or more. The axi_clk gates, whose
+# spread may be only 10 ps (section 14.3 of the plan), keep the builder's
+# branches, on smaller buffers than the trunk's.
+set gated_nets  {}
+set leaf_count  0
+set branch_count 0
+foreach gate $register_gates {
+  set net [[$gate findITerm GCLK] getNet]
+  if {[lmap c [get_property [get_pins "[$gate getName]/CLK"] clocks] {get_full_name $c}] ne $core_clock} {
+    lappend gated_nets [$net getName]
+    continue
+  }
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      set inst [$iterm getInst]
+      lappend sinks [list [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"] {*}[pin_location $iterm]]
+    }
+  }
+  set leaves {}
+  foreach cluster [sink_clusters $sinks] {
+    set count  [llength $cluster]
+    set master [expr {$count <= 12 ? "BUFx4_ASAP7_75t_L" : ($count <= 24 ? "BUFx6f_ASAP7_75t_L" : "BUFx8_ASAP7_75t_L")}]
+    set centre [centre_of $cluster]
+    set buffer [insert_buffer -buffer_cell $master -load_pins [lmap sink $cluster {lindex $sink 0}] \
+                  -location $centre -buffer_name clock_leaf -net_name clock_leaf]
+    lappend hand_buffers $buffer
+    lappend leaves [list [get_pins -of_objects [get_cells [$buffer getName]] -filter "direction == input"] {*}$centre]
+    incr leaf_count
+  }
+  if {[llength $leaves] >= $branch_leaves} {
+    set master [expr {[llength $leaves] <= 3 ? "BUFx6f_ASAP7_75t_L" : "BUFx8_ASAP7_75t_L"}]
+    set buffer [insert_buffer -buffer_cell $master -load_pins [lmap leaf $leaves {lindex $leaf 0}] \
+                  -location [centre_of $leaves] -buffer_name clock_branch -net_name clock_branch]
+    lappend hand_buffers $buffer
+    incr branch_count
+  }
+}
+detailed_placement
+puts "core_clk register gates: $leaf_count leaf buffers, $branch_count branch buffers"
 if {[llength $gated_nets] > 0} {
-  clock_tree_synthesis -clk_nets $gated_nets -buf_list $tree_buffers {*}$tree_options
+  clock_tree_synthesis -clk_nets $gated_nets -buf_list $gated_buffers {*}$tree_options
 }
 clock_tree_synthesis -clk_nets [list [$axi_root_net getName]] \
   -root_buf $trunk_buffer -buf_list $tree_buffers {*}$tree_options
@@ -396,6 +478,68 @@ for {set pass 0} {$pass < $rehang_limit && [llength $core_register_gates] > 0} {
   }
 }
 
+# Each leaf takes the size and flavour that bring its sinks nearest the
+# free sinks of its clock, within the leaf edge. The hang of the gates
+# leaves each gate up to the tolerance off, and its leaves differ in load.
+proc balance_leaves {clock} {
+  set behind [dict create]
+  set leaves {}
+  foreach inst [[block] getInsts] {
+    if {![string match clock_leaf* [$inst getName]]} {
+      continue
+    }
+    set output [lindex [lmap term [$inst getITerms] {expr {[$term isOutputSignal] ? $term : [continue]}}] 0]
+    set pins {}
+    foreach iterm [[$output getNet] getITerms] {
+      if {[$iterm isInputSignal]} {
+        set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+        lappend pins $pin
+        dict set behind [get_full_name $pin] 1
+      }
+    }
+    if {$clock in [lmap c [get_property [lindex $pins 0] clocks] {get_full_name $c}]} {
+      lappend leaves [list $inst $pins]
+    }
+  }
+  set free {}
+  foreach pin [dict get [clock_sinks] $clock] {
+    if {![dict exists $behind [get_full_name $pin]]} {
+      lappend free $pin
+    }
+  }
+  set target  [mean_arrival $free]
+  set masters [lmap name $::leaf_masters {[ord::get_db] findMaster $name}]
+  set worst_before 0.0
+  set worst_after  0.0
+  set worst_slew   0.0
+  foreach leaf $leaves {
+    lassign $leaf inst pins
+    set best     [$inst getMaster]
+    set best_gap [expr {abs([mean_arrival $pins] - $target)}]
+    set worst_before [expr {max($worst_before, $best_gap)}]
+
+    foreach master $masters {
+      $inst swapMaster $master
+      set gap  [expr {abs([mean_arrival $pins] - $target)}]
+      set slew [tcl::mathfunc::max {*}[lmap pin $pins {get_property $pin slew_max_rise}]]
+      if {$gap < $best_gap - 0.2 && $slew <= $::leaf_slew} {
+        set best     $master
+        set best_gap $gap
+      }
+    }
+    $inst swapMaster $best
+    set slew [tcl::mathfunc::max {*}[lmap pin $pins {get_property $pin slew_max_rise}]]
+    set worst_slew  [expr {max($worst_slew, $slew)}]
+    set worst_after [expr {max($worst_after, abs([mean_arrival $pins] - $target))}]
+  }
+  puts [format "%s leaves: %d balanced to the free sinks at %.1f ps, largest offset %.1f ps before, %.1f ps after, slowest edge %.1f ps" \
+          $clock [llength $leaves] $target $worst_before $worst_after $worst_slew]
+}
+
+balance_leaves $core_clock
+detailed_placement
+estimate_parasitics -placement
+
 # ------------------------------------------------------------------------------
 # Latency
 # ------------------------------------------------------------------------------
@@ -558,6 +702,11 @@ puts [timing_summary]
 report_worst_slack -min -digits 1
 
 repair_timing -setup -setup_margin $setup_margin
+
+# Slack beyond the stage's margin goes to power: smaller and slower cells on
+# the paths that have it. Done here rather than at global route, where it
+# took the slack that this stage's margin must cover (run B1).
+repair_timing -recover_power 100 -setup_margin $setup_margin
 repair_timing -hold  -hold_margin  $hold_margin
 detailed_placement
 check_placement -verbose

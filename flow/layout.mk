@@ -14,7 +14,8 @@ OPENROAD      ?= openroad
 PYTHON        ?= python3
 
 LAYOUT_ENV = TECH_TCL=$(abspath $(TECH_TCL)) NETLIST=$(abspath $(SYNTH_NETLIST)) \
-             FUNC_SDC=$(abspath $(FUNC_SDC)) LAYOUT_DIR=$(abspath $(LAYOUT_DIR))
+             FUNC_SDC=$(abspath $(FUNC_SDC)) LAYOUT_DIR=$(abspath $(LAYOUT_DIR)) \
+             POWER_TEST_VCD=$(abspath $(POWER_TEST_VCD))
 
 .PHONY: floorplan pdn place check-floorplan place-picture FORCE
 
@@ -34,6 +35,7 @@ FLOORPLAN_INPUTS = flow/common.tcl flow/floorplan.tcl flow/pins.txt flow/scan_sw
                    $(TECH_TCL) $(SYNTH_NETLIST)
 PDN_INPUTS       = flow/common.tcl flow/pdn.tcl $(TECH_TCL) $(LAYOUT_DIR)/scan_swap.odb
 PLACE_INPUTS     = flow/common.tcl flow/rc_estimate.tcl flow/place.tcl flow/scan_stitch.tcl $(TECH_TCL) \
+                   tools/layout_hooks.tcl $(POWER_TEST_VCD) \
                    $(FUNC_SDC_FILES) $(LAYOUT_DIR)/pdn.odb
 
 define hash_inputs
@@ -50,7 +52,7 @@ $(LAYOUT_DIR)/floorplan.inputs: $(FLOORPLAN_INPUTS) FORCE
 $(LAYOUT_DIR)/pdn.inputs: $(LAYOUT_DIR)/floorplan.stamp FORCE
 	$(call hash_inputs,$(PDN_INPUTS))
 
-$(LAYOUT_DIR)/place.inputs: $(LAYOUT_DIR)/pdn.stamp $(FUNC_SDC) FORCE
+$(LAYOUT_DIR)/place.inputs: $(LAYOUT_DIR)/pdn.stamp $(FUNC_SDC) $(POWER_TEST_VCD) FORCE
 	$(call hash_inputs,$(PLACE_INPUTS))
 
 # ------------------------------------------------------------------------------

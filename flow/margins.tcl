@@ -15,7 +15,11 @@
 # At 1,000 MHz the routed block of release 2.0 lost up to 369.7 ps from
 # placement, where the clocks are ideal and the gates' early clocks are not
 # yet seen, and up to 41.8 ps from global route, so those margins went to
-# 380 and 45; the global route's repair then leaves the same layout.
-set stage_margin(place)         380.0
+# 380 and 45. With the clock model at placement, the power recovery after
+# the tree's setup repair and OpenROAD's extraction (run C1) the losses are
+# 235.0, 55.6 and 48.0 ps: placement states 240 and global route repairs to
+# 50. The placement loss is the shift stage's hold pads on paths into scan
+# flops' D pins, which placement can't time.
+set stage_margin(place)         240.0
 set stage_margin(cts)            85.0
-set stage_margin(global_route)   45.0
+set stage_margin(global_route)   50.0

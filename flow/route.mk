@@ -11,7 +11,7 @@ SHIFT_SDC ?= constraints/qot_shift.sdc
 
 ROUTE_ENV = TECH_TCL=$(abspath $(TECH_TCL)) FUNC_SDC=$(abspath $(FUNC_SDC)) \
             SHIFT_SDC=$(abspath $(SHIFT_SDC)) LAYOUT_DIR=$(abspath $(LAYOUT_DIR)) \
-            CTS_ARGS='$(CTS_ARGS)' OPENROAD='$(OPENROAD)'
+            CTS_ARGS='$(CTS_ARGS)' OPENROAD='$(OPENROAD)' POWER_TEST_VCD=$(abspath $(POWER_TEST_VCD))
 
 PYTHON_EXE   ?= python3
 ROUTE_PNG    ?= $(LAYOUT_DIR)/final.png
@@ -42,9 +42,11 @@ route-picture: $(ROUTE_PNG)
 # finished on.
 REPORT_FILES     = flow/common.tcl flow/rc_estimate.tcl flow/report.tcl flow/extract.tcl scripts/clock_report.tcl \
                    $(TECH_TCL) $(FUNC_SDC_FILES)
-CTS_INPUTS       = $(REPORT_FILES) flow/cts.tcl flow/latency.tcl flow/margins.tcl $(LAYOUT_DIR)/place.odb
+CTS_INPUTS       = $(REPORT_FILES) flow/cts.tcl flow/latency.tcl flow/margins.tcl tools/layout_hooks.tcl \
+                   $(POWER_TEST_VCD) $(LAYOUT_DIR)/place.odb
 CTS_SHIFT_INPUTS = $(REPORT_FILES) flow/cts_shift.tcl $(SHIFT_SDC) $(LAYOUT_DIR)/cts_func.odb
-ROUTE_INPUTS     = $(REPORT_FILES) flow/route.tcl flow/margins.tcl $(LAYOUT_DIR)/cts.odb
+ROUTE_INPUTS     = $(REPORT_FILES) flow/route.tcl flow/margins.tcl tools/layout_hooks.tcl \
+                   $(POWER_TEST_VCD) $(LAYOUT_DIR)/cts.odb
 FINISH_INPUTS    = $(REPORT_FILES) flow/finish.tcl    $(LAYOUT_DIR)/route.odb
 TRIM_INPUTS      = $(REPORT_FILES) flow/clock_trim.tcl flow/latency.tcl $(LAYOUT_DIR)/filled.odb
 ECO_INPUTS       = $(REPORT_FILES) flow/eco.tcl       $(LAYOUT_DIR)/trimmed.odb

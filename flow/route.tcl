@@ -23,6 +23,7 @@ read_constraints $func_sdc
 set_parasitic_estimates
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M6-M7
 set_dont_use $dont_use_cells
+run_hook power_aims
 
 # ------------------------------------------------------------------------------
 # Settings

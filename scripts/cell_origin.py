@@ -45,7 +45,7 @@ RULES = (
     ("scan chains",   ("place",), r"scan_out_inverter_\d+", "port"),
     ("spares",        ("place",), r"spare_\d+_[a-z0-9]+(_axi)?_\d+", "unloaded"),
     ("clock tree",    ("cts_func",),
-     r"(clkbuf|clkinv)_.*|(clock_trunk|clock_trim|macro_clock|axi_clock_delay)\d*", "clock"),
+     r"(clkbuf|clkinv)_.*|(clock_trunk|clock_trim|clock_leaf|clock_branch|macro_clock|axi_clock_delay)\d*", "clock"),
     ("setup repair",  ("cts_func", "global_route", "final"), r"rebuffer\d+", "repeater"),
     ("setup repair",  ("cts_func", "global_route", "final"), r"(remap|clone)\d+", "logic"),
     ("hold repair",   ("cts_func", "cts", "global_route", "final"), r"hold\d+", "repeater"),
