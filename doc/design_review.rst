@@ -641,3 +641,96 @@ figure serves both grades.
      - editorial
      - Done: the constraints cite section 14.
      - review of the constraints only
+   * - R49
+     - Plan section 15, lever L4. The clock model puts the gate's early
+       latency on its ``CLK`` pin, and a latency set on a pin holds for all
+       behind it. In a five-cell test with 350 ps on ``core_clk`` and 293 ps
+       on a gate's ``CLK``, the flop behind the gate was captured at 293 ps.
+       So every gated register was placed 57 ps early, and a gate enable
+       launched by a gated flop was timed with no tightening at all, while
+       the routed tree hangs the list gates 110 to 147 ps ahead.
+     - serious
+     - Tried and held back: giving each gate's ``GCLK`` pin the insertion
+       target again times the registers behind it at 350 ps, but the
+       placement that followed moved the register clock's skew with OCV to
+       81.5, 83.0 and 82.3 ps in three runs (E1 to E3), over the 80 ps
+       limit. The model of run C1 stays, with this error listed open: the
+       gated registers are placed 57 ps early, and the correlation document
+       lists the gate enables' loss by cause.
+     - runs E1 to E3 in the trial record; ``make correlate`` of the release
+   * - R50
+     - The shift constraints hold ``scan_en`` and ``test_mode`` at 1, and
+       OpenSTA passes no edge through a clock gate whose test enable is
+       constant, so in a plain OpenSTA session nothing behind a gate is
+       timed in shift. The leaves of L1 are balanced at SS only; a leaf that
+       meets the free sinks at SS arrives about 11.5 ps early at FF (ICG and
+       ``BUFx8`` scale by 2.05 from SS to FF, a ``BUFx12f`` stage by 1.72),
+       more than the 10 ps hold margin of a shift path between leaves.
+     - serious
+     - No change of the constraints: the sign-off times the registers behind
+       gates whose test enable is held (its own guide on tool traps says
+       so), and its shift hold at FF on the extracted block judges these
+       paths. The flow's shift stage lifts ``scan_en`` as in R25 and pads
+       at 10 ps, and the ECO stage repairs what the routed block still
+       misses.
+     - sign-off shift hold at FF of the release run, both grades
+   * - R51
+     - The 367.6 ps placement loss of release 2.0 is 352 ps of delay cells
+       that the shift stage put on the AXI address into ``write_select_*``.
+       In shift the ``SE`` pin selects ``SI``, so these ``D`` pins are not
+       sampled, yet the timer keeps their hold checks. The recovery after
+       the tree's setup repair (L3) takes functional slack down to 85 ps,
+       and the shift stage's pads then take more of it in a session that
+       times shift only.
+     - serious
+     - Partly done: the global route stage repairs functional setup to its
+       margin after the shift stage, and the routed block of run flow-2.1
+       meets setup with +87.2 ps, the tree's margin covering its loss.
+       A hold exception from the inputs to the scan flops' ``D`` pins in
+       shift would need a proof of the scan mux for each flop, and was not
+       made; the pads stay, and the placement margin stays open
+       (section 15.4).
+     - ``make correlate`` of run flow-2.1, result 2 and the loss table
+   * - R52
+     - The leaf rule does not keep the 45 ps edge that section 15.1
+       promises. The script takes 40 sinks within 50 um, not 32 within
+       40 um, and the balance of the leaves checks the edge only of the
+       sizes that it tries, so a leaf keeps its first size whatever its
+       edge. A ``BUFx8`` with 40 sinks at 26.6 fF gives 47.7 ps at SS.
+     - minor
+     - Partly done: the stage log prints the slowest leaf edge at SS, and
+       the plan gives the script's 40 sinks within 50 um. A leaf whose
+       first size is over the edge was let take any size within it (run
+       E1, with R49's change); that run missed the skew limit, and the
+       check is held back. The sign-off's limit is 60 ps at the typical
+       corner, which its ``clocks`` check judges.
+     - ``cts`` log and clock report of the release; sign-off ``clocks``
+   * - R53
+     - Lever L1 says that the ``axi_clk`` gates keep the builder's branches,
+       but ``flow/cts.tcl`` builds them from ``BUFx6f`` and ``BUFx8`` only,
+       on a clock with 1.6 ps of skew to spare in release 2.0.
+     - minor
+     - Done: the plan states that those branches are the builder's on
+       smaller buffers, with the skew risk; the clock report judges them.
+     - clock report of the release run
+   * - R54
+     - Lever L2 prices the router's play of the workload's ports with
+       glitches and over at most 2,048 cycles, while the sign-off counts no
+       glitches over the whole run; at global route the setup repair may
+       also hold early inputs back for glitch power (RSZ-9990), which the
+       sign-off does not count.
+     - minor
+     - Done: L2 is judged only by the sign-off-style estimate (``make
+       power-estimate``, no glitches, the whole run), and the plan states
+       the window; the route log of the release run is searched for
+       RSZ-9990 cells.
+     - ``make power-estimate`` of the trials; route log of the release run
+   * - R55
+     - Section 15: the base of L2 counts design repair twice (the
+       combinational cells are 3.906 mW); "most gates are enabled in most
+       workload cycles" contradicts section 5.1, where about 35 of the 160
+       ``core_clk`` gates load in most cycles; L5 has a gain but no step.
+     - editorial
+     - Done: the base and the sentence are corrected, and L5 is marked as
+       not taken.
+     - document only

@@ -1453,3 +1453,189 @@ each table and 2.69 mW for the ring, 45.7 mW together, above the 38.9 mW of
 section 9.4 for which the grid was sized. The sign-off's drop of release 2.0
 at 1,000 MHz, with the grade's macro power and the workload's gated clocks,
 is the figure that the limit of 2% judges.
+
+15 Release 2.1, power and area recovery
+=======================================
+
+Release 2.1 keeps what the chip sees of release 2.0: the outline, every pin,
+the function, ``ID``, the clocks, the port budgets and the limits of both
+grades. It recovers the power and area that the 1,000 MHz closure and the
+flow's repairs left in the cells, and makes the placement's timing predict
+the routed block. No RTL changes: the levers below are all in the layout,
+and the locked testbench and its workload stay as they are.
+
+The figures of 2.0 in this section come from its rebuild from its commit
+(run release-2.0-rebuild), measured with this release's reports. Power is
+the sign-off's workload power at the typical corner on the macros'
+typical-only models, so every power figure is an estimate.
+
+15.1 Where the power goes
+-------------------------
+
+The cells draw 11.745 mW of the 38.653 mW at 1,000 MHz (run
+release-2.0-rebuild): clock network 3.785 mW, registers 4.054 mW and
+combinational cells 3.906 mW. The macros' Liberty power, 10.434 mW, follows
+their clock gates, and their fixed figures of 16.473 mW are the limits'.
+By the step that made the cells, the table below gives the largest items.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 12 12 36
+
+   * - Cells
+     - Count
+     - Power (mW)
+     - Report line
+   * - Clock tree buffers, of which 795 SLVT ``BUFx12f``
+     - 999
+     - 3.597
+     - power breakdown, class clock tree; area report, clock tree by master
+   * - Register gate branches (leaf and inner buffers behind the 259 gates)
+     - 897
+     - 2.315
+     - clock tree cells named after a gated net
+   * - Flip-flops, clock-pin internal power for the most part
+     - 8,851
+     - 3.983
+     - power breakdown, synthesized registers
+   * - Design repair buffers of timing-driven placement
+     - 2,874
+     - 1.340
+     - power breakdown, class design repair
+   * - Setup repair after the tree
+     - 3,240
+     - 0.493
+     - class setup repair
+   * - Hold repair delay cells
+     - 2,972
+     - 0.183
+     - class hold repair
+
+The tree builder cuts each gate's flops into clusters of 15 to 25 sinks and
+drives each with a ``BUFx12f`` or larger, two levels deep, with edges of 15
+to 22 ps at the registers. About 35 of the 160 ``core_clk`` gates load in
+most workload cycles (section 5.1), and these branches draw the bulk of the
+2.3 mW. A leaf of 40 flops within 50 um needs no more than a ``BUFx8`` or
+``BUFx10`` for an edge of 45 ps at SS, which stays under the sign-off's
+60 ps at the typical corner.
+
+15.2 Levers
+-----------
+
+Each lever is named with the report line that calls for it, its expected
+gain and its risks. Gains are the power estimate of the stage database at
+the typical corner (``make power-estimate``), which came within 0.2% of the
+sign-off on release 2.0's routed block.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 24 14 42
+
+   * - Lever
+     - Report line
+     - Expected gain
+     - Risk to hold, skew, insertion and utilization
+   * - L1 Register gate branches built by the flow on ``core_clk``: each
+       gate's flops cut into leaves of at most 40 sinks within 50 um, each
+       driven by a ``BUFx4``, ``BUFx6f`` or ``BUFx8`` sized by its count,
+       and a gate with three leaves or more drives them through one branch
+       buffer. Once the gates are hung, each leaf takes the size and
+       flavour (``BUFx3`` to ``BUFx10``, L or SL) that bring its sinks
+       nearest the free sinks' arrival with an edge of at most 45 ps at SS.
+     - clock tree, gated branches, 2.315 mW
+     - 1.0 to 1.2 mW, 200 um2
+     - Skew: a gate's leaves differ in load and reach, so the spread rises
+       unless each leaf is balanced. Insertion: the branches are faster or
+       slower than the builder's, which the hang of the gates and the
+       trims take up. Hold: slower edges at the flops, and leaves balanced
+       at SS arrive up to about 12 ps apart at FF. The ``axi_clk`` gates,
+       whose spread may be only 10 ps, keep the builder's branches, built
+       from ``BUFx6f`` and ``BUFx8`` instead of the trunk's ``BUFx12`` and
+       ``BUFx16f``; their skew is judged by the clock report.
+   * - L2 Power aims of placement and repair: the router plays the locked
+       workload's ports through the netlist and prices power against area
+     - combinational cells, 3.906 mW
+     - 0.2 mW
+     - None to the clocks; placement lines registers up by gate, which may
+       lengthen some data paths. The router prices glitches over at most
+       2,048 cycles of the run, which the sign-off does not count, so the
+       lever is judged only by the estimate of the whole run without
+       glitches.
+   * - L3 Power recovery after the tree's setup repair: sizes and flavours
+       of the cells on paths with slack, down to the stage's setup margin
+     - setup slack of the routed block, +102.7 ps on ``core_clk``
+     - 0.1 mW
+     - Setup slack of the routed block falls toward the margins; hold is
+       unchanged, since hold repair follows it. At global route instead,
+       it takes slack that the tree's margin must cover.
+   * - L4 Clock model at placement: insertion targets as latency, each
+       gate's clock pin ahead by its branch, the tree's OCV in the setup
+       uncertainty
+     - placement loss by cause, early gate clocks and ports
+     - prediction, no power
+     - Placement times the gate enables 57 ps tighter, so timing-driven
+       placement may pull gates toward their enables.
+   * - L5 Hold repair off setup-critical paths with fewer delay cells
+     - placement loss by cause, hold repair cells
+     - 0.05 mW, 60 um2; not taken
+     - Hold repair only after the tree's shift stage and at global route was
+       tried (run v2) and changed neither the count of delay cells nor the
+       power; the pads that set the placement loss are
+       required by the shift mode's hold checks (section 15.4).
+   * - L6 Synthesis settings
+     - synthesized combinational cells, 1.822 mW
+     - not tried
+     - Every change of the netlist moves the register names that the
+       sign-off and the own proof compare; held back for a later release.
+   * - L7 RTL: finer register gating and operand isolation
+     - flip-flops, 3.983 mW
+     - not needed for the target
+     - A change of the RTL needs the review and the bench again; L1 to L3
+       meet the target without it.
+
+15.3 Insertion delay and skew
+-----------------------------
+
+The targets of section 14.3 hold: insertion 350 and 420 ps, each mean within
+10 ps, skew with OCV at most 80 ps, own target 78 ps. The tree's expected
+arrivals were fitted to the router's extraction; against the reference
+extraction the register clock's branch came out 10 ps later and the core
+clock's 8 ps later than the tree expected (run u0), so the biases of
+``flow/cts.tcl`` move from 20 and 8 ps to 10 and 0 ps.
+
+The leaves of L1 carry the register gates' spread: a gate is hung within
+15 ps of the free sinks, and its leaves differ in load and reach. Balancing
+each leaf against the free sinks brings the largest offset from 16.8 to
+11.3 ps before routing, and the trims on the extracted block do the rest
+with flavour swaps, as in section 14.3. Run C1 ends at 73.2 and 75.5 ps
+with OCV, within the own target of 78 ps on both clocks, with the means at
+349.5 and 426.6 ps.
+
+15.4 Placement margin
+---------------------
+
+The placement margin must cover the largest loss of setup slack from
+placement to the routed block within 200 ps of the worst routed slack
+(``make correlate``, result 2). On release 2.0 that loss is 367.6 ps: the
+AXI address into the write selects of the register file, whose path holds
+352 ps of delay cells at SS, put in by the hold repair of scan shift. In
+shift mode the D pins of these scan flops are still timed for hold against
+the tester's inputs at a delay of 0, and the register clock's sinks arrive
+70 ps after the core clock's mean at its 420 ps target, so the repair must
+pad them. The table of section 4 of the correlation document lists every
+endpoint over 100 ps with its cause. The target of this release is a margin
+of at most 100 ps. Three attempts were made (``runs/trials-2.1.rst``):
+
+1. The clock model of L4: 282.9 ps needed (run x2, against 367.6 ps).
+2. The recovery of L3 moved from global route to the tree's stage, so
+   that no step after the tree takes slack from paths that it passed:
+   235.0 ps (run C1, against 330.4 ps with the recovery at global route).
+3. The AXI registers' clock pins given 180 ps more setup uncertainty at
+   placement, the pads of the shift stage that they take: 236.3 ps (run
+   D1); the next endpoints, the read data registers of the register file,
+   carry pads of their own.
+
+The shift stage's pads stand on any path from a scan flop or an input into
+a ``D`` pin whose hold in shift the timer still checks, and placement,
+which has no shift timing, can't see them. The margin stays open with
+its best figure, and ``flow/margins.tcl`` states the value that covers it.
