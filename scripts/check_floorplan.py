@@ -508,9 +508,12 @@ def check_scan(failures, design, common):
     failures.check(not faults, f"{CHAIN_COUNT} chains from {chain_in} to {chain_out}, none inverting,"
                    " none ending on a synchronizer's first stage" + (f": {'; '.join(faults[:4])}" if faults else ""))
     failures.check(stitched == flops, f"every scan flop in a chain ({len(flops - stitched)} left out)")
-    # A synchronizer's second stage follows its first, which can move one flop
-    # from one chain to another
-    failures.check(max(lengths) - min(lengths) <= 2, f"chains balanced, {min(lengths)} to {max(lengths)} flops")
+    # The stitch deals the flops out to within one, and each synchronizer's
+    # second stage then follows its first, which can move one flop from the
+    # shortest chain to the longest
+    spread = 1 + 2 * len(first_stages)
+    failures.check(max(lengths) - min(lengths) <= spread,
+                   f"chains balanced, {min(lengths)} to {max(lengths)} flops (at most {spread} apart)")
 
     reached = {(owner, pin) for owner, pin, _ in netlist.forward(netlist.port_net.get(enable, ""))}
     unreached = [flop for flop in flops if (flop, "SE") not in reached]
