@@ -226,3 +226,61 @@ A1, B2, B3, C2) tried hold repair only at global route, finer leaf sizes,
 the builder above two leaves, smaller trunk buffers, placement without its
 buffering, higher power prices and recovery in both places; none met power
 and skew together.
+
+4 After the review
+==================
+
+Review row R49 found that the clock model's latency on a gate's clock pin
+also holds for the registers behind the gate, and R52 that a leaf kept its
+first size whatever its edge. Both fixes were tried on C1, and a third
+attempt at the placement margin (D1) gave the AXI registers' clock pins
+180 ps more setup uncertainty at placement, the pads that the shift stage
+puts on their inputs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 44 10 12 12 10 10
+
+   * - Run
+     - Change from C1
+     - Cells (mW)
+     - Insertion, core and register clock (ps)
+     - Skew, core and register clock (ps)
+     - Routed setup, core (ps)
+     - Placement loss in the window (ps)
+   * - D1
+     - AXI registers' clock pins 180 ps later at placement
+     - 10.517
+     - 346.8, 419.9
+     - 69.6, 78.1
+     - +68.0
+     - 236.3
+   * - E1
+     - gates' outputs at the insertion target in the clock model (R49);
+       leaves kept within their edge (R52)
+     - not run
+     - 350.2, 423.4
+     - 76.0, 81.5
+     - +86.4
+     - not run
+   * - E2
+     - E1 with the ``axi_clk`` gates' branches on the trunk's buffers
+     - not run
+     - 349.4, 430.0
+     - 83.8, 83.0
+     - +47.8
+     - not run
+   * - E3
+     - R49's change alone
+     - not run
+     - 351.3, 425.6
+     - 72.7, 82.3
+     - +95.5
+     - not run
+
+D1's largest loss moved to the read data registers of the register file,
+whose pads come from the shift stage too, so the attempt gained nothing.
+E1 to E3 each placed the block differently, and each left the register
+clock's skew with OCV over the 80 ps limit; its nominal spread stayed at
+about 10 ps while the OCV part rose. Both fixes are held back, and the
+release is C1's flow.
