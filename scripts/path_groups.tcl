@@ -36,8 +36,9 @@ read_constraints $func_sdc
 read_spef $spef
 
 # Drivers without parasitics are accepted only on nets that reach no load
-# (unused macro read bits and adder carries); any other means a SPEF that
-# does not fit the database.
+# (unused macro read bits, adder carries, and the unread address inputs,
+# which have no wire to extract); any other means a SPEF that does not fit
+# the database.
 with_output_to_variable annotation {
   report_parasitic_annotation -report_unannotated
 }
@@ -52,7 +53,10 @@ foreach line [split $annotation \n] {
   }
   set pin [get_pins -quiet $name]
   if {$pin eq ""} {
-    utl::error FLW 123 "Unannotated driver $name is not a pin of the design."
+    set pin [get_ports -quiet $name]
+  }
+  if {$pin eq ""} {
+    utl::error FLW 123 "Unannotated driver $name is not a pin or port of the design."
   }
   set net [get_nets -quiet -of_objects $pin]
   if {$net in {"" NULL}
