@@ -249,6 +249,15 @@ without macros. A dash marks a figure that the stage does not give.
      - 0
      - 0
      - 6,956
+   * - release-2.1
+     - make signoff and signoff --release of 88ec112 from a clean clone, SIGNOFF PASS at both grades, cells' power 10.524 mW
+     - +86.7
+     - +128.1
+     - 0
+     - +8.2
+     - 0
+     - 0
+     - 6,863
 
 2 Records
 =========
@@ -305,3 +314,13 @@ The runs that decided something have a record of their own.
   restated on OpenROAD's extraction, and the endpoints that lose most from
   placement by cause. ``power/release-2.0-rebuild`` holds its area, power
   and idle power reports.
+- ``trials-2.1.rst``: the trials of release 2.1 on the clock tree, the power
+  aims, the recovery and the clock model at placement, with figures before
+  and after, and those held back after the review.
+- ``mutants-2.1.rst``: the surviving mutants of both draws and the test or
+  proof that answers each.
+- ``release-2.1.rst``: release 2.1 (commit ``88ec112``), both verdicts of
+  each grade, the own checks' lines, and the figures of 2.0 and 2.1 at both
+  grades. ``release-2.1-paths.rst`` and ``release-2.1-paths-850.rst`` give
+  the worst path of each group, and ``power/release-2.1`` the power by unit
+  and class, idle power and area.

@@ -1,34 +1,34 @@
 name,figure,value
 qot,bench_cycles,5750
 qot,bench_updates_per_cycle,1.781
-qot,cell_area_um2,6956.26
+qot,cell_area_um2,6862.62
 qot,core_area_um2,18051.2
 qot,die_area_um2,19245.6
 qot,excepted_endpoints,8238
 qot,exceptions,8
-qot,hold_slack_ns,0.008795
+qot,hold_slack_ns,0.008161
 qot,max_delays_ns,2.1765
 qot,period_ns,1.1765
-qot,power_mw,33.052
-qot,setup_slack_ns,0.240078
+qot,power_mw,32.0062
+qot,setup_slack_ns,0.15172
 qot,synth_cells,40760
 qot,timed_endpoints,37302
-qot,wire_length_um,364523
+qot,wire_length_um,368896
 qot_1000,bench_cycles,5750
 qot_1000,bench_updates_per_cycle,1.781
-qot_1000,cell_area_um2,6956.26
+qot_1000,cell_area_um2,6862.62
 qot_1000,core_area_um2,18051.2
 qot_1000,die_area_um2,19245.6
 qot_1000,excepted_endpoints,8238
 qot_1000,exceptions,8
-qot_1000,hold_slack_ns,0.008795
+qot_1000,hold_slack_ns,0.008161
 qot_1000,max_delays_ns,1
 qot_1000,period_ns,1
-qot_1000,power_mw,38.6527
-qot_1000,setup_slack_ns,0.115774
+qot_1000,power_mw,37.4306
+qot_1000,setup_slack_ns,0.086718
 qot_1000,synth_cells,40760
 qot_1000,timed_endpoints,37302
-qot_1000,wire_length_um,364523
+qot_1000,wire_length_um,368896
 qot_eco,bench_cycles,5750
 qot_eco,bench_updates_per_cycle,1.781
 qot_eco,cell_area_um2,6962.14
