@@ -313,11 +313,16 @@ figures are listed below.
    :start-after: .. begin power
    :end-before: .. end power
 
-Registers and the clock network draw 6.42 mW of the total, against 14.20 mW
-before the register clock gates (release 1.0). With the clock running and no
-events or register access, the block draws 20.41 mW, of which 14 mW is the
-macros' fixed power, by the project's own simulation of the routed netlist
-(``make idle-power``, run release-1.1).
+The table gives the 1,000 MHz grade. Registers and the clock network draw
+6.81 mW of the total at 1,000 MHz and 5.80 mW at 850 MHz, against 14.20 mW
+at 850 MHz before the register clock gates (release 1.0); the block draws
+32.01 mW in all at 850 MHz (``make power-breakdown GRADE=850``, run
+release-2.1). With the clock running and no events or register access, the
+block draws 23.69 mW at 1,000 MHz and 20.33 mW at 850 MHz, of which the
+cells draw 3.33 and 2.85 mW and the rest is the macros', by the project's
+own simulation of the routed netlist (``make idle-power``, run release-2.1).
+The power by unit and by the step that added each cell is in
+``runs/power/release-2.1``.
 
 The activity comes from a simulation without cell delays, so glitch power is
 not included. Each macro counts with the power that the qot block
@@ -347,11 +352,11 @@ drop rests on the estimated power and is an estimate too.
 10 Hand-off
 ===========
 
-The views of release 2.0 below are built from the routed database by ``make
+The views of release 2.1 below are built from the routed database by ``make
 views`` into ``build/views``. The layout, abstract, netlist, parasitics and
 shift constraints serve both grades; the functional constraints and the
 timing models come once for each grade. The abstract equals that of release
-1.2 in outline and pins (``make lef-compare``, run release-2.0). The macros
+1.2 in outline and pins (``make lef-compare``, run release-2.1). The macros
 have typical-only Liberty models, so every figure that rests on them is an
 estimate, in particular the timing of paths through the macros at the slow
 and fast corners, their power and the static drop.
@@ -398,13 +403,14 @@ and fast corners, their power and the static drop.
 
 The delivered netlist, parasitics and constraints of each grade, timed in
 OpenSTA one mode and corner in a session each, give the sign-off's worst
-setup and hold slack of every mode and corner within 1.7 ps at both grades
-(run release-2.0, ``make views-sta-1000`` and ``make views-sta-850``), but
-for hold in shift mode at SS. There ``scan_en`` holds every register gate's
-test enable at 1, OpenSTA passes no rising edge through a gate so held, and
-the registers behind the register gates go untimed, so OpenSTA reads shift
-hold 5.1 ps better than the sign-off. The chip should use the sign-off's
-shift hold of +8.8 ps at FF, which times those registers.
+setup and hold slack of every mode and corner within the check's 2 ps at
+both grades (run release-2.1, ``make views-sta-1000`` and ``make
+views-sta-850``), but for hold in shift mode. There ``scan_en`` holds every
+register gate's test enable at 1, OpenSTA passes no rising edge through a
+gate so held, and the registers behind the register gates go untimed, so
+OpenSTA reads shift hold up to 18.5 ps better than the sign-off (5.1 ps on
+release 2.0). The chip should use the sign-off's shift hold of +8.2 ps at
+FF, which times those registers.
 
 The timing models are written from the functional constraints without their
 driving cell, so each arc starts from an ideal edge at the pin. Their hold
@@ -421,15 +427,16 @@ Spare cells for later metal-only changes stand in 49 groups of ten on a grid
 over the core, clear of the macros, their halos and the clock entry corner:
 two ``NAND2xp5``, two ``NOR2xp67``, ``INVx2``, ``BUFx2``, ``AOI22xp5``,
 ``OAI22xp5``, ``AO22x1`` (the kit has no two-input multiplexer) and one
-``SDFHx1`` scan flop, all LVT. The 16 groups that lie over the register
-clock's sinks hold a second ``SDFHx1`` on ``axi_clk``, so a later change in
+``SDFHx1`` scan flop, all LVT. The groups that lie over the register
+clock's sinks (14 in release 2.1, 16 in 2.0) hold a second ``SDFHx1`` on
+``axi_clk``, so a later change in
 the register domain needs no clock pin moved and no clock net rerouted. Every
 input is tied low through the group's own tie cells, every output is open,
 and the spare flops join no scan chain. The cells are named
 ``spare_NN_KIND_I`` (the register clock's flops ``spare_NN_sdfh_axi_10``)
 and are kept through repair and fill. ``make spares-check`` counts and
 locates them on the routed block and traces each spare flop's clock; their
-locations in run release-2.0 are listed below.
+locations in run release-2.1 are listed below.
 
 .. include:: spares.rst
 
@@ -476,5 +483,36 @@ layer inside the block changed.
 * Outline, pins, supply pins, keep-outs: unchanged. The abstract is the
   same file as 1.2's, with the same sha256, since its obstructions cover
   whole occupied layers (``make lef-compare``, run release-2.0).
+* Netlist, parasitics and GDS: new, since every layer inside the block
+  changed.
+
+13 Release 2.1
+==============
+
+Release 2.1 is a new layout of the block with the function, ``ID``
+(0x514F_5402), outline, pins, clocks and port budgets of release 2.0. The
+chip places it where 2.0 stood, with the same supply connection and
+keep-outs, and the abstract is the same file (``make lef-compare``, run
+release-2.1). The cells inside were placed, clocked and sized again for
+power: the register gates of the core clock drive their flops through leaf
+buffers that the flow builds, and slack beyond the tree's margin went to
+smaller cells. The changes for the chip are listed below.
+
+* Timing views: new models and constraints of both grades, with the same
+  file names as 2.0. Worst setup slack at SS +86.7 ps at 1,000 MHz and
+  +151.7 ps at 850 MHz, hold at FF +8.2 ps, by the sign-off (2.0:
+  +115.8, +240.1 and +8.8 ps). Clock insertion 349.5 and 426.6 ps at SS,
+  skew with OCV 73.2 and 75.5 ps (2.0 on the same extraction: 352.1 and
+  418.6 ps, 78.3 and 79.1 ps).
+* Power (estimates, typical corner, ``runs/power/release-2.1``): 37.43 mW
+  on the workload at 1,000 MHz and 32.01 mW at 850 MHz (2.0: 38.65 and
+  33.05 mW); idle 23.69 and 20.33 mW (2.0: 23.99 and 20.58 mW).
+  Static drop 0.50% and 0.43% fed over every M9 strap.
+* Spare cells: 504 in 49 groups, 63 of them flops, 14 on ``axi_clk`` (2.0:
+  506 and 65). A later ECO takes its spares from ``doc/spares.rst`` of this
+  release.
+* Scan chains: 16 chains of 548 to 551 flops, none inverting (2.0: 549 to
+  550). The chip's scan patterns must be generated again from this
+  netlist.
 * Netlist, parasitics and GDS: new, since every layer inside the block
   changed.

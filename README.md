@@ -11,12 +11,12 @@ with nine SRAM macros. One database serves two speed grades, closed at
 
 ![Routed qot block](doc/images/qot_routed.png)
 
-The picture shows the routed block of release 2.0 from run release-2.0
+The picture shows the routed block of release 2.1 from run release-2.1
 (`make readme-picture`). The table macros stand in facing pairs at the north
 and south edges with the ring macro between the north pairs, and the clock
 enters at the south-west corner.
 
-**Status: signed off, release 2.0, at 1,000 MHz and at 850 MHz.** Each
+**Status: signed off, release 2.1, at 1,000 MHz and at 850 MHz.** Each
 release is named by the commit that it was built from, and its run record
 gives the verdicts of a clean rebuild of that commit.
 
@@ -26,71 +26,85 @@ gives the verdicts of a clean rebuild of that commit.
 | 1.1 | `ef2e3b4` | `runs/release-1.1.rst` | register clock gates on 96% of the flops, spare cells, hand-off views that OpenSTA times as the sign-off does, the clock spread trimmed on the extracted block |
 | 1.2 | `a861686` | `runs/release-1.2.rst` | interrupt bit `IRQ_STATUS.SATURATED` with `IRQ_ENABLE[2]`, `ID` 0x514F_5402, made as a metal-only ECO on 37 spare cells of 1.1 |
 | 2.0 | `982bdca` | `runs/release-2.0.rst` | the 1,000 MHz grade on one database with the 850 MHz grade; the 1.2 change folded into the RTL; every pin on its 1.2 track; spare flops on both clocks; skew trimmed with OCV |
+| 2.1 | `88ec112` | `runs/release-2.1.rst` | power and area recovered on the 2.0 outline: register gate leaves built by the flow, power aims and recovery, the flow timed on OpenROAD's extraction, a clock model at placement, the routed netlist's proof and the mutant answers in `make signoff` |
 
-The delivered block is the database of release 2.0, signed off at
+The delivered block is the database of release 2.1, signed off at
 1,000 MHz by `signoff/qot_1000.toml` and at 850 MHz by `signoff/qot.toml`.
-Its function is that of 1.2, with `ID` 0x514F_5402, and its outline and every
-pin equal those of 1.2, so the chip places it where 1.2 stood; every layer
-changed. From a clean checkout of `982bdca` beside the locked files, with an
-empty build folder, `make signoff SIGNOFF_FLAGS=--record` passed every own
-check and gave SIGNOFF PASS for both configurations, and `signoff run
---release` then gave SIGNOFF PASS for both with every planted fault caught
-(run release-2.0). Later commits hold records and documents, and two fixes
-to the generators of the correlation document and the integration tables,
-which stopped on lines that the release's trim log and clock report had
-gained; they read the build's reports and change no stage of it, and they
-made `doc/correlation.rst` and `doc/integration_tables.rst` from the release
-build. The
-figures below come from that run unless the table names another.
+Its function, `ID` 0x514F_5402, outline, pins, clocks and port budgets are
+those of 2.0, and its abstract is the same file; the cells inside were
+placed, clocked and sized again. From a clean checkout of `88ec112` beside
+the locked files, with an empty build folder, `make signoff
+SIGNOFF_FLAGS=--record` passed every own check and gave SIGNOFF PASS for
+both configurations, and `signoff run --release` then gave SIGNOFF PASS for
+both with every planted fault caught (run release-2.1). Later commits hold
+records and documents made from that build. The figures below come from
+that run unless the table names another.
+
+Release 2.1 recovered 10.4% of the cells' workload power at 1,000 MHz
+(11.745 to 10.524 mW), mostly in the clock network (3.785 to 2.713 mW),
+and 93.6 um2 of logic cell area, with skew with OCV now inside the own
+target of 78 ps on both clocks. The placement margin's target of 100 ps
+stays open (see Open items).
 
 Release 1.2 is rebuilt by `make release-1.2`: it checks out commit `a861686`
 as a detached work tree under `build/release-1.2/source` and runs that
 commit's own `make signoff` there, with a build folder of its own. No locked
 files stand beside that copy, so its lock check has nothing to compare, and
 the run reproduces the figures of release 1.2 without signing it off again
-(run release-1.2-rebuild, `runs/release-1.2-rebuild.rst`).
+(run release-1.2-rebuild, `runs/release-1.2-rebuild.rst`). Release 2.0 is
+rebuilt in the same way by `make release-2.0` from commit `982bdca`: every
+figure came out equal to release 2.0's, and its record measures it again
+with the reports of 2.1 (run release-2.0-rebuild,
+`runs/release-2.0-rebuild.rst`).
 
 ## Targets and results
 
 Each figure below names the run that made it; the runs are recorded in
-`runs/`. Release 2.0 is given at both grades, beside release 1.2 at
-850 MHz; the figures of earlier releases are in their run records. Figures
-that rest on the macros' typical-only models are marked as estimates.
+`runs/`. Release 2.1 is given at both grades, beside release 2.0 at
+1,000 MHz as its rebuild from commit `982bdca` measured it (run
+release-2.0-rebuild, equal to release-2.0 in every sign-off figure, with
+the clocks restated on OpenROAD's extraction); the figures of earlier
+releases are in their run records. Figures that rest on the macros'
+typical-only models are marked as estimates; power figures are taken at
+the typical corner.
 
-| Target | Specification | 2.0 at 1,000 MHz (release-2.0) | 2.0 at 850 MHz (release-2.0) | 1.2 at 850 MHz (release-1.2, `a861686`) |
+| Target | Specification | 2.1 at 1,000 MHz (release-2.1) | 2.1 at 850 MHz (release-2.1) | 2.0 at 1,000 MHz (release-2.0-rebuild) |
 |---|---|---|---|---|
-| Core clock | 1,000 or 850 MHz at SS, 35 ps setup and 10 ps hold uncertainty, 5% OCV, hold also at FF | setup +115.8 ps at SS, hold +8.8 ps at FF (sign-off, worst of all modes) | setup +240.1 ps at SS (worst of all modes, scan shift's), hold +8.8 ps at FF (sign-off) | setup +127.5 ps at SS, hold +8.3 ps at FF |
-| Paths by group | worst path of each group | `core_clk` setup +102.7 ps, hold +9.7 ps; `axi_clk` setup +140.3 ps, hold +9.9 ps (`make paths`, flow extraction) | `core_clk` setup +279.2 ps; `axi_clk` setup +316.8 ps (`make paths-850`) | register clock setup +275.4 ps, hold +10.0 ps |
-| Register clock | half the core clock | 500 MHz | 425 MHz | 425 MHz |
-| Scan shift | 100 MHz | setup +240.1 ps at SS, hold +8.8 ps at FF (sign-off's shift mode, both configurations) | as at 1,000 MHz | setup +343.4 ps at SS, hold +6.7 ps at FF |
+| Core clock | 1,000 or 850 MHz at SS, 35 ps setup and 10 ps hold uncertainty, 5% OCV, hold also at FF | setup +86.7 ps at SS, hold +8.2 ps at FF (sign-off, worst of all modes) | setup +151.7 ps at SS (worst of all modes, scan shift's; functional +263.2 ps), hold +8.2 ps at FF (sign-off) | setup +115.8 ps at SS, hold +8.8 ps at FF |
+| Paths by group | worst path of each group | `core_clk` setup +87.2 ps (telemetry ready), hold +6.5 ps; `axi_clk` setup +128.1 ps (core to register clock), hold +9.7 ps (`make paths`) | `core_clk` setup +263.7 ps; `axi_clk` setup +304.6 ps (`make paths-850`) | `core_clk` setup +102.7 ps, hold +9.7 ps; `axi_clk` setup +140.3 ps, hold +9.9 ps (release-2.0, the router's extraction) |
+| Register clock | half the core clock | 500 MHz | 425 MHz | 500 MHz |
+| Scan shift | 100 MHz | setup +151.7 ps at SS, hold +8.2 ps at FF (sign-off's shift mode, the same constraints at both grades) | as at 1,000 MHz | setup +240.1 ps at SS, hold +8.8 ps at FF |
 | Throughput | at least 1.75 updates per cycle | 1.781 (sign-off's workload run) | 1.781 | 1.781 |
-| Cells | about 49,000 planned, 1.5 times that at most | 40,769 at synthesis (40,760 by the sign-off's count); 50,109 logic cells placed, spares among them (spare check) | the same database | 40,796 at synthesis, 50,605 routed |
-| Register clock gating | registers of eight bits or more that do not load in every cycle behind a gate | 259 gates; 8,503 of 8,851 flops (96.1%) behind a register gate (`make area-report`) | the same database | 259 gates; 8,503 of 8,832 flops (96.3%) |
-| Power | registers and clock network at least 25% below 14.2 mW, compared at 850 MHz | 38.65 mW on the workload, of which registers 4.05 and clock network 3.79 mW (estimate, `make power-breakdown`) | 33.05 mW, of which registers 3.45 and clock network 3.23 mW, together 6.68 mW, 53.0% below (estimate) | 32.84 mW, registers and clock network 6.42 mW (estimate) |
-| Idle power | clock running, no events, no register access | 23.99 mW, of which registers 1.17 and clock network 2.12 mW (estimate, `make idle-power`) | 20.58 mW, of which registers 1.00 and clock network 1.81 mW (estimate) | 20.41 mW, measured on the rebuilt ECO database of release-1.2-rebuild with its views' typical parasitics (estimate) |
-| Cell area, utilization | frozen die 162.00 x 118.80 um (at most 19,250 um2); placed utilization at most 54% | 19,246 um2; 6,956 um2 of cells (sign-off); 52.7% placed, 55.5% routed | the same database | 19,246 um2; 6,962 um2 of cells; 52.4% placed, 55.5% routed |
-| Outline and pins | as in 1.2; LEF equal to 1.2's in pins and outline | equal: 162 x 118.8 um, 320 pins, no pin shape changed (`make lef-compare` against the views of release 1.2 rebuilt from its commit) | the same database | 162 x 118.8 um, 320 pins |
-| Spare cells | about 1% of the cells, spread, kept through repair and fill; spare flops on both clocks | 506 (1.01%) in 49 groups, 65 flops: 49 on `core_clk`, 16 on `axi_clk` (`make spares-check`) | the same database | 453 left after the ECO used 37, flops on `core_clk` only |
-| SLVT share | at most 35% of cells | 8.27% at synthesis, 6.06% routed (`make vt-share`) | the same database | 4.65% routed |
-| Insertion delay | 350 ps core, 420 ps register clock, mean within 10 ps, every sink within 40 ps | 351.6 ps (sinks 338.8 to 364.8) and 417.9 ps (409.8 to 424.8) at SS (`make clock-check`) | the same database | 350.2 ps and 420.4 ps |
-| Skew | 80 ps over every sink of a clock; own target 78 ps | 26.0 and 15.0 ps nominal, 78.7 and 78.4 ps with OCV: limit met, own target missed by 0.7 and 0.4 ps | the same database | 27.6 and 8.5 ps nominal, 77.6 and 74.2 ps with OCV |
-| Routing | signals on M1 to M7, M8 and M9 for power | 0 router and DRC violations, LVS clean (sign-off `routing`, `drc`, `lvs`) | the same database | as 1.1 |
-| Static IR drop | 2% per rail, 1.765 mW a table macro and 2.353 mW for the ring at 1,000 MHz | 0.48% over every M9 strap (sign-off `ir`); 0.534% over every second strap (`make ir-sparse`, estimates) | 0.41% over every strap; 0.455% over every second strap (estimates) | 0.50% and 0.57% |
+| Cells | about 49,000 planned, 1.5 times that at most | 40,769 at synthesis (40,760 by the sign-off's count); 50,680 logic cells placed, spares among them (spare check); 11,696 cells added after synthesis (`make area-report`) | the same database | 40,769 at synthesis; 11,115 cells added after synthesis |
+| Register clock gating | registers of eight bits or more that do not load in every cycle behind a gate | 259 gates; 8,503 of 8,849 flops (96.1%) behind a register gate (`make area-report`) | the same database | 259 gates; 8,503 of 8,851 flops (96.1%) |
+| Cells' workload power | release 2.1: at most 10.57 mW at 1,000 MHz, lower at 850 MHz | 10.524 mW: clock network 2.713, registers 4.101, combinational 3.710 mW, 10.4% below 2.0 (estimate, `make power-breakdown GRADE=1000`) | 8.961 mW: clock network 2.309, registers 3.491, combinational 3.160 mW (estimate; 2.0: 10.005 mW) | 11.745 mW: clock network 3.785, registers 4.054, combinational 3.906 mW (estimate) |
+| Power | registers and clock network at least 25% below 14.2 mW, compared at 850 MHz; release 2.1: total and macros' power not higher than 2.0's | 37.43 mW on the workload, macros' Liberty power 10.434 mW (estimates, sign-off `power`) | 32.01 mW, of which registers and clock network 5.80 mW, 59.2% below (estimate; 2.0: 33.05 mW) | 38.65 mW, macros' Liberty power 10.434 mW (estimates) |
+| Idle power | clock running, no events, no register access; release 2.1: cells lower at both grades | 23.69 mW, of which cells 3.333 mW, registers 1.17 and clock network 1.85 mW (estimate, `make idle-power GRADE=1000`) | 20.33 mW, of which cells 2.847 mW (estimate; 2.0: 20.58 and 3.103 mW) | 23.99 mW, of which cells 3.625 mW (estimate) |
+| Cell area, utilization | frozen die 162.00 x 118.80 um (at most 19,250 um2); placed utilization at most 54%; release 2.1: logic cell area not above 2.0's | 19,246 um2; 6,834.2 um2 of logic cells (`make area-report`), 6,862.6 um2 of cells (sign-off); 52.4% placed, 55.0% routed | the same database | 6,927.8 um2 of logic cells, 6,956.3 um2 of cells; 52.7% placed, 55.5% routed |
+| Outline and pins | as in 1.2; LEF equal to 1.2's in pins and outline | equal: 162 x 118.8 um, 320 pins, sha256 of the LEF equal to 1.2's (`make lef-compare` against the views of release 1.2 rebuilt from its commit) | the same database | equal |
+| Spare cells | about 1% of the cells, spread, kept through repair and fill; spare flops on both clocks | 504 (0.99%), 63 flops: 49 on `core_clk`, 14 on `axi_clk` (`make spares-check`) | the same database | 506 (1.01%), 65 flops, 16 on `axi_clk` |
+| SLVT share | at most 35% of cells | 8.27% at synthesis, 3.90% routed (`make vt-share`) | the same database | 8.27% and 6.06% |
+| Insertion delay | 350 ps core, 420 ps register clock, mean within 10 ps, every sink within 40 ps | 349.5 ps (sinks 335.2 to 358.0) and 426.6 ps (422.6 to 430.1) at SS (`make clock-check`, OpenROAD's extraction) | the same database | 352.1 ps and 418.6 ps |
+| Skew | 80 ps over every sink of a clock; own target 78 ps | 22.8 and 7.5 ps nominal, 73.2 and 75.5 ps with OCV: limit and own target met | the same database | 25.4 and 15.4 ps nominal, 78.3 and 79.1 ps with OCV on OpenROAD's extraction (78.7 and 78.4 ps on the router's, release-2.0) |
+| Routing | signals on M1 to M7, M8 and M9 for power | 0 router and DRC violations, LVS clean (sign-off `routing`, `drc`, `lvs`) | the same database | the same |
+| Static IR drop | 2% per rail, 1.765 mW a table macro and 2.353 mW for the ring at 1,000 MHz | 0.50% over every M9 strap (sign-off `ir`); 0.565% over every second strap (`make ir-sparse`, estimates) | 0.43% over every strap; 0.481% over every second strap (estimates) | 0.48% and 0.534% |
 | Four-state reset | no control output unknown after reset | none, RTL and routed netlist, four sequences (`make reset-x`, `reset-x-netlist`) | the same database | none |
-| Scan chains | full scan | 16 chains of 549 to 550 flops, none inverting; shift simulation of the routed netlist passes (`make scan-shift`) | the same database | 16 chains of 548 to 550 flops, chains 1, 2 and 6 inverting |
-| Equivalence | routed netlist equal to the RTL | sign-off `rtl` and `equiv` pass; the project's own proof of the routed netlist: EQUIVALENT, exit 0 after 11 s (`make equiv`, by hand on the release build) | the same database | proved by the sign-off and by the project's own run |
-| Hand-off views | OpenSTA on the views gives the sign-off's worst slacks within 2 ps, or the difference listed | within 1.7 ps at both grades but shift hold at SS, +5.1 ps, listed with its cause (`make views-sta-1000`, `views-sta-850`) | as at 1,000 MHz | within 0.4 ps but shift hold |
-| RC fit to extraction | delay and total C within 5% | delay +1.60% and +1.69%, C -3.12% and -1.79% (placement, global route; fitted on route-1, `make correlate`) | the same database | delay +0.12% and +0.99% |
-| Stage setup margins | stated for placement, tree, global route, measured on the final routed run | 380, 85 and 45 ps stated, each covering the loss measured on release-2.0 (`make correlate`, RESULT 2 PASS) | the same database | 205, 85 and 40 ps |
-| Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 100% and 97.9%; 30 of 30 and 19 of 20 (sign-off `coverage`, `mutants`, on the folded RTL and the locked bench of 1.2) | the same run | 100% and 97.9%; 30 of 30 and 19 of 20 |
+| Scan chains | full scan | 16 chains of 548 to 551 flops, none inverting; shift simulation of the routed netlist passes (`make scan-shift`) | the same database | 16 chains of 549 to 550 flops |
+| Equivalence | routed netlist equal to the RTL | sign-off `rtl` and `equiv` pass; the project's own proof of the routed netlist, a step of `make signoff`: EQUIVALENT, exit 0 after 6 s (`make equiv-routed`) | the same database | sign-off passes; own proof EQUIVALENT, by hand |
+| Hand-off views | OpenSTA on the views gives the sign-off's worst slacks within 2 ps, or the difference listed | 12 figures compared, 0 faults; shift hold at SS listed with its cause, up to 18.5 ps better on the views (`make views-sta-1000`) | 12 compared, 0 faults, shift hold listed (`make views-sta-850`) | within 1.7 ps but shift hold, +5.1 ps |
+| RC fit to extraction | delay and total C within 5%, against OpenROAD's extraction | delay +2.00% and +1.31%, C -1.17% and -0.76% (placement, global route; fitted on release-2.0-rebuild, `make correlate`) | the same database | fitted on it |
+| Stage setup margins | stated for placement, tree, global route, measured on the final routed run; release 2.1: placement at most 100 ps | 240, 85 and 50 ps stated; 235.0, 55.6 and 48.0 ps needed (`make correlate`, RESULT 2 PASS); placement target missed, see Open items | the same database | 367.6, 57.5 and 38.2 ps needed (380, 85 and 45 stated) |
+| Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | sign-off `coverage` and `mutants` pass (RTL and bench those of 2.0); every survivor answered by `make mutant-checks`, 6 of 6 | the same run | 100% and 97.9%; 30 of 30 and 19 of 20 |
 
 The worst routed path of each path group, with where its delay goes, is in
-`runs/release-2.0-paths.rst` (1,000 MHz) and `runs/release-2.0-paths-850.rst`;
-the power by group, idle power and area of the release build are in
-`runs/power/release-2.0`, and the correlation of the wire estimates with
-extraction, fitted on route-1 and checked on release-2.0, in
-`doc/correlation.rst`. `runs/release-2.0.rst` gives the verdicts and the own
-checks' lines of the release run.
+`runs/release-2.1-paths.rst` (1,000 MHz) and `runs/release-2.1-paths-850.rst`;
+the power by group, unit and class of added cells, the idle power and the
+area of the release build are in `runs/power/release-2.1`, those of 2.0's
+rebuild in `runs/power/release-2.0-rebuild`, and the correlation of the
+wire estimates with OpenROAD's extraction, fitted on release-2.0-rebuild and
+checked on release-2.1, with the placement loss by endpoint class and
+cause, in `doc/correlation.rst`. `runs/release-2.1.rst` gives the verdicts,
+the own checks' lines and every figure of 2.0 and 2.1 at both grades.
 
 ## Building and testing
 
@@ -111,15 +125,17 @@ checks: floorplan and scan targets, spare cells on both clocks, clock
 insertion and skew, scan shift simulation, four-state reset check of the RTL
 and of the routed netlist, SLVT share, worst paths by group at each grade,
 hand-off views, the abstract against release 1.2's, RC correlation with its
-stage margins and the drop with a sparser supply feed at each grade. It then
-runs the sign-off of each grade and, after it, the views of each grade timed
-alone in OpenSTA. `SIGNOFF_FLAGS=--record` records the sign-offs' figures.
-`make saturation-hold` runs the directed saturation bench, `make equiv
-EQUIV_NETLIST=build/layout/final.v EQUIV_DIR=build/equiv_routed` the
-project's own equivalence proof of the routed netlist, and `make
-power-breakdown GRADE=1000` (or 850), `make idle-power GRADE=1000` and `make
-area-report` measure the power by group, the idle power and the area of a
-routed build.
+stage margins and the placement loss by cause, the drop with a sparser
+supply feed at each grade, the equivalence proof of the routed netlist
+(`equiv-routed`) and the tests and proofs of the surviving mutants
+(`mutant-checks`). It then runs the sign-off of each grade and, after it,
+the views of each grade timed alone in OpenSTA. `SIGNOFF_FLAGS=--record`
+records the sign-offs' figures. `make saturation-hold` runs the directed
+saturation bench. `make power-breakdown GRADE=1000` (or 850), `make
+idle-power GRADE=1000` and `make area-report` measure the power by group,
+unit and class of added cells, the idle power and the area of a routed
+build, and `make power-estimate STAGE=global_route` (or any stage) estimates
+the cells' workload power of a stage database for layout trials.
 
 The project needs the sign-off command `signoff`, which judges the block, and
 the synthesis, layout, simulation and equivalence tools listed with their
@@ -177,14 +193,25 @@ No sign-off check is open in either configuration, `signoff/pending` is
 empty, and no limit misstates the requirements. These weaknesses are known
 and stay listed:
 
-- Skew with OCV is 78.7 ps on `core_clk` and 78.4 ps on `axi_clk`, within
-  the limit of 80 ps but 0.7 and 0.4 ps over the plan's own target of 78 ps
-  (the flow's clock report). The measure counts each sink's own late and
-  early arrivals, which differ by 47 to 57 ps on `core_clk` and 63 to 69 ps
-  on `axi_clk` at the insertion targets, so the nominal spread must stay
-  under 23 and 10 ps; the threshold-flavour trims on the routed block reach
-  about 25 and 15 ps on this placement (qot block specification, section
-  14.3, and `runs/trials-2.0.rst`).
+- The placement setup margin misses release 2.1's target of at most
+  100 ps: it needs 235.0 ps (run release-2.1, `make correlate`), down from
+  367.6 ps on release 2.0 restated. Three attempts were made (qot block
+  specification, section 15.4, and `runs/trials-2.1.rst`). The loss is the
+  delay cells that the scan shift stage's hold repair puts on paths into
+  scan flops' `D` pins, whose hold in shift the timer still checks, mostly
+  the AXI inputs and the read data registers of the register file;
+  placement has no shift timing and can't see them. `flow/margins.tcl`
+  states 240 ps.
+- The clock model at placement puts each gate's early latency on its clock
+  pin, and that latency also holds for the registers behind the gate, which
+  are thus timed 57 ps early at placement (review row R49). Correcting it
+  moved the register clock's skew with OCV over its limit in three layouts
+  (runs E1 to E3), so it is held back. A leaf buffer of the register gate
+  branches may keep a first size whose edge is over the 45 ps aim at SS
+  (R52); the sign-off's clock slew limit at the typical corner holds.
+- Register clock skew with OCV is the limit that these layouts meet by the
+  least: its nominal spread must stay near 10 ps, and other placements of
+  the same flow gave 78.1 to 83.0 ps (trial record, section 4).
 - Every signal pin is placed from a table of release 1.2's pins
   (`flow/pins.txt`, generated from that release's routed DEF). A new port,
   or a pin to be moved, needs the table regenerated or edited, and the
@@ -193,32 +220,24 @@ and stay listed:
   the functional constraints beside them, since no arc depends on the
   period. The views check tells the grades apart by the clock period of
   each grade's constraints.
-- The project's own equivalence proof of the routed netlist is not a step
-  of `make signoff`; it was run by hand on the release build (run
-  release-2.0), with the command given above.
 - A saturation event while `COUNT_SATURATIONS` or `TOTAL_SATURATIONS` is
   held at its largest value is reached by the directed bench
   `tests/saturation_hold_tb.sv` (`make saturation-hold`), which deposits the
   largest value in the counters after reset, since 2^32 events cannot be
   simulated. The deposit names the counters' register in `qot_csr`, so a
   renamed register stops the bench with an error.
-- One mutant survives in the sign-off's draw: `qot_bank.sv:251`, the reset
-  value of `result_forward` stuck at 1. It changes no output, since every
-  core reset starts 128 cycles of table clearing in which the new word is
-  forced to zero and nothing reads a forwarded word, and afterwards the flag
-  follows its operation; it only adds loads of the written word. No test can
-  catch it, and a proof of the mutant's equivalence would settle it. A second
-  draw (seed 2) on the gated RTL left three more: `qot_csr.sv:170` and
-  `qot_csr.sv:184`, which change the write strobe or the read select only for
-  a master that moves its address or strobes after the handshake, which AXI
-  forbids, and `qot_reset_sync.sv:28`, which inverts the reset pin only in
-  test mode and needs a capture test with the pin driving the reset. The
-  testbench is locked, so none got a new test. Three saturation branches of
+- The sign-off's mutant draws leave survivors that its check still counts,
+  since the testbench and the sign-off configuration are locked. Each has
+  an answer in `make mutant-checks` (`runs/mutants-2.1.rst`): a capture-mode
+  test catches `qot_reset_sync.sv:28`; `qot_bank.sv:251`, `:271` and `:103`
+  are proved by SymbiYosys to change no lane and no macro command, and
+  `qot_csr.sv:170` and `:184` (named by an earlier draw on release 1.0's
+  register file) are proved equal under the AXI4-Lite rules. The proofs
+  hold `scan_en` low and treat the clock gates as enables; the project's
+  equivalence checker (`tools/README.rst`), tried first, compares the
+  macros' pins in every cycle, takes no assumption on the master, and ends
+  NOT EQUIVALENT on them. Three saturation branches of
   the counters are not reached by the locked testbench.
-- The flow's own stage reports, clock report and trims use the router's
-  extraction, which gives about 10% more wire capacitance than the
-  sign-off's; the insertion delays and skews above come from it. The views
-  and the sign-off use OpenROAD's extraction.
 - In shift, OpenSTA on the views reads hold several ps better than the
   sign-off, because it passes no edge through a register gate held open. The
   difference is listed with its cause, and a listed difference passes the
