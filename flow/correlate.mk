@@ -153,8 +153,10 @@ $(CORRELATE_DIR)/correlate.stamp: $(CORRELATE_DIR)/correlate.inputs
 
 # FIT_RUN names the run whose routed block the estimates were fitted on, and
 # CHECK_RUN the run in CORRELATE_LAYOUT. Both must be given, since neither
-# can be read from the files. The clock figures are read from the clock tree
-# log, the trim log and the routed clock report of CORRELATE_LAYOUT.
+# can be read from the files. EARLIER_LOSS, as RUN=RECORD, names an earlier
+# run's record whose placement loss section the document includes. The
+# clock figures are read from the clock tree log, the trim log and the
+# routed clock report of CORRELATE_LAYOUT.
 CORRELATION_DOC ?= doc/correlation.rst
 
 correlation-doc: $(CORRELATE_DIR)/correlate.stamp
@@ -164,4 +166,5 @@ correlation-doc: $(CORRELATE_DIR)/correlate.stamp
 	  --cts flow/cts.tcl --cts-inputs $(CORRELATE_LAYOUT)/cts.inputs --cts-log $(CORRELATE_LAYOUT)/cts.log \
 	  --trim-log $(CORRELATE_LAYOUT)/clock_trim.log \
 	  --clock-report $(CORRELATE_LAYOUT)/$(ROUTED_STAGE).slow.clocks.rpt \
-	  --fit-run '$(FIT_RUN)' --check-run '$(CHECK_RUN)' --output $(CORRELATION_DOC)
+	  --fit-run '$(FIT_RUN)' --check-run '$(CHECK_RUN)' --output $(CORRELATION_DOC) \
+	  $(if $(EARLIER_LOSS),--earlier-loss '$(EARLIER_LOSS)')

@@ -5,6 +5,7 @@
 
 import argparse
 import hashlib
+import os
 import re
 import sys
 import textwrap
@@ -16,6 +17,9 @@ STAGE_TITLES = {"place": "placement", "cts": "clock tree", "global_route": "glob
 ESTIMATE_TITLES = ("placement estimate", "global-route estimate")
 LOSS_CLASSES = ("clock gate enable", "macro input", "output port", "register")
 LOSS_CAUSES = ("hold repair cells", "port reference", "early gate clock", "other")
+# Markers around the placement loss section of an earlier run's record
+LOSS_BEGIN = ".. begin placement-loss"
+LOSS_END = ".. end placement-loss"
 WORST_COUNT = 5
 NUMBER = r"[+-]?\d+(?:\.\d+)?(?:[eE][+-]?\d+)?"
 
@@ -283,6 +287,36 @@ def read_clock_results(cts_log, trim_log, clock_report, clocks):
 # reStructuredText
 # ------------------------------------------------------------------------------
 
+# Placement loss of an earlier run, as its run record gives it between the
+# markers; the document includes that part of the record.
+def read_earlier_loss(value, output):
+    match = re.fullmatch(r"([\w.+-]+)=(\S+)", value or "")
+    if not match:
+        raise InputError(f"--earlier-loss is {value!r}, not RUN=RECORD")
+    run, record = match.group(1), Path(match.group(2))
+    lines = read(record).splitlines()
+    begins = [index for index, line in enumerate(lines) if line.strip() == LOSS_BEGIN]
+    ends = [index for index, line in enumerate(lines) if line.strip() == LOSS_END]
+    if len(begins) != 1 or len(ends) != 1 or begins[0] >= ends[0]:
+        raise InputError(f"{record}: expected one '{LOSS_BEGIN}' and one later '{LOSS_END}' line")
+    body = "\n".join(lines[begins[0] + 1:ends[0]])
+    if run not in "\n".join(lines[:begins[0]]):
+        raise InputError(f"{record}: the run {run} is not named ahead of the placement loss")
+    if not re.search(r"^=+\s+=+", body, re.M):
+        raise InputError(f"{record}: no table between the placement loss markers")
+    title = lines[1].strip() if len(lines) > 1 else ""
+    section = ""
+    for index in range(begins[0], -1, -1):
+        if index + 1 < len(lines) and re.fullmatch(r"=+", lines[index + 1].strip() or "x") \
+                and re.match(r"\d+ ", lines[index]):
+            section = lines[index].split()[0]
+            break
+    if not title or not section:
+        raise InputError(f"{record}: no title or numbered section ahead of the placement loss")
+    return {"run": run, "record": record, "title": title, "section": section,
+            "include": Path(os.path.relpath(record.resolve(), output.resolve().parent)).as_posix()}
+
+
 def heading(index, title):
     text = f"{index} {title}"
     return [text, "=" * len(text), ""]
@@ -443,6 +477,17 @@ def document(arguments, estimates, report, settings, clocks):
     if loss["untimed"] != "0":
         lines += paragraph(f"{thousands(loss['untimed'])} routed endpoints have no slack at placement "
                            f"and are not classed.")
+    earlier = arguments.earlier
+    if earlier:
+        lines += paragraph(
+            f"The placement loss of run {earlier['run']}, on the same reference extraction and the same "
+            f"threshold, is classed in its run record ({earlier['title']}, section {earlier['section']}), "
+            f"which is included below. Its causes are those above under other names (hold buffers for "
+            f"the hold repair cells, early clock for an early gate clock, port for the port reference), "
+            f"and its delay cells count every HB cell on the path, those of design repair and the port "
+            f"buffers too.")
+        lines += [f".. include:: {earlier['include']}", f"   :start-after: {LOSS_BEGIN}",
+                  f"   :end-before: {LOSS_END}", ""]
 
     # Clock
     lines += heading(5, "Clock insertion delay")
@@ -561,6 +606,8 @@ def main():
     parser.add_argument("--fit-run", required=True, help="run whose routed block the estimates were fitted on")
     parser.add_argument("--check-run", required=True, help="run that the report was made on")
     parser.add_argument("--output", required=True, type=Path)
+    parser.add_argument("--earlier-loss", help="RUN=RECORD: an earlier run's record whose placement loss "
+                        "the document includes")
     arguments = parser.parse_args()
 
     try:
@@ -569,6 +616,8 @@ def main():
                 raise InputError(f"--{name.replace('_', '-')} is {getattr(arguments, name)!r}, not a run name")
         if not re.fullmatch(NUMBER, arguments.window):
             raise InputError(f"margin window {arguments.window!r} is not a number")
+        arguments.earlier = read_earlier_loss(arguments.earlier_loss, arguments.output) \
+            if arguments.earlier_loss is not None else None
         estimates = read_estimates(arguments.estimates)
         report = read_report(arguments.report)
         settings = read_clock_settings(arguments.cts)
