@@ -1639,3 +1639,31 @@ The shift stage's pads stand on any path from a scan flop or an input into
 a ``D`` pin whose hold in shift the timer still checks, and placement,
 which has no shift timing, can't see them. The margin stays open with
 its best figure, and ``flow/margins.tcl`` states the value that covers it.
+
+15.5 Results
+------------
+
+Release 2.1 is commit ``88ec112``, signed off at both grades (run
+release-2.1). Against release 2.0 rebuilt and measured with the same
+reports (run release-2.0-rebuild):
+
+* The cells draw 10.524 mW on the workload at 1,000 MHz, 10.4% less than
+  11.745 mW: the clock network 2.713 mW (3.785), the registers 4.101 mW
+  (4.054) and the combinational cells 3.710 mW (3.906). The clock tree's
+  cells draw 2.505 mW (3.597), 1.09 mW less, within the 1.0 to 1.2 mW
+  expected of L1. The combinational cells draw 0.20 mW less, the gain
+  expected of L2 and L3 together; the trials changed several levers at a
+  time, so no share of each was measured (Trials of release 2.1, section 3). At
+  850 MHz the cells draw 8.961 mW (10.005), and the macros' Liberty power
+  is unchanged.
+* Logic cell area is 6,834.2 um2 (6,927.8), with 689 clock tree cells of
+  135.0 um2 (999, 262.4 um2) and 3,399 hold repair cells of 235.6 um2
+  (2,972, 199.6 um2); placed utilization is 52.4%.
+* Skew with OCV is 73.2 ps on ``core_clk`` and 75.5 ps on ``axi_clk``,
+  within the own target of 78 ps, at insertion delays of 349.5 and
+  426.6 ps.
+* The placement margin needs 235.0 ps, against the target of 100 ps
+  (section 15.4).
+
+The power figures are estimates at the typical corner on the macros'
+typical-only models.
