@@ -27,6 +27,14 @@ idle-power`` at ``GRADE=1000`` and ``GRADE=850``, ``make area-report``,
 correlation-doc FIT_RUN=release-2.0-rebuild CHECK_RUN=release-2.1`` and
 ``make readme-picture``.
 
+The correlation document was made again later, to include release 2.0's
+placement loss from its rebuild's record (``make correlation-doc
+FIT_RUN=release-2.0-rebuild CHECK_RUN=release-2.1
+EARLIER_LOSS=release-2.0-rebuild=runs/release-2.0-rebuild.rst``), on the
+layout rebuilt by ``make gds`` and ``make correlate`` at four threads from
+commit ``0de88be``, whose flow is that of ``88ec112``. Every line of the
+document that the first run made came out the same.
+
 A first run of the same commands on ``7fcafe1`` stopped in two own checks:
 the worst-path report on the unread address inputs, which OpenROAD's
 extraction leaves without parasitics (fixed in ``88ec112``), and, late in
