@@ -25,13 +25,18 @@ MARGIN_WINDOW    ?= 200
 # paths traced and a cause in the correlation report.
 LOSS_THRESHOLD   ?= 100
 
+# CLOCK_MODEL 1 times the placed database with the flow's clock model at
+# placement, as its placement stage did; 0 with ideal clocks, for a layout
+# built before the model (release 2.0 and earlier).
+CLOCK_MODEL      ?= 1
+
 CORRELATE_ENV = TECH_TCL=$(abspath $(TECH_TCL)) FUNC_SDC=$(abspath $(FUNC_SDC)) \
                 LAYOUT_DIR=$(abspath $(CORRELATE_LAYOUT)) THREADS=$(THREADS) \
-                PATH_COUNT=$(PATH_COUNT) OPENROAD='$(OPENROAD)'
+                PATH_COUNT=$(PATH_COUNT) OPENROAD='$(OPENROAD)' CLOCK_MODEL=$(CLOCK_MODEL)
 ROUTED_DB     = $(CORRELATE_LAYOUT)/$(ROUTED_STAGE).odb
 STAGE_DBS     = $(foreach stage,place cts global_route,$(CORRELATE_LAYOUT)/$(stage).odb)
 
-.PHONY: fit-rc correlate correlation-doc FORCE
+.PHONY: fit-rc correlate correlation-doc placement-loss-list FORCE
 
 fit-rc:    $(CORRELATE_DIR)/fit.stamp
 correlate: $(CORRELATE_DIR)/correlate.stamp
@@ -62,7 +67,7 @@ $(CORRELATE_DIR)/fit.inputs: $(CORRELATE_DIR)/extraction.stamp FORCE
 
 $(CORRELATE_DIR)/correlate.inputs: $(CORRELATE_DIR)/extraction.stamp FORCE
 	$(call correlate_inputs,$(CORRELATE_INPUTS),$(PNR) $(PYTHON) $(STAGE_MARGINS) $(MARGIN_WINDOW) \
-	  $(LOSS_THRESHOLD))
+	  $(LOSS_THRESHOLD) $(CLOCK_MODEL))
 
 # ------------------------------------------------------------------------------
 # Sessions
@@ -147,14 +152,25 @@ $(CORRELATE_DIR)/correlate.stamp: $(CORRELATE_DIR)/correlate.inputs
 	@if [ -e $(REPORT_FAILED) ]; then echo "correlation failed, report $(CORRELATE_DIR)/correlation.rpt"; exit 1; fi
 	@cp $< $@
 
+# Every endpoint of the placement loss with its class and cause, as a
+# record of the run LOSS_RUN.
+LOSS_RUN  ?= $(RUN_NAME)
+LOSS_LIST ?= runs/placement-loss/$(LOSS_RUN).csv
+
+placement-loss-list: $(CORRELATE_DIR)/correlate.stamp
+	$(PYTHON) scripts/placement_loss.py list $(LOSS_COMMON) --window $(MARGIN_WINDOW) --paths $(LOSS_PATHS) \
+	  --run '$(LOSS_RUN)' --output $(LOSS_LIST)
+
 # ------------------------------------------------------------------------------
 # Correlation document
 # ------------------------------------------------------------------------------
 
 # FIT_RUN names the run whose routed block the estimates were fitted on, and
 # CHECK_RUN the run in CORRELATE_LAYOUT. Both must be given, since neither
-# can be read from the files. EARLIER_LOSS, as RUN=RECORD, names an earlier
-# run's record whose placement loss section the document includes. The
+# can be read from the files. The document names the endpoint list of
+# CHECK_RUN (placement-loss-list with LOSS_RUN=CHECK_RUN). EARLIER_LOSS, as
+# RUN=REPORT=LIST, names an earlier run's correlation report and endpoint
+# list, whose placement loss the document gives beside CHECK_RUN's. The
 # clock figures are read from the clock tree log, the trim log and the
 # routed clock report of CORRELATE_LAYOUT.
 CORRELATION_DOC ?= doc/correlation.rst
@@ -167,4 +183,4 @@ correlation-doc: $(CORRELATE_DIR)/correlate.stamp
 	  --trim-log $(CORRELATE_LAYOUT)/clock_trim.log \
 	  --clock-report $(CORRELATE_LAYOUT)/$(ROUTED_STAGE).slow.clocks.rpt \
 	  --fit-run '$(FIT_RUN)' --check-run '$(CHECK_RUN)' --output $(CORRELATION_DOC) \
-	  $(if $(EARLIER_LOSS),--earlier-loss '$(EARLIER_LOSS)')
+	  --loss-list runs/placement-loss/$(CHECK_RUN).csv $(if $(EARLIER_LOSS),--earlier-loss '$(EARLIER_LOSS)')

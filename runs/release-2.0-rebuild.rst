@@ -334,8 +334,6 @@ global route).
 7 Placement loss by class and cause
 ===================================
 
-.. begin placement-loss
-
 The correlation's endpoint table holds 604 endpoints that lose more than
 100 ps of setup slack from placement (fitted estimates) to the routed block.
 The worst routed setup path of each was traced at SS on OpenROAD's
@@ -424,7 +422,6 @@ The delay of the delay cells counts every HB cell on the path, those of design
 repair and the port buffers too. Each cause rests on the worst setup path
 alone.
 
-.. end placement-loss
 
 8 Open
 ======

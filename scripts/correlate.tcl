@@ -12,6 +12,7 @@ set output     [setting OUTPUT ""]
 set reference  [setting REFERENCE_PATHS ""]
 set path_count [setting PATH_COUNT 500]
 set propagated [setting PROPAGATED_CLOCKS 1]
+set clock_model [setting CLOCK_MODEL 1]
 
 if {![file exists $database]} {
   utl::error FLW 100 "No database '$database' to correlate."
@@ -21,6 +22,9 @@ if {$output eq ""} {
 }
 if {$parasitics ni {placement global_routing extraction sensitivity}} {
   utl::error FLW 102 "Unknown parasitics '$parasitics'."
+}
+if {$clock_model ni {0 1}} {
+  utl::error FLW 108 "CLOCK_MODEL is '$clock_model', not 0 or 1."
 }
 if {$rc_file ne "" && ![file exists $rc_file]} {
   utl::error FLW 103 "No estimate file '$rc_file'."
@@ -36,7 +40,9 @@ if {$propagated} {
   set ::clock_tree_built 1
 }
 read_constraints $func_sdc
-if {!$propagated} {
+# Placement is timed with the clock model of the flow's placement stage, or
+# with ideal clocks for a layout whose placement had none (CLOCK_MODEL 0).
+if {!$propagated && $clock_model} {
   model_tree_clocks
 }
 
