@@ -27,13 +27,25 @@ idle-power`` at ``GRADE=1000`` and ``GRADE=850``, ``make area-report``,
 correlation-doc FIT_RUN=release-2.0-rebuild CHECK_RUN=release-2.1`` and
 ``make readme-picture``.
 
-The correlation document was made again later, to include release 2.0's
-placement loss from its rebuild's record (``make correlation-doc
-FIT_RUN=release-2.0-rebuild CHECK_RUN=release-2.1
-EARLIER_LOSS=release-2.0-rebuild=runs/release-2.0-rebuild.rst``), on the
-layout rebuilt by ``make gds`` and ``make correlate`` at four threads from
-commit ``0de88be``, whose flow is that of ``88ec112``. Every line of the
-document that the first run made came out the same.
+The correlation document was made again later, to give release 2.0's
+placement loss beside 2.1's, and every endpoint of both was listed in
+``runs/placement-loss``. For 2.1 the layout was rebuilt by ``make gds`` at
+four threads from commit ``0de88be``, whose flow is that of ``88ec112``;
+its correlation gave every figure that run release-2.1 had given. For 2.0
+the layout was rebuilt by ``make gds`` of commit ``982bdca`` at four
+threads, and correlated with ideal clocks at placement, as 2.0 placed it
+(``CLOCK_MODEL=0``, 2.0's margins), which gave the margins of run
+release-2.0-rebuild (367.6, 57.5 and 38.2 ps needed) and its 604
+endpoints:
+
+.. code-block:: text
+
+   make placement-loss-list LOSS_RUN=release-2.1
+   make placement-loss-list CORRELATE_LAYOUT=build/release-2.0/source/build/layout \
+     CORRELATE_DIR=build/correlate-2.0 CLOCK_MODEL=0 \
+     STAGE_MARGINS='place:380 cts:85 global_route:45' LOSS_RUN=release-2.0-rebuild
+   make correlation-doc FIT_RUN=release-2.0-rebuild CHECK_RUN=release-2.1 \
+     EARLIER_LOSS=release-2.0-rebuild=build/correlate-2.0/correlation.rpt=runs/placement-loss/release-2.0-rebuild.csv
 
 A first run of the same commands on ``7fcafe1`` stopped in two own checks:
 the worst-path report on the unread address inputs, which OpenROAD's

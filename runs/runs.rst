@@ -324,3 +324,8 @@ The runs that decided something have a record of their own.
   grades. ``release-2.1-paths.rst`` and ``release-2.1-paths-850.rst`` give
   the worst path of each group, and ``power/release-2.1`` the power by unit
   and class, idle power and area.
+- ``placement-loss/release-2.1.csv`` and
+  ``placement-loss/release-2.0-rebuild.csv``: every endpoint that loses
+  more than 100 ps of setup slack from placement to the routed block, with
+  its class, cause, loss and routed slack (``make placement-loss-list``),
+  as section 4 of the correlation document summarizes them.

@@ -102,8 +102,9 @@ the power by group, unit and class of added cells, the idle power and the
 area of the release build are in `runs/power/release-2.1`, those of 2.0's
 rebuild in `runs/power/release-2.0-rebuild`, and the correlation of the
 wire estimates with OpenROAD's extraction, fitted on release-2.0-rebuild and
-checked on release-2.1, with the placement loss by endpoint class and
-cause, in `doc/correlation.rst`. `runs/release-2.1.rst` gives the verdicts,
+checked on release-2.1, with the placement loss of 2.1 and 2.0 by endpoint
+class and cause, in `doc/correlation.rst`; every endpoint of that loss is
+listed in `runs/placement-loss`. `runs/release-2.1.rst` gives the verdicts,
 the own checks' lines and every figure of 2.0 and 2.1 at both grades.
 
 ## Building and testing
