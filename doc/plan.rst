@@ -1637,8 +1637,12 @@ of at most 100 ps. Three attempts were made (``runs/trials-2.1.rst``):
 
 The shift stage's pads stand on any path from a scan flop or an input into
 a ``D`` pin whose hold in shift the timer still checks, and placement,
-which has no shift timing, can't see them. The margin stays open with
-its best figure, and ``flow/margins.tcl`` states the value that covers it.
+which has no shift timing, can't see them. Behind them in the window of
+run release-2.1 stand a register gate enable launched on the register
+clock (231.9 ps, early gate clock) and a table macro's read enable
+(209.1 ps), so predicting the pads alone would not reach 100 ps (section 4
+of the correlation document). The margin stays open with its best figure,
+and ``flow/margins.tcl`` states the value that covers it.
 
 15.5 Results
 ------------

@@ -201,7 +201,12 @@ and stay listed:
   delay cells that the scan shift stage's hold repair puts on paths into
   scan flops' `D` pins, whose hold in shift the timer still checks, mostly
   the AXI inputs and the read data registers of the register file;
-  placement has no shift timing and can't see them. `flow/margins.tcl`
+  placement has no shift timing and can't see them. Right behind them in
+  the window stand other causes: a bank's register gate enable launched on
+  the register clock loses 231.9 ps (early gate clock, 205 ps of it in the
+  clocks that the placement model does not give) and a table macro's read
+  enable 209.1 ps, so a margin of 100 ps needs more than the shift pads
+  predicted (`runs/placement-loss/release-2.1.csv`). `flow/margins.tcl`
   states 240 ps.
 - The clock model at placement puts each gate's early latency on its clock
   pin, and that latency also holds for the registers behind the gate, which
