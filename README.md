@@ -203,8 +203,8 @@ and stay listed:
   the AXI inputs and the read data registers of the register file;
   placement has no shift timing and can't see them. Right behind them in
   the window stand other causes: a bank's register gate enable launched on
-  the register clock loses 231.9 ps (early gate clock, 205 ps of it in the
-  clocks that the placement model does not give) and a table macro's read
+  the register clock loses 231.9 ps (early gate clock, with a routed clock
+  part of 205 ps against its launch) and a table macro's read
   enable 209.1 ps, so a margin of 100 ps needs more than the shift pads
   predicted (`runs/placement-loss/release-2.1.csv`). `flow/margins.tcl`
   states 240 ps.
