@@ -136,7 +136,10 @@ saturation bench. `make power-breakdown GRADE=1000` (or 850), `make
 idle-power GRADE=1000` and `make area-report` measure the power by group,
 unit and class of added cells, the idle power and the area of a routed
 build, and `make power-estimate STAGE=global_route` (or any stage) estimates
-the cells' workload power of a stage database for layout trials.
+the cells' workload power of a stage database for layout trials. `make
+placement-loss-list LOSS_RUN=NAME` lists every endpoint that loses more
+than 100 ps from placement to the routed block, with its class and cause,
+into `runs/placement-loss`.
 
 The project needs the sign-off command `signoff`, which judges the block, and
 the synthesis, layout, simulation and equivalence tools listed with their
