@@ -1,0 +1,98 @@
+# Limits of qot32, the queue-occupancy tracker with a 32-entry list on a
+# 256x128 ring, from its specification. The outline is held by the
+# project's floorplan check at 53% utilization.
+
+kind = "block"
+kit = "asap7"
+cells = 94000                        # a ceiling: twice the planned 47,000
+
+[limits]
+ir_drop_pct = 2                      # static drop per rail
+
+[routing]
+top_layer = "M7"                     # M8 and M9 carry power only
+
+[power]
+macro_mw.fakeregfile_128x64 = 1.5    # each counter-table macro
+macro_mw.fakeram_256x128 = 4.0       # the snapshot ring: twice the 256x64 ring's 2 mW, twice the bits per access
+
+[timing]
+max_delay_ns = 1.1765                # asynchronous reset inputs to their synchronizers
+
+# Clocks by mode; the divided clock has its own entry
+
+[[timing.clock]]
+name = "core_clk"
+modes = ["func"]
+period_ns = 1.1765                   # 850 MHz
+uncertainty_ns = [0.010, 0.035]
+
+[[timing.clock]]
+name = "axi_clk"
+modes = ["func"]
+period_ns = 2.353                    # 425 MHz, core clock divided by 2
+uncertainty_ns = [0.010, 0.035]
+
+[[timing.clock]]
+name = "scan_clk"
+modes = ["shift"]
+period_ns = 10.0                     # 100 MHz
+uncertainty_ns = [0.010, 0.035]
+
+# Port budgets by interface, functional mode
+
+[[timing.port]]
+name = "enq_*"
+modes = ["func"]
+input_ns = [0.0, 0.530]
+output_ns = [0.0, 0.470]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
+
+[[timing.port]]
+name = "deq_*"
+modes = ["func"]
+input_ns = [0.0, 0.530]
+output_ns = [0.0, 0.470]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
+
+[[timing.port]]
+name = "tlm_*"
+modes = ["func"]
+input_ns = [0.0, 0.530]
+output_ns = [0.0, 0.470]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
+
+[[timing.port]]
+name = "s_axi_*"
+modes = ["func"]
+input_ns = [0.0, 1.180]
+output_ns = [0.0, 1.180]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.530]
+output_ns = [0.0, 0.470]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
+
+# Scan shift mode: every port
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
+
+# Throughput on uniformly hashed traffic, from the workload run
+
+[[goal]]
+figure = "bench_updates_per_cycle"
+min = 1.75
