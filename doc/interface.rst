@@ -13,7 +13,9 @@ list with a time stamp on a 64-bit telemetry stream. Registers are reached over
 AXI4-Lite at half the core clock.
 
 ``LIST_DEPTH`` is a parameter of the top module ``qot`` with a default of 24.
-Elaboration fails for a value outside 16 to 24. Everything that can be seen at
+Elaboration fails for a value outside 16 to 24. The derivative ``qot32`` holds
+32 entries on a wider ring and differs from ``qot`` only as section 15 states.
+Everything that can be seen at
 the ports and registers is specified here, and a testbench can be written from
 this document alone. The architecture, floorplan and budgets are given in the
 qot block specification.
@@ -503,9 +505,9 @@ below.
      - Field
    * - 63
      - 1
-   * - 62:53
+   * - 62:54
      - zero
-   * - 52:48
+   * - 53:48
      - *n*, valid list entries
    * - 47:45
      - zero
@@ -918,3 +920,107 @@ Everything else holds at both grades:
 Every result is given by cycle in this specification, so it is the same at
 both grades.
 
+
+15 Derivative qot32
+===================
+
+15.1 Design
+-----------
+
+``qot32`` is ``qot`` with a list of 32 entries, for ports whose telemetry asks
+for the 32 largest occupants. Ten snapshots of 33 words do not fit the
+256-word ring of ``qot``, so ``qot32`` keeps its snapshots in a ring of 256
+rows of two 64-bit words. Its ports, port budgets, clocks, modes, table, hash,
+issue schedule, list rules, registers and resets are those of ``qot``, and
+every section of this specification holds for it with ``LIST_DEPTH`` 32,
+except where this section says otherwise. It is closed at the 850 MHz grade
+only.
+
+``LIST_DEPTH`` is a parameter of the top module ``qot32`` with a default of
+32, and elaboration fails for a value outside 16 to 32. The table below
+lists what tells the two blocks apart.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Item
+     - ``qot``
+     - ``qot32``
+   * - ``LIST_DEPTH``, default and range
+     - 24, 16 to 24
+     - 32, 16 to 32
+   * - Ring
+     - 256 rows of one word
+     - 256 rows of two words
+   * - Words of a packet
+     - 25
+     - 33
+   * - Rows of a ring slot
+     - 25
+     - 17
+   * - Shadow busy after list cycle *t*
+     - *t* + 1 to *t* + 25
+     - *t* + 1 to *t* + 17
+   * - ``ID``
+     - 0x514F_5402
+     - 0x5133_3201
+   * - ``PARAMS``
+     - 0x0008_0A18
+     - 0x0008_0A20
+   * - Power of the ring for the IR drop
+     - 2 mW
+     - 4 mW
+
+15.2 Ring rows and slots
+------------------------
+
+A ring row holds two words, the even word of the packet in bits 63:0 and the
+odd word in bits 127:64. A slot is 17 rows, and slot *k* starts at row 17 x
+*k*, so the ten slots take rows 0 to 169. Row *j* of a slot holds words 2 x
+*j* and 2 x *j* + 1 of its packet, word 0 being the header. Row 16 holds word
+32, entry word 31, in bits 63:0 and zero in bits 127:64, because the ring has no write mask and every write
+is a whole row. The zero word is never sent.
+
+15.3 Snapshots
+--------------
+
+A crossing is taken or dropped as in section 10.1. The shadow writes the 17
+rows of a taken snapshot to the next ring slot, one row a cycle, at the ends
+of cycles *t* + 1 to *t* + 17, and is busy in those cycles. A crossing whose
+list cycle falls in *t* + 1 to *t* + 17 is dropped, and one at *t* + 18 can
+be taken. Ring writes take the single port ahead of telemetry reads.
+
+The header's *n* field (bits 53:48) reads 32 when every list entry is valid.
+Entry words at positions *n* and above are zero, as in section 10.2.
+
+15.4 Telemetry
+--------------
+
+A packet is a header word followed by 32 entry words, and ``tlm_last`` is high
+on entry word 31, the packet's 33rd word. The ring is read a row at a time,
+and the two words of the row are sent in turn from a row buffer, the even word
+first. The handshake of section 10.3 holds for each word: with back-pressure
+on either word of a row, ``tlm_valid`` stays high and ``tlm_data`` and
+``tlm_last`` stay stable until the word is taken. Only the order of the words
+is specified, as for ``qot``.
+
+A core reset that asserts while a packet is being sent cuts it as in section
+10.3, also between the two words of a row: the packet ends without
+``tlm_last``, its remaining words are never sent, and the next packet after
+the reset is that of the first crossing taken after it.
+
+15.5 Registers
+--------------
+
+``ID`` reads 0x5133_3201, of which [7:0] is the revision (0x01). ``PARAMS``
+reads 0x0008_0A20: ``LIST_DEPTH`` 32, ten ring slots and eight banks. Every
+other register is that of section 11.
+
+15.6 Grade
+----------
+
+``qot32`` is closed at the 850 MHz grade of section 14, with 1.5 mW for each
+table macro and 4 mW for the ring in the static IR drop, at the outline and
+pins given in its integration notes. Its throughput and every result of this
+specification that is given by cycle are those of ``qot``.
