@@ -1671,3 +1671,151 @@ reports (run release-2.0-rebuild):
 
 The power figures are estimates at the typical corner on the macros'
 typical-only models.
+
+16 Derivative qot32
+===================
+
+16.1 Design
+-----------
+
+``qot32`` is ``qot`` with a list of 32 entries on a ring of 256 rows of two
+words (``fakeram_256x128``), for ports whose telemetry asks for the 32 largest
+occupants, the top of the sizing range of section 10. Its function is given
+in section 15 of the interface specification. Everything else is that of
+``qot``: ports, port budgets, clocks, modes, table, hash, issue schedule and
+pipeline depth, and so the throughput. It is closed at the 850 MHz grade
+only, at the targets of section 9 and the limits of its own configuration.
+
+The two blocks come from one RTL. The port list and body of the top are one
+file that both top modules include, so every unit, instance and register has
+the same name in both netlists. The tops differ only by their parameters, as
+the table below lists, and each configuration's file list selects its ring
+wrapper, the module ``qot_ring_ram`` around its own macro.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Parameter or file
+     - ``qot``
+     - ``qot32``
+   * - ``LIST_DEPTH``
+     - 24
+     - 32
+   * - words per ring row
+     - 1
+     - 2
+   * - ``ID``
+     - 0x514F_5402
+     - 0x5133_3201
+   * - ring wrapper
+     - ``fakeram_256x64``
+     - ``fakeram_256x128``
+
+The elaboration guard of section 10 becomes a check of ``LIST_DEPTH``
+against the ring that the configuration selects. The depth must lie in the
+range of the statement of work, 16 to 32, and ten slots of
+ceil((``LIST_DEPTH`` + 1) / words per row) rows must fit in 256 rows, so
+``qot``'s ring allows at most 24 and ``qot32``'s at most 32. At its defaults
+``qot`` synthesizes to the netlist of release 2.1.
+
+16.2 Snapshot unit
+------------------
+
+The shadow holds the header and 32 entries, 33 words, and shifts by two
+positions a cycle while it is busy, so that positions 0 and 1 form the ring
+row of each cycle. It writes 17 rows in cycles *t* + 1 to *t* + 17. The odd
+word of the last row is forced to zero, since the shadow position behind it
+holds a stale entry. The header's count *n* is six bits wide (bits 53:48),
+because 32 valid entries need six, and the word and entry counters are sized
+from ``LIST_DEPTH`` + 1. In ``qot`` bit 53 stays zero and the five-bit
+counters are unchanged.
+
+The reader still counts packet words, so a slot is freed on its last word as
+before, but it enables the macro only for the even word of a row. A 64-bit row
+buffer behind its own register clock gate takes the odd half of the read data
+in the cycle after the read, and the odd word then enters the three-word output
+buffer from it. The output buffer and its handshake are those of ``qot``, so
+one word a cycle can still be sent, and the ring is read half as often. A core
+reset clears the pointers, counts and flags as in ``qot``, and the row
+buffer's content is then never sent.
+
+16.3 Size
+---------
+
+At synthesis ``qot`` has 40,769 cells, with the list at about 13,500 and the
+snapshot unit at about 5,200. The list grows by a third at 32 entries, about
+4,500 cells, and the shadow by eight entries of 60 flops with their
+multiplexers, about 1,200 cells, so ``qot32`` is planned at about 47,000
+cells at synthesis. The configuration's ``cells`` of 94,000 is twice that, a
+ceiling on synthesis settings. The count of the first synthesis corrects the
+estimate and is neither padded nor cut.
+
+16.4 Outline and macros
+-----------------------
+
+The areas below use the macros' abstracts, 8.36 x 33.60 um for a table macro
+and 16.72 x 84.00 um for the ring, and about 8,000 um2 of cells after repair
+(the cells of ``qot``'s routed block scaled by the planned count).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Area (um2)
+   * - cells after repair
+     - 8,000
+   * - eight ``fakeregfile_128x64``
+     - 2,247
+   * - one ``fakeram_256x128``
+     - 1,404
+   * - total
+     - 11,651
+   * - core at 53%
+     - 21,983
+
+A core of that area at 1.4 to 1 measures about 175 by 125 um. The first
+synthesis and placement correct it, and the outline is then frozen at 53%
+and about 1.4 to 1 and stated here.
+
+The ring is 84 um tall, two thirds of the core height, and has every signal pin
+on M4 along one long side and its supply on horizontal M4 stripes across its
+width. Placed unrotated like ``qot``'s ring, at the north edge on the centre
+line, it would split the band between the macro rows that holds the lanes,
+the crossbar and the list. Two placements are therefore judged:
+
+- A: unrotated at the north end of the east or west core edge, with its pins
+  facing the snapshot logic. Its M4 stripes cross the M5 straps, which join
+  it to the grid as they join the table macros. The lane pins of that edge
+  take the part of the edge below it.
+- B: laid on its long side along the north edge. Its M4 signal pins then face
+  south across their preferred direction, its M4 supply stripes run north to
+  south, parallel to the M5 straps, so that no via forms, and the rows
+  beside it are shorter than the floorplan's shortest row. This placement is
+  taken only with its own supply connection and clean pin access shown at
+  detailed routing.
+
+The table pairs keep ``qot``'s facing-pair arrangement with the banks at equal
+distances from the list. The candidates are judged on placed timing at SS
+with the clock model, on congestion at global route and on pictures.
+
+16.5 Budgets
+------------
+
+The timing budgets, clock targets and port budgets are those of ``qot`` at
+850 MHz (section 9.1). The static drop takes 1.5 mW for each table macro and
+4 mW for the ring, 16 mW in all against ``qot``'s 14 mW. The paths that grow
+with the depth are the list update, whose compares fan out to 32 entries,
+and the count of valid entries for the header. Placement at SS with scan,
+gates, OCV and uncertainty must come within 5% of the period (58.8 ps) before
+the full flow runs, and long paths found there are fixed in the RTL.
+
+16.6 Flow
+---------
+
+One set of stage scripts builds both blocks, with a configuration variable
+that selects the top, the design description, the outline, the macro
+placement, the pin table, the build folder and the constraints' variables.
+Stage margins, RC estimates and every closure setting are kept per block, and
+``qot``'s keep their values, so its database comes out of the flow
+unchanged. ``qot32``'s start from ``qot``'s values and are measured again on
+its own routed block.
