@@ -1,5 +1,5 @@
 # ==============================================================================
-# release.mk : rebuilds of releases 1.2 and 2.0 from their commits
+# release.mk : rebuilds of releases 1.2, 2.0 and 2.1 from their commits
 # ==============================================================================
 
 # Release 1.2 is the metal-only ECO on release 1.1, built by the Makefile of
@@ -60,3 +60,22 @@ $(RELEASE_20_DIR)/export.stamp:
 
 release-2.0: $(RELEASE_20_DIR)/export.stamp
 	$(MAKE) -C $(RELEASE_20_SOURCE) signoff RUN_NAME=$(RELEASE_20_RUN) THREADS=$(THREADS) SIGNOFF_FLAGS=--record
+
+# Release 2.1 is rebuilt in the same way from its commit, with a build
+# folder of its own, and reproduces the figures of release 2.1 without a new
+# sign-off, since no locked files stand beside the work tree.
+
+RELEASE_21_COMMIT := 88ec112
+RELEASE_21_DIR    := build/release-2.1
+RELEASE_21_SOURCE := $(RELEASE_21_DIR)/source
+RELEASE_21_RUN    ?= release-2.1-rebuild
+
+.PHONY: release-2.1
+
+$(RELEASE_21_DIR)/export.stamp:
+	@rm -rf $(RELEASE_21_SOURCE) && mkdir -p $(RELEASE_21_DIR) && git worktree prune
+	git worktree add --force --detach $(RELEASE_21_SOURCE) $(RELEASE_21_COMMIT)
+	@echo "$(RELEASE_21_COMMIT)" > $@
+
+release-2.1: $(RELEASE_21_DIR)/export.stamp
+	$(MAKE) -C $(RELEASE_21_SOURCE) signoff RUN_NAME=$(RELEASE_21_RUN) THREADS=$(THREADS) SIGNOFF_FLAGS=--record
