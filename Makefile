@@ -31,6 +31,9 @@ ifeq ($(strip $(RTL_FILES)),)
 $(error no RTL files: design.json lists none)
 endif
 
+# Files of the include folders, which the tops read by name
+RTL_INCLUDES := $(foreach folder,$(call json_value,inc),$(wildcard $(folder)/*.svh))
+
 FUNC_SDC        := constraints/qot_func_1000.sdc
 FUNC_SDC_FILES  := $(FUNC_SDC) constraints/qot_func.sdc
 SIGNOFF_SDC_DIR := /opt/signoff
@@ -119,7 +122,7 @@ $(TECH_TCL) $(TECH_MK) &: $(TECH_DIR)/inputs.sha256
 # Synthesis
 # -----------------------------------------------------------------------------
 
-SYNTH_INPUTS = $(RTL_FILES) $(FUNC_SDC_FILES) tools/synth.tcl $(TECH_TCL)
+SYNTH_INPUTS = $(RTL_FILES) $(RTL_INCLUDES) $(FUNC_SDC_FILES) tools/synth.tcl $(TECH_TCL)
 
 synth: $(SYNTH_NETLIST)
 
@@ -137,7 +140,7 @@ $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha256
 # Equivalence of the last netlist with the RTL
 # -----------------------------------------------------------------------------
 
-EQUIV_INPUTS = $(EQUIV_NETLIST) $(SYNTH_NETLIST) $(RTL_FILES) tools/equiv.py $(TECH_TCL)
+EQUIV_INPUTS = $(EQUIV_NETLIST) $(SYNTH_NETLIST) $(RTL_FILES) $(RTL_INCLUDES) tools/equiv.py $(TECH_TCL)
 
 equiv: $(EQUIV_DIR)/proved
 
@@ -162,7 +165,7 @@ equiv-routed:
 lint: $(LINT_DIR)/clean
 
 $(LINT_DIR)/inputs.sha256: FORCE
-	$(call content_hash,$(RTL_FILES) $(MODEL_FILES),$(LINT))
+	$(call content_hash,$(RTL_FILES) $(RTL_INCLUDES) $(MODEL_FILES),$(LINT))
 
 $(LINT_DIR)/clean: $(LINT_DIR)/inputs.sha256
 	@rm -f $@
@@ -179,7 +182,7 @@ $(LINT_DIR)/clean: $(LINT_DIR)/inputs.sha256
 # BENCH_ARGS. A run passes when the simulator ends well and BENCH PASS is the
 # last line it prints.
 BENCH_SOURCES = $(BENCH_F) $(wildcard design.json) \
-                $(filter %.sv %.v %.svh %.vh,$(wildcard $(shell cat $(BENCH_F) 2>/dev/null))) \
+                $(filter %.sv %.v %.svh %.vh,$(wildcard $(shell cat $(BENCH_F) 2>/dev/null))) $(RTL_INCLUDES) \
                 $(shell find $(call json_value,bench.data) -type f 2>/dev/null | sort)
 BENCH_RUNS    = python3 -c 'import json, os; \
   design = json.load(open("design.json")) if os.path.exists("design.json") else {}; \
@@ -213,7 +216,7 @@ $(BENCH_DIR)/passed: $(BENCH_DIR)/inputs.sha256
 # 24, and the plan allows no less than 16: elaboration must fail outside that
 # range and pass at its ends.
 DEPTH_LINT = verilator --lint-only -Wno-fatal -Wno-lint -Wno-style --top-module $(TOP) \
-             $(RTL_FILES) $(MODEL_FILES)
+             $(addprefix -I,$(call json_value,inc)) $(RTL_FILES) $(MODEL_FILES)
 
 .PHONY: depth-check
 

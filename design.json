@@ -17,7 +17,9 @@
     "rtl/qot_csr.sv",
     "rtl/qot.sv"
   ],
-  "inc": [],
+  "inc": [
+    "rtl"
+  ],
   "clocks": [
     {
       "port": "clk",

@@ -9,14 +9,12 @@ from typing import Callable, Optional
 # ----------------------------------------------------------------------------
 # Sizes
 # ----------------------------------------------------------------------------
-LIST_DEPTH       = 24
 LIST_DEPTH_MIN   = 16
-LIST_DEPTH_MAX   = 24
+LIST_DEPTH_MAX   = 32
 ENTRIES          = 1024
 BANKS            = 8
 QUEUES           = 32
 RING_SLOTS       = 10
-RING_WORDS       = 256
 
 FLOW_MAX         = (1 << 32) - 1
 QUEUE_MAX        = QUEUES - 1
@@ -27,16 +25,38 @@ THRESHOLD_RESET  = TOTAL_MAX
 COUNTER_MAX      = (1 << 32) - 1
 QUEUE_COUNT_MAX  = (1 << 16) - 1
 STAMP_MASK       = (1 << 40) - 1
+HEADER_COUNT_BITS = 6
 
 # Cycles from acceptance (a) to issue (s), and from issue to the list cycle (t)
 ISSUE_DELAY      = 3
 LIST_DELAY       = 4
 
 # ----------------------------------------------------------------------------
+# Blocks
+# ----------------------------------------------------------------------------
+@dataclass(frozen=True)
+class Block:
+    name: str
+    list_depth: int
+    words_per_row: int
+    rows: int
+    id_value: int
+
+
+QOT              = Block("qot",   24, 1, 256, 0x514F5402)
+QOT32            = Block("qot32", 32, 2, 256, 0x51333201)
+BLOCKS           = {block.name: block for block in (QOT, QOT32)}
+
+LIST_DEPTH       = QOT.list_depth
+
+
+def slot_rows(list_depth, words_per_row):
+    return -(-(list_depth + 1) // words_per_row)
+
+
+# ----------------------------------------------------------------------------
 # Register map
 # ----------------------------------------------------------------------------
-ID_VALUE         = 0x514F5402
-
 REGISTERS = {
     "ID":                0x000,
     "PARAMS":            0x004,
@@ -205,6 +225,8 @@ def update_list(current, results, depth):
 # Telemetry words
 # ----------------------------------------------------------------------------
 def header_word(stamp, queue, valid_entries):
+    if valid_entries >> HEADER_COUNT_BITS:
+        raise ValueError(f"{valid_entries} entries overflow the header's n field")
     return (1 << 63) | (valid_entries << 48) | (queue << 40) | (stamp & STAMP_MASK)
 
 
@@ -266,7 +288,7 @@ class Crossing:
 
 @dataclass
 class Slot:
-    words: list
+    number: int
     first_write: int
     read: int = 0
 
@@ -288,13 +310,20 @@ class Increments:
 # ----------------------------------------------------------------------------
 class Tracker:
 
-    def __init__(self, list_depth=LIST_DEPTH,
-                 telemetry_ready: Optional[Callable[[int], bool]] = None):
+    def __init__(self, list_depth=None,
+                 telemetry_ready: Optional[Callable[[int], bool]] = None,
+                 block=QOT):
+        if list_depth is None:
+            list_depth = block.list_depth
         if not LIST_DEPTH_MIN <= list_depth <= LIST_DEPTH_MAX:
             raise ValueError(f"LIST_DEPTH {list_depth} outside {LIST_DEPTH_MIN}..{LIST_DEPTH_MAX}")
-        if RING_SLOTS * (list_depth + 1) > RING_WORDS:
-            raise ValueError(f"ten slots of {list_depth + 1} words exceed the ring")
+        rows = slot_rows(list_depth, block.words_per_row)
+        if RING_SLOTS * rows > block.rows:
+            raise ValueError(f"ten slots of {rows} rows exceed the {block.rows} rows of the {block.name} ring")
+        self.block = block
         self.list_depth = list_depth
+        self.slot_words = list_depth + 1
+        self.slot_rows = rows
         self.telemetry_ready = telemetry_ready or (lambda cycle: True)
         self.register_reset()
         self.telemetry = []
@@ -322,7 +351,12 @@ class Tracker:
         self.increments = {}
         self.crossings = {}
         self.shadow_busy_until = -1
+        self.shadow_words = []
+        self.shadow_slot = None
+        self.next_slot = 0
         self.ring = deque()
+        self.ring_rows = [[0] * self.block.words_per_row for _ in range(self.block.rows)]
+        self.rows_written = set()
         self.peak_slots_used = 0
         self.pending_irq_clear = 0
         self.pending_counter_clear = False
@@ -373,7 +407,7 @@ class Tracker:
     def read_register(self, address):
         address &= 0xFFC
         if address == REGISTERS["ID"]:
-            return ID_VALUE
+            return self.block.id_value
         if address == REGISTERS["PARAMS"]:
             return self.list_depth | (RING_SLOTS << 8) | (BANKS << 16)
         if address == REGISTERS["CTRL"]:
@@ -439,7 +473,7 @@ class Tracker:
         self.increments.setdefault(cycle, Increments()).add_queue(queue)
 
     def shadow_busy(self, cycle):
-        return cycle <= self.shadow_busy_until and cycle > self.shadow_busy_until - (self.list_depth + 1)
+        return cycle <= self.shadow_busy_until and cycle > self.shadow_busy_until - self.slot_rows
 
     def run_cycle(self):
         cycle = self.cycle
@@ -562,28 +596,47 @@ class Tracker:
         free = not self.shadow_busy(cycle) and len(self.ring) < RING_SLOTS
         if free:
             crossing.taken = True
-            words = packet_words(cycle, crossing.queue, crossing.listed, self.list_depth)
-            self.ring.append(Slot(words, cycle + 1))
+            self.shadow_words = packet_words(cycle, crossing.queue, crossing.listed, self.list_depth)
+            self.shadow_slot = Slot(self.next_slot, cycle + 1)
+            self.next_slot = (self.next_slot + 1) % RING_SLOTS
+            self.ring.append(self.shadow_slot)
             self.peak_slots_used = max(self.peak_slots_used, len(self.ring))
-            self.shadow_busy_until = cycle + self.list_depth + 1
+            self.shadow_busy_until = cycle + self.slot_rows
             self.count(cycle, "SNAPSHOTS_TAKEN")
         else:
             self.count(cycle, "SNAPSHOTS_DROPPED")
         self.snapshots.append(crossing)
 
+    def word_address(self, slot, word):
+        row, column = divmod(word, self.block.words_per_row)
+        return slot.number * self.slot_rows + row, column
+
     # Ring writes take the port ahead of reads
     def ring_port(self, cycle):
-        if self.shadow_busy(cycle) or not self.ring:
+        if self.shadow_busy(cycle):
+            self.write_row(cycle)
+            return
+        if not self.ring:
             return
         slot = self.ring[0]
-        if slot.first_write + slot.read >= cycle:
+        if slot.first_write + slot.read // self.block.words_per_row >= cycle:
             return
         if not self.telemetry_ready(cycle):
             return
-        self.telemetry.append(slot.words[slot.read])
+        row, column = self.word_address(slot, slot.read)
+        self.telemetry.append(self.ring_rows[row][column])
         slot.read += 1
-        if slot.read == len(slot.words):
+        if slot.read == self.slot_words:
             self.ring.popleft()
+
+    # The ring has no write mask, so the last row of a slot is padded with zero
+    def write_row(self, cycle):
+        width = self.block.words_per_row
+        row = cycle - self.shadow_slot.first_write
+        words = self.shadow_words[row * width:(row + 1) * width]
+        address, _ = self.word_address(self.shadow_slot, row * width)
+        self.ring_rows[address] = words + [0] * (width - len(words))
+        self.rows_written.add(address)
 
     # ------------------------------------------------------------------------
     # Counters and status

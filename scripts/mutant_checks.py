@@ -107,6 +107,12 @@ def build_copy(survivor, design, out):
         target = copy / source
         target.parent.mkdir(parents=True, exist_ok=True)
         shutil.copyfile(source, target)
+
+    # Include files beside the sources, which the tops read by a relative name
+    for folder in sorted({Path(source).parent for source in design}):
+        for header in sorted(folder.glob("*.svh")):
+            shutil.copyfile(header, copy / header)
+
     patch = Path(survivor.get("patch", ""))
     if not patch.is_file():
         raise Miss(f"no patch {patch}")
