@@ -9,8 +9,12 @@ import pytest
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 
+import make_cases
 from qot_model import (QOT, QOT32, REGISTERS, Block, Event, Tracker, entry_word,
                        header_word, register_address, table_index)
+from test_model import event_order_violations
+
+QOT32_CASES = make_cases.CASE_DIRECTORIES["qot32"]
 
 
 def quiet_tracker(**options):
@@ -192,3 +196,85 @@ def test_qot32_ring_holds_ten_slots():
     assert tracker.read("SNAPSHOTS_TAKEN") == 10
     assert tracker.read("SNAPSHOTS_DROPPED") == 1
     assert tracker.read("STATUS") == 0x1 | (10 << 4)
+
+
+# ----------------------------------------------------------------------------
+# Committed cases
+# ----------------------------------------------------------------------------
+def committed(name):
+    return (QOT32_CASES / name).read_text()
+
+
+def case_words(name):
+    return [int(line.split()[1], 16) for line in committed(name).splitlines()
+            if line.startswith("E ")]
+
+
+def case_registers(name):
+    return {line.split()[1]: int(line.split()[2], 16) for line in committed(name).splitlines()
+            if line.startswith("C ")}
+
+
+def test_committed_qot32_cases_match_generator():
+    generated = make_cases.cases(QOT32)
+    names = sorted(path.name for path in QOT32_CASES.glob("*.case"))
+    assert names == sorted(generated)
+    for name, text in generated.items():
+        assert committed(name) == text, f"{name} differs from make_cases.py"
+    assert committed("index.txt") == make_cases.index_text(generated, QOT32_CASES)
+
+
+def test_qot32_index_lists_every_case():
+    listed = [line for line in committed("index.txt").splitlines() if not line.startswith("#")]
+    assert listed == [f"tests/cases_qot32/{name}"
+                      for name in sorted(path.name for path in QOT32_CASES.glob("*.case"))]
+
+
+def test_committed_qot32_cases_obey_event_order():
+    paths = sorted(QOT32_CASES.glob("*.case"))
+    assert paths, f"no cases in {QOT32_CASES}"
+    violations = {path.name: event_order_violations(path.read_text()) for path in paths}
+    assert {name: lines for name, lines in violations.items() if lines} == {}
+
+
+def test_every_qot32_packet_is_33_words_with_zeros_past_n():
+    for path in sorted(QOT32_CASES.glob("*.case")):
+        for packet in packets(case_words(path.name)):
+            count = header_count(packet[0])
+            assert len(packet) == 33, path.name
+            assert all(packet[1:count + 1]), path.name
+            assert not any(packet[count + 1:]), path.name
+
+
+def test_full_list_case():
+    first, second = packets(case_words("full_list.case"))
+    assert [header_count(first[0]), header_count(second[0])] == [32, 32]
+    assert first[-1] & 0x3FFFFF == 150
+    assert second[-1] & 0x3FFFFF == 400
+    assert first[-1] not in second
+    assert case_registers("full_list.case")["SNAPSHOTS_TAKEN"] == 2
+
+
+def test_half_row_case():
+    snapshots = packets(case_words("half_row.case"))
+    assert [header_count(packet[0]) for packet in snapshots] == [31, 32, 31]
+    assert [packet[-1] != 0 for packet in snapshots] == [False, True, False]
+
+
+def test_shadow_busy_case_at_17_rows():
+    first, second = packets(case_words("shadow_busy.case"))
+    assert (second[0] - first[0]) & 0xFFFFFFFFFF == 18
+    registers = case_registers("shadow_busy.case")
+    assert (registers["SNAPSHOTS_TAKEN"], registers["SNAPSHOTS_DROPPED"]) == (2, 1)
+
+
+def test_ring_wrap_case():
+    snapshots = packets(case_words("ring_wrap.case"))
+    assert [packet[0] >> 40 & 0x1F for packet in snapshots] == list(range(1, 14))
+    assert [header_count(packet[0]) for packet in snapshots] == list(range(1, 14))
+
+    case = make_cases.ring_wrap_case(QOT32)
+    case.text()
+    assert case.tracker.rows_written == set(range(170))
+    assert case.tracker.next_slot == 3
+    assert case.tracker.peak_slots_used == 2
