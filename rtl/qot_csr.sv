@@ -5,7 +5,8 @@
 module qot_csr
   import qot_pkg::*;
 #(
-  parameter int LIST_DEPTH = 24
+  parameter int          LIST_DEPTH = 24,
+  parameter logic [31:0] ID         = 32'h514F_5402
 ) (
   input  logic                           clk,
   input  logic                           axi_clk,
@@ -57,7 +58,6 @@ module qot_csr
   // --------------------------------------------------------------------------
   // Register map
   // --------------------------------------------------------------------------
-  localparam logic [31:0] ID_VALUE     = 32'h514F_5402;
   localparam logic [31:0] PARAMS_VALUE = {8'd0, 8'(BANKS), 8'(RING_SLOTS), 8'(LIST_DEPTH)};
 
   localparam logic [11:0] CTRL_ADDRESS          = 12'h008;
@@ -351,7 +351,7 @@ module qot_csr
 
   assign status_word = {slots_used, 2'b00, shadow_busy, operational};
 
-  assign control_word[0] = ID_VALUE;
+  assign control_word[0] = ID;
   assign control_word[1] = PARAMS_VALUE;
   assign control_word[2] = {31'd0, refresh_enable};
   assign control_word[3] = {29'd0, irq_enable};

@@ -2,7 +2,9 @@
 // qot_ring_ram.sv : snapshot ring memory with gated clock
 // ============================================================================
 
-module qot_ring_ram (
+module qot_ring_ram #(
+  parameter int ROW_WORDS = 1
+) (
   input  logic        clk,
   input  logic        test_mode,
   input  logic        enable,
@@ -11,6 +13,11 @@ module qot_ring_ram (
   input  logic [63:0] write_data,
   output logic [63:0] read_data
 );
+
+  // The macro holds one word a row. Any other geometry gives a count of 0,
+  // and a replication of count 0 outside a concatenation stops elaboration.
+  localparam int   GEOMETRY_CHECK_COUNT = (ROW_WORDS == 1) ? 1 : 0;
+  localparam logic GEOMETRY_CHECK       = {GEOMETRY_CHECK_COUNT{1'b1}};
 
   logic ram_clk;
 

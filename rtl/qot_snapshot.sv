@@ -5,7 +5,8 @@
 module qot_snapshot
   import qot_pkg::*;
 #(
-  parameter int LIST_DEPTH = 24
+  parameter int LIST_DEPTH = 24,
+  parameter int ROW_WORDS  = 1
 ) (
   input  logic                         clk,
   input  logic                         core_reset,
@@ -29,16 +30,24 @@ module qot_snapshot
   // Sizes
   // ==========================================================================
   localparam int ADDRESS_W    = 8;
-  localparam int WORD_COUNT_W = 5;
-  localparam int RING_WORDS   = RING_SLOTS * (LIST_DEPTH + 1);
+  localparam int WORD_COUNT_W = $clog2(LIST_DEPTH + 1);
+  localparam int RING_DEPTH   = 256;
+  localparam int SLOT_ROWS    = (LIST_DEPTH + ROW_WORDS) / ROW_WORDS;
+  localparam int RING_ROWS    = RING_SLOTS * SLOT_ROWS;
+  localparam int RING_W       = ROW_WORDS * WORD_W;
 
-  localparam logic [ADDRESS_W-1:0]    LAST_ADDRESS = ADDRESS_W'(RING_WORDS - 1);
+  localparam logic [ADDRESS_W-1:0]    LAST_ADDRESS = ADDRESS_W'(RING_ROWS - 1);
   localparam logic [WORD_COUNT_W-1:0] LAST_WORD    = WORD_COUNT_W'(LIST_DEPTH);
+  localparam logic [WORD_COUNT_W-1:0] LAST_ROW     = WORD_COUNT_W'(SLOT_ROWS - 1);
+  localparam bit                      HALF_ROW     = SLOT_ROWS * ROW_WORDS > LIST_DEPTH + 1;
 
-  // Ten slots of LIST_DEPTH + 1 words fit the 256-word ring only up to a
-  // depth of 24. Outside 16 to 24 the count below is 0, and a replication of
+  // Ten slots of SLOT_ROWS rows must fit the 256-row ring, which allows a
+  // depth of 24 at one word a row and 32 at two. Outside that, outside 16 to
+  // 32, or at another row width the count below is 0, and a replication of
   // count 0 outside a concatenation stops elaboration.
-  localparam int   DEPTH_CHECK_COUNT = ((LIST_DEPTH >= 16) && (LIST_DEPTH <= 24)) ? 1 : 0;
+  localparam int   DEPTH_CHECK_COUNT = ((LIST_DEPTH >= 16) && (LIST_DEPTH <= 32) &&
+                                        ((ROW_WORDS == 1) || (ROW_WORDS == 2)) &&
+                                        (RING_ROWS <= RING_DEPTH)) ? 1 : 0;
   localparam logic DEPTH_CHECK       = {DEPTH_CHECK_COUNT{1'b1}};
 
   logic [2:0]                crossing_pending;
@@ -59,7 +68,7 @@ module qot_snapshot
   logic                      write_lap;
   logic                      write_pointer_load;
   logic                      write_pointer_clock;
-  logic [WORD_W-1:0]         ring_write_data;
+  logic [RING_W-1:0]         ring_write_data;
 
   logic [ADDRESS_W-1:0]      read_address;
   logic                      read_lap;
@@ -72,10 +81,13 @@ module qot_snapshot
   logic                      read_pointer_load;
   logic                      read_pointer_clock;
   logic                      slot_freed;
+  logic                      fetch;
+  logic                      row_end;
 
   logic                      ring_enable;
   logic [ADDRESS_W-1:0]      ring_address;
-  logic [WORD_W-1:0]         ring_read_data;
+  logic [RING_W-1:0]         ring_read_data;
+  logic [WORD_W-1:0]         ring_word;
 
   logic [1:0]                buffer_count;
   logic                      pop;
@@ -125,14 +137,15 @@ module qot_snapshot
   // ==========================================================================
   // Shadow
   // ==========================================================================
-  // Position 0 holds the header, then each entry in turn, so the ring word is
-  // always taken from it. The shadow shifts only while it is busy, because
-  // the ring is written only then. The last position only loads.
+  // Position 0 holds the header, then each entry in turn, so the ring row is
+  // always taken from the first ROW_WORDS positions. The shadow shifts by a
+  // row only while it is busy, because the ring is written only then. The
+  // last ROW_WORDS positions only load.
   for (genvar position = 0; position <= LIST_DEPTH; position++) begin : g_shadow
     entry_t taken;
 
     if (position == 0) begin : g_header
-      assign taken = {7'b0000000, list_count, 3'b000, crossing_pending_queue[2], stamp};
+      assign taken = {6'b000000, 6'(list_count), 3'b000, crossing_pending_queue[2], stamp};
     end else begin : g_entry
       assign taken.valid = list[position-1].valid;
       assign taken.flow  = list[position-1].flow;
@@ -147,11 +160,11 @@ module qot_snapshot
       .gated_clk   (shadow_clock[position])
     );
 
-    if (position < LIST_DEPTH) begin : g_shift
+    if (position + ROW_WORDS <= LIST_DEPTH) begin : g_shift
       assign shadow_load[position] = take | shadow_busy;
 
       always_ff @(posedge shadow_clock[position]) begin
-        shadow[position] <= take ? taken : shadow[position+1];
+        shadow[position] <= take ? taken : shadow[position+ROW_WORDS];
       end
     end else begin : g_tail
       assign shadow_load[position] = take;
@@ -162,14 +175,14 @@ module qot_snapshot
     end
   end
 
-  // Busy window and word count
+  // Busy window and row count
   always_ff @(posedge clk) begin
     if (take) begin
       shadow_busy <= 1'b1;
       write_word  <= '0;
     end else if (shadow_busy) begin
       write_word <= write_word + 1'b1;
-      if (write_word == LAST_WORD) begin
+      if (write_word == LAST_ROW) begin
         shadow_busy <= 1'b0;
       end
     end
@@ -178,10 +191,24 @@ module qot_snapshot
     end
   end
 
-  // Ring word: header with bit 63 set, entry words zero past the list
-  assign shadow_head     = shadow[0];
-  assign header_cycle    = shadow_busy & (write_word == '0);
-  assign ring_write_data = {header_cycle, 4'b0000, shadow_head[58:0] & {59{header_cycle | shadow_head[59]}}};
+  // Even word: header with bit 63 set, entry words zero past the list
+  assign shadow_head  = shadow[0];
+  assign header_cycle = shadow_busy & (write_word == '0);
+
+  assign ring_write_data[WORD_W-1:0] = {header_cycle, 4'b0000,
+                                        shadow_head[58:0] & {59{header_cycle | shadow_head[59]}}};
+
+  // Odd word: an entry, zero past the list. On a half last row the position
+  // after the packet still holds an entry that was sent, so it is cut to zero.
+  if (ROW_WORDS == 2) begin : g_odd_write
+    entry_t odd_entry;
+    logic   odd_kept;
+
+    assign odd_entry = shadow[1];
+    assign odd_kept  = odd_entry.valid & ~(HALF_ROW & (write_word == LAST_ROW));
+
+    assign ring_write_data[2*WORD_W-1:WORD_W] = {5'b00000, odd_entry[58:0] & {59{odd_kept}}};
+  end
 
   // Write pointer
   assign write_pointer_load = core_reset | shadow_busy;
@@ -216,6 +243,16 @@ module qot_snapshot
   assign read_issue    = ~shadow_busy & words_waiting & room;
   assign slot_freed    = read_issue & (read_word == LAST_WORD);
 
+  // Words of a row: the even word fetches the row, and the row ends with the
+  // odd word or the last word of the packet
+  if (ROW_WORDS == 2) begin : g_row_words
+    assign fetch   = ~read_word[0];
+    assign row_end = read_word[0] | (read_word == LAST_WORD);
+  end else begin : g_row_word
+    assign fetch   = 1'b1;
+    assign row_end = 1'b1;
+  end
+
   // Read pointer
   assign read_pointer_load = core_reset | read_issue;
 
@@ -232,11 +269,13 @@ module qot_snapshot
       read_lap     <= 1'b0;
       read_word    <= '0;
     end else begin
-      if (read_address == LAST_ADDRESS) begin
-        read_address <= '0;
-        read_lap     <= ~read_lap;
-      end else begin
-        read_address <= read_address + 1'b1;
+      if (row_end) begin
+        if (read_address == LAST_ADDRESS) begin
+          read_address <= '0;
+          read_lap     <= ~read_lap;
+        end else begin
+          read_address <= read_address + 1'b1;
+        end
       end
       if (read_word == LAST_WORD) begin
         read_word <= '0;
@@ -270,11 +309,13 @@ module qot_snapshot
   // ==========================================================================
   // Ring memory
   // ==========================================================================
-  // Writes take the port first.
-  assign ring_enable  = shadow_busy | read_issue;
+  // Writes take the port first. A read fetches a whole row.
+  assign ring_enable  = shadow_busy | read_issue & fetch;
   assign ring_address = shadow_busy ? write_address : read_address;
 
-  qot_ring_ram ring_ram (
+  qot_ring_ram #(
+    .ROW_WORDS (ROW_WORDS)
+  ) ring_ram (
     .clk          (clk),
     .test_mode    (test_mode),
     .enable       (ring_enable),
@@ -285,10 +326,45 @@ module qot_snapshot
   );
 
   // ==========================================================================
+  // Row buffer
+  // ==========================================================================
+  // The odd word of a row waits here from the cycle after the row is read,
+  // and a read of the odd word takes it from here. The macro's read data
+  // cannot stand in, because a ring write may come between the two words and
+  // the macro reads out the written row.
+  if (ROW_WORDS == 2) begin : g_row_buffer
+    logic              read_pending_odd;
+    logic              row_buffer_load;
+    logic              row_buffer_clock;
+    logic [WORD_W-1:0] row_buffer;
+
+    always_ff @(posedge clk) begin
+      read_pending_odd <= read_word[0];
+    end
+
+    assign row_buffer_load = read_pending & ~read_pending_odd;
+
+    qot_clock_gate u_row_buffer_gate (
+      .clk         (clk),
+      .enable      (row_buffer_load),
+      .test_enable (scan_en),
+      .gated_clk   (row_buffer_clock)
+    );
+
+    always_ff @(posedge row_buffer_clock) begin
+      row_buffer <= ring_read_data[2*WORD_W-1:WORD_W];
+    end
+
+    assign ring_word = read_pending_odd ? row_buffer : ring_read_data[WORD_W-1:0];
+  end else begin : g_row_direct
+    assign ring_word = ring_read_data;
+  end
+
+  // ==========================================================================
   // Output buffer
   // ==========================================================================
   // Free places load the ring word, and a pop moves the others down.
-  assign incoming = {read_pending_last, ring_read_data};
+  assign incoming = {read_pending_last, ring_word};
   assign pop      = tlm_valid & tlm_ready;
 
   for (genvar place = 0; place < 3; place++) begin : g_buffer

@@ -235,7 +235,8 @@
   // Snapshots and telemetry
   // --------------------------------------------------------------------------
   qot_snapshot #(
-    .LIST_DEPTH (LIST_DEPTH)
+    .LIST_DEPTH (LIST_DEPTH),
+    .ROW_WORDS  (ROW_WORDS)
   ) u_snapshot (
     .clk              (clk),
     .core_reset       (core_reset),
@@ -259,7 +260,8 @@
   // Registers
   // --------------------------------------------------------------------------
   qot_csr #(
-    .LIST_DEPTH (LIST_DEPTH)
+    .LIST_DEPTH (LIST_DEPTH),
+    .ID         (ID)
   ) u_csr (
     .clk               (clk),
     .axi_clk           (axi_clk),

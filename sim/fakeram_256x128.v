@@ -1,0 +1,33 @@
+// ============================================================================
+// fakeram_256x128.v : behavioural model of the two-word ring memory
+// ============================================================================
+
+module fakeram_256x128 (
+  rd_out,
+  wd_in,
+  addr_in,
+  we_in,
+  ce_in,
+  clk
+);
+
+  output reg [127:0] rd_out;
+  input      [127:0] wd_in;
+  input      [7:0]   addr_in;
+  input              we_in;
+  input              ce_in;
+  input              clk;
+
+  reg [127:0] memory [0:255];
+
+  // Write first, else read
+  always @(posedge clk) begin
+    if (ce_in) begin
+      if (we_in)
+        memory[addr_in] <= wd_in;
+      else
+        rd_out <= memory[addr_in];
+    end
+  end
+
+endmodule
