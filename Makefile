@@ -212,24 +212,42 @@ $(BENCH_DIR)/passed: $(BENCH_DIR)/inputs.sha256
 # List depth range
 # -----------------------------------------------------------------------------
 
-# Ten ring slots of LIST_DEPTH + 1 words fit 256 words only up to a depth of
-# 24, and the plan allows no less than 16: elaboration must fail outside that
-# range and pass at its ends.
-DEPTH_LINT = verilator --lint-only -Wno-fatal -Wno-lint -Wno-style --top-module $(TOP) \
-             $(addprefix -I,$(call json_value,inc)) $(RTL_FILES) $(MODEL_FILES)
+# Ten ring slots must fit the 256 rows of the ring that a design description
+# selects, and the statement of work allows depths of 16 to 32, so qot's ring
+# of one word a row takes 16 to 24 and qot32's of two words a row 16 to 32.
+# Elaboration must pass at both ends of each range, and fail just outside it
+# and with the other block's row width, each time on a guard's replication of
+# count 0 and on no other error. An entry is description:lowest:highest:width.
+DEPTH_RANGES ?= design.json:16:24:2 design_qot32.json:16:32:1
+DEPTH_DIR     = build/depth_check
+DEPTH_LINT    = verilator --lint-only -Wno-fatal -Wno-lint -Wno-style $(MODEL_FILES)
+DEPTH_DESIGN  = python3 -c 'import json, sys; design = json.load(open(sys.argv[1])); \
+  print(design["top"], *("-I" + folder for folder in design.get("inc") or []), *design["files"])'
+DEPTH_GUARD   = awk '/^%Error-ZEROREPL/ {guard++} /^%Error/ && !/ZEROREPL|Exiting/ {other++} \
+                     END {exit !(guard > 0 && other == 0)}'
 
 .PHONY: depth-check
 
 depth-check:
-	@for depth in 16 24; do \
-	  $(DEPTH_LINT) -GLIST_DEPTH=$$depth > /dev/null 2>&1 \
-	    || { echo "depth-check: LIST_DEPTH $$depth does not elaborate"; exit 1; }; \
+	@mkdir -p $(DEPTH_DIR)
+	@for range in $(DEPTH_RANGES); do \
+	  IFS=: read -r description lowest highest width <<< "$$range"; \
+	  design=$$($(DEPTH_DESIGN) $$description); top=$${design%% *}; \
+	  for depth in $$lowest $$highest; do \
+	    log=$(DEPTH_DIR)/$$top.LIST_DEPTH=$$depth.log; \
+	    $(DEPTH_LINT) --top-module $$design -GLIST_DEPTH=$$depth > $$log 2>&1 \
+	      || { cat $$log; echo "depth-check: $$top at LIST_DEPTH $$depth does not elaborate"; exit 1; }; \
+	  done; \
+	  for change in LIST_DEPTH=$$((lowest - 1)) LIST_DEPTH=$$((highest + 1)) ROW_WORDS=$$width; do \
+	    log=$(DEPTH_DIR)/$$top.$$change.log; \
+	    ! $(DEPTH_LINT) --top-module $$design -G$$change > $$log 2>&1 \
+	      || { echo "depth-check: $$top with $$change elaborates"; exit 1; }; \
+	    $(DEPTH_GUARD) $$log \
+	      || { cat $$log; echo "depth-check: $$top with $$change fails on another error than the guard"; exit 1; }; \
+	  done; \
+	  echo "depth-check: $$top elaborates at LIST_DEPTH $$lowest and $$highest, and its guard stops" \
+	       "LIST_DEPTH $$((lowest - 1)) and $$((highest + 1)) and ROW_WORDS $$width"; \
 	done
-	@for depth in 15 25; do \
-	  ! $(DEPTH_LINT) -GLIST_DEPTH=$$depth > /dev/null 2>&1 \
-	    || { echo "depth-check: LIST_DEPTH $$depth elaborates"; exit 1; }; \
-	done
-	@echo "depth-check: LIST_DEPTH 16 and 24 elaborate, 15 and 25 fail"
 
 # -----------------------------------------------------------------------------
 # Threshold flavours
