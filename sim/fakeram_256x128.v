@@ -20,13 +20,13 @@ module fakeram_256x128 (
 
   reg [127:0] memory [0:255];
 
-  // Write first, else read
+  // A write also reads out the row's old content, as the kit's model does, so
+  // read data is not held across a write
   always @(posedge clk) begin
     if (ce_in) begin
       if (we_in)
         memory[addr_in] <= wd_in;
-      else
-        rd_out <= memory[addr_in];
+      rd_out <= memory[addr_in];
     end
   end
 
