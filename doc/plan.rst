@@ -851,7 +851,8 @@ conservative.
 the cell count more than any other choice. The statement of work accepts 16 to
 32. Ten slots of ``LIST_DEPTH`` + 1 words must fit in the 256 words of the ring,
 which holds only up to a depth of 24 (250 words), so the range is 16 to 24 and
-elaboration fails outside it.
+elaboration fails outside it. The derivative ``qot32`` of section 16 takes the
+depth of 32 on a ring of two words a row.
 
 The depth is 24, the largest that the ring allows. The first synthesis at that
 depth (run synth-1) gives 45,773 cells, below the 49,000 planned, so the
@@ -1735,7 +1736,13 @@ before, but it enables the macro only for the even word of a row. A 64-bit row
 buffer behind its own register clock gate takes the odd half of the read data
 in the cycle after the read, and the odd word then enters the three-word output
 buffer from it. The output buffer and its handshake are those of ``qot``, so
-one word a cycle can still be sent, and the ring is read half as often. A core
+one word a cycle can still be sent, and the ring is read half as often.
+
+The register clock gates follow section 5.1. Shadow positions 0 to 30 shift
+and load on ``take`` or ``shadow_busy``, and positions 31 and 32 load only on
+``take``. The row buffer has a gate of its own, enabled in the cycle after an
+even word's read, so it loads once a row. Its select flag is one bit and runs
+free. A core
 reset clears the pointers, counts and flags as in ``qot``, and the row
 buffer's content is then never sent.
 
