@@ -703,8 +703,9 @@ in the core domain, so it follows a change of either register one core cycle
 later.
 
 Release 1.1 reads ``ID`` as 0x514F_5401, and its bit 2 of ``IRQ_ENABLE`` and
-``IRQ_STATUS`` reads 0 and ignores writes. Software tells the two releases
-apart by ``ID[7:0]``.
+``IRQ_STATUS`` reads 0 and ignores writes. Software tells the blocks apart by
+``ID[31:8]`` (0x514F54 for ``qot``, 0x513332 for ``qot32``) and the releases
+of one block by ``ID[7:0]``.
 
 12 Requests that meet
 =====================
@@ -869,8 +870,9 @@ included, in an unknown state.
 In a four-state simulation with a pin held low from power-up, ``axi_phase``
 and ``axi_clk`` are unknown until cycle *F* + 1 of the first release, and the
 register domain until the first ``axi_clk`` edge after that, at *F* + 3, at
-which ``axi_reset`` is still asserted. The core domain's outputs are known from
-the edge at which ``core_reset`` first asserts.
+which ``axi_reset`` is still asserted. The core domain's control outputs are known from
+the edge at which ``core_reset`` first asserts. ``tlm_data`` and ``tlm_last`` are
+defined only while ``tlm_valid`` is high.
 
 14 Speed grades
 ===============
@@ -937,8 +939,10 @@ except where this section says otherwise. It is closed at the 850 MHz grade
 only.
 
 ``LIST_DEPTH`` is a parameter of the top module ``qot32`` with a default of
-32, and elaboration fails for a value outside 16 to 32. The table below
-lists what tells the two blocks apart.
+32, and elaboration fails for a value outside 16 to 32. The top modules have
+further parameters that fix the ring's row width and ``ID`` of each block.
+They must not be overridden. The table below lists what tells the two
+blocks apart at their defaults.
 
 .. list-table::
    :header-rows: 1
@@ -976,20 +980,23 @@ lists what tells the two blocks apart.
 ------------------------
 
 A ring row holds two words, the even word of the packet in bits 63:0 and the
-odd word in bits 127:64. A slot is 17 rows, and slot *k* starts at row 17 x
-*k*, so the ten slots take rows 0 to 169. Row *j* of a slot holds words 2 x
-*j* and 2 x *j* + 1 of its packet, word 0 being the header. Row 16 holds word
-32, entry word 31, in bits 63:0 and zero in bits 127:64, because the ring has no write mask and every write
-is a whole row. The zero word is never sent.
+odd word in bits 127:64. A slot holds the *W* = ``LIST_DEPTH`` + 1 words of a
+packet in *R* = ceil(*W* / 2) rows, 17 at the default depth, and slot *k*
+starts at row *R* x *k*, so the ten slots take rows 0 to 169. Row *j* of a
+slot holds words 2 x *j* and 2 x *j* + 1 of its packet, word 0 being the
+header. When *W* is odd, as at the default depth, the last row holds one
+word of the packet, because the ring has no write mask and every write is a
+whole row, and its other half is never sent.
 
 15.3 Snapshots
 --------------
 
-A crossing is taken or dropped as in section 10.1. The shadow writes the 17
+A crossing is taken or dropped as in section 10.1. The shadow writes the *R*
 rows of a taken snapshot to the next ring slot, one row a cycle, at the ends
-of cycles *t* + 1 to *t* + 17, and is busy in those cycles. A crossing whose
-list cycle falls in *t* + 1 to *t* + 17 is dropped, and one at *t* + 18 can
-be taken. Ring writes take the single port ahead of telemetry reads.
+of cycles *t* + 1 to *t* + *R*, and is busy in those cycles. A crossing whose
+list cycle falls in *t* + 1 to *t* + *R* is dropped, and one at *t* + *R* + 1
+can be taken. At the default depth these are *t* + 1 to *t* + 17 and *t* +
+18. Ring writes take the single port ahead of telemetry reads.
 
 The header's *n* field (bits 53:48) reads 32 when every list entry is valid.
 Entry words at positions *n* and above are zero, as in section 10.2.
@@ -998,9 +1005,9 @@ Entry words at positions *n* and above are zero, as in section 10.2.
 --------------
 
 A packet is a header word followed by 32 entry words, and ``tlm_last`` is high
-on entry word 31, the packet's 33rd word. The ring is read a row at a time,
-and the two words of the row are sent in turn from a row buffer, the even word
-first. The handshake of section 10.3 holds for each word: with back-pressure
+on entry word 31, the packet's 33rd word. The ring is read a row at a time.
+The even word of the row is sent first, and the odd word waits in a row
+buffer until it is sent. The handshake of section 10.3 holds for each word: with back-pressure
 on either word of a row, ``tlm_valid`` stays high and ``tlm_data`` and
 ``tlm_last`` stay stable until the word is taken. Only the order of the words
 is specified, as for ``qot``.
