@@ -1708,9 +1708,9 @@ wrapper, the module ``qot_ring_ram`` around its own macro.
    * - ``ID``
      - 0x514F_5402
      - 0x5133_3201
-   * - ring wrapper
-     - ``fakeram_256x64``
-     - ``fakeram_256x128``
+   * - ring wrapper, module ``qot_ring_ram``
+     - ``rtl/qot_ring_ram.sv`` around ``fakeram_256x64``
+     - ``rtl/qot_ring_ram_256x128.sv`` around ``fakeram_256x128``
 
 The elaboration guard of section 10 becomes a check of ``LIST_DEPTH``
 against the ring that the configuration selects. The depth must lie in the
@@ -1749,8 +1749,8 @@ buffer's content is then never sent.
 16.3 Size
 ---------
 
-At synthesis ``qot`` has 40,769 cells, with the list at about 13,500 and the
-snapshot unit at about 5,200. The list grows by a third at 32 entries, about
+At synthesis ``qot`` has 40,769 cells, with the list at about 13,400 and the
+snapshot unit at about 3,800. The list grows by a third at 32 entries, about
 4,500 cells, and the shadow by eight entries of 60 flops with their
 multiplexers, about 1,200 cells, so ``qot32`` is planned at about 47,000
 cells at synthesis. The configuration's ``cells`` of 94,000 is twice that, a
@@ -1761,26 +1761,28 @@ estimate and is neither padded nor cut.
 -----------------------
 
 The areas below use the macros' abstracts, 8.36 x 33.60 um for a table macro
-and 16.72 x 84.00 um for the ring, and about 8,000 um2 of cells after repair
-(the cells of ``qot``'s routed block scaled by the planned count).
+and 16.72 x 84.00 um for the ring. The cells are taken on the basis of
+section 7.1, as placed, since the floorplan check holds the placed
+utilization: the 6,509 um2 of cells of ``qot``'s placed block (52.4% of its
+core less its macros) scaled by the planned count.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
      - Area (um2)
-   * - cells after repair
-     - 8,000
+   * - placed cells
+     - 7,504
    * - eight ``fakeregfile_128x64``
      - 2,247
    * - one ``fakeram_256x128``
      - 1,404
    * - total
-     - 11,651
+     - 11,156
    * - core at 53%
-     - 21,983
+     - 21,049
 
-A core of that area at 1.4 to 1 measures about 175 by 125 um. The first
+A core of that area at 1.4 to 1 measures about 172 by 123 um. The first
 synthesis and placement correct it, and the outline is then frozen at 53%
 and about 1.4 to 1 and stated here.
 
@@ -1791,14 +1793,21 @@ line, it would split the band between the macro rows that holds the lanes,
 the crossbar and the list. Two placements are therefore judged:
 
 - A: unrotated at the north end of the east or west core edge, with its pins
-  facing the snapshot logic. Its M4 stripes cross the M5 straps, which join
-  it to the grid as they join the table macros. The lane pins of that edge
-  take the part of the edge below it.
+  facing the snapshot logic, R0 at the east edge and MY at the west, since
+  every signal pin lies on its west side. Its M4 stripes cross the M5 straps,
+  which join it to the grid as they join the table macros. The lane pins of
+  that edge take the part of the edge below it. At the north end of a core
+  about 123 um tall the ring spans y = 39 to 123 um and covers most of the
+  band's height at that end, so that edge's lane logic moves toward the
+  centre.
 - B: laid on its long side along the north edge. Its M4 signal pins then face
   south across their preferred direction, its M4 supply stripes run north to
   south, parallel to the M5 straps, so that no via forms, and the rows
-  beside it are shorter than the floorplan's shortest row. This placement is
-  taken only with its own supply connection and clean pin access shown at
+  beside it are shorter than the floorplan's shortest row. With the ring
+  taking 84 um of the north edge, the equal shares of section 7.2 leave about
+  9.7 um for each channel and space, 6.7 um of row inside the keep-outs, and
+  rows under 14 um beside a macro get no taps. This placement is taken only
+  with its own supply connection, its taps and clean pin access shown at
   detailed routing.
 
 The table pairs keep ``qot``'s facing-pair arrangement with the banks at equal
