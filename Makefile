@@ -7,10 +7,20 @@
 SHELL         := bash
 .SHELLFLAGS   := -eo pipefail -c
 
-TOP           := qot
 SYNTH_THREADS := 8
 THREADS       := 4
-PERIOD_NS     := 1.0
+
+# -----------------------------------------------------------------------------
+# Block
+# -----------------------------------------------------------------------------
+
+# qot, or its derivative qot32: top, design description, constraints, macros,
+# build folder and the layout's settings files
+BLOCK ?= qot
+ifeq ($(wildcard flow/blocks/$(BLOCK).mk),)
+$(error no settings for block $(BLOCK) in flow/blocks)
+endif
+include flow/blocks/$(BLOCK).mk
 
 # -----------------------------------------------------------------------------
 # Sources
@@ -19,26 +29,24 @@ PERIOD_NS     := 1.0
 # RTL as the design description lists it, else rtl/ with the package first
 json_value = $(shell python3 -c 'import json, functools; \
   value = functools.reduce(lambda node, key: (node or {}).get(key), "$(1)".split("."), \
-                           json.load(open("design.json"))); \
+                           json.load(open("$(DESIGN_JSON)"))); \
   print(" ".join(value) if isinstance(value, list) else (value or ""))' 2>/dev/null)
 
-ifneq ($(wildcard design.json),)
+ifneq ($(wildcard $(DESIGN_JSON)),)
 RTL_FILES := $(call json_value,files)
 else
 RTL_FILES := rtl/qot_pkg.sv $(filter-out rtl/qot_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 endif
 ifeq ($(strip $(RTL_FILES)),)
-$(error no RTL files: design.json lists none)
+$(error no RTL files: $(DESIGN_JSON) lists none)
 endif
 
 # Files of the include folders, which the tops read by name
 RTL_INCLUDES := $(foreach folder,$(call json_value,inc),$(wildcard $(folder)/*.svh))
 
-FUNC_SDC        := constraints/qot_func_1000.sdc
-FUNC_SDC_FILES  := $(FUNC_SDC) constraints/qot_func.sdc
 SIGNOFF_SDC_DIR := /opt/signoff
 MODEL_FILES     := $(wildcard sim/*.v)
-BLACK_BOXES     := fakeregfile_128x64 fakeram_256x64 ICGx1_ASAP7_75t_L
+BLACK_BOXES     := $(MACROS) ICGx1_ASAP7_75t_L
 
 FLOW_HOME    ?= /opt/orfs/flow
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
@@ -47,16 +55,16 @@ PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 # Build folders and results
 # -----------------------------------------------------------------------------
 
-TECH_DIR      := build/tech
-SYNTH_DIR     := build/synth
-EQUIV_DIR     := build/equiv
-LINT_DIR      := build/lint
-BENCH_DIR     := build/testbench
-LAYOUT_DIR    := build/layout
+TECH_DIR      := $(BUILD_DIR)/tech
+SYNTH_DIR     := $(BUILD_DIR)/synth
+EQUIV_DIR     := $(BUILD_DIR)/equiv
+LINT_DIR      := $(BUILD_DIR)/lint
+BENCH_DIR     := $(BUILD_DIR)/testbench
+LAYOUT_DIR    := $(BUILD_DIR)/layout
 
 TECH_TCL      := $(TECH_DIR)/tech.tcl
 TECH_MK       := $(TECH_DIR)/tech.mk
-SYNTH_NETLIST := $(SYNTH_DIR)/qot.v
+SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
 
 # The last netlist of the flow, proved by the target equiv
 EQUIV_NETLIST ?= $(LAYOUT_DIR)/place.v
@@ -106,7 +114,7 @@ endef
 # Technology set-up
 # -----------------------------------------------------------------------------
 
-TECH_SETUP  = python3 flow/tech_setup.py --platform $(PLATFORM_DIR) --out $(TECH_DIR)
+TECH_SETUP  = python3 flow/tech_setup.py --platform $(PLATFORM_DIR) --out $(TECH_DIR) --macros $(MACROS)
 TECH_INPUTS = flow/tech_setup.py $(PLATFORM_DIR)/config.mk $(PLATFORM_DIR)/setRC.tcl \
               $(PLATFORM_DIR)/rcx_patterns.rules
 
@@ -181,11 +189,11 @@ $(LINT_DIR)/clean: $(LINT_DIR)/inputs.sha256
 # Each run of the design description's bench entry, or one run with
 # BENCH_ARGS. A run passes when the simulator ends well and BENCH PASS is the
 # last line it prints.
-BENCH_SOURCES = $(BENCH_F) $(wildcard design.json) \
+BENCH_SOURCES = $(BENCH_F) $(wildcard $(DESIGN_JSON)) \
                 $(filter %.sv %.v %.svh %.vh,$(wildcard $(shell cat $(BENCH_F) 2>/dev/null))) $(RTL_INCLUDES) \
                 $(shell find $(call json_value,bench.data) -type f 2>/dev/null | sort)
 BENCH_RUNS    = python3 -c 'import json, os; \
-  design = json.load(open("design.json")) if os.path.exists("design.json") else {}; \
+  design = json.load(open("$(DESIGN_JSON)")) if os.path.exists("$(DESIGN_JSON)") else {}; \
   runs = (design.get("bench") or {}).get("plusargs") or ["$(BENCH_ARGS)"]; \
   print("\n".join(runs))'
 

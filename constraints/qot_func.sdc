@@ -53,7 +53,14 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late  1.05 -net_delay
 
 # The macros have a typical view only, so they get twice the cells' derate.
-set macros [get_lib_cells {*/fakeregfile_128x64 */fakeram_256x64}]
+# A derivative's file names its ring macro in qot_ring_macro before it reads
+# this one (qot32_func.sdc).
+if {[info exists ::qot_ring_macro]} {
+  set ring_macro $::qot_ring_macro
+} else {
+  set ring_macro fakeram_256x64
+}
+set macros [get_lib_cells [list */fakeregfile_128x64 */$ring_macro]]
 set_timing_derate -early 0.90 -cell_delay $macros
 set_timing_derate -late  1.10 -cell_delay $macros
 
@@ -161,6 +168,7 @@ set_max_delay $core_period -ignore_clock_latency -from $reset_inputs
 # A synchronizer takes an asynchronous edge at any time, so hold is not timed.
 set_false_path -hold -from $reset_inputs
 
-# The grade's period is read once: a later read of this file in the same
-# session is the 850 MHz grade again unless the grade's file sets it anew.
-unset -nocomplain ::qot_grade_period
+# The grade's period and the ring's name are read once: a later read of this
+# file in the same session is qot's 850 MHz grade again unless the grade's
+# or the derivative's file sets them anew.
+unset -nocomplain ::qot_grade_period ::qot_ring_macro

@@ -31,7 +31,14 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late  1.05 -net_delay
 
 # The macros have a typical view only, so they get twice the cells' derate.
-set macros [get_lib_cells {*/fakeregfile_128x64 */fakeram_256x64}]
+# A derivative's file names its ring macro in qot_ring_macro before it reads
+# this one (qot32_shift.sdc).
+if {[info exists ::qot_ring_macro]} {
+  set ring_macro $::qot_ring_macro
+} else {
+  set ring_macro fakeram_256x64
+}
+set macros [get_lib_cells [list */fakeregfile_128x64 */$ring_macro]]
 set_timing_derate -early 0.90 -cell_delay $macros
 set_timing_derate -late  1.10 -cell_delay $macros
 
@@ -92,3 +99,6 @@ set_max_delay 1000 -ignore_clock_latency -from $reset_inputs -to [all_registers 
 # A synchronizer takes an asynchronous edge at any time, and the bypassed
 # reset is held steady while the chains shift, so hold is not timed.
 set_false_path -hold -from $reset_inputs
+
+# The ring's name is read once, as in the functional mode's file.
+unset -nocomplain ::qot_ring_macro

@@ -24,8 +24,8 @@ read_reference_parasitics $layout_dir/trim.spef
 
 set core_clock   core_clk
 set axi_clock    axi_clk
-set core_latency 350.0
-set axi_latency  420.0
+set core_latency [dict get $insertion_targets $core_clock]
+set axi_latency  [dict get $insertion_targets $axi_clock]
 
 # Nominal arrivals, without the OCV derates. The core clock first, since the
 # trunk carries both.

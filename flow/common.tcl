@@ -8,7 +8,6 @@
 
 set flow_dir    [file dirname [file normalize [info script]]]
 set root_dir    [file dirname $flow_dir]
-set design_name qot
 
 proc setting {name default} {
   if {[info exists ::env($name)] && $::env($name) ne ""} {
@@ -16,6 +15,14 @@ proc setting {name default} {
   }
   return $default
 }
+
+# The block's own values (flow/blocks) and its pin table, stage margins and
+# wire estimates; qot's when the environment names none
+set layout_settings  [setting LAYOUT_SETTINGS $flow_dir/blocks/qot.tcl]
+set pin_table        [setting PIN_TABLE       $flow_dir/pins.txt]
+set margin_file      [setting MARGIN_FILE     $flow_dir/margins.tcl]
+set rc_estimate_file [setting RC_ESTIMATE     $flow_dir/rc_estimate.tcl]
+source $layout_settings
 
 set tech_file   [setting TECH_TCL   $root_dir/build/tech/tech.tcl]
 set netlist     [setting NETLIST    $root_dir/build/synth/qot.v]
@@ -81,7 +88,7 @@ proc save_stage {name} {
 # The per-layer values fitted to extraction of a routed run; the platform's
 # values of the technology set-up are kept only as the fit's starting point.
 proc set_parasitic_estimates {} {
-  source [file join $::flow_dir rc_estimate.tcl]
+  source $::rc_estimate_file
 }
 
 proc set_platform_estimates {} {
@@ -356,9 +363,9 @@ proc timing_summary {} {
   return [join $lines \n]
 }
 
-proc report_placement_timing {file} {
+proc report_placement_timing {file {estimates "placement estimates"}} {
   set summary [timing_summary]
-  puts "Timing at the slow corner, placement estimates"
+  puts "Timing at the slow corner, $estimates"
   puts $summary
 
   set worst {}
@@ -371,7 +378,7 @@ proc report_placement_timing {file} {
   set worst [lrange [lsort -real -index 0 $worst] 0 19]
 
   set channel [open $file w]
-  puts $channel "Timing at the slow corner, placement estimates\n\n$summary\n"
+  puts $channel "Timing at the slow corner, $estimates\n\n$summary\n"
   puts $channel "Worst endpoints\n"
   foreach pair $worst {
     set path [lindex $pair 1]
@@ -390,6 +397,21 @@ proc report_placement_timing {file} {
     puts $channel "\nWorst paths of $clock\n$paths"
     close $channel
   }
+}
+
+# Overflow from the total row of the last congestion table that the global
+# route prints. No figure fails the stage.
+proc overflow_of {messages} {
+  set overflow ""
+  foreach line [split $messages \n] {
+    if {[regexp {^Total\s+\d+\s+\d+\s+[\d.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)} $line -> total]} {
+      set overflow $total
+    }
+  }
+  if {$overflow eq ""} {
+    utl::error FLW 70 "The global route gave no overflow figure."
+  }
+  return $overflow
 }
 
 proc report_utilization {} {
@@ -447,18 +469,13 @@ proc draw_layout {def image} {
 # Before the tree the clocks are ideal. The model gives each clock its
 # insertion target as latency, brings the clock pin of each gate ahead by
 # its branch, and adds the tree's OCV to the setup uncertainty, so that
-# placement times what the routed block will. The gates' branches took 57 ps
-# (register gates, median) and 61 ps (macro gates) on the routed block of
-# run u0. The latency on a gate's pin also holds for the registers behind
-# it, which are thus timed early too; giving the gates' outputs the target
-# again moved the register clock's skew over its limit (runs E1 to E3).
-set clock_targets        {core_clk 350.0 axi_clk 420.0}
-set register_gate_ahead  57.0
-set macro_gate_ahead     61.0
-set tree_ocv_setup       20.0
-
+# placement times what the routed block will. The targets, branches and OCV
+# are the block's settings. The latency on a gate's pin also holds for the
+# registers behind it, which are thus timed early too; giving the gates'
+# outputs the target again moved the register clock's skew over its limit
+# (runs E1 to E3).
 proc model_tree_clocks {} {
-  foreach {clock latency} $::clock_targets {
+  foreach {clock latency} $::insertion_targets {
     set_clock_latency $latency [get_clocks $clock]
   }
   set clock_sources {}
@@ -484,7 +501,7 @@ proc model_tree_clocks {} {
         set ahead $::macro_gate_ahead
       }
     }
-    set_clock_latency [expr {[dict get $::clock_targets [lindex $clocks 0]] - $ahead}] $clock_pin
+    set_clock_latency [expr {[dict get $::insertion_targets [lindex $clocks 0]] - $ahead}] $clock_pin
     incr gates
   }
   set_clock_uncertainty -setup [expr {35.0 + $::tree_ocv_setup}] [all_clocks]

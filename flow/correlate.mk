@@ -15,10 +15,10 @@ PATH_COUNT       ?= 500
 PYTHON           ?= python3
 
 # Setup margins in ps that each stage must keep so that routing with
-# extraction passes, as the flow uses them (flow/margins.tcl). The target
+# extraction passes, as the block's MARGIN_FILE gives them. The target
 # correlate derives what each must be over every endpoint within
 # MARGIN_WINDOW of the worst routed slack, and fails when one is short.
-STAGE_MARGINS    ?= $(shell sed -n 's/^set stage_margin(\([a-z_]*\)) *\([0-9]*\).*/\1:\2/p' flow/margins.tcl)
+STAGE_MARGINS    ?= $(shell sed -n 's/^set stage_margin(\([a-z_]*\)) *\([0-9]*\).*/\1:\2/p' $(MARGIN_FILE))
 MARGIN_WINDOW    ?= 200
 
 # Endpoints that lose more than this at placement, in ps, get their routed

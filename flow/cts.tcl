@@ -5,7 +5,7 @@
 source [file join [file dirname [info script]] common.tcl]
 source [file join $root_dir scripts clock_report.tcl]
 source [file join [file dirname [info script]] latency.tcl]
-source [file join [file dirname [info script]] margins.tcl]
+source $margin_file
 set_thread_count 4
 
 # ------------------------------------------------------------------------------
@@ -35,8 +35,8 @@ run_hook power_aims
 set clock_port        clk
 set core_clock        core_clk
 set axi_clock         axi_clk
-set core_latency      350.0
-set axi_latency       420.0
+set core_latency      [dict get $insertion_targets $core_clock]
+set axi_latency       [dict get $insertion_targets $axi_clock]
 set rehang_limit      4
 
 # A gate whose sinks arrive further than this from the free sinks of its
@@ -51,23 +51,6 @@ set setup_margin      $stage_margin(cts)
 # One unrepeated span from the corner to the centre gave a 130 ps edge at
 # the tap; a repeater every 45 um keeps each edge near 15 ps.
 set trunk_stage       45.0
-
-# The trunk is estimated on its layers' values, but routed with double
-# spacing it is faster: on route-2 the tap's arrival after extraction was
-# 0.90 of the estimate, while the tree below it was within 1%. The axi_clk
-# branch came out a further 5 to 16 ps early over three runs, and with the
-# register gates 5 to 10 ps more than that over four. The trim aims at the
-# arrivals that extraction is expected to give, and the trim on the
-# extracted block takes up the rest.
-set trunk_ratio       0.90
-set axi_branch_bias   10.0
-
-# With the register gates' branches the core_clk sinks came out 8.3 ps
-# earlier after extraction than expected (first gated run), so the tree aimed
-# that much later. Against OpenROAD's extraction and the refitted estimates
-# both branches came out about 10 and 8 ps later than before (run u0), so
-# the biases went from 20 and 8 ps to 10 and 0 ps.
-set core_branch_bias  0.0
 
 set trunk_buffer  BUFx16f_ASAP7_75t_L
 set delay_stage_masters {}
@@ -544,8 +527,9 @@ estimate_parasitics -placement
 # Latency
 # ------------------------------------------------------------------------------
 
-# Mean arrival that extraction is expected to give, without derates. The
-# last stage ahead of the tree is the first trim stage, once there is one.
+# Mean arrival that extraction is expected to give, without derates, by the
+# block's trunk ratio and branch biases. The last stage ahead of the tree is
+# the first trim stage, once there is one.
 proc expected_mean {clock} {
   set tap_output [get_pins -of_objects [get_cells [$::root_stage getName]] -filter "direction == output"]
   set mean [expr {[sink_mean $clock] - (1.0 - $::trunk_ratio) * [get_property $tap_output arrival_max_rise]}]

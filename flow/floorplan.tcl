@@ -14,12 +14,11 @@ link_design $design_name
 # Outline
 # ------------------------------------------------------------------------------
 
-# The outline was frozen with the RTL of release 1.0 at the target
-# utilization. Its derivation from the netlist's area is kept as a check
-# that the frozen outline still holds the netlist at hand within one point
-# of the target. A smaller netlist leaves the outline and lowers the
-# utilization, since the chip has placed the block.
-set frozen_die         {162.00 118.80}
+# The outline is derived from the netlist's area at the target utilization.
+# A block whose outline is frozen (frozen_die in its settings) keeps the
+# derivation as a check that the frozen outline still holds the netlist at
+# hand within one point of the target. A smaller netlist leaves the outline
+# and lowers the utilization, since the chip has placed the block.
 set target_utilization 0.53
 set utilization_limit  0.01
 set aspect_ratio       1.4
@@ -33,8 +32,6 @@ set tap_distance       25.0
 set height_step 2.16
 set width_step  0.432
 
-set table_master fakeregfile_128x64
-set ring_master  fakeram_256x64
 foreach {name master} [list table $table_master ring $ring_master] {
   set object [[ord::get_db] findMaster $master]
   set ${name}_width  [microns [$object getWidth]]
@@ -97,9 +94,18 @@ lassign [outline_for [expr {$logic_area + $tap_estimate}]] width height
 set derived_height [expr {$height_step * round($height / $height_step)}]
 set derived_width  [expr {$width_step  * round($width * $height / $derived_height / $width_step)}]
 
-lassign $frozen_die die_width die_height
-set core_width  [expr {$die_width  - 2 * $core_margin}]
-set core_height [expr {$die_height - 2 * $core_margin}]
+if {[llength $frozen_die] == 2} {
+  set outline_name "frozen core"
+  lassign $frozen_die die_width die_height
+  set core_width  [expr {$die_width  - 2 * $core_margin}]
+  set core_height [expr {$die_height - 2 * $core_margin}]
+} else {
+  set outline_name "core"
+  set core_width  $derived_width
+  set core_height $derived_height
+  set die_width   [expr {$core_width  + 2 * $core_margin}]
+  set die_height  [expr {$core_height + 2 * $core_margin}]
+}
 set core_area   [expr {$core_width * $core_height}]
 set needed_area [expr {$logic_area + $tap_estimate + $macro_area}]
 set utilization [expr {$needed_area / $core_area}]
@@ -114,13 +120,13 @@ puts [format "  macro area                    %10.1f um2" $macro_area]
 puts [format "  core area at %4.1f %%           %10.1f um2" [expr {100 * $target_utilization}] \
                   [expr {$needed_area / $target_utilization}]]
 puts [format "  derived core, on the grid     %8.3f x %.3f um" $derived_width $derived_height]
-puts [format "  frozen core                   %8.3f x %.3f um (%.1f um2, %.3f : 1)" \
+puts [format "  %-29s %8.3f x %.3f um (%.1f um2, %.3f : 1)" $outline_name \
                   $core_width $core_height $core_area [expr {$core_width / $core_height}]]
-puts [format "  utilization in frozen core    %8.1f %%, at most %.1f %% plus %.1f" \
+puts [format "  %-29s %8.1f %%, at most %.1f %% plus %.1f" "utilization in $outline_name" \
                   [expr {100 * $utilization}] [expr {100 * $target_utilization}] [expr {100 * $utilization_limit}]]
 puts [format "  die                           %8.3f x %.3f um" $die_width $die_height]
 if {$utilization - $target_utilization > $utilization_limit} {
-  utl::error FLW 12 [format "The frozen outline gives %.1f %% for this netlist, over %.1f %% plus %.1f." \
+  utl::error FLW 12 [format "The outline gives %.1f %% for this netlist, over %.1f %% plus %.1f." \
     [expr {100 * $utilization}] [expr {100 * $target_utilization}] [expr {100 * $utilization_limit}]]
 }
 
@@ -158,9 +164,8 @@ foreach y_offset {0.045 0.081 0.117 0.153 0.189 0.225 0.270} {
 # The table macros stand in facing pairs, the west one mirrored, so that both
 # pin edges face the channel that holds the two banks' logic. Two pairs sit on
 # the south core edge and two on the north one, at the same distances from the
-# vertical centre line. The ring macro sits on the north edge at the centre.
-# Along the north edge, the gaps between core edge, pair and ring and the
-# channels inside the pairs all get the same width, the largest that fits.
+# pairs' vertical centre line. The block's ring_placement sets where the ring
+# stands, and with it the channels and the pairs' centre line.
 set table_names  [lsort -dictionary [lmap inst [instances_of $table_master] {$inst getName}]]
 set table_macros [lmap name $table_names {[block] findInst $name}]
 set ring_macros  [instances_of $ring_master]
@@ -175,19 +180,60 @@ set core_y0  $core_margin
 set core_x1  [expr {$core_margin + $core_width}]
 set core_y1  [expr {$core_margin + $core_height}]
 set centre_x [expr {($core_x0 + $core_x1) / 2}]
+set pairs_x0 $core_x0
+set pairs_x1 $core_x1
 
-set gap [expr {($core_width - 4 * $table_width - $ring_width) / 6}]
-set gap [expr {$site_width * floor($gap / $site_width)}]
+switch $ring_placement {
+  north_centre {
+    # The ring sits on the north edge at the centre. Along the north edge, the
+    # gaps between core edge, pair and ring and the channels inside the pairs
+    # all get the same width, the largest that fits.
+    set gap [expr {($core_width - 4 * $table_width - $ring_width) / 6}]
+    set gap [expr {$site_width * floor($gap / $site_width)}]
+    set channel_width $gap
+    set west_pair_x   [expr {$core_x0 + $gap}]
+    set ring_slot     [list [expr {$centre_x - $ring_width / 2}] [expr {$core_y1 - $ring_height}] R0]
+  }
+  east_edge {
+    # The ring stands upright in the north-east corner, its pins facing west
+    # to the snapshot logic, and the dequeue pins lie below it. The pairs
+    # share the width west of it, where the gaps between core edge, pairs and
+    # ring and the channels all get the same width.
+    set gap [expr {($core_width - $ring_width - 4 * $table_width) / 5}]
+    set gap [expr {$site_width * floor($gap / $site_width)}]
+    set channel_width $gap
+    set pairs_x1      [expr {$core_x1 - $ring_width}]
+    set west_pair_x   [expr {$core_x0 + $gap}]
+    set ring_slot     [list $pairs_x1 [expr {$core_y1 - $ring_height}] R0]
+  }
+  north_edge {
+    # The ring lies on its long side (R90) on the north edge at the centre,
+    # its pins facing south to the snapshot logic. Equal gaps along the north
+    # edge would be about 9.6 um, which leaves rows too short for taps in the
+    # channels and beside the ring. So the pairs stand flush with the west and
+    # east core edges, the ring's keep-out meets theirs, and the channels take
+    # the rest. The ring steps by a half M5 pitch at most, so that its pins
+    # lie on M5 tracks.
+    set channel_width [expr {($core_width - 4 * $table_width - $ring_height - 4 * $macro_halo) / 2}]
+    set channel_width [expr {$site_width * floor($channel_width / $site_width)}]
+    set gap           $channel_width
+    set west_pair_x   $core_x0
+    set ring_x        [expr {$centre_x - $ring_height / 2}]
+    set ring_x        [expr {0.024 + 0.048 * round(($ring_x - 0.024) / 0.048)}]
+    set ring_slot     [list $ring_x [expr {$core_y1 - $ring_width}] R90]
+  }
+  default {
+    utl::error FLW 15 "Unknown ring placement $ring_placement."
+  }
+}
 if {$gap - 2 * $macro_halo < $min_row_length} {
   utl::error FLW 11 "Rows of [format %.2f [expr {$gap - 2 * $macro_halo}]] um between macros are too short for taps."
 }
-set channel_width $gap
-set pair_width    [expr {2 * $table_width + $channel_width}]
+set pair_width [expr {2 * $table_width + $channel_width}]
 
 proc mirrored_x {x width} {
-  return [expr {$::core_x0 + $::core_x1 - $x - $width}]
+  return [expr {$::pairs_x0 + $::pairs_x1 - $x - $width}]
 }
-set west_pair_x [expr {$core_x0 + $gap}]
 set east_pair_x [mirrored_x $west_pair_x $pair_width]
 set table_slots {}
 foreach y [list $core_y0 [expr {$core_y1 - $table_height}]] {
@@ -196,7 +242,6 @@ foreach y [list $core_y0 [expr {$core_y1 - $table_height}]] {
     lappend table_slots [list [expr {$pair_x + $table_width + $channel_width}] $y R0]
   }
 }
-set ring_slot [list [expr {$centre_x - $ring_width / 2}] [expr {$core_y1 - $ring_height}] R0]
 
 proc place_fixed_macro {inst slot} {
   lassign $slot x y orientation
@@ -294,13 +339,79 @@ if {$short_rows > 0} {
 # Pins
 # ------------------------------------------------------------------------------
 
-# Every signal pin keeps the layer, place and shape of release 1.2, whose
-# layout the chip has placed, so that the chip's wires reach the block as
-# before. The clock and the core reset stand alone at the south-west corner.
-# flow/pins.txt is generated from that release's routed DEF.
+# The clock and the core reset stand alone at the south-west corner. Every
+# signal pin takes the layer, centre and size that the block's pin table
+# gives it (the block's settings say where the table comes from).
 set corner_length 20.0
-set pin_table     [file join $flow_dir pins.txt]
 
+proc ports_matching {patterns} {
+  set names {}
+  foreach bterm [[block] getBTerms] {
+    foreach pattern $patterns {
+      if {[string match $pattern [$bterm getName]]} {
+        lappend names [$bterm getName]
+        break
+      }
+    }
+  }
+  return $names
+}
+
+# A pin plan (PIN_PLAN=1, the target pin-table) places the pins on the edges
+# that the block's pin_edges gives, along the logic of a first global
+# placement, writes the DEF from which scripts/pin_table.py makes the table,
+# and ends the stage.
+if {[setting PIN_PLAN 0]} {
+  if {[info procs pin_edges] eq ""} {
+    utl::error FLW 23 "The settings of $design_name give no pin edges: its pins are frozen."
+  }
+  set corner_ports {clk rst_n}
+  set corner_x     [expr {$core_x0 + 2.0}]
+  foreach port $corner_ports {
+    place_pin -pin_name $port -layer $pin_layer_along -location [list $corner_x 0] -force_to_die_boundary
+    set corner_x [expr {$corner_x + 1.0}]
+  }
+
+  set planned $corner_ports
+  foreach {edge begin end patterns} [pin_edges] {
+    set names [ports_matching $patterns]
+    if {[llength $names] == 0} {
+      utl::error FLW 20 "No port matches $patterns."
+    }
+    set_io_pin_constraint -pin_names $names -region [format "%s:%.3f-%.3f" $edge $begin $end]
+    puts [format "  %-6s %8.3f to %8.3f um  %3d pins  %s" $edge $begin $end [llength $names] $patterns]
+    set planned [concat $planned $names]
+  }
+  set unplaced [lmap bterm [[block] getBTerms] {
+    if {[$bterm getSigType] ne "SIGNAL" || [lsearch -exact $planned [$bterm getName]] >= 0} continue
+    $bterm getName
+  }]
+  if {[llength $unplaced] > 0} {
+    utl::error FLW 21 "Ports without an edge: $unplaced"
+  }
+
+  # Each chain's scan input and output sit side by side, chain 0 westmost.
+  set scan_ports {}
+  for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
+    lappend scan_ports "$scan_in_port\[$chain\]" "$scan_out_port\[$chain\]"
+  }
+  set_io_pin_constraint -pin_names $scan_ports -group -order
+
+  global_placement -skip_io -density 0.60
+  place_pins \
+    -hor_layers $pin_layer_across \
+    -ver_layers $pin_layer_along \
+    -exclude    [format "bottom:0-%.1f" [expr {$core_x0 + $corner_length}]] \
+    -exclude    [format "left:0-%.1f" [expr {$core_y0 + $corner_length}]]
+
+  write_def $layout_dir/pin_plan.def
+  puts "Pin plan: $layout_dir/pin_plan.def"
+  exit
+}
+
+if {![file isfile $pin_table]} {
+  utl::error FLW 24 "No pin table $pin_table."
+}
 set listed {}
 set channel [open $pin_table]
 while {[gets $channel line] >= 0} {

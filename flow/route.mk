@@ -7,11 +7,13 @@
 # the routed stages and draws the picture, and PYTHON_EXE is the Python that
 # has KLayout's module.
 
-SHIFT_SDC ?= constraints/qot_shift.sdc
+SHIFT_SDC       ?= constraints/qot_shift.sdc
+SHIFT_SDC_FILES ?= $(SHIFT_SDC)
 
 ROUTE_ENV = TECH_TCL=$(abspath $(TECH_TCL)) FUNC_SDC=$(abspath $(FUNC_SDC)) \
             SHIFT_SDC=$(abspath $(SHIFT_SDC)) LAYOUT_DIR=$(abspath $(LAYOUT_DIR)) \
-            CTS_ARGS='$(CTS_ARGS)' OPENROAD='$(OPENROAD)' POWER_TEST_VCD=$(abspath $(POWER_TEST_VCD))
+            CTS_ARGS='$(CTS_ARGS)' OPENROAD='$(OPENROAD)' POWER_TEST_VCD=$(abspath $(POWER_TEST_VCD)) \
+            POWER_TEST_SCOPE=$(BENCH_TOP)/dut $(BLOCK_ENV)
 
 PYTHON_EXE   ?= python3
 ROUTE_PNG    ?= $(LAYOUT_DIR)/final.png
@@ -40,12 +42,12 @@ route-picture: $(ROUTE_PNG)
 # Each .inputs file holds the sha256 of every input and of the command, and
 # is rewritten only when one changes; the stamp keeps those a stage last
 # finished on.
-REPORT_FILES     = flow/common.tcl flow/rc_estimate.tcl flow/report.tcl flow/extract.tcl scripts/clock_report.tcl \
-                   $(TECH_TCL) $(FUNC_SDC_FILES)
-CTS_INPUTS       = $(REPORT_FILES) flow/cts.tcl flow/latency.tcl flow/margins.tcl tools/layout_hooks.tcl \
+REPORT_FILES     = flow/common.tcl $(LAYOUT_SETTINGS) $(RC_ESTIMATE) flow/report.tcl flow/extract.tcl \
+                   scripts/clock_report.tcl $(TECH_TCL) $(FUNC_SDC_FILES)
+CTS_INPUTS       = $(REPORT_FILES) flow/cts.tcl flow/latency.tcl $(MARGIN_FILE) tools/layout_hooks.tcl \
                    $(POWER_TEST_VCD) $(LAYOUT_DIR)/place.odb
-CTS_SHIFT_INPUTS = $(REPORT_FILES) flow/cts_shift.tcl $(SHIFT_SDC) $(LAYOUT_DIR)/cts_func.odb
-ROUTE_INPUTS     = $(REPORT_FILES) flow/route.tcl flow/margins.tcl tools/layout_hooks.tcl \
+CTS_SHIFT_INPUTS = $(REPORT_FILES) flow/cts_shift.tcl $(SHIFT_SDC_FILES) $(LAYOUT_DIR)/cts_func.odb
+ROUTE_INPUTS     = $(REPORT_FILES) flow/route.tcl $(MARGIN_FILE) tools/layout_hooks.tcl \
                    $(POWER_TEST_VCD) $(LAYOUT_DIR)/cts.odb
 FINISH_INPUTS    = $(REPORT_FILES) flow/finish.tcl    $(LAYOUT_DIR)/route.odb
 TRIM_INPUTS      = $(REPORT_FILES) flow/clock_trim.tcl flow/latency.tcl $(LAYOUT_DIR)/filled.odb

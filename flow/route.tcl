@@ -3,7 +3,7 @@
 # ==============================================================================
 
 source [file join [file dirname [info script]] common.tcl]
-source [file join [file dirname [info script]] margins.tcl]
+source $margin_file
 
 # ------------------------------------------------------------------------------
 # Design at both corners
@@ -37,21 +37,6 @@ set router_threads     8
 # ------------------------------------------------------------------------------
 # Procedures
 # ------------------------------------------------------------------------------
-
-# Overflow from the total row of the last congestion table that the global
-# route prints. No figure fails the stage.
-proc overflow_of {messages} {
-  set overflow ""
-  foreach line [split $messages \n] {
-    if {[regexp {^Total\s+\d+\s+\d+\s+[\d.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)} $line -> total]} {
-      set overflow $total
-    }
-  }
-  if {$overflow eq ""} {
-    utl::error FLW 70 "The global route gave no overflow figure."
-  }
-  return $overflow
-}
 
 proc setup_slack {} {
   return [get_property [lindex [find_timing_paths -path_delay max -group_path_count 1] 0] slack]

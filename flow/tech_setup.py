@@ -23,6 +23,7 @@ CORNERS = {
     "typical": "TC",
 }
 
+# Macros of qot; a derivative names its own with --macros
 MACROS = ["fakeregfile_128x64", "fakeram_256x64"]
 
 CLOCK_GATE = "ICGx1_ASAP7_75t_L"
@@ -113,7 +114,7 @@ def tcl_list(values):
 # Liberty files by corner
 # -----------------------------------------------------------------------------
 
-def corner_libraries(platform, config):
+def corner_libraries(platform, config, macros):
     library_dir = platform / "lib" / "NLDM"
     libraries = {}
     for role, corner in CORNERS.items():
@@ -126,7 +127,7 @@ def corner_libraries(platform, config):
         for _, tag in FLAVOURS:
             for template in templates:
                 files.append(require(library_dir / template.replace("PLACEHOLDER", tag)))
-        for macro in MACROS:
+        for macro in macros:
             files.append(require(library_dir / f"{macro}.lib"))
         libraries[role] = files
     return libraries
@@ -178,7 +179,9 @@ def main():
                         default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"),
                                              "platforms", "asap7"))
     parser.add_argument("--out", default="build/tech")
+    parser.add_argument("--macros", nargs="+", default=MACROS)
     arguments = parser.parse_args()
+    macros = arguments.macros
 
     platform = Path(arguments.platform)
     out = Path(arguments.out)
@@ -191,8 +194,8 @@ def main():
                  for _, tag in FLAVOURS]
     cell_gds = [require(platform / "gds" / f"asap7sc7p5t_28_{tag}_220121a.gds")
                 for _, tag in FLAVOURS]
-    macro_lefs = [require(platform / "lef" / f"{macro}.lef") for macro in MACROS]
-    libraries = corner_libraries(platform, config)
+    macro_lefs = [require(platform / "lef" / f"{macro}.lef") for macro in macros]
+    libraries = corner_libraries(platform, config, macros)
 
     # Cells of the kit
     timed_cells = set()
@@ -201,7 +204,7 @@ def main():
     physical_cells = set()
     for path in cell_lefs:
         physical_cells.update(lef_macros(path))
-    for macro, path in zip(MACROS, macro_lefs):
+    for macro, path in zip(macros, macro_lefs):
         if macro not in lef_macros(path) or macro not in timed_cells:
             fail(f"{macro} lacks a LEF or a slow Liberty view")
 
@@ -250,7 +253,7 @@ def main():
         ("cell_lefs",          cell_lefs),
         ("macro_lefs",         macro_lefs),
         ("cell_gds",           cell_gds),
-        ("macro_cells",        MACROS),
+        ("macro_cells",        macros),
         ("libs_slow",          libraries["slow"]),
         ("libs_fast",          libraries["fast"]),
         ("libs_typical",       libraries["typical"]),
