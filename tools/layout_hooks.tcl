@@ -14,6 +14,6 @@ proc hook_power_aims {} {
   if {![file isfile $vcd]} {
     utl::error FLW 120 "No workload VCD '$vcd' for the power aims."
   }
-  set_power_test -input_vcd $vcd -scope qot_tb/dut
+  set_power_test -input_vcd $vcd -scope [setting POWER_TEST_SCOPE qot_tb/dut]
   set_opt_config -area_per_power 1
 }

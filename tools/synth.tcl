@@ -1,8 +1,9 @@
 # =============================================================================
-# synth.tcl : gatesyn synthesis of qot at the slow corner
+# synth.tcl : gatesyn synthesis of a qot block at the slow corner
 # =============================================================================
 
 source $env(TECH_TCL)
+set top     $env(SYNTH_TOP)
 set out     $env(SYNTH_OUT)
 set sources $argv
 
@@ -50,8 +51,8 @@ set_tie_cells -high $tie_high_cell -low $tie_low_cell -per_port
 # Design
 # -----------------------------------------------------------------------------
 
-read_slang -top qot {*}$sources
-link_design qot
+read_slang -top $top {*}$sources
+link_design $top
 
 # Kit cells that the RTL instantiates stay as written: the clock gates and the
 # reset bypass selects, which must not merge into the logic they drive.
@@ -99,7 +100,7 @@ synthesize -effort high -stages $out/stages
 # Results
 # -----------------------------------------------------------------------------
 
-write_netlist -flat -paths $out/qot.v
+write_netlist -flat -paths $out/$top.v
 write_register_record -flat $out/registers.tsv
 
 report_results                   > $out/results.rpt
@@ -119,7 +120,7 @@ report_self_check                > $out/self_check.rpt
 proc unit_of {instance} {
   set parts [split [string trimleft $instance \\] .]
   if {[llength $parts] == 1} {
-    return qot
+    return $::top
   }
   if {[string match {*\[*\]} [lindex $parts 0]]} {
     return [join [lrange $parts 0 1] .]
@@ -127,7 +128,7 @@ proc unit_of {instance} {
   return [lindex $parts 0]
 }
 
-set netlist [open $out/qot.v r]
+set netlist [open $out/$top.v r]
 set text    [read $netlist]
 close $netlist
 
@@ -155,7 +156,7 @@ set total [dict create cells 0 registers 0 slvt 0 area 0.0]
 set report [open $out/cells_by_unit.rpt w]
 puts $report [format "%-18s %-16s %8s %10s %8s %10s" unit module cells registers slvt area_um2]
 foreach unit [lsort -dictionary [dict keys $tally]] {
-  set module qot
+  set module $top
   if {[dict exists $unit_module $unit]} {
     regsub {__[0-9a-f]+$} [dict get $unit_module $unit] {} module
   }

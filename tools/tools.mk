@@ -7,7 +7,7 @@
 # -----------------------------------------------------------------------------
 
 SYNTHESIS = env TECH_TCL=$(TECH_TCL) SDC_FUNC=$(FUNC_SDC) SDC_DIR=$(SIGNOFF_SDC_DIR) \
-                SYNTH_OUT=$(SYNTH_DIR) SYNTH_THREADS=$(SYNTH_THREADS) \
+                SYNTH_TOP=$(TOP) SYNTH_OUT=$(SYNTH_DIR) SYNTH_THREADS=$(SYNTH_THREADS) \
             gatesyn --run-record $(SYNTH_DIR)/run.json tools/synth.tcl
 
 LINT = gatesyn lint --rules chip --top $(TOP) \
@@ -31,7 +31,7 @@ SIMULATION = poppy sim --threads $(THREADS)
 
 # The locked bench's workload run on the RTL, dumped as VCD, whose ports the
 # router plays through the netlist (tools/layout_hooks.tcl).
-POWER_TEST_DIR     := build/power_test
+POWER_TEST_DIR     := $(BUILD_DIR)/power_test
 POWER_TEST_VCD     := $(POWER_TEST_DIR)/workload.vcd
 POWER_TEST_COMMAND  = $(SIMULATION) -f $(BENCH_F) --top $(BENCH_TOP) --seed 1 -vcd $(POWER_TEST_VCD) \
                       +test=workload +period_ns=$(PERIOD_NS)
