@@ -56,6 +56,28 @@ bound the reset pins to 1,000 ps, t1 holds spare flops on both clocks (14 on
 ``axi_clk``), and the throughput target is stated per cycle, so the bench's
 figure serves both grades.
 
+J1 to J6 come from the review of the plan of the derivative ``qot32``
+against the statement of work, the limits of ``qot32`` and the interface
+specification, snapshot RTL, floorplan script and sign-off configuration of
+release 2.1. R56 onwards come from the review of the interface specification
+section 15, the block specification section 16 and every RTL change of
+``qot32`` against release 2.1, made apart from that work. It worked through
+a snapshot unit testbench of its own, 36 runs of 200,000 cycles at depths 16,
+17, 24, 25, 31 and 32 on the two-word ring and 16 and 24 on the one-word
+ring, with random lists, crossings, back-pressure and resets (at depth 32
+about 5,000 snapshots a run, 190 core resets between the two words of a row,
+300 during a shadow write, 455 crossings at *t* + 17 dropped and 396 at *t* +
+18 taken, 287 ring wraps up to row 169). The following holds. The guard
+elaborates ``qot`` at 16 and 24 only and ``qot32`` at 16 to 32, and stops a
+top with the other block's row width in the ring wrapper. ``ID`` and
+``PARAMS`` read 0x514F_5402 and 0x0008_0A18 on ``qot`` and 0x5133_3201 and
+0x0008_0A20 on ``qot32``. The word and entry counters are five bits up to a
+depth of 31 and six at 32, with *n* in bits 53:48 and bit 53 zero in
+``qot``. The snapshot unit at depth 24 and one word a row was proved equal
+to release 2.1's by an equivalence run of its own. Every new register of
+eight bits or more is behind a gate that opens on ``scan_en``. The ring's
+LEF agrees with the plan's claims on its size, pins and supply stripes.
+
 .. list-table::
    :header-rows: 1
    :widths: 6 34 9 31 20
@@ -734,3 +756,153 @@ figure serves both grades.
      - Done: the base and the sentence are corrected, and L5 is marked as
        not taken.
      - document only
+   * - J1
+     - A queue crosses its threshold with all 32 list entries valid: the
+       header's *n* field of five bits and the five-bit word counter wrap 32
+       to 0, so a receiver reads a header of no entries ahead of 32 entry
+       words.
+     - serious
+     - *n* takes bits 53:48 in both blocks, and every word and entry counter
+       is sized from ``LIST_DEPTH`` + 1; bit 53 stays zero in ``qot``.
+     - ``qot32`` case ``full_list`` and bench ``test=snapshot``; ``qot``'s
+       locked bench; ``qot``'s synthesized netlist equal to release 2.1's
+   * - J2
+     - The locked bench instantiates ``qot`` at depth 24 and fixes its
+       ``ID``, ``PARAMS`` and header, so run on ``qot32`` it either tests
+       ``qot`` again or fails at start-up.
+     - serious
+     - ``qot32`` has its own bench in ``tb_qot32/``, written from its
+       specification; it shares only the event-order checker, which holds
+       unchanged for both.
+     - ``qot32``'s sign-off bench, coverage and mutants; ``qot``'s lock check
+   * - J3
+     - The ring laid along the north edge turns its M4 supply stripes
+       north to south, parallel to the M5 straps, so no via forms, and the
+       north row's gaps fall below the shortest row (about 9.6 um against
+       14 um).
+     - serious if chosen
+     - Plan section 16.4: candidate B is taken only with its own supply
+       connection, taps and pin access shown at detailed routing.
+     - floorplan candidates' record; sign-off ``grid`` and ``ir``
+   * - J4
+     - Shared stage margins and RC estimates: ``qot32`` has about 1,100 more
+       flops on a larger die, and raising a margin for it would change
+       ``qot``'s database.
+     - minor
+     - Margins, estimates and closure settings are kept per block, with
+       ``qot``'s unchanged.
+     - ``qot``'s database compared stage by stage with release 2.1's flow;
+       sign-off ``record``; ``make correlate`` on ``qot32``
+   * - J5
+     - A second block's bench, coverage, mutants, equivalence and placement
+       roughly double the continuous integration's time.
+     - minor
+     - Its time is budgeted for both blocks at the first landing that adds
+       ``qot32``.
+     - the continuous integration's run time
+   * - J6
+     - The plan used the macros' Liberty areas (275.2 and 1,375.9 um2)
+       where their abstracts give 280.9 and 1,404.5 um2, and the sign-off's
+       size check allows 1.5 times ``cells``.
+     - minor
+     - The plan uses the abstracts' areas; ``cells`` stays at twice the
+       plan, a ceiling on synthesis settings, and the count of the first
+       synthesis is compared with the planned 47,000.
+     - plan sections 16.3 and 16.4; the floorplan check's utilization
+   * - R56
+     - Both ring wrappers are modules named ``qot_ring_ram``, so a chip that
+       simulates the RTL of both blocks together fails with a duplicate
+       module.
+     - minor
+     - Not changed: a wrapper chosen by the top's parameter would sit in a
+       generate block and rename ``qot``'s ring instance, whose netlist must
+       stay release 2.1's. The integration notes state that the two blocks'
+       RTL are compiled apart; their netlists are flat and unaffected.
+     - integration notes
+   * - R57
+     - Software that reads only ``ID[7:0]`` takes ``qot32`` (0x01) for
+       ``qot`` release 1.1 and leaves ``SATURATED`` unused.
+     - minor
+     - Interface specification section 11.3: ``ID[31:8]`` names the block
+       and ``ID[7:0]`` the release within it.
+     - ``qot32`` bench ``test=registers``
+   * - R58
+     - ``ID`` and the ring row width are parameters of the tops, so a top
+       elaborated with ``ID`` = 0 reads 0.
+     - minor
+     - Not changed in the RTL, since the depth check overrides the row width
+       to see the wrapper's guard stop it. The interface specification
+       section 15.1 states that only ``LIST_DEPTH`` may be set.
+     - ``make depth-check``
+   * - R59
+     - ``qot32`` at a depth below 32 elaborates, but section 15 gave its busy
+       window only for 17 rows.
+     - minor
+     - Section 15.2 and 15.3 give the rows of a slot and the busy window for
+       any depth, ceil((``LIST_DEPTH`` + 1) / 2).
+     - the review's snapshot testbench at depths 16 to 32
+   * - R60
+     - The zero in the odd half of a slot's last row is never sent, so a
+       mutant that keeps a stale entry there changes no port, and no test
+       can catch it.
+     - minor
+     - The RTL keeps the zero. Section 15.2 no longer specifies the unsent
+       half, and a mutant there is answered by the sign-off's proof that it
+       changes no output, or listed with this reason.
+     - ``qot32``'s sign-off mutants
+   * - R61
+     - Section 15.4 said that both words of a row are sent from the row
+       buffer, where the even word comes from the macro.
+     - editorial
+     - Reworded.
+     - document only
+   * - R62
+     - Plan section 16.3 gave ``qot``'s snapshot unit as about 5,200 cells,
+       where its synthesis gives 3,838.
+     - editorial
+     - Corrected to about 3,800.
+     - document only
+   * - R63
+     - Plan section 16.4 put the cells after repair at 53%, where the
+       floorplan check holds the placed utilization, so the core of 21,984
+       um2 would place at about 50.7%.
+     - minor
+     - The placed basis of section 7.1: 11,156 um2 and a core of about
+       21,049 um2, 172 by 123 um, which the first placement corrects.
+     - the first placement of ``qot32``
+   * - R64
+     - Candidate A at the west edge: every signal pin of the ring lies on its
+       west side, so unrotated it faces the die edge, and at the north end it
+       covers 50 of the band's 58 um at the lane's end.
+     - minor
+     - R0 at the east edge and MY at the west, with the lane logic moved
+       toward the centre.
+     - floorplan candidates' record and pictures
+   * - R65
+     - Candidate B: the equal shares of plan section 7.2 leave about 9.7 um
+       for each channel and space, 6.7 um of row inside the keep-outs, and
+       rows under 14 um beside a macro get no taps.
+     - minor
+     - Added to B's conditions in plan section 16.4.
+     - floorplan candidates' record
+   * - R66
+     - The plan's table named the ring macros where it meant their wrappers.
+     - editorial
+     - The table names the wrapper files.
+     - document only
+   * - R67
+     - ``qot32``'s cases are kept in ``tests/cases_qot32`` and not under
+       ``tests/cases``, where the statement of work keeps the project's test
+       inputs.
+     - minor
+     - Not changed: ``tests/cases`` is the data folder of ``qot``'s locked
+       bench and stays as released, so ``qot32``'s cases stand beside it.
+     - ``qot``'s sign-off bench; ``qot32``'s ``test=case``
+   * - R68
+     - Section 13.3 said that the core domain's outputs are known once the
+       core reset asserts, but ``tlm_data`` stays unknown until the first
+       word, in ``qot`` as in ``qot32``.
+     - minor
+     - Section 13.3 names the control outputs, and ``tlm_data`` and
+       ``tlm_last`` are defined only while ``tlm_valid`` is high.
+     - four-state reset check, which judges control outputs
