@@ -1,0 +1,83 @@
+# ==============================================================================
+# qot32.tcl : layout settings of the qot32 block
+# ==============================================================================
+
+set design_name qot32
+
+# ------------------------------------------------------------------------------
+# Outline
+# ------------------------------------------------------------------------------
+
+# Derived from the netlist at the target utilization until the chip has
+# placed the block
+set frozen_die {}
+
+# ------------------------------------------------------------------------------
+# Macros
+# ------------------------------------------------------------------------------
+
+set table_master fakeregfile_128x64
+set ring_master  fakeram_256x128
+set floorplan    [setting FLOORPLAN A]
+
+switch $floorplan {
+  A       { set ring_placement east_edge }
+  B       { set ring_placement north_edge }
+  default { utl::error FLW 16 "Unknown floorplan candidate $floorplan." }
+}
+
+# ------------------------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------------------------
+
+# Insertion delay targets at SS, ps, as qot's
+set insertion_targets {core_clk 350.0 axi_clk 420.0}
+
+# Starting values: qot's clock model and tree calibration (flow/blocks/qot.tcl),
+# which stand until qot32's own routed run measures its gates' branches and
+# its trunk and branches against extraction.
+set register_gate_ahead 57.0
+set macro_gate_ahead    61.0
+set tree_ocv_setup      20.0
+set trunk_ratio         0.90
+set axi_branch_bias     10.0
+set core_branch_bias    0.0
+
+# ------------------------------------------------------------------------------
+# Pins
+# ------------------------------------------------------------------------------
+
+# Edges and spans of the port groups for the pin plan, in die coordinates,
+# after the macros are placed. The events enter along the band between the
+# macro rows, the registers and the telemetry leave on the north edge, and
+# the test ports lie between the south pairs. In A the dequeue pins lie on
+# the east edge below the ring, and the telemetry pins over the ring and the
+# gap west of it; in B they lie over the ring.
+proc pin_edges {} {
+  global core_x0 core_y0 core_x1 core_y1 table_height macro_halo gap
+  global ring_slot ring_width ring_height west_pair_x east_pair_x pair_width floorplan
+
+  set band_y0 [expr {$core_y0 + $table_height + $macro_halo}]
+  set band_y1 [expr {$core_y1 - $table_height - $macro_halo}]
+  set ring_x0 [lindex $ring_slot 0]
+  set ring_y0 [lindex $ring_slot 1]
+  set test    [list bottom [expr {$west_pair_x + $pair_width}] $east_pair_x {scan_* test_mode}]
+
+  if {$floorplan eq "A"} {
+    set lane_y1 [expr {$ring_y0 - $macro_halo}]
+    set centre  [expr {($west_pair_x + $east_pair_x + $pair_width) / 2}]
+    return [concat \
+      [list left  $band_y0                     $band_y1 {enq_*}] \
+      [list right [expr {$lane_y1 - 20.0}]     $lane_y1 {deq_*}] \
+      [list top   $west_pair_x                 $centre  {s_axi_*}] \
+      [list top   [expr {$ring_x0 - $gap}]     $core_x1 {tlm_* irq axi_phase}] \
+      $test]
+  }
+  set ring_x1 [expr {$ring_x0 + $ring_height}]
+  return [concat \
+    [list left  $band_y0 $band_y1 {enq_*}] \
+    [list right $band_y0 $band_y1 {deq_*}] \
+    [list top   $core_x0 $ring_x0 {s_axi_*}] \
+    [list top   $ring_x0 $ring_x1 {tlm_* irq axi_phase}] \
+    $test]
+}
