@@ -37,7 +37,7 @@ POWER_TEST_COMMAND  = $(SIMULATION) -f $(BENCH_F) --top $(BENCH_TOP) --seed 1 -v
                       +test=workload +period_ns=$(PERIOD_NS)
 
 $(POWER_TEST_DIR)/inputs.sha256: FORCE
-	$(call content_hash,$(BENCH_F) $(shell cat $(BENCH_F)),$(POWER_TEST_COMMAND))
+	$(call content_hash,$(BENCH_F) $(filter %.sv %.v,$(shell cat $(BENCH_F))) $(RTL_INCLUDES),$(POWER_TEST_COMMAND))
 
 $(POWER_TEST_VCD): $(POWER_TEST_DIR)/inputs.sha256
 	@$(POWER_TEST_COMMAND) > $(POWER_TEST_DIR)/simulation.log 2>&1 \
