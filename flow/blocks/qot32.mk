@@ -18,17 +18,7 @@ SHIFT_SDC_FILES := $(SHIFT_SDC) constraints/qot_shift.sdc
 # Table macro first, ring macro second
 MACROS := fakeregfile_128x64 fakeram_256x128
 
-# The bench's file list, written from the design description each time make
-# reads this file, and rewritten only when it changes: the RTL package, the
-# bench, the rest of the RTL, and the models of the kit cells that the RTL
-# instantiates and of the macros
-BENCH_F := $(BUILD_DIR)/bench.f
-
-$(shell mkdir -p $(BUILD_DIR) && python3 -c 'import json; design = json.load(open("$(DESIGN_JSON)")); \
-  files = design["files"][:1] + design["bench"]["files"] + design["files"][1:]; \
-  models = ["sim/ICGx1_ASAP7_75t_L.v", "sim/INVx1_ASAP7_75t_L.v", "sim/AO22x1_ASAP7_75t_L.v"]; \
-  print("\n".join(files + models + ["sim/%s.v" % name for name in design["macros"]]))' > $(BENCH_F).next \
-  && { cmp -s $(BENCH_F).next $(BENCH_F) && rm $(BENCH_F).next || mv $(BENCH_F).next $(BENCH_F); })
+BENCH_F := tb_qot32/bench.f
 
 # ------------------------------------------------------------------------------
 # Floorplan candidate
