@@ -13,6 +13,64 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer
 set_dont_use $dont_use_cells
 
 # ------------------------------------------------------------------------------
+# Timing by unit
+# ------------------------------------------------------------------------------
+
+# The unit of a path's start or end: the first level of its instance, the
+# eight banks as one, or a port
+proc unit_of {object} {
+  set name [get_full_name $object]
+  if {[llength [get_ports -quiet $name]] > 0} {
+    return port
+  }
+  regsub -all {\\} $name {} name
+  set first [lindex [split $name ./] 0]
+  if {[string match {bank\[*} $first]} {
+    return bank
+  }
+  if {[string first . $name] < 0} {
+    return top
+  }
+  return $first
+}
+
+# Worst setup slack from each unit to each, over the worst path of every
+# endpoint, with the count of endpoints within 100 ps of failing
+proc report_unit_pairs {file estimates} {
+  set worst [dict create]
+  foreach clock [clock_names] {
+    foreach path [find_timing_paths -path_delay max -path_group $clock -group_path_count 100000 \
+                    -endpoint_path_count 1 -slack_max 300] {
+      set key   [list [unit_of [get_property $path startpoint]] [unit_of [get_property $path endpoint]]]
+      set slack [get_property $path slack]
+      if {![dict exists $worst $key]} {
+        dict set worst $key [list $slack 0]
+      }
+      lassign [dict get $worst $key] lowest near
+      if {$slack < $lowest} {
+        set lowest $slack
+      }
+      if {$slack < 100.0} {
+        incr near
+      }
+      dict set worst $key [list $lowest $near]
+    }
+  }
+  set rows [lsort -real -index 1 [lmap key [dict keys $worst] {list $key {*}[dict get $worst $key]}]]
+  set channel [open $file w]
+  puts $channel "Worst setup slack by unit, slow corner, $estimates, endpoints under 300 ps\n"
+  puts $channel [format "  %-12s %-12s %10s %10s" from to "slack ps" "under 100"]
+  foreach row $rows {
+    lassign $row key slack near
+    puts $channel [format "  %-12s %-12s %10.1f %10d" {*}$key $slack $near]
+  }
+  close $channel
+}
+
+estimate_parasitics -placement
+report_unit_pairs $layout_dir/trial_units_place.rpt "placement estimates, clock model"
+
+# ------------------------------------------------------------------------------
 # Global route
 # ------------------------------------------------------------------------------
 
@@ -42,4 +100,5 @@ puts "Global route overflow: $overflow"
 
 estimate_parasitics -global_routing
 report_placement_timing $layout_dir/trial_route_timing.rpt "global route estimates, clock model"
+report_unit_pairs $layout_dir/trial_units_route.rpt "global route estimates, clock model"
 save_stage trial_route
