@@ -209,7 +209,7 @@ switch $ring_placement {
   north_edge {
     # The ring lies on its long side (R90) on the north edge at the centre,
     # its pins facing south to the snapshot logic. Equal gaps along the north
-    # edge would be about 9.6 um, which leaves rows too short for taps in the
+    # edge would be about 9 um, which leaves rows too short for taps in the
     # channels and beside the ring. So the pairs stand flush with the west and
     # east core edges, the ring's keep-out meets theirs, and the channels take
     # the rest. The ring steps by a half M5 pitch at most, so that its pins
