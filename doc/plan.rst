@@ -1757,6 +1757,13 @@ cells at synthesis. The configuration's ``cells`` of 94,000 is twice that, a
 ceiling on synthesis settings. The count of the first synthesis corrects the
 estimate and is neither padded nor cut.
 
+The first synthesis of ``qot32`` (run floorplan-qot32) gives 46,589 cells,
+9,893 of them registers, so the planned size is corrected to about 46,600
+cells at synthesis. The list has 18,314 cells, 4,960 more than ``qot``'s, and
+the snapshot unit 5,145, 1,307 more, both somewhat above the estimates of
+4,500 and 1,200, while the other units stay within a few hundred cells of
+``qot``'s.
+
 16.4 Outline and macros
 -----------------------
 
@@ -1813,6 +1820,50 @@ the crossbar and the list. Two placements are therefore judged:
 The table pairs keep ``qot``'s facing-pair arrangement with the banks at equal
 distances from the list. The candidates are judged on placed timing at SS
 with the clock model, on congestion at global route and on pictures.
+
+The floorplan derives the outline from the first synthesis on the basis of
+section 7.1: 6,047 um2 of cells, 721 um2 more for the scan flops, 7% for
+repair, 124 um2 of taps and 3,652 um2 of macros give a core of 20,789 um2 at
+53%. On the grid of section 7.1 that is a core of 171.936 by 120.960 um
+(1.42 to 1) and a die of 176.256 by 125.280 um, which both candidates placed
+at 52.9% and 52.8% (run floorplan-qot32). The results of the two candidates
+are compared below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - A, ring upright in the north-east corner
+     - B, ring lying at the north edge
+   * - ``core_clk`` worst slack at placement, SS
+     - +17.7 ps
+     - +52.7 ps
+   * - ``core_clk`` worst slack at global route
+     - +30.0 ps
+     - +59.1 ps
+   * - global route overflow
+     - 0
+     - 0
+   * - routing demand
+     - 17.9% of resources
+     - 18.9%
+   * - distance of a pair's centre from the pairs' centre line
+     - 32.7 um
+     - 65.5 um
+   * - ring supply
+     - M4 stripes to the M5 straps, as the tables
+     - a grid of its own, M4 to M6 by stacked vias
+
+Both meet the limit of 5% of the period at placement, and in both the worst
+path lies inside one bank, so the difference between them was not taken as an
+effect of the ring. Candidate A is taken. Its ring joins the macro grid as the
+table macros do and its pins are reached along M4 from the west, where B
+needs its own supply grid, has pins that only a via from M5 can reach next
+to the ends of its own supply stripes, puts the banks twice as far from the
+list and needs 5.6% more routing. The outline of A is frozen: the die of
+176.256 by 125.280 um with the ring R0 flush with the east and north core
+edges, the table pairs in four equal gaps and channels of 24.354 um west of
+it, and the dequeue pins on the east edge below the ring.
 
 16.5 Budgets
 ------------
