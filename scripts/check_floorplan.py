@@ -16,13 +16,11 @@ from pathlib import Path
 
 UTILIZATION_PCT        = 53.0
 UTILIZATION_TOLERANCE  = 1.0
-FROZEN_DIE             = (162.00, 118.80)
 SPARE_PREFIX           = "spare_"
 ASPECT_RATIO           = 1.4
 ASPECT_TOLERANCE       = 0.1
-TABLE_MASTER           = "fakeregfile_128x64"
-RING_MASTER            = "fakeram_256x64"
 TABLE_COUNT            = 8
+RING_PLACEMENTS        = ("north_centre", "east_edge")
 SIGNAL_LAYERS          = ["M2", "M3", "M4", "M5", "M6", "M7"]
 POWER_LAYERS           = ["M8", "M9"]
 SUPPLY_PIN_LAYER       = "M9"
@@ -77,6 +75,25 @@ def tcl_settings(path):
     return settings
 
 
+def block_settings(path):
+    """Outline, macro masters and ring placement of the block."""
+    if not Path(path).is_file():
+        raise SystemExit(f"check_floorplan: no block settings {path}")
+    settings = tcl_settings(path)
+    missing = [name for name in ("frozen_die", "table_master", "ring_master", "ring_placement")
+               if len(settings.get(name, [])) != (2 if name == "frozen_die" else 1)]
+    if missing:
+        raise SystemExit(f"check_floorplan: {path} sets no {', '.join(missing)}")
+    if settings["ring_placement"][0] not in RING_PLACEMENTS:
+        raise SystemExit(f"check_floorplan: {path}: unknown ring placement {settings['ring_placement'][0]}")
+    return {
+        "frozen_die": tuple(float(value) for value in settings["frozen_die"]),
+        "table_master": settings["table_master"][0],
+        "ring_master": settings["ring_master"][0],
+        "ring_placement": settings["ring_placement"][0],
+    }
+
+
 def read_lef_sizes(paths):
     """Sizes of cells and sites, and the edge that holds each block's pins."""
     sizes, classes, pin_sides = {}, {}, {}
@@ -119,6 +136,7 @@ def def_statements(text, section):
 def read_def(path):
     text = Path(path).read_text()
     design = {}
+    design["name"] = re.search(r"^DESIGN (\S+) ;", text, re.M).group(1)
     design["units"] = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
     numbers = [int(value) for value in re.search(
         r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text).groups()]
@@ -301,12 +319,13 @@ def check_settings(failures, flow, tech):
     return common, floorplan
 
 
-def check_outline(failures, design, sizes, units):
+def check_outline(failures, design, sizes, block, units):
     die = [value / units for value in design["die"]]
     die_size = (die[2] - die[0], die[3] - die[1])
-    failures.check(all(abs(size - frozen) < 0.001 for size, frozen in zip(die_size, FROZEN_DIE)),
+    frozen_die = block["frozen_die"]
+    failures.check(all(abs(size - frozen) < 0.001 for size, frozen in zip(die_size, frozen_die)),
                    f"die {die_size[0]:.2f} x {die_size[1]:.2f} um, frozen outline"
-                   f" {FROZEN_DIE[0]:.2f} x {FROZEN_DIE[1]:.2f} um")
+                   f" {frozen_die[0]:.2f} x {frozen_die[1]:.2f} um")
     row_height = sizes[design["site"]][1]
     core = (min(row[0] for row in design["rows"]) / units, min(row[1] for row in design["rows"]) / units,
             max(row[2] for row in design["rows"]) / units, max(row[1] for row in design["rows"]) / units + row_height)
@@ -314,7 +333,7 @@ def check_outline(failures, design, sizes, units):
     cell_area = macro_area = 0.0
     for component in design["components"].values():
         width, height = sizes[component["master"]]
-        if component["master"] in (TABLE_MASTER, RING_MASTER):
+        if component["master"] in (block["table_master"], block["ring_master"]):
             macro_area += width * height
         elif not component["master"].startswith(("FILLER", "DECAP")):
             cell_area += width * height
@@ -328,10 +347,11 @@ def check_outline(failures, design, sizes, units):
     return die, core
 
 
-def check_macros(failures, design, sizes, pin_sides, core, halo, min_row, mouth_depth, units):
+def check_macros(failures, design, sizes, pin_sides, core, block, halo, min_row, mouth_depth, units):
     components = design["components"]
-    tables = {name: c for name, c in components.items() if c["master"] == TABLE_MASTER}
-    rings = {name: c for name, c in components.items() if c["master"] == RING_MASTER}
+    table_master, ring_master = block["table_master"], block["ring_master"]
+    tables = {name: c for name, c in components.items() if c["master"] == table_master}
+    rings = {name: c for name, c in components.items() if c["master"] == ring_master}
     failures.check(len(tables) == TABLE_COUNT and len(rings) == 1,
                    f"{len(tables)} table macros and {len(rings)} ring macro")
     if not tables or len(rings) != 1:
@@ -342,7 +362,7 @@ def check_macros(failures, design, sizes, pin_sides, core, halo, min_row, mouth_
     tolerance = 0.002
 
     # Facing pairs flush with the south and north edges
-    sides = {name: pin_side_after(pin_sides[TABLE_MASTER], c["orientation"]) for name, c in tables.items()}
+    sides = {name: pin_side_after(pin_sides[table_master], c["orientation"]) for name, c in tables.items()}
     pairs = []
     for name, box in boxes.items():
         if name not in tables or sides[name] != "east":
@@ -358,14 +378,21 @@ def check_macros(failures, design, sizes, pin_sides, core, halo, min_row, mouth_
     failures.check(len(pairs) == 4 and len(south) == 2 and len(north) == 2,
                    f"table macros in {len(pairs)} facing pairs, {len(south)} flush south, {len(north)} flush north")
 
-    # Mirror symmetry about the vertical centre line
-    centre = core[0] + core[2]
-    unmatched = [name for name, box in boxes.items()
+    # Mirror symmetry about the vertical centre line of the core, or of the
+    # part west of a ring on the east edge
+    ring_name = next(iter(rings))
+    ring = boxes[ring_name]
+    if block["ring_placement"] == "north_centre":
+        centre, mirrored, label = core[0] + core[2], boxes, "macros symmetric about the vertical centre line"
+    else:
+        centre = core[0] + core[2] - (ring[2] - ring[0])
+        mirrored = {name: box for name, box in boxes.items() if name in tables}
+        label = "table macros symmetric about the vertical centre line west of the ring"
+    unmatched = [name for name, box in mirrored.items()
                  if not any(abs(centre - other_box[2] - box[0]) < tolerance and abs(other_box[1] - box[1]) < tolerance
                             and macros[other]["master"] == macros[name]["master"]
-                            for other, other_box in boxes.items())]
-    failures.check(not unmatched, "macros symmetric about the vertical centre line"
-                   + (f" (not: {', '.join(unmatched)})" if unmatched else ""))
+                            for other, other_box in mirrored.items())]
+    failures.check(not unmatched, label + (f" (not: {', '.join(unmatched)})" if unmatched else ""))
 
     # Each pair's two banks in its channel and the strip in front of it; the
     # fences guide global placement only, so legalization may push a few out.
@@ -377,18 +404,28 @@ def check_macros(failures, design, sizes, pin_sides, core, halo, min_row, mouth_
         for macro in (west, east):
             bank = ".".join(macro.split(".")[:-2]) + "."
             cells = [c for name, c in components.items() if name.startswith(bank) and c["x"] is not None
-                     and c["master"] not in (TABLE_MASTER, RING_MASTER)]
+                     and c["master"] not in (table_master, ring_master)]
             strays += sum(1 for c in cells if not overlaps(box_of(c, sizes, units), channel))
             bank_cells += len(cells)
     failures.check(bank_cells > 0 and strays <= STRAY_SHARE * bank_cells,
                    f"bank logic in the channels of the pairs ({strays} of {bank_cells} cells"
                    f" over {FENCE_MARGIN} um outside)")
 
-    # Ring at the north edge between the north pairs
-    ring = boxes[next(iter(rings))]
-    between = len(north) == 2 and min(boxes[p[1]][2] for p in north) < ring[0] and ring[2] < max(boxes[p[0]][0] for p in north)
-    failures.check(abs(ring[3] - core[3]) < tolerance and between,
-                   f"ring macro at the north edge between the north pairs ({ring[0]:.2f}, {ring[1]:.2f})")
+    # Ring at the north edge between the north pairs, or upright in the
+    # north-east corner with its pins to the west, east of every pair
+    if block["ring_placement"] == "north_centre":
+        between = len(north) == 2 and min(boxes[p[1]][2] for p in north) < ring[0] \
+            and ring[2] < max(boxes[p[0]][0] for p in north)
+        failures.check(abs(ring[3] - core[3]) < tolerance and between,
+                       f"ring macro at the north edge between the north pairs ({ring[0]:.2f}, {ring[1]:.2f})")
+    else:
+        orientation = DEF_ORIENTATION.get(rings[ring_name]["orientation"], rings[ring_name]["orientation"])
+        facing = pin_side_after(pin_sides[ring_master], rings[ring_name]["orientation"])
+        east_of_pairs = all(box[2] < ring[0] for name, box in boxes.items() if name in tables)
+        failures.check(abs(ring[2] - core[2]) < tolerance and abs(ring[3] - core[3]) < tolerance
+                       and orientation == "R0" and facing == "west" and east_of_pairs,
+                       f"ring macro {orientation} flush with the east and north core edges, pins facing {facing},"
+                       f" east of the pairs ({ring[0]:.2f}, {ring[1]:.2f})")
 
     # Overlaps, keep-outs and rows
     names = list(boxes)
@@ -530,6 +567,8 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True, help="placed design")
     parser.add_argument("--tech", required=True, help="technology settings (tech.tcl)")
     parser.add_argument("--flow", required=True, help="folder of the layout scripts")
+    parser.add_argument("--settings", help="the block's settings, by default flow/blocks/DESIGN.tcl"
+                                           " for the DEF's design")
     arguments = parser.parse_args()
 
     failures = Failures()
@@ -540,14 +579,15 @@ def main():
     lefs = tech["cell_lefs"] + tech["macro_lefs"]
     sizes, classes, pin_sides = read_lef_sizes(lefs)
     design = read_def(arguments.def_file)
+    block = block_settings(arguments.settings or flow / "blocks" / f"{design['name']}.tcl")
     units = design["units"]
     unknown = sorted(({c["master"] for c in design["components"].values()} | {design.get("site")}) - set(sizes))
     failures.check(not unknown, "every cell has a LEF size" + (f" ({unknown[0]})" if unknown else ""))
     if unknown:
         return 1
 
-    die, core = check_outline(failures, design, sizes, units)
-    check_macros(failures, design, sizes, pin_sides, core, float(common["macro_halo"][0]),
+    die, core = check_outline(failures, design, sizes, block, units)
+    check_macros(failures, design, sizes, pin_sides, core, block, float(common["macro_halo"][0]),
                  float(common["min_row_length"][0]), float(floorplan["mouth_depth"][0]), units)
     check_taps(failures, design, sizes, classes, units)
     check_pins(failures, design, design["die"], float(floorplan["corner_length"][0]), units)
