@@ -97,8 +97,8 @@ module qot32_tb;
   // ==========================================================================
   // Register domain as written
   // ==========================================================================
-  // A value and the one it replaced; reads of cycles since..settle-1 may
-  // give either, which only a register reset leaves open.
+  // A value and the one it replaced. Reads of cycles since to settle - 1
+  // may give either, which only a register reset leaves open.
   typedef struct {
     logic [31:0] value;
     logic [31:0] prior;
@@ -185,7 +185,12 @@ module qot32_tb;
   int          hot_percent;
   int          len_low, len_high;
   logic [31:0] queue_mask;
-  int          swap_every, swap_count;
+  int          swap_every;
+  int          probe_every;
+  int          probe_queue;
+  int          probe_count;
+  packet_t     probe_last;
+  bit          probe_on;
   int          withdraw_percent;
 
   // Telemetry receiver
@@ -318,8 +323,12 @@ module qot32_tb;
     len_high         = 9000;
     queue_mask       = '1;
     swap_every       = 0;
-    swap_count       = 0;
     withdraw_percent = 0;
+    probe_every      = 0;
+    probe_queue      = 26;
+    probe_count      = 0;
+    probe_last       = '0;
+    probe_on         = 1'b0;
     port             = PORT_OPEN;
     port_rate        = 100;
     port_hold        = 0;
@@ -469,15 +478,16 @@ module qot32_tb;
     axi_outputs = outputs;
 
     // Register reset: handshake outputs low from R1 until after the release
-    if (first_release != FAR_PAST && axi_fall > first_release && cycle >= axi_fall + 6 && (axi_rise < axi_fall || cycle <= axi_rise + 8) &&
+    if (first_release != FAR_PAST && axi_fall > first_release && cycle >= axi_fall + 6 &&
+        (axi_rise < axi_fall || cycle <= axi_rise + 8) &&
         {s_axi_awready, s_axi_wready, s_axi_arready, s_axi_bvalid, s_axi_rvalid} !== 5'b0)
       fail($sformatf("AXI readies and valids 0b%05b in a register reset (pin low from cycle %0d)",
                      {s_axi_awready, s_axi_wready, s_axi_arready, s_axi_bvalid, s_axi_rvalid},
                      axi_fall));
   endfunction
 
-  // axi_phase alternates; two low cycles in a row end in cycle F + 1 of a
-  // release, F being two or three cycles after the pin rose
+  // axi_phase alternates. Two low cycles in a row end in cycle F + 1 of a
+  // release, F being two or three cycles after the pin rose.
   function automatic void phase_check();
     bit near_release;
     if (!axi_known(4))
@@ -886,11 +896,14 @@ module qot32_tb;
     if (core == CORE_HELD)
       fail("event taken while the core is in reset or clearing");
     if (enq_taken) begin
-      waiting_packets.push_back(enq_next);
+      if (!probe_on)
+        waiting_packets.push_back(enq_next);
       enq_on = 1'b0;
     end
     if (deq_taken)
       deq_on = 1'b0;
+    if (!enq_on && !deq_on)
+      probe_on = 1'b0;
     if (core == CORE_RUNNING) begin
       model.accept(now(), enq_taken, enq_next, deq_taken, deq_next);
       if (first_taken == FAR_PAST)
@@ -958,7 +971,8 @@ module qot32_tb;
     bit         expected;
     if (core == CORE_HELD || cycle < 8)
       return;
-    if (first_release != FAR_PAST && axi_fall > first_release && (axi_rise < axi_fall || cycle <= axi_fall + 14))
+    if (first_release != FAR_PAST && axi_fall > first_release &&
+        (axi_rise < axi_fall || cycle <= axi_fall + 14))
       return;
     if (cycle < op0 + 2 || (core == CORE_FALLING && cycle >= core_fall + 2))
       return;
@@ -1018,18 +1032,25 @@ module qot32_tb;
   function automatic void next_events();
     case (feed)
       FEED_RANDOM: begin
-        if (swap_every > 0)
-          swap_count++;
-        if (swap_every > 0 && swap_count >= swap_every) begin
-          int rate;
-          rate       = enq_rate;
-          enq_rate   = deq_rate;
-          deq_rate   = rate;
-          swap_count = 0;
+        // Rates trade places now and then, so totals rise and fall
+        if (swap_every > 0 && cycle % swap_every == 0)
+          {enq_rate, deq_rate} = {deq_rate, enq_rate};
+
+        // A probe on one of two queues of threshold 1 crosses while the
+        // probe before it leaves the other, so snapshots come at a steady pace
+        if (probe_every > 0 && cycle % probe_every == 0 && !enq_on && !deq_on) begin
+          enq_next = packet_on(900 + probe_count % 64, probe_queue + probe_count % 2,
+                               7000 + probe_count, 1);
+          deq_next = probe_last;
+          enq_on     = 1'b1;
+          deq_on     = probe_count > 0;
+          probe_on   = 1'b1;
+          probe_last = enq_next;
+          probe_count++;
         end
-        if (enq_on && withdraw_percent > 0 && chance(withdraw_percent))
+        if (enq_on && !probe_on && withdraw_percent > 0 && chance(withdraw_percent))
           enq_on = 1'b0;
-        if (deq_on && withdraw_percent > 0 && chance(withdraw_percent)) begin
+        if (deq_on && !probe_on && withdraw_percent > 0 && chance(withdraw_percent)) begin
           waiting_packets.push_back(deq_next);
           deq_on = 1'b0;
         end
@@ -1116,7 +1137,7 @@ module qot32_tb;
   // where tasks of the module would be copied into every caller.
   logic [23:0] start_threshold [QUEUE_COUNT];
   logic [2:0]  start_enable;
-  localparam int CUT_QUEUE = 8;
+  localparam int CUT_QUEUE = 9;
 
   class scenarios;
 
@@ -1320,8 +1341,15 @@ module qot32_tb;
 
     task automatic stop_traffic();
       feed        = FEED_OFF;
+      probe_every = 0;
       waiting_for = "presented events to be taken";
       wait (!enq_on && !deq_on);
+      if (probe_count > 0) begin
+        deq_next    = probe_last;
+        deq_on      = 1'b1;
+        probe_count = 0;
+        wait (!deq_on);
+      end
       waiting_for = "";
     endtask
 
@@ -1460,8 +1488,8 @@ module qot32_tb;
     // ========================================================================
     task automatic test_workload();
       real rate;
-      for (int q = 0; q < 4; q++)
-        start_threshold[q] = 24'd48000;
+      for (int q = 28; q < 32; q++)
+        start_threshold[q] = 24'd50000;
       start_enable = 3'b111;
       start_up(1'b1);
       make_keys(1024, 0, 31);
@@ -1485,6 +1513,54 @@ module qot32_tb;
     endtask
 
     // ========================================================================
+    // Core reset with results in flight in every bank
+    // ========================================================================
+    // A reset clears the pipeline as well as the table, so the first refresh
+    // or enqueue of each bank after it finds an empty entry.
+    task automatic in_flight_reset(bit refresh);
+      packet_t fresh [8];
+      drain_packets();
+      wait_quiet();
+      for (int i = 0; i < 64; i++)
+        enqueue(0, packet_on(8 * (50 + i / 8) + i % 8, 22, 500 + i, 9000));
+      fork
+        run_script();
+        begin
+          cycles(37);
+          core_reset_assert();
+          script.delete();
+          enq_on = 1'b0;
+        end
+      join
+      cycles(4);
+      reg_write(ADDR_CTRL, {31'd0, refresh});
+      reg_write(threshold_addr(23), 32'd1);
+      core_reset_release();
+      wait_operational();
+      captured.delete();
+      if (!refresh)
+        for (int b = 0; b < 8; b++) begin
+          fresh[b] = packet_on(8 * 54 + b, 24, 600 + b, 700 + b);
+          enqueue(0, fresh[b]);
+        end
+      enqueue(refresh ? 1100 : 40, probe(23, 90 + int'(refresh)));
+      run_script();
+      wait_quiet();
+      check_all(1'b0);
+      expect_that(packets_seen() == 1 && header_n(0) == (refresh ? 1 : 9),
+                  $sformatf("reset in flight, refresh %0d: %0d packets, n %0d", refresh, packets_seen(),
+                            header_n(0)));
+      if (!refresh)
+        foreach (fresh[b])
+          expect_that(listed_count(0, fresh[b]) == 700 + b,
+                      $sformatf("reset in flight: first enqueue of bank %0d listed with %0d", b,
+                                listed_count(0, fresh[b])));
+      reg_write(ADDR_CTRL, 32'd1);
+      dequeue(0, probe(23, 90 + int'(refresh)));
+      run_script();
+    endtask
+
+    // ========================================================================
     // Core reset: in traffic, registers meanwhile, counts at full scale
     // ========================================================================
     task automatic test_core_reset();
@@ -1492,36 +1568,36 @@ module qot32_tb;
       logic [31:0] prior;
       packet_t     old;
 
-      start_threshold[3] = 24'd60000;
-      start_threshold[4] = 24'd90000;
-      start_enable       = 3'b111;
+      start_threshold[12] = 24'd52000;
+      start_threshold[13] = 24'd77000;
+      start_enable        = 3'b111;
       start_up(1'b1);
-      make_keys(300, 0, 7);
-      hot_percent = 20;
+      make_keys(256, 8, 15);
+      hot_percent = 25;
       port        = PORT_RANDOM;
-      port_rate   = 80;
-      traffic(100, 40);
-      cycles(800);
+      port_rate   = 75;
+      traffic(100, 35);
+      cycles(900);
 
       // Reset with both ports presenting
       traffic(100, 100);
-      cycles(60);
+      cycles(50);
       core_reset_assert();
       cycles(6);
-      queue_reads('{ADDR_ENQ_EVENTS, total_addr(3), ADDR_STATUS, ADDR_IRQ_STATUS, ADDR_STAMP_LOW,
-                    ADDR_SNAPSHOTS_TAKEN, threshold_addr(3), ADDR_CTRL, ADDR_IRQ_ENABLE});
+      queue_reads('{ADDR_ENQ_EVENTS, total_addr(12), ADDR_STATUS, ADDR_IRQ_STATUS, ADDR_STAMP_LOW,
+                    ADDR_SNAPSHOTS_TAKEN, threshold_addr(12), ADDR_CTRL, ADDR_IRQ_ENABLE});
       accesses_done();
       reg_write(ADDR_COUNTER_CLEAR, 32'd1);
       reg_write(ADDR_IRQ_STATUS, 32'd7);
-      reg_write(threshold_addr(5), 32'd70000);
+      reg_write(threshold_addr(14), 32'd66000);
       core_reset_release();
 
       // Still clearing
-      queue_reads('{ADDR_IRQ_STATUS, ADDR_ENQ_EVENTS, ADDR_STATUS, threshold_addr(5)});
+      queue_reads('{ADDR_IRQ_STATUS, ADDR_ENQ_EVENTS, ADDR_STATUS, threshold_addr(14)});
       accesses_done();
       cycles(40);
       reg_write(ADDR_IRQ_STATUS, 32'd7);
-      queue_reads('{ADDR_STATUS, queue_collisions_addr(3), ADDR_TOTAL_SATURATIONS});
+      queue_reads('{ADDR_STATUS, queue_collisions_addr(12), ADDR_TOTAL_SATURATIONS});
       wait_operational();
       accesses_done();
       cycles(3);
@@ -1529,12 +1605,12 @@ module qot32_tb;
                   $sformatf("first group after the reset taken in operational cycle %0d, not 0", first_taken));
 
       // Packets from before the reset drain into empty totals
-      traffic(20, 100);
-      cycles(1200);
+      traffic(25, 100);
+      cycles(1100);
       drain_packets();
       wait_quiet();
       check_all();
-      for (int q = 0; q < 8; q++) begin
+      for (int q = 8; q < 16; q++) begin
         reg_read(total_addr(q), data);
         expect_that(data == 0, $sformatf("TOTAL[%0d] is %0d with every packet dequeued", q, data));
       end
@@ -1542,45 +1618,48 @@ module qot32_tb;
       expect_that(data != 0, "no total held at zero while packets from before the reset drained");
 
       // Shortest pulse in traffic, then a reset of an idle core
-      traffic(100, 60);
-      cycles(400);
+      traffic(90, 55);
+      cycles(450);
       core_reset(3);
-      cycles(500);
+      cycles(450);
       wait_quiet();
       check_all();
       core_reset(20);
-      traffic(100, 60);
-      cycles(500);
+      traffic(90, 55);
+      cycles(450);
       drain_packets();
       wait_quiet();
       check_all();
+      in_flight_reset(1'b1);
+      in_flight_reset(1'b0);
 
-      // Count and total at full scale: eight flows, one per bank, 260 times
-      // 16383 bytes; the 257th enqueue of each saturates its count, and the
-      // queue's total reaches full scale, which crosses the reset threshold
+      // Count and total at full scale. Eight flows, one per bank, take 260
+      // enqueues of 16383 bytes each. The 257th enqueue of each saturates its
+      // count, and the queue's total reaches full scale, which crosses the
+      // reset threshold.
       core_reset(5);
       captured.delete();
       reg_read(ADDR_COUNT_SATURATIONS, prior);
       for (int i = 0; i < 260; i++)
         for (int b = 0; b < 8; b++)
-          enqueue(0, packet_on(8 * 41 + b, 10, 70 + b, 16383));
+          enqueue(0, packet_on(8 * 41 + b, 20, 70 + b, 16383));
       run_script();
       wait_quiet();
       check_all(1'b0);
-      reg_read(total_addr(10), data);
-      expect_that(data == 32'h00FF_FFFF, $sformatf("TOTAL[10] is 0x%06h after 34 MB, expected full scale", data));
+      reg_read(total_addr(20), data);
+      expect_that(data == 32'h00FF_FFFF, $sformatf("TOTAL[20] is 0x%06h after 34 MB, expected full scale", data));
       reg_read(ADDR_COUNT_SATURATIONS, data);
       expect_that(data - prior == 32, $sformatf("%0d count saturations from 8 x 260 enqueues of 16383 bytes, expected 32",
                                                  data - prior));
-      expect_that(packets_seen() == 1 && captured[0][44:40] == 5'd10,
-                  $sformatf("%0d packets after queue 10 reached full scale, expected one of queue 10",
+      expect_that(packets_seen() == 1 && captured[0][44:40] == 5'd20,
+                  $sformatf("%0d packets after queue 20 reached full scale, expected one of queue 20",
                             packets_seen()));
       drain_packets();
       wait_quiet();
       check_all(1'b0);
 
       // A total held at zero alone: dequeue after a reset of a packet from before
-      old = packet_on(517, 11, 99, 3000);
+      old = packet_on(517, 21, 99, 3000);
       enqueue(0, old);
       run_script();
       wait_quiet();
@@ -1616,7 +1695,7 @@ module qot32_tb;
       answers_held = 1'b0;
 
       // First accesses at once
-      queue_reads('{ADDR_IRQ_STATUS, ADDR_IRQ_ENABLE, ADDR_ID, ADDR_CTRL, threshold_addr(6),
+      queue_reads('{ADDR_IRQ_STATUS, ADDR_IRQ_ENABLE, ADDR_ID, ADDR_CTRL, threshold_addr(7),
                     threshold_addr(9)});
       accesses_done();
       $display("qot32_tb: register reset in cycle %0d for %0d cycles, access %s 0x%03h",
@@ -1626,35 +1705,35 @@ module qot32_tb;
     endtask
 
     task automatic test_axi_reset();
-      start_threshold[6] = 24'd40000;
+      start_threshold[7] = 24'd45000;
       start_enable       = 3'b111;
       start_up(1'b1);
-      make_keys(400, 0, 15);
+      make_keys(350, 4, 19);
       port      = PORT_RANDOM;
-      port_rate = 90;
-      traffic(100, 60);
-      cycles(800);
+      port_rate = 85;
+      traffic(100, 55);
+      cycles(700);
 
       // Queues whose threshold a reset changes get no enqueues meanwhile
-      queue_mask[6] = 1'b0;
+      queue_mask[7] = 1'b0;
       queue_mask[9] = 1'b0;
 
       // Clears whose response is withdrawn act on a still core
       reset_trial(1'b1, ADDR_COUNTER_CLEAR, 32'd1, 1'b1, ADDR_ID, 1'b1, 2, 12, 1'b1);
       check_all();
-      traffic(100, 60);
-      cycles(200);
+      traffic(100, 55);
+      cycles(250);
       reset_trial(1'b1, ADDR_COUNTER_CLEAR, 32'd1, 1'b0, '0, 1'b1, 7, 5, 1'b1);
       check_all();
-      traffic(100, 60);
-      cycles(200);
+      traffic(100, 55);
+      cycles(250);
       reset_trial(1'b1, ADDR_IRQ_STATUS, 32'd6, 1'b1, ADDR_CTRL, 1'b1, 1, 3, 1'b1);
       check_all();
 
       // Resets in traffic
       reg_write(ADDR_IRQ_ENABLE, 32'd7);
-      traffic(100, 60);
-      cycles(200);
+      traffic(100, 55);
+      cycles(250);
       reset_trial(1'b1, threshold_addr(9), 32'h0000_1234, 1'b1, ADDR_CTRL, 1'b0, 3, 40, 1'b0);
       cycles(300);
       reset_trial(1'b0, '0, '0, 1'b1, ADDR_ID, 1'b0, 0, 3, 1'b0);
@@ -1667,7 +1746,7 @@ module qot32_tb;
 
       // Tracking with the threshold written again
       reg_write(ADDR_IRQ_ENABLE, 32'd7);
-      reg_write(threshold_addr(6), 32'd40000);
+      reg_write(threshold_addr(7), 32'd45000);
       queue_mask = '1;
       traffic(100, 60);
       cycles(1200);
@@ -1728,15 +1807,15 @@ module qot32_tb;
 
     task automatic test_tlm_cut();
       int cut_before;
-      start_threshold[1]         = 24'd30000;
-      start_threshold[2]         = 24'd30000;
+      start_threshold[5]         = 24'd26000;
+      start_threshold[6]         = 24'd26000;
       start_threshold[CUT_QUEUE] = 24'd1;
       start_up(1'b1);
-      make_keys(200, 0, 3);
+      make_keys(180, 4, 7);
       port       = PORT_RANDOM;
-      port_rate  = 30;
-      swap_every = 150;
-      traffic(100, 40);
+      port_rate  = 35;
+      swap_every = 170;
+      traffic(100, 45);
       cut_before = model.cut;
 
       // Between the two words of a row, then between rows
@@ -1832,9 +1911,31 @@ module qot32_tb;
                     $sformatf("list variant %0d: the last flow %s", variant, split ? "missing" : "listed"));
       end
       test_merges();
+      list_churn();
     endtask
 
-    // Same-entry groups; collisions and saturations counted by hand
+    // A few more flows than the list holds, both ports, a snapshot every
+    // 60 cycles, first without the refresh and then with it
+    task automatic list_churn();
+      reg_write(threshold_addr(26), 32'd1);
+      reg_write(threshold_addr(27), 32'd1);
+      make_keys(44, 0, 3);
+      len_low  = 40;
+      len_high = 2500;
+      port     = PORT_OPEN;
+      for (int refresh = 0; refresh < 2; refresh++) begin
+        reg_write(ADDR_CTRL, refresh);
+        probe_queue = 26;
+        probe_every = 60;
+        traffic(100, 90);
+        cycles(2500);
+        drain_packets();
+        wait_quiet();
+        check_all(1'b0);
+      end
+    endtask
+
+    // Same-entry groups, with collisions and saturations counted by hand
     task automatic test_merges();
       packet_t     gone_k, gone_h, gone_m, gone_q;
       packet_t     o, k, h, f, g, n, z, z2, r;
@@ -2057,7 +2158,7 @@ module qot32_tb;
         probes.delete();
       end
 
-      // Ten slots fill with the port held; two more crossings are dropped
+      // Ten slots fill with the port held, and two more crossings are dropped
       reg_write(ADDR_IRQ_STATUS, 32'd7);
       reg_write(ADDR_IRQ_ENABLE, 32'd1);
       wait_quiet();
@@ -2126,13 +2227,13 @@ module qot32_tb;
       probes.delete();
 
       // Bursty back-pressure under traffic
-      make_keys(300, 0, 15);
-      hot_percent = 10;
-      reg_write(threshold_addr(2), 32'd40000);
-      reg_write(threshold_addr(3), 32'd40000);
+      make_keys(280, 0, 11);
+      hot_percent = 12;
+      reg_write(threshold_addr(10), 32'd38000);
+      reg_write(threshold_addr(11), 32'd38000);
       reg_write(ADDR_IRQ_ENABLE, 32'd3);
       port      = PORT_BURSTS;
-      port_rate = 60;
+      port_rate = 55;
       traffic(100, 70);
       cycles(3000);
       port = PORT_HELD;
@@ -2300,13 +2401,13 @@ module qot32_tb;
 
       // Traffic with thresholds written as it runs, STAMP_LOW on the way
       reg_write(ADDR_IRQ_ENABLE, 32'd3);
-      make_keys(300, 0, 7);
+      make_keys(260, 8, 15);
       port      = PORT_RANDOM;
-      port_rate = 80;
-      traffic(100, 80);
-      for (int i = 0; i < 8; i++) begin
+      port_rate = 75;
+      traffic(100, 75);
+      for (int i = 8; i < 16; i++) begin
         cycles(200);
-        reg_write(threshold_addr(i), 32'(30000 + 2000 * i));
+        reg_write(threshold_addr(i), 32'(14000 + 2500 * i));
         reg_check(ADDR_STAMP_LOW);
         reg_check(total_addr(i));
       end
@@ -2451,7 +2552,7 @@ module qot32_tb;
       start_threshold[31] = 24'd1;
       start_up(1'b1);
 
-      // X is pushed out by larger flows that then leave; a sweep brings it back
+      // X is pushed out by larger flows that then leave, and a sweep brings it back
       captured.delete();
       x = packet_on(200, 1, 77, 5000);
       push_out(x, 300, 800);
@@ -2489,13 +2590,13 @@ module qot32_tb;
       run_script();
 
       // Traffic with the refresh switched as it runs
-      make_keys(500, 0, 15);
-      hot_percent = 15;
-      reg_write(threshold_addr(4), 32'd50000);
-      reg_write(threshold_addr(5), 32'd50000);
+      make_keys(450, 16, 29);
+      hot_percent = 18;
+      reg_write(threshold_addr(20), 32'd52000);
+      reg_write(threshold_addr(21), 32'd52000);
       port      = PORT_RANDOM;
-      port_rate = 85;
-      traffic(90, 70);
+      port_rate = 80;
+      traffic(85, 65);
       for (int i = 0; i < 6; i++) begin
         cycles(400);
         reg_write(ADDR_CTRL, {31'd0, i[0]});
@@ -2653,11 +2754,15 @@ module qot32_tb;
     // Random phases from a seed
     // ========================================================================
     task automatic test_random();
+      bit probing;
       start_enable = 3'(pick(0, 7));
       for (int i = 0; i < 6; i++)
-        start_threshold[pick(0, 31)] = 24'(pick(2000, 70000));
+        start_threshold[pick(0, 29)] = 24'(pick(1500, 45000));
+      start_threshold[30] = 24'd1;
+      start_threshold[31] = 24'd1;
       start_up(chance(70));
-      make_keys(pick(100, 1000), 0, 31);
+      make_keys(pick(100, 1000), 0, 29);
+      probing          = chance(70);
       hot_percent      = pick(0, 30);
       swap_every       = chance(60) ? pick(100, 400) : 0;
       len_low          = pick(0, 200);
@@ -2673,6 +2778,8 @@ module qot32_tb;
         port_rate = pick(20, 100);
         stall_parity = pick(0, 1);
         traffic(pick(30, 100), pick(30, 100));
+        probe_queue = 30;
+        probe_every = probing ? pick(25, 90) : 0;
         $display("qot32_tb: phase %0d in cycle %0d: choice %0d, rates %0d/%0d, port %s at %0d%%",
                  phase, cycle, choice, enq_rate, deq_rate, port.name(), port_rate);
         case (choice)
@@ -2685,14 +2792,18 @@ module qot32_tb;
           5: begin
             if (model.refresh_on) begin
               logic [31:0] saved;
+              stop_traffic();
               saved = queue_mask;
               foreach (reg_threshold[q])
                 if (reg_threshold[q].value != 32'h00FF_FFFF)
                   queue_mask[q] = 1'b0;
+              traffic(enq_rate, deq_rate);
               cycles(pick(100, 300));
               accesses_done();
               axi_reset(pick(3, 20));
               reg_write(ADDR_IRQ_ENABLE, {29'd0, start_enable});
+              reg_write(threshold_addr(30), 32'd1);
+              reg_write(threshold_addr(31), 32'd1);
               cycles(20);
               queue_mask = saved;
             end
@@ -2714,7 +2825,7 @@ module qot32_tb;
           end
           default: begin
             int q;
-            q = pick(0, 31);
+            q = pick(0, 29);
             reg_write(threshold_addr(q), 32'(model.totals[q] + pick(1, 30000)));
             cycles(pick(300, 900));
           end

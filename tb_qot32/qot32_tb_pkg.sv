@@ -17,7 +17,8 @@ package qot32_tb_pkg;
   localparam logic [31:0] PARAMS_QOT32 = 32'h0008_0A20;
 
   // Telemetry words that the reader may hold ahead of the port. The
-  // specification leaves it open; only used to call a full ring certain.
+  // specification leaves this open, and it only serves to call a full ring
+  // certain.
   localparam int          READ_AHEAD   = 16;
 
   localparam int          QUEUE_COUNT  = 32;
@@ -63,7 +64,7 @@ package qot32_tb_pkg;
     return ADDR_QUEUE_COLLISIONS + 12'(4 * q);
   endfunction
 
-  // Counters in the order of the map; per-queue collisions follow
+  // Counters in the order of the map, then the per-queue collisions
   localparam int ENQ_EVENTS        = 0;
   localparam int DEQ_EVENTS        = 1;
   localparam int COLLISIONS        = 2;
@@ -147,7 +148,7 @@ package qot32_tb_pkg;
     return key[9:0] ^ key[19:10] ^ key[29:20] ^ {3'b000, key[36:30]};
   endfunction
 
-  // Flow of queue q whose key lands on index; tag picks flow bits 31:10
+  // Flow of queue q whose key lands on index, with bits 31:10 from tag
   function automatic logic [31:0] flow_on(int index, int q, int tag);
     logic [31:0] flow;
     logic [9:0]  rest;
