@@ -1218,9 +1218,13 @@ module qot32_tb;
     // ------------------------------------------------------------------------
     // Resets, driven away from the edges as an asynchronous source would
     // ------------------------------------------------------------------------
-    task automatic core_reset_assert();
+    task automatic after_edge();
       @(posedge clk);
       #(period_ns * 0.3);
+    endtask
+
+    task automatic core_reset_assert();
+      after_edge();
       rst_n = 1'b0;
       if (core == CORE_RUNNING) begin
         core      = CORE_FALLING;
@@ -1229,8 +1233,7 @@ module qot32_tb;
     endtask
 
     task automatic core_reset_release();
-      @(posedge clk);
-      #(period_ns * 0.3);
+      after_edge();
       rst_n     = 1'b1;
       core_rise = cycle;
       phase_lows.push_back(cycle + 3);
@@ -1251,8 +1254,7 @@ module qot32_tb;
     endtask
 
     task automatic axi_reset_assert();
-      @(posedge clk);
-      #(period_ns * 0.3);
+      after_edge();
       s_axi_aresetn = 1'b0;
       axi_fall      = cycle;
       abandon       = 1'b1;
@@ -1260,8 +1262,7 @@ module qot32_tb;
     endtask
 
     task automatic axi_reset_release();
-      @(posedge clk);
-      #(period_ns * 0.3);
+      after_edge();
       s_axi_aresetn = 1'b1;
       axi_rise      = cycle;
       phase_lows.push_back(cycle + 3);
@@ -2256,17 +2257,18 @@ module qot32_tb;
       end
     endfunction
 
-    // A count saturation: a packet lost to a collision is dequeued after
-    // another key's smaller packet has claimed the entry
+    // A count saturation. The lost packet collides with a blocker that
+    // leaves in the same merged group, a smaller packet of its key claims
+    // the entry, and the dequeue of the lost packet then takes more than
+    // the entry holds.
     function automatic packet_t lose_packet(int index, int tag, output packet_t claim);
       packet_t blocker;
       packet_t lost;
       blocker = packet_on(index, 12, 300 + tag, 64);
       lost    = packet_on(index, 13, 400 + tag, 1500);
-      claim   = packet_on(index, 13, 400 + tag, 100);
+      claim   = packet(lost.flow, 13, 100);
       enqueue(0, blocker);
-      enqueue(0, lost);
-      dequeue(0, blocker);
+      both(0, lost, blocker);
       enqueue(0, claim);
       return lost;
     endfunction
