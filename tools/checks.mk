@@ -2,7 +2,7 @@
 # checks.mk : scan shift, reset and saturation-hold simulations
 # =============================================================================
 
-DFT_DIR      := build/dft
+DFT_DIR      := $(BUILD_DIR)/dft
 CELL_MODELS  := $(DFT_DIR)/cell_models.v
 
 # Netlist with stitched chains and the chain description of the placement
@@ -18,7 +18,7 @@ RESET_X_TIMEOUT ?= 1800
 RESET_X_SEEDS   ?= 8
 
 # Directed bench of saturations at full-scale saturation counters
-SATURATION_HOLD_DIR ?= build/saturation_hold
+SATURATION_HOLD_DIR ?= $(BUILD_DIR)/saturation_hold
 SATURATION_HOLD_LOG  = $(SATURATION_HOLD_DIR)/sim.log
 
 # Models beside a netlist: the macros and the clock gate, which the Liberty
@@ -44,8 +44,9 @@ $(CELL_MODELS): $(TECH_MK)
 # -----------------------------------------------------------------------------
 
 # The drivers fill in the source list, the bench's top module and the seed of
-# a random two-state start of the design.
-CHECK_SIMULATION   = $(SIMULATION) -f {sources} --top {top}
+# a random two-state start of the design. The benches instantiate the block
+# that QOT_TOP names.
+CHECK_SIMULATION   = $(SIMULATION) -f {sources} --top {top} +define+QOT_TOP=$(TOP)
 CHECK_RANDOM_START = $(CHECK_SIMULATION) --two-state=random:{seed} --two-state-module $(TOP)
 RESET_X_ARGS       = --bench tests/reset_x_tb.sv --timeout $(RESET_X_TIMEOUT) --seeds $(RESET_X_SEEDS) \
                      --simulate '$(CHECK_SIMULATION)' --simulate-random '$(CHECK_RANDOM_START)'

@@ -2,7 +2,7 @@
 # mutants.mk : tests and proofs of the sign-off's surviving mutants
 # =============================================================================
 
-MUTANT_DIR       ?= build/mutants
+MUTANT_DIR       ?= $(BUILD_DIR)/mutants
 MUTANT_SURVIVORS ?= tests/mutants/survivors.toml
 MUTANT_TIMEOUT   ?= 600
 MUTANT_ARGS       = --survivors $(MUTANT_SURVIVORS) --design $(RTL_FILES) --models $(MODEL_FILES) \
@@ -16,7 +16,7 @@ MUTANT_ARGS       = --survivors $(MUTANT_SURVIVORS) --design $(RTL_FILES) --mode
 # task. SymbiYosys stands in for eqcheck on the bank mutants, because eqcheck
 # compares each macro's pins in every cycle, and these mutants move the write
 # row and data while the write enable is low (target mutant-equiv).
-MUTANT_SIMULATION = $(SIMULATION) -f {sources} --top {top}
+MUTANT_SIMULATION = $(SIMULATION) -f {sources} --top {top} +define+QOT_TOP=$(TOP)
 MUTANT_PROOF      = sby -f {config} {task}
 
 .PHONY: mutant-checks mutant-equiv
@@ -42,5 +42,5 @@ mutant-equiv: $(TECH_TCL)
 	@$(SYNTHESIS) $(RTL_FILES) > $(MUTANT_SYNTH_DIR)/synth.log 2>&1 \
 	  || { tail -n 30 $(MUTANT_SYNTH_DIR)/synth.log; echo "mutant-equiv: synthesis failed"; exit 1; }
 	@python3 scripts/mutant_checks.py $(MUTANT_ARGS) --out $(MUTANT_DIR)/equiv \
-	  --netlist $(MUTANT_SYNTH_DIR)/qot.v \
+	  --netlist $(MUTANT_SYNTH_DIR)/$(TOP).v \
 	  --equivalence '$(EQUIVALENCE) --netlist {netlist} --rtl {rtl} --out {out}'
