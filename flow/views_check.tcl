@@ -10,7 +10,7 @@ set run_dir       $env(RUN_DIR)
 set layout_dir    $env(LAYOUT_DIR)
 set port_list     $env(PORT_LIST)
 set untimed_ports $env(UNTIMED_PORTS)
-set design_name   qot
+set design_name   $env(DESIGN_NAME)
 set faults        0
 
 # A model figure may differ from the routed block's by this much. Setup and

@@ -12,7 +12,7 @@ from pathlib import Path
 
 
 # Speed grades: name in the figures, sign-off configuration, paths folder
-GRADES = [("1000mhz", "qot_1000", "paths"), ("850mhz", "qot", "paths_850")]
+GRADES = ["1000mhz:qot_1000:paths", "850mhz:qot:paths_850"]
 
 
 class Missing(Exception):
@@ -37,14 +37,14 @@ def match(pattern, text, source):
 # Figures by report
 # -----------------------------------------------------------------------------
 
-def synthesis(build):
+def synthesis(build, signoff, grades):
     source = f"{build}/synth/cells_by_unit.rpt"
     total = match(r"^total\s+-\s+(\d+)\s+(\d+)\s+(\d+)\s+([\d.]+)", read(source), source)
     return [("synth_cells", int(total.group(1)), source)]
 
 
 # SLVT share over logic cells, taps, fill and tie cells left out
-def flavours(build):
+def flavours(build, signoff, grades):
     source = f"{build}/layout/vt_share.rpt"
     text = read(source)
     return [(name, float(match(rf"^FIGURE {name} ([\d.]+)$", text, source).group(1)), source)
@@ -52,10 +52,10 @@ def flavours(build):
 
 
 # The workload power, and so the drop, differs between the grades.
-def drop(build):
+def drop(build, signoff, grades):
     figures = []
-    for grade, config, _ in GRADES:
-        source = f"{build}/signoff/{config}_ir_every2/report.json"
+    for grade, config, _ in grades:
+        source = f"{signoff}/{config}_ir_every2/report.json"
         found = json.loads(read(source)).get("figures", {})
         if not isinstance(found.get("ir_drop_pct"), (int, float)):
             raise Missing(f"{source}: no ir_drop_pct")
@@ -65,9 +65,9 @@ def drop(build):
 
 # Worst setup slack at the slow corner and hold slack at the fast one, by
 # clock and grade
-def paths(build):
+def paths(build, signoff, grades):
     figures = []
-    for grade, _, folder in GRADES:
+    for grade, _, folder in grades:
         for corner, check in (("slow", "setup"), ("fast", "hold")):
             source = f"{build}/layout/{folder}/paths.{corner}.rpt"
             text = read(source)
@@ -78,13 +78,13 @@ def paths(build):
     return figures
 
 
-def placement(build):
+def placement(build, signoff, grades):
     source = f"{build}/layout/place.log"
     found = match(r"^\s+utilization\s+([\d.]+) %", read(source), source)
     return [("placed_utilization_pct", float(found.group(1)), source)]
 
 
-def clocks(build):
+def clocks(build, signoff, grades):
     source = f"{build}/layout/final.slow.clocks.rpt"
     text = read(source)
     figures = []
@@ -99,7 +99,7 @@ def clocks(build):
     return figures
 
 
-def correlation(build):
+def correlation(build, signoff, grades):
     source = f"{build}/correlate/correlation.rpt"
     text = read(source)
     first = match(r"^RESULT 1 (PASS|FAIL): placement estimate delay ([+-][\d.]+) % .*?C ([+-][\d.]+) %; "
@@ -126,14 +126,21 @@ def correlation(build):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--build", default="build")
+    parser.add_argument("--signoff", help="folder of the sign-off runs, by default BUILD/signoff")
+    parser.add_argument("--grades", nargs="+", default=GRADES,
+                        help="speed grades as NAME:CONFIGURATION:PATHS_FOLDER")
     parser.add_argument("--run", required=True)
     parser.add_argument("--output", default="runs/figures.csv")
     arguments = parser.parse_args()
+    grades = [tuple(grade.split(":")) for grade in arguments.grades]
+    if any(len(grade) != 3 or not all(grade) for grade in grades):
+        parser.error(f"a grade is NAME:CONFIGURATION:PATHS_FOLDER, not {' '.join(arguments.grades)}")
+    signoff = arguments.signoff or f"{arguments.build}/signoff"
 
     try:
         figures = []
         for collect in (synthesis, flavours, placement, clocks, paths, correlation, drop):
-            figures += collect(arguments.build)
+            figures += collect(arguments.build, signoff, grades)
     except Missing as fault:
         print(f"collect_figures: FAIL: {fault}")
         return 1

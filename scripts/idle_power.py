@@ -95,7 +95,8 @@ def analyse(args, out, vcd):
             raise InputError(f"missing input {path}")
     env = dict(os.environ, TECH_TCL=str(Path(args.tech_tcl).resolve()),
                NETLIST=str(Path(args.netlist).resolve()), SPEF=str(Path(args.spef).resolve()),
-               SDC=str(Path(args.sdc).resolve()), VCD=str(vcd), VCD_SCOPE=args.vcd_scope, OUT_DIR=str(out))
+               SDC=str(Path(args.sdc).resolve()), VCD=str(vcd), VCD_SCOPE=args.vcd_scope, OUT_DIR=str(out),
+               DESIGN_NAME=args.top)
     for name in ("annotation.rpt", "unannotated.rpt", "power.rpt", "power.json", "instances.json"):
         (out / name).unlink(missing_ok=True)
     command = [*shlex.split(args.sta), str(Path(args.tcl).resolve())]
@@ -141,6 +142,7 @@ def analyse(args, out, vcd):
 def main():
     parser = argparse.ArgumentParser(description="idle power of the routed block")
     parser.add_argument("--netlist",       required=True)
+    parser.add_argument("--top",           default="qot", help="the netlist's top module")
     parser.add_argument("--def",           required=True, dest="def_path")
     parser.add_argument("--spef",          required=True)
     parser.add_argument("--sdc",           required=True)

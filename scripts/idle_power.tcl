@@ -2,7 +2,7 @@
 # idle_power.tcl : power of the routed block from a simulated activity
 # ==============================================================================
 
-foreach name {TECH_TCL NETLIST SPEF SDC VCD VCD_SCOPE OUT_DIR} {
+foreach name {TECH_TCL NETLIST DESIGN_NAME SPEF SDC VCD VCD_SCOPE OUT_DIR} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     error "idle_power.tcl: $name is not set"
   }
@@ -18,7 +18,7 @@ foreach library $libs_typical {
   read_liberty $library
 }
 read_verilog $::env(NETLIST)
-link_design qot
+link_design $::env(DESIGN_NAME)
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 read_spef $::env(SPEF)

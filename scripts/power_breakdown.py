@@ -507,6 +507,14 @@ def clock_summary(instances, network, groups):
 # Units
 # ------------------------------------------------------------------------------
 
+# The top level is a unit of the name and module of the block's top.
+def name_top_unit(top):
+    global UNITS, TOP_UNIT, UNIT_RULE
+    UNITS = (*(unit for unit in UNITS if unit[0] != TOP_UNIT), (top, top))
+    UNIT_RULE = UNIT_RULE.replace(f"top level ({TOP_UNIT})", f"top level ({top})")
+    TOP_UNIT = top
+
+
 def synthesized_unit(name):
     for unit, _ in UNITS:
         if name.startswith(unit + "."):
@@ -754,6 +762,7 @@ def main():
     parser.add_argument("--report",    required=True, help="the sign-off's report.json")
     parser.add_argument("--config",    required=True, help="the sign-off's configuration")
     parser.add_argument("--netlist",   required=True)
+    parser.add_argument("--top",       default=TOP_UNIT, help="the block's top module, the unit of its top level")
     parser.add_argument("--def",       required=True, dest="def_path")
     parser.add_argument("--liberty",   required=True, nargs="+")
     parser.add_argument("--output",    required=True, help="RST table")
@@ -762,6 +771,7 @@ def main():
     args = parser.parse_args()
     if bool(args.synth_netlist) != bool(args.stage_defs):
         parser.error("--synth-netlist and --stage-defs go together")
+    name_top_unit(args.top)
 
     try:
         try:

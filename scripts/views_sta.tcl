@@ -24,7 +24,7 @@ set modes       [setting VIEW_MODES {func shift}]
 set corners     [setting VIEW_CORNERS {slow typical fast}]
 set report_dir  [setting REPORT_DIR ""]
 set threads     [setting THREADS 4]
-set design_name qot
+set design_name [setting DESIGN_NAME qot]
 
 # ------------------------------------------------------------------------------
 # Sessions

@@ -4,6 +4,11 @@
 
 `timescale 1ns/1ps
 
+// Block under test, qot unless the simulation names another
+`ifndef QOT_TOP
+  `define QOT_TOP qot
+`endif
+
 module reset_x_tb;
 
   // ==========================================================================
@@ -40,7 +45,7 @@ module reset_x_tb;
   logic        irq;
   logic [15:0] scan_out;
 
-  qot dut (
+  `QOT_TOP dut (
     .clk           (clk),
     .rst_n         (rst_n),
     .s_axi_aresetn (s_axi_aresetn),

@@ -4,6 +4,11 @@
 
 `timescale 1ns/1ps
 
+// Block under test, qot unless the simulation names another
+`ifndef QOT_TOP
+  `define QOT_TOP qot
+`endif
+
 module scan_shift_tb;
 
   import scan_layout_pkg::*;
@@ -28,7 +33,7 @@ module scan_shift_tb;
   wire  [CHAINS-1:0] scan_out;
   wire  [FLOPS-1:0]  flop_qn;
 
-  qot dut (
+  `QOT_TOP dut (
     .clk           (clk),
     .rst_n         (1'b1),
     .s_axi_aresetn (1'b1),
