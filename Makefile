@@ -23,6 +23,41 @@ endif
 include flow/blocks/$(BLOCK).mk
 
 # -----------------------------------------------------------------------------
+# Speed grades and own checks of the block
+# -----------------------------------------------------------------------------
+
+# Each speed grade in MHz has its sign-off configuration, whose run folder
+# under build/signoff takes the configuration's name, and its functional
+# constraints. qot's one database is signed off at 1,000 and 850 MHz, the
+# flow's grade first, and qot32 at 850 MHz alone. The prefix and suffix keep
+# the block's sign-off folders and run records apart from qot's.
+ifeq ($(BLOCK),qot)
+GRADES            := 1000 850
+GRADE_CONFIG_1000 := signoff/qot_1000.toml
+GRADE_CONFIG_850  := signoff/qot.toml
+GRADE_SDC_1000    := constraints/qot_func_1000.sdc
+GRADE_SDC_850     := constraints/qot_func.sdc
+CI_CONFIG         := signoff/qot.toml
+MUTANT_SURVIVORS  := tests/mutants/survivors.toml
+CHECK_PREFIX      :=
+RUN_SUFFIX        :=
+else ifeq ($(BLOCK),qot32)
+GRADES            := 850
+GRADE_CONFIG_850  := signoff/qot32.toml
+GRADE_SDC_850     := constraints/qot32_func.sdc
+CI_CONFIG         := signoff/qot32.toml
+MUTANT_SURVIVORS  := tests/mutants/survivors_qot32.toml
+CHECK_PREFIX      := qot32_
+RUN_SUFFIX        := -qot32
+else
+$(error no speed grades for block $(BLOCK))
+endif
+
+GRADE_NAME_1000 := 1,000 MHz
+GRADE_NAME_850  := 850 MHz
+grade_config     = $(basename $(notdir $(GRADE_CONFIG_$(1))))
+
+# -----------------------------------------------------------------------------
 # Sources
 # -----------------------------------------------------------------------------
 
@@ -164,7 +199,7 @@ $(EQUIV_DIR)/proved: $(EQUIV_DIR)/inputs.sha256
 .PHONY: equiv-routed
 
 equiv-routed:
-	@$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(LAYOUT_DIR)/final.v EQUIV_DIR=build/equiv_routed
+	@$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(LAYOUT_DIR)/final.v EQUIV_DIR=$(BUILD_DIR)/equiv_routed
 
 # -----------------------------------------------------------------------------
 # Lint
@@ -278,9 +313,9 @@ vt-share: $(LAYOUT_DIR)/final.stamp $(SYNTH_NETLIST)
 # and drop checks feeds only every second strap of each net, with points
 # along the whole strap, to show the margin that a sparser connection leaves.
 # It runs on the configuration of each speed grade, whose workload power
-# differs, and a failing run does not stop the other.
-IR_DIR     = build/ir
-IR_CONFIGS = signoff/qot_1000.toml signoff/qot.toml
+# differs, and a failing run does not stop the next.
+IR_DIR     = $(BUILD_DIR)/ir
+IR_CONFIGS = $(foreach grade,$(GRADES),$(GRADE_CONFIG_$(grade)))
 
 .PHONY: ir-sparse
 
@@ -298,59 +333,94 @@ ir-sparse: $(LAYOUT_DIR)/final.stamp
 # Continuous integration
 # -----------------------------------------------------------------------------
 
-# Model tests, the sign-off's function checks, the flow through placement with
-# its own checks, equivalence of the placed netlist and the early sign-off of
-# the placed layout; about 20 minutes.
-CI_DIR = build/signoff
+# Model tests, the depth guard, and for each block the sign-off's function
+# checks, the flow through placement with its own checks, equivalence of the
+# placed netlist and the early sign-off of the placed layout; qot also runs
+# the directed saturation bench. The first failing step stops the run, and
+# each step prints its time.
+CI_DIR          = build/signoff
+CI_STEPS_qot   := model-test depth-check function-check saturation-hold place check-floorplan equiv early-check
+CI_STEPS_qot32 := function-check place check-floorplan equiv early-check
+CI_STEPS        = $(addprefix qot:,$(CI_STEPS_qot)) $(addprefix qot32:,$(CI_STEPS_qot32))
 
 .PHONY: ci model-test function-check early-check
 
-ci: model-test depth-check function-check saturation-hold place check-floorplan equiv early-check
-	@echo "ci: all checks passed"
+ci:
+	@total=$$(date +%s); \
+	for step in $(CI_STEPS); do \
+	  block=$${step%%:*}; check=$${step#*:}; start=$$(date +%s); \
+	  $(MAKE) --no-print-directory BLOCK=$$block $$check || { echo "ci: $$check of $$block failed"; exit 1; }; \
+	  echo "ci: $$check of $$block, $$(( $$(date +%s) - start )) s"; \
+	done; \
+	echo "ci: all checks passed, $$(( $$(date +%s) - total )) s"
 
 model-test:
 	python3 -m pytest -q model
 
 function-check:
-	signoff run signoff/qot.toml --only lock,design,bench,coverage,mutants --out $(CI_DIR)/ci_function
+	signoff run $(CI_CONFIG) --only lock,design,bench,coverage,mutants --out $(CI_DIR)/$(CHECK_PREFIX)ci_function
 
 early-check: $(LAYOUT_DIR)/place.stamp
-	signoff run signoff/qot.toml --early $(LAYOUT_DIR)/place.def --out $(CI_DIR)/ci_early
+	signoff run $(CI_CONFIG) --early $(LAYOUT_DIR)/place.def --out $(CI_DIR)/$(CHECK_PREFIX)ci_early
 
 # -----------------------------------------------------------------------------
 # Sign-off
 # -----------------------------------------------------------------------------
 
-# Rebuilds the block to GDS and runs the sign-off and the project's own checks.
-# A failing own check does not stop the others; the target fails at the end.
-OWN_CHECKS = check-floorplan spares-check clock-check scan-shift reset-x reset-x-netlist vt-share paths paths-850 \
-             views lef-compare correlate ir-sparse equiv-routed mutant-checks
+# Rebuilds each block to GDS and runs its own checks and its sign-off. A
+# failing own check does not stop the others, nor a failing block the next;
+# the target fails at the end.
+OWN_CHECKS_qot   = check-floorplan spares-check clock-check scan-shift reset-x reset-x-netlist vt-share paths \
+                   paths-850 views lef-compare correlate ir-sparse equiv-routed mutant-checks
+OWN_CHECKS_qot32 = check-floorplan spares-check clock-check scan-shift reset-x reset-x-netlist vt-share paths \
+                   views correlate ir-sparse equiv-routed mutant-checks
+OWN_CHECKS       = $(OWN_CHECKS_$(BLOCK))
 
 # Own checks that read a sign-off's report, one for each speed grade
-AFTER_CHECKS = views-sta-1000 views-sta-850
+AFTER_CHECKS = $(addprefix views-sta-,$(GRADES))
 
-# The one routed database is signed off at each speed grade, 1,000 MHz and
-# 850 MHz, by its own configuration into the folder of that name.
-SIGNOFF_CONFIGS = signoff/qot_1000.toml signoff/qot.toml
+# The one routed database of a block is signed off at each of its speed
+# grades by that grade's configuration, into the folder of its name.
+SIGNOFF_CONFIGS = $(foreach grade,$(GRADES),$(GRADE_CONFIG_$(grade)))
 
-# Name of the run under which the own checks' figures go to runs/figures.csv,
-# and options of the sign-off runs, such as --record
+# What a block's sign-off needs besides its GDS: qot's abstract is compared
+# with that of release 1.2, rebuilt from its commit.
+SIGNOFF_NEEDS_qot   = release-1.2-views
+SIGNOFF_NEEDS_qot32 =
+
+# Name of the run under which the own checks' figures go to runs/figures.csv
+# (runs/figures-qot32.csv for qot32), and options of the sign-off runs, such
+# as --record
 RUN_NAME      ?= signoff
 SIGNOFF_FLAGS ?=
+BLOCK_RUN      = $(RUN_NAME)$(RUN_SUFFIX)
+FIGURES_FILE   = runs/figures$(RUN_SUFFIX).csv
+FIGURE_GRADES  = $(foreach grade,$(GRADES),$(grade)mhz:$(call grade_config,$(grade)):$(if \
+                   $(filter $(grade),$(firstword $(GRADES))),paths,paths_$(grade)))
 
 # make runs a recipe line that calls make even under -n, so there the
 # figures and the sign-off runs are printed instead of run.
 DRY_RUN = $(if $(findstring n,$(firstword -$(MAKEFLAGS))),echo)
 
-.PHONY: signoff
+.PHONY: signoff block-signoff
 
-# The block to GDS, its own checks and its sign-off at each grade.
-signoff: gds release-1.2-views
+# qot at both grades, then qot32
+signoff:
+	@failed=""; \
+	for block in qot qot32; do \
+	  $(MAKE) --no-print-directory BLOCK=$$block block-signoff || failed="$$failed $$block"; \
+	done; \
+	test -z "$$failed" || { echo "signoff: failed:$$failed"; exit 1; }
+
+# The block that BLOCK selects to GDS, its own checks and its sign-off at
+# each grade
+block-signoff: gds $(SIGNOFF_NEEDS_$(BLOCK))
 	@failed=""; for check in $(OWN_CHECKS); do \
-	  $(MAKE) --no-print-directory $$check SCAN_NETLIST=$(LAYOUT_DIR)/final.v PATHS_RUN=$(RUN_NAME) \
+	  $(MAKE) --no-print-directory $$check SCAN_NETLIST=$(LAYOUT_DIR)/final.v PATHS_RUN=$(BLOCK_RUN) \
 	    || failed="$$failed $$check"; \
 	done; \
-	$(DRY_RUN) python3 scripts/collect_figures.py --run $(RUN_NAME) || failed="$$failed figures"; \
+	$(DRY_RUN) python3 scripts/collect_figures.py --run $(BLOCK_RUN) --build $(BUILD_DIR) --signoff $(CI_DIR) \
+	  --grades $(FIGURE_GRADES) --output $(FIGURES_FILE) || failed="$$failed figures"; \
 	for config in $(SIGNOFF_CONFIGS); do \
 	  name=$$(basename $$config .toml); \
 	  $(DRY_RUN) signoff run $$config $(SIGNOFF_FLAGS) --out $(CI_DIR)/$$name || failed="$$failed signoff-$$name"; \
@@ -358,7 +428,7 @@ signoff: gds release-1.2-views
 	for check in $(AFTER_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
-	test -z "$$failed" || { echo "signoff: failed:$$failed"; exit 1; }
+	test -z "$$failed" || { echo "signoff of $(TOP): failed:$$failed"; exit 1; }
 
 # -----------------------------------------------------------------------------
 # README picture

@@ -7,7 +7,7 @@
 # CORRELATE_LAYOUT holds the stage databases: place, cts, global_route and the
 # routed stage.
 
-CORRELATE_DIR    ?= build/correlate
+CORRELATE_DIR    ?= $(BUILD_DIR)/correlate
 CORRELATE_LAYOUT ?= $(LAYOUT_DIR)
 ROUTED_STAGE     ?= final
 RC_ESTIMATE      ?= flow/rc_estimate.tcl
@@ -32,7 +32,7 @@ CLOCK_MODEL      ?= 1
 
 CORRELATE_ENV = TECH_TCL=$(abspath $(TECH_TCL)) FUNC_SDC=$(abspath $(FUNC_SDC)) \
                 LAYOUT_DIR=$(abspath $(CORRELATE_LAYOUT)) THREADS=$(THREADS) \
-                PATH_COUNT=$(PATH_COUNT) OPENROAD='$(OPENROAD)' CLOCK_MODEL=$(CLOCK_MODEL)
+                PATH_COUNT=$(PATH_COUNT) OPENROAD='$(OPENROAD)' CLOCK_MODEL=$(CLOCK_MODEL) $(BLOCK_ENV)
 ROUTED_DB     = $(CORRELATE_LAYOUT)/$(ROUTED_STAGE).odb
 STAGE_DBS     = $(foreach stage,place cts global_route,$(CORRELATE_LAYOUT)/$(stage).odb)
 
@@ -153,8 +153,8 @@ $(CORRELATE_DIR)/correlate.stamp: $(CORRELATE_DIR)/correlate.inputs
 	@cp $< $@
 
 # Every endpoint of the placement loss with its class and cause, as a
-# record of the run LOSS_RUN.
-LOSS_RUN  ?= $(RUN_NAME)
+# record of the run LOSS_RUN, whose name for qot32 ends in -qot32.
+LOSS_RUN  ?= $(BLOCK_RUN)
 LOSS_LIST ?= runs/placement-loss/$(LOSS_RUN).csv
 
 placement-loss-list: $(CORRELATE_DIR)/correlate.stamp

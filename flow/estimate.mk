@@ -3,13 +3,13 @@
 # =============================================================================
 
 # STAGE names the database in LAYOUT (global_route, cts, route, final or
-# another saved stage), and GRADE the speed grade, 1000 or 850 (MHz), whose
+# another saved stage), and GRADE one of the block's speed grades (MHz), whose
 # sign-off configuration, functional constraints and workload run apply
 # (flow/power.mk). PNR runs the router on a Tcl script (tools/tools.mk), and
 # ESTIMATE_SIMULATION is the simulator's command (tools/estimate.mk).
 STAGE            ?= global_route
 LAYOUT           ?= $(LAYOUT_DIR)
-ESTIMATE_DIR     ?= build/estimate
+ESTIMATE_DIR     ?= $(BUILD_DIR)/estimate
 ESTIMATE_RUN     ?= $(ESTIMATE_DIR)/$(STAGE)_$(GRADE)
 ESTIMATE_REPORT  ?= $(ESTIMATE_DIR)/$(STAGE)_$(GRADE).rst
 ESTIMATE_SEED    ?= 1

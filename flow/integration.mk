@@ -5,24 +5,18 @@
 # RUN_NAME names the sign-off run that the tables cite, as in the run table.
 # MACRO_LEFS comes from the technology set-up (build/tech/tech.mk), and
 # IR_CONFIG is the configuration that the target ir-sparse wrote. GRADE picks
-# the speed grade, 1000 or 850 (MHz), whose sign-off and constraints the
-# tables are made from.
+# one of the block's speed grades (MHz), by default its first, whose sign-off
+# and constraints the tables are made from (the Makefile's grades).
 
-GRADE              ?= 1000
-INTEGRATION_CONFIG ?= $(INTEGRATION_CONFIG_$(GRADE))
+GRADE              ?= $(firstword $(GRADES))
+INTEGRATION_CONFIG ?= $(call grade_config,$(GRADE))
 LAYOUT_DIR         ?= build/layout
 SIGNOFF_RUN_DIR    ?= build/signoff/$(INTEGRATION_CONFIG)
 IR_SPARSE_DIR      ?= build/signoff/$(INTEGRATION_CONFIG)_ir_every2
-IR_CONFIG          ?= build/ir/$(INTEGRATION_CONFIG)_ir_every2.toml
-INTEGRATION_SDC    ?= $(INTEGRATION_SDC_$(GRADE))
+IR_CONFIG          ?= $(IR_DIR)/$(INTEGRATION_CONFIG)_ir_every2.toml
+INTEGRATION_SDC    ?= $(GRADE_SDC_$(GRADE))
 INTEGRATION_TABLES ?= doc/integration_tables.rst
 PYTHON             ?= python3
-
-# Speed grades: sign-off configuration and functional constraints
-INTEGRATION_CONFIG_1000 ?= qot_1000
-INTEGRATION_CONFIG_850  ?= qot
-INTEGRATION_SDC_1000    ?= constraints/qot_func_1000.sdc
-INTEGRATION_SDC_850     ?= constraints/qot_func.sdc
 
 .PHONY: integration-doc
 
@@ -32,7 +26,7 @@ integration-doc:
 	@test -n "$(strip $(RUN_NAME))" \
 	  || { echo "integration-doc: set RUN_NAME to the sign-off run that the tables cite"; exit 1; }
 	@test -n "$(INTEGRATION_CONFIG)" -a -n "$(INTEGRATION_SDC)" \
-	  || { echo "integration-doc: GRADE is 1000 or 850, not '$(GRADE)'"; exit 1; }
+	  || { echo "integration-doc: GRADE is one of $(GRADES) for $(TOP), not '$(GRADE)'"; exit 1; }
 	$(PYTHON) scripts/integration_tables.py \
 	  --def           $(LAYOUT_DIR)/final.def \
 	  --sdc           $(INTEGRATION_SDC) \

@@ -8,9 +8,9 @@
 
 PYTHON_EXE      ?= python3
 MASK_TOP        ?= $(or $(TOP),qot)
-LEF_VIEWS       ?= build/views
+LEF_VIEWS       ?= $(VIEWS_DIR)
 LEF_REFERENCE   ?= $(RELEASE_12_VIEWS)/$(MASK_TOP).lef
-LEF_OUT         ?= build/views/compare
+LEF_OUT         ?= $(VIEWS_DIR)/compare
 LEF_OBSTRUCTIONS ?= report
 
 .PHONY: lef-compare

@@ -15,15 +15,16 @@ THREADS        ?= 4
 PATHS_DIR      ?= $(LAYOUT_DIR)/paths
 PATHS_RUN      ?= $(notdir $(abspath $(LAYOUT_DIR)))
 
-# The table of the 1,000 MHz grade, the one that the flow builds at, and that
-# of the 850 MHz grade from the same database in a folder of its own
+# The table of the block's first speed grade, the one that the flow builds
+# at, and for qot that of the 850 MHz grade from the same database in a
+# folder of its own (the Makefile's grades)
 PATHS_SDC      ?= $(FUNC_SDC)
-PATHS_TITLE    ?= Worst paths by group, 1,000 MHz grade
-FUNC_SDC_850   ?= constraints/qot_func.sdc
+PATHS_TITLE    ?= Worst paths by group, $(GRADE_NAME_$(firstword $(GRADES))) grade
 PATHS_DIR_850  ?= $(PATHS_DIR)_850
 
 PATHS_ENV = TECH_TCL=$(abspath $(TECH_TCL)) FUNC_SDC=$(abspath $(PATHS_SDC)) \
-            LAYOUT_DIR=$(abspath $(LAYOUT_DIR)) PATHS_DIR=$(abspath $(PATHS_DIR)) THREADS=$(THREADS)
+            LAYOUT_DIR=$(abspath $(LAYOUT_DIR)) PATHS_DIR=$(abspath $(PATHS_DIR)) THREADS=$(THREADS) \
+            $(BLOCK_ENV)
 
 PATHS_INPUTS = flow/common.tcl scripts/path_groups.tcl scripts/path_summary.py $(TECH_TCL) \
                $(sort $(FUNC_SDC_FILES) $(PATHS_SDC)) \
@@ -58,5 +59,5 @@ $(PATHS_DIR)/paths.rst: $(PATHS_DIR)/paths.inputs
 
 # The inner make takes the final stage as built, since -o does not pass down.
 paths-850: $(LAYOUT_DIR)/final.stamp
-	@$(MAKE) --no-print-directory -o $(LAYOUT_DIR)/final.stamp paths PATHS_SDC=$(FUNC_SDC_850) \
+	@$(MAKE) --no-print-directory -o $(LAYOUT_DIR)/final.stamp paths PATHS_SDC=$(GRADE_SDC_850) \
 	  PATHS_DIR=$(PATHS_DIR_850) PATHS_TITLE='Worst paths by group, 850 MHz grade'

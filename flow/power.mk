@@ -4,35 +4,30 @@
 
 # Routed design and sign-off results under study; any build can be given.
 # The parasitics are the sign-off's typical extraction, which its workload
-# power reads too. GRADE picks the speed grade, 1000 or 850 (MHz), whose
-# sign-off, functional constraints and clock period the power is taken at.
-GRADE             ?= 1000
+# power reads too. GRADE picks one of the block's speed grades (MHz), by
+# default its first, whose sign-off, functional constraints and clock period
+# the power is taken at.
+GRADE             ?= $(firstword $(GRADES))
 POWER_LAYOUT_DIR  ?= $(LAYOUT_DIR)
 POWER_NETLIST     ?= $(POWER_LAYOUT_DIR)/final.v
 POWER_DEF         ?= $(POWER_LAYOUT_DIR)/final.def
 POWER_SPEF        ?= $(POWER_SIGNOFF_DIR)/parasitics/TT.spef
-POWER_SIGNOFF_DIR ?= $(POWER_SIGNOFF_DIR_$(GRADE))
-POWER_CONFIG      ?= $(POWER_CONFIG_$(GRADE))
-POWER_SDC         ?= $(POWER_SDC_$(GRADE))
-POWER_DIR         ?= build/power
+POWER_SIGNOFF_DIR ?= $(if $(GRADE_CONFIG_$(GRADE)),$(CI_DIR)/$(call grade_config,$(GRADE)))
+POWER_CONFIG      ?= $(GRADE_CONFIG_$(GRADE))
+POWER_SDC         ?= $(GRADE_SDC_$(GRADE))
+POWER_DIR         ?= $(BUILD_DIR)/power
 
 # Synthesized netlist and stage databases in flow order, the routed one last,
 # for the cells that the layout adds. The netlist must be the one that the
 # layout under study started from.
-POWER_SYNTH_NETLIST ?= $(SYNTH_DIR)/qot.v
+POWER_SYNTH_NETLIST ?= $(SYNTH_NETLIST)
 POWER_STAGES        ?= floorplan scan_swap pdn global_place place cts_func cts global_route route \
                        filled trimmed final
 POWER_STAGE_DEFS    ?= $(POWER_STAGES:%=$(POWER_LAYOUT_DIR)/%.def)
 
-# Speed grades
-POWER_SIGNOFF_DIR_1000 ?= $(CI_DIR)/qot_1000
-POWER_SIGNOFF_DIR_850  ?= $(CI_DIR)/qot
-POWER_CONFIG_1000      ?= signoff/qot_1000.toml
-POWER_CONFIG_850       ?= signoff/qot.toml
-POWER_SDC_1000         ?= constraints/qot_func_1000.sdc
-POWER_SDC_850          ?= constraints/qot_func.sdc
-IDLE_PERIOD_NS_1000    ?= 1.0
-IDLE_PERIOD_NS_850     ?= 1.1765
+# Core clock period of each speed grade
+IDLE_PERIOD_NS_1000 ?= 1.0
+IDLE_PERIOD_NS_850  ?= 1.1765
 
 IDLE_DIR       ?= $(POWER_DIR)/idle_$(GRADE)
 IDLE_CYCLES    ?= 2000
@@ -45,7 +40,7 @@ POWER_STA      ?= sta -no_init -no_splash -threads $(THREADS) -exit
 
 define power_grade
 	@test -n "$(POWER_CONFIG)" -a -n "$(POWER_SIGNOFF_DIR)" -a -n "$(POWER_SDC)" -a -n "$(IDLE_PERIOD_NS)" \
-	  || { echo "$@: GRADE is 1000 or 850, not '$(GRADE)'"; exit 1; }
+	  || { echo "$@: GRADE is one of $(GRADES) for $(TOP), not '$(GRADE)'"; exit 1; }
 endef
 
 # -----------------------------------------------------------------------------
@@ -56,7 +51,7 @@ power-breakdown:
 	$(call power_grade)
 	@python3 scripts/power_breakdown.py --instances $(POWER_SIGNOFF_DIR)/power/instances.tsv \
 	  --report $(POWER_SIGNOFF_DIR)/report.json --config $(POWER_CONFIG) \
-	  --netlist $(POWER_NETLIST) --def $(POWER_DEF) --liberty $(LIBS_TYPICAL) \
+	  --netlist $(POWER_NETLIST) --top $(TOP) --def $(POWER_DEF) --liberty $(LIBS_TYPICAL) \
 	  --synth-netlist $(POWER_SYNTH_NETLIST) --stage-defs $(POWER_STAGE_DEFS) \
 	  --output $(POWER_DIR)/power_breakdown_$(GRADE).rst
 
@@ -68,7 +63,7 @@ power-breakdown:
 # activity holds no unknown values.
 idle-power: $(CELL_MODELS)
 	$(call power_grade)
-	@python3 scripts/idle_power.py --netlist $(POWER_NETLIST) --def $(POWER_DEF) \
+	@python3 scripts/idle_power.py --netlist $(POWER_NETLIST) --top $(TOP) --def $(POWER_DEF) \
 	  --spef $(POWER_SPEF) --sdc $(POWER_SDC) --tech-tcl $(TECH_TCL) --liberty $(LIBS_TYPICAL) \
 	  --config $(POWER_CONFIG) --cell-models $(CELL_MODELS) --models $(NETLIST_MODELS) \
 	  --bench tests/idle_tb.sv --simulate '$(CHECK_RANDOM_START)' --seed $(IDLE_SEED) \
@@ -82,5 +77,5 @@ idle-power: $(CELL_MODELS)
 area-report:
 	@python3 scripts/area_report.py --netlist $(POWER_NETLIST) --def $(POWER_DEF) \
 	  --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) --liberty $(LIBS_TYPICAL) \
-	  --floorplan flow/floorplan.tcl --synth-netlist $(POWER_SYNTH_NETLIST) \
+	  --floorplan flow/floorplan.tcl --settings $(LAYOUT_SETTINGS) --synth-netlist $(POWER_SYNTH_NETLIST) \
 	  --stage-defs $(POWER_STAGE_DEFS) --output $(POWER_DIR)/area.rst
