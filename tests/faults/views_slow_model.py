@@ -14,11 +14,12 @@ from pathlib import Path
 parser = argparse.ArgumentParser()
 parser.add_argument("--views", required=True, help="folder of the hand-off views")
 parser.add_argument("--grade", default="1000", help="speed grade of the models, MHz")
+parser.add_argument("--top", default="qot", help="the block's top, which names its views")
 arguments = parser.parse_args()
 
 views = Path(arguments.views)
-slow_name = f"qot_{arguments.grade}_slow"
-fast_name = f"qot_{arguments.grade}_fast"
+slow_name = f"{arguments.top}_{arguments.grade}_slow"
+fast_name = f"{arguments.top}_{arguments.grade}_fast"
 slow = (views / f"{slow_name}.lib").read_text()
 fast, count = re.subn(rf"^library \({slow_name}\)", f"library ({fast_name})", slow, count=1, flags=re.M)
 if count != 1:
