@@ -90,7 +90,7 @@ define model_constraints
 	             $$sdc || true); \
 	    repeated=$$(grep -Eo '$(MODEL_SDC_SETTING)' $$sdc | cut -d' ' -f2 | sort | uniq -d); \
 	    if [ -n "$$other" ] || [ -n "$$repeated" ] || ! grep -Eq '$(MODEL_SDC_SETTING)' $$sdc; then \
-	      echo "views: $$sdc must set $(MODEL_SDC_SETTINGS), one or each at most once," \
+	      echo "views: $$sdc must set $(subst $() , or ,$(MODEL_SDC_SETTINGS)) or both, each once," \
 	           "source $(COMMON_FUNC_SDC) and do nothing else"; \
 	      exit 1; \
 	    fi; \

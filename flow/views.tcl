@@ -136,8 +136,9 @@ proc write_manifest {file} {
   }
   lappend rows [list ${design}_shift.sdc "constraints (SDC)" all shift]
 
-  set layout  "%-20s  %-24s  %-5s  %-11s  %s"
-  set ruler   [format $layout [string repeat = 20] [string repeat = 24] [string repeat = 5] [string repeat = 11] \
+  set width   [tcl::mathfunc::max 20 {*}[lmap row $rows {string length [lindex $row 0]}]]
+  set layout  "%-${width}s  %-24s  %-5s  %-11s  %s"
+  set ruler   [format $layout [string repeat = $width] [string repeat = 24] [string repeat = 5] [string repeat = 11] \
                  [string repeat = 64]]
   set table   [list $ruler [format $layout File View Grade "Corner/mode" sha256] $ruler]
   foreach row $rows {
@@ -170,6 +171,16 @@ proc write_manifest {file} {
     }
   }
 
+  if {[llength $grades] > 1} {
+    set grade_text "The one database is signed off at each speed grade below. The grades differ
+in the core clock's period, and in the bound on the asynchronous reset
+inputs that follows it, so each has its own functional constraints and
+timing models."
+  } else {
+    set grade_text "The database is signed off at the one speed grade below, with the
+functional constraints and timing models of that grade."
+  }
+
   set text [subst {Hand-off views of $design
 [string repeat = [string length "Hand-off views of $design"]]
 
@@ -190,10 +201,7 @@ every speed grade.
 Speed grades
 ------------
 
-The one database is signed off at each speed grade below. The grades differ
-in the core clock's period, and in the bound on the asynchronous reset
-inputs that follows it, so each has its own functional constraints and
-timing models.
+$grade_text
 
 [join $periods \n]
 
