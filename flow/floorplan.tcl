@@ -206,22 +206,6 @@ switch $ring_placement {
     set west_pair_x   [expr {$core_x0 + $gap}]
     set ring_slot     [list $pairs_x1 [expr {$core_y1 - $ring_height}] R0]
   }
-  north_edge {
-    # The ring lies on its long side (R90) on the north edge at the centre,
-    # its pins facing south to the snapshot logic. Equal gaps along the north
-    # edge would be about 9 um, which leaves rows too short for taps in the
-    # channels and beside the ring. So the pairs stand flush with the west and
-    # east core edges, the ring's keep-out meets theirs, and the channels take
-    # the rest. The ring steps by a half M5 pitch at most, so that its pins
-    # lie on M5 tracks.
-    set channel_width [expr {($core_width - 4 * $table_width - $ring_height - 4 * $macro_halo) / 2}]
-    set channel_width [expr {$site_width * floor($channel_width / $site_width)}]
-    set gap           $channel_width
-    set west_pair_x   $core_x0
-    set ring_x        [expr {$centre_x - $ring_height / 2}]
-    set ring_x        [expr {0.024 + 0.048 * round(($ring_x - 0.024) / 0.048)}]
-    set ring_slot     [list $ring_x [expr {$core_y1 - $ring_width}] R90]
-  }
   default {
     utl::error FLW 15 "Unknown ring placement $ring_placement."
   }

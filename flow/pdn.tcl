@@ -53,31 +53,14 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # Macro grid
 # ------------------------------------------------------------------------------
 
-# M5 straps across every upright macro join its M4 supply pins to the M6
-# straps. The grid's halo is narrower than the rows' keep-out, so that the
-# core straps still reach the rails beside each macro.
-set upright_cells {}
-set lying_macros  {}
-foreach inst [macro_instances] {
-  if {[$inst getOrient] in {R90 R270 MXR90 MYR90}} {
-    lappend lying_macros [$inst getName]
-  } else {
-    lappend upright_cells [[$inst getMaster] getName]
-  }
-}
-set macro_cells [lsort -unique $upright_cells]
+# M5 straps across every macro join its M4 supply pins to the M6 straps. The
+# grid's halo is narrower than the rows' keep-out, so that the core straps
+# still reach the rails beside each macro.
+set macro_cells [lsort -unique [lmap inst [macro_instances] {[$inst getMaster] getName}]]
 define_pdn_grid -name macros -macro -cells $macro_cells -voltage_domains CORE -halo 0.5
 add_pdn_stripe  -grid macros -layer M5 -width 0.120 -spacing 0.072 -pitch 2.700 -offset 1.350
 add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M6}
-
-# A macro on its long side has its M4 supply stripes upright, parallel to
-# the M5 straps, so that no via forms between them. The core's M6 straps
-# cross them instead, joined by stacked vias through M5.
-if {[llength $lying_macros] > 0} {
-  define_pdn_grid -name lying_macros -macro -instances $lying_macros -voltage_domains CORE -halo 0.5
-  add_pdn_connect -grid lying_macros -layers {M4 M6}
-}
 
 pdngen
 

@@ -21,24 +21,12 @@ MACROS := fakeregfile_128x64 fakeram_256x128
 BENCH_F := tb_qot32/bench.f
 
 # ------------------------------------------------------------------------------
-# Floorplan candidate
-# ------------------------------------------------------------------------------
-
-# A: the ring upright at the north end of the east edge
-# B: the ring on its long side along the north edge
-FLOORPLAN ?= A
-ifeq ($(filter $(FLOORPLAN),A B),)
-$(error FLOORPLAN must be A or B, not '$(FLOORPLAN)')
-endif
-
-# ------------------------------------------------------------------------------
 # Layout settings files
 # ------------------------------------------------------------------------------
 
-# Each candidate has its own pin table, which the target pin-table plans.
+# The pin table is planned by the target pin-table on the frozen outline.
 # Margins and estimates are qot's until qot32's routed run measures its own.
-LAYOUT_SETTINGS  := flow/blocks/qot32.tcl
-PIN_TABLE        := flow/blocks/qot32_pins_$(FLOORPLAN).txt
-MARGIN_FILE      := flow/blocks/qot32_margins.tcl
-RC_ESTIMATE      := flow/blocks/qot32_rc_estimate.tcl
-LAYOUT_VARIABLES := FLOORPLAN=$(FLOORPLAN)
+LAYOUT_SETTINGS := flow/blocks/qot32.tcl
+PIN_TABLE       := flow/blocks/qot32_pins.txt
+MARGIN_FILE     := flow/blocks/qot32_margins.tcl
+RC_ESTIMATE     := flow/blocks/qot32_rc_estimate.tcl

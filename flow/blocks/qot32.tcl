@@ -8,23 +8,19 @@ set design_name qot32
 # Outline
 # ------------------------------------------------------------------------------
 
-# Derived from the netlist at the target utilization until the chip has
-# placed the block
-set frozen_die {}
+# Frozen on the ring's east edge placement (run floorplan-qot32): the die that
+# the first netlist gave at 53% and 1.4 to 1, a core of 171.936 x 120.960 um
+set frozen_die {176.256 125.280}
 
 # ------------------------------------------------------------------------------
 # Macros
 # ------------------------------------------------------------------------------
 
-set table_master fakeregfile_128x64
-set ring_master  fakeram_256x128
-set floorplan    [setting FLOORPLAN A]
-
-switch $floorplan {
-  A       { set ring_placement east_edge }
-  B       { set ring_placement north_edge }
-  default { utl::error FLW 16 "Unknown floorplan candidate $floorplan." }
-}
+# The ring stands upright flush with the east and north core edges, its pins
+# facing west to the snapshot logic.
+set table_master   fakeregfile_128x64
+set ring_master    fakeram_256x128
+set ring_placement east_edge
 
 # ------------------------------------------------------------------------------
 # Clock tree
@@ -49,35 +45,23 @@ set core_branch_bias    0.0
 
 # Edges and spans of the port groups for the pin plan, in die coordinates,
 # after the macros are placed. The events enter along the band between the
-# macro rows, the registers and the telemetry leave on the north edge, and
-# the test ports lie between the south pairs. In A the dequeue pins lie on
-# the east edge below the ring, and the telemetry pins over the ring and the
-# gap west of it; in B they lie over the ring.
+# macro rows, the dequeue pins lie on the east edge below the ring, the
+# registers leave on the north edge over the west pairs, the telemetry over
+# the ring and the gap west of it, and the test ports lie between the south
+# pairs.
 proc pin_edges {} {
   global core_x0 core_y0 core_x1 core_y1 table_height macro_halo gap
-  global ring_slot ring_width ring_height west_pair_x east_pair_x pair_width floorplan
+  global ring_slot west_pair_x east_pair_x pair_width
 
   set band_y0 [expr {$core_y0 + $table_height + $macro_halo}]
   set band_y1 [expr {$core_y1 - $table_height - $macro_halo}]
   set ring_x0 [lindex $ring_slot 0]
-  set ring_y0 [lindex $ring_slot 1]
-  set test    [list bottom [expr {$west_pair_x + $pair_width}] $east_pair_x {scan_* test_mode}]
-
-  if {$floorplan eq "A"} {
-    set lane_y1 [expr {$ring_y0 - $macro_halo}]
-    set centre  [expr {($west_pair_x + $east_pair_x + $pair_width) / 2}]
-    return [concat \
-      [list left  $band_y0                     $band_y1 {enq_*}] \
-      [list right [expr {$lane_y1 - 20.0}]     $lane_y1 {deq_*}] \
-      [list top   $west_pair_x                 $centre  {s_axi_*}] \
-      [list top   [expr {$ring_x0 - $gap}]     $core_x1 {tlm_* irq axi_phase}] \
-      $test]
-  }
-  set ring_x1 [expr {$ring_x0 + $ring_height}]
+  set lane_y1 [expr {[lindex $ring_slot 1] - $macro_halo}]
+  set centre  [expr {($west_pair_x + $east_pair_x + $pair_width) / 2}]
   return [concat \
-    [list left  $band_y0 $band_y1 {enq_*}] \
-    [list right $band_y0 $band_y1 {deq_*}] \
-    [list top   $core_x0 $ring_x0 {s_axi_*}] \
-    [list top   $ring_x0 $ring_x1 {tlm_* irq axi_phase}] \
-    $test]
+    [list left   $band_y0                 $band_y1 {enq_*}] \
+    [list right  [expr {$lane_y1 - 20.0}] $lane_y1 {deq_*}] \
+    [list top    $west_pair_x             $centre  {s_axi_*}] \
+    [list top    [expr {$ring_x0 - $gap}] $core_x1 {tlm_* irq axi_phase}] \
+    [list bottom [expr {$west_pair_x + $pair_width}] $east_pair_x {scan_* test_mode}]]
 }
