@@ -16,6 +16,15 @@ proc setting {name default} {
   return $default
 }
 
+# A closure setting of a stage: the block's own value where its settings
+# file sets closure(NAME), else the stage's value, which is qot's
+proc closure {name default} {
+  if {[info exists ::closure($name)]} {
+    return $::closure($name)
+  }
+  return $default
+}
+
 # The block's own values (flow/blocks) and its pin table, stage margins and
 # wire estimates; qot's when the environment names none
 set layout_settings  [setting LAYOUT_SETTINGS $flow_dir/blocks/qot.tcl]

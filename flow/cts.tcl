@@ -60,7 +60,7 @@ foreach size {2 3 4 4f 5 6f 8 10 12 12f 16f} {
   }
 }
 set macro_buffer  BUFx12_ASAP7_75t_L
-set tree_buffers  [lsearch -all -inline -regexp $cts_buffers {^BUFx1[26]}]
+set tree_buffers  [closure tree_buffers [lsearch -all -inline -regexp $cts_buffers {^BUFx1[26]}]]
 
 # Leaves of the core_clk register gates, built here rather than by the tree
 # builder, whose leaves of 15 to 25 sinks on BUFx12f drew 2.3 mW (run
@@ -351,7 +351,7 @@ proc hang_candidates {clock} {
   foreach inst [[block] getInsts] {
     set name [$inst getName]
     if {[lsearch -exact $::tree_buffers [[$inst getMaster] getName]] < 0
-        || [regexp {^(clock_trunk|clock_trim|macro_clock|axi_clock_delay)} $name]
+        || [regexp {^(clock_trunk|clock_trim|clock_gate_delay|macro_clock|axi_clock_delay)} $name]
         || [dict exists $::gated_buffer_names $name]} {
       continue
     }
@@ -459,6 +459,66 @@ for {set pass 0} {$pass < $rehang_limit && [llength $core_register_gates] > 0} {
   if {[rehang_register_gates $core_register_gates $core_clock] == 0} {
     break
   }
+}
+
+# The hang leaves a gate up to the tolerance early, and the flavour trims on
+# the routed block can't slow a branch that holds L cells alone. Where the
+# block's settings give an offset, a gate earlier than that gets a delay
+# stage at its clock pin, of the master that brings its sinks nearest the
+# free sinks.
+proc delay_early_gates {gates clock early} {
+  set ::gated_buffers {}
+  set gated [dict create]
+  set behind [dict create]
+  foreach gate $gates {
+    set sinks [gated_sinks $gate]
+    dict set gated $gate $sinks
+    foreach pin $sinks {
+      dict set behind [get_full_name $pin] 1
+    }
+  }
+  set free {}
+  foreach pin [dict get [clock_sinks] $clock] {
+    if {![dict exists $behind [get_full_name $pin]]} {
+      lappend free $pin
+    }
+  }
+  set target  [mean_arrival $free]
+  set masters [lmap name $::delay_stage_masters {[ord::get_db] findMaster $name}]
+  set delayed 0
+  set worst   0.0
+  foreach gate $gates {
+    set sinks [dict get $gated $gate]
+    set late  [expr {[mean_arrival $sinks] - $target}]
+    if {$late >= -$early} {
+      continue
+    }
+    set buffer [insert_buffer -buffer_cell [lindex $::delay_stage_masters 0] \
+                  -load_pins [get_pins "[$gate getName]/CLK"] -location [pin_location [$gate findITerm CLK]] \
+                  -buffer_name clock_gate_delay -net_name clock_gate_delay]
+    set best     [$buffer getMaster]
+    set best_gap [expr {abs([mean_arrival $sinks] - $target)}]
+    foreach master $masters {
+      $buffer swapMaster $master
+      set gap [expr {abs([mean_arrival $sinks] - $target)}]
+      if {$gap < $best_gap - 0.2} {
+        set best     $master
+        set best_gap $gap
+      }
+    }
+    $buffer swapMaster $best
+    lappend ::hand_buffers $buffer
+    set worst [expr {max($worst, $best_gap)}]
+    incr delayed
+  }
+  estimate_parasitics -placement
+  puts [format "%s register gates: %d early by more than %.1f ps given a delay stage, worst offset after %.1f ps" \
+          $clock $delayed $early $worst]
+}
+
+set early_gate_offset [closure early_gate_offset ""]
+if {$early_gate_offset ne ""} {
+  delay_early_gates $core_register_gates $core_clock $early_gate_offset
 }
 
 # Each leaf takes the size and flavour that bring its sinks nearest the
@@ -579,7 +639,8 @@ proc hang_point {needed gate_x gate_y} {
   for {set reach $::gate_reach} {$best_pin eq "" && $reach < 2 * $::die_span} {set reach [expr {2 * $reach}]} {
     foreach inst [[block] getInsts] {
       if {[lsearch -exact $::tree_buffers [[$inst getMaster] getName]] < 0
-          || [dict exists $::gated_buffer_names [$inst getName]]} {
+          || [dict exists $::gated_buffer_names [$inst getName]]
+          || [string match clock_gate_delay* [$inst getName]]} {
         continue
       }
       set output [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == output"]
