@@ -29,15 +29,27 @@ set ring_placement east_edge
 # Insertion delay targets at SS, ps, as qot's
 set insertion_targets {core_clk 350.0 axi_clk 420.0}
 
-# Starting values: qot's clock model and tree calibration (flow/blocks/qot.tcl),
-# which stand until qot32's own routed run measures its gates' branches and
-# its trunk and branches against extraction.
+# qot's clock model and tree calibration (flow/blocks/qot.tcl), but for the
+# axi_clk branch, which extraction gave 8.5 ps later than the tree expected
+# with qot's bias of 10 ps (run full-qot32-1, first pass).
 set register_gate_ahead 57.0
 set macro_gate_ahead    61.0
 set tree_ocv_setup      20.0
 set trunk_ratio         0.90
-set axi_branch_bias     10.0
+set axi_branch_bias     1.5
 set core_branch_bias    0.0
+
+# ------------------------------------------------------------------------------
+# Closure
+# ------------------------------------------------------------------------------
+
+# The builder's trees are built of SL cells, so that the flavour trims on
+# the routed block can slow the early end of core_clk as well as speed its
+# late end, and a register gate left more than 8 ps early by its hang gets a
+# delay stage. With neither, core_clk's skew with OCV stayed over 80 ps; with
+# one alone it was 82.0 and 86.5 ps (run full-qot32-1).
+set closure(tree_buffers)      {BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+set closure(early_gate_offset) 8.0
 
 # ------------------------------------------------------------------------------
 # Pins
