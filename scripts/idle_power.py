@@ -89,6 +89,51 @@ def simulate(args, out):
 # Power analysis
 # ------------------------------------------------------------------------------
 
+# The timer's VCD reader takes a '#' after a space for a time step, so a
+# vector or real value whose identifier begins with '#' stops it with a
+# number conversion error. Such identifiers get free ones of their own, in the
+# declarations and in every value line, in a copy that the analysis reads.
+VCD_CHARACTERS = [chr(code) for code in range(33, 127) if chr(code) != "#"]
+
+
+def renamed_identifiers(vcd, copy):
+    declared, renamed = set(), {}
+    with open(vcd) as source:
+        for line in source:
+            words = line.split()
+            if words[:1] == ["$var"] and len(words) >= 5:
+                declared.add(words[3])
+            elif words[:1] == ["$enddefinitions"]:
+                break
+    # Longer than every declared identifier, so none is taken
+    prefix = "~" * max((len(name) for name in declared), default=0)
+    for index, name in enumerate(sorted(name for name in declared if name.startswith("#"))):
+        digits = ""
+        while True:
+            index, digit = divmod(index, len(VCD_CHARACTERS))
+            digits = VCD_CHARACTERS[digit] + digits
+            if index == 0:
+                break
+        renamed[name] = prefix + digits
+    if not renamed:
+        return vcd, 0
+
+    header = True
+    with open(vcd) as source, open(copy, "w") as target:
+        for line in source:
+            words = line.split()
+            if header:
+                if words[:1] == ["$var"] and len(words) >= 5 and words[3] in renamed:
+                    line = line.replace(f" {words[3]} ", f" {renamed[words[3]]} ", 1)
+                header = words[:1] != ["$enddefinitions"]
+            elif len(words) == 2 and words[0][:1] in "bBrR" and words[1] in renamed:
+                line = f"{words[0]} {renamed[words[1]]}\n"
+            elif len(words) == 1 and words[0][:1] in "01xXzZ" and words[0][1:] in renamed:
+                line = f"{words[0][0]}{renamed[words[0][1:]]}\n"
+            target.write(line)
+    return copy, len(renamed)
+
+
 def analyse(args, out, vcd):
     for path in (args.spef, args.sdc, args.tech_tcl, args.tcl):
         if not Path(path).is_file():
@@ -174,7 +219,8 @@ def main():
             args.netlist, args.def_path, args.liberty)
         vcd, window, idle, command = simulate(args, out)
         simulated = time.time()
-        counts, annotated, pins, coverage, sta_groups, power = analyse(args, out, vcd)
+        readable, renamed = renamed_identifiers(vcd, out / "idle_readable.vcd")
+        counts, annotated, pins, coverage, sta_groups, power = analyse(args, out, readable)
         analysed = time.time()
 
         rows = {}
