@@ -258,6 +258,33 @@ without macros. A dash marks a figure that the stage does not give.
      - 0
      - 0
      - 6,863
+   * - fp-A
+     - qot32, ring upright at the east edge, placement and global route of the placed block
+     - +30.0
+     - +363.4
+     - 0
+     - -
+     - 0
+     - -
+     - 7,353
+   * - fp-B
+     - qot32, ring on its long side at the north edge, placement and global route of the placed block
+     - +59.1
+     - +392.3
+     - 0
+     - -
+     - 0
+     - -
+     - 7,335
+   * - full-qot32-1
+     - qot32 on floorplan A, GDS; sign-off slack and electrical pass
+     - +106.6
+     - +301.8
+     - 0
+     - +5.9
+     - 0
+     - 0
+     - 7,850
 
 2 Records
 =========
@@ -324,6 +351,11 @@ The runs that decided something have a record of their own.
   grades. ``release-2.1-paths.rst`` and ``release-2.1-paths-850.rst`` give
   the worst path of each group, and ``power/release-2.1`` the power by unit
   and class, idle power and area.
+- ``floorplan-qot32.rst``: the two placements of qot32's ring (fp-A and
+  fp-B) through placement and global route, and the choice of A.
+- ``full-qot32-1.rst``: qot32 on the frozen floorplan A to the GDS, its
+  figures by stage, the clock tree settings that brought its skew within
+  the limit, and its sign-off checks.
 - ``placement-loss/release-2.1.csv`` and
   ``placement-loss/release-2.0-rebuild.csv``: every endpoint that loses
   more than 100 ps of setup slack from placement to the routed block, with
