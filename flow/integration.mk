@@ -6,7 +6,9 @@
 # MACRO_LEFS comes from the technology set-up (build/tech/tech.mk), and
 # IR_CONFIG is the configuration that the target ir-sparse wrote. GRADE picks
 # one of the block's speed grades (MHz), by default its first, whose sign-off
-# and constraints the tables are made from (the Makefile's grades).
+# and constraints the tables are made from (the Makefile's grades). qot's
+# tables go to doc/integration_tables.rst and qot32's to
+# doc/integration_tables_qot32.rst.
 
 GRADE              ?= $(firstword $(GRADES))
 INTEGRATION_CONFIG ?= $(call grade_config,$(GRADE))
@@ -15,7 +17,7 @@ SIGNOFF_RUN_DIR    ?= build/signoff/$(INTEGRATION_CONFIG)
 IR_SPARSE_DIR      ?= build/signoff/$(INTEGRATION_CONFIG)_ir_every2
 IR_CONFIG          ?= $(IR_DIR)/$(INTEGRATION_CONFIG)_ir_every2.toml
 INTEGRATION_SDC    ?= $(GRADE_SDC_$(GRADE))
-INTEGRATION_TABLES ?= doc/integration_tables.rst
+INTEGRATION_TABLES ?= doc/integration_tables$(subst -,_,$(RUN_SUFFIX)).rst
 PYTHON             ?= python3
 
 .PHONY: integration-doc
