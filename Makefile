@@ -435,7 +435,7 @@ block-signoff: gds $(SIGNOFF_NEEDS_$(BLOCK))
 # -----------------------------------------------------------------------------
 
 # The small routed picture that the README shows, made from the flow's own
-README_PICTURE = doc/images/qot_routed.png
+README_PICTURE = doc/images/$(TOP)_routed.png
 
 .PHONY: readme-picture
 

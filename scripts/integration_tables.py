@@ -469,6 +469,7 @@ class Constraints:
         self.clocks = {}
         self.variables = {}
         self.numbers = {}
+        self.names = {}
         self.budgets = defaultdict(dict)
         self.uncertainty = {}
         self.derates = []
@@ -651,6 +652,13 @@ class Constraints:
         if not kind and text.startswith("$") and text[1:].lstrip(":") in self.numbers:
             self.numbers[name] = self.numbers[text[1:].lstrip(":")]
             return
+        # A name, such as the ring macro's that a derivative's file sets
+        if not kind and re.fullmatch(r"[A-Za-z_]\w*", text):
+            self.names[name] = text
+            return
+        if not kind and text.startswith("$") and text[1:].lstrip(":") in self.names:
+            self.names[name] = self.names[text[1:].lstrip(":")]
+            return
         if kind == "{" and not text.strip():
             self.variables[name] = "objects"
             return
@@ -666,9 +674,32 @@ class Constraints:
                 self.fail(number, f"at_mean_arrival of an undefined clock {clock}")
             self.variables[name] = ("mean", clock)
         elif command == "get_lib_cells" and len(inner) == 2:
-            self.variables[name] = ("cells", inner[1][2].split())
+            self.variables[name] = ("cells", self.cell_patterns(inner[1], number))
         else:
             self.fail(number, f"unparsed value of {name}: {text[:60]}")
+
+    # Library cell patterns: one word, or a [list ...] of words that may name
+    # a variable set to a name
+    def cell_patterns(self, word, number):
+        prefix, kind, text = word
+        if kind == "[":
+            inner = tcl_words(text[1:-1], f"{self.path}:{number}")
+            if inner[0][2] != "list" or any(part[1] for part in inner[1:]):
+                self.fail(number, f"unparsed cell list: {text[:60]}")
+            patterns = [part[2] for part in inner[1:]]
+        elif kind:
+            patterns = text.split()
+        else:
+            patterns = [text]
+        resolved = []
+        for pattern in patterns:
+            def substitute(found):
+                variable = found.group(1).lstrip(":")
+                if variable not in self.names:
+                    self.fail(number, f"cell pattern {pattern} names an unset variable {variable}")
+                return self.names[variable]
+            resolved.append(re.sub(r"\$((?:::)?\w+)", substitute, pattern))
+        return resolved
 
     # Loops and conditions may only find objects or switch on propagated clocks
     def control(self, number, words):
@@ -681,18 +712,20 @@ class Constraints:
 
     command_foreach = control
 
-    # The one condition read is whether a speed grade has set its period;
-    # the branch taken is read as commands.
+    # The one condition read is whether a speed grade or a derivative has
+    # set a variable, its period or its ring macro; the branch taken is read
+    # as commands.
     def command_if(self, number, words):
         condition = words[0][2] if words else ""
         found = re.fullmatch(r"\[info exists (?:::)?(\w+)\]", condition.strip())
         if not found:
             self.control(number, words)
             return
+        exists = found.group(1) in self.numbers or found.group(1) in self.names
         if len(words) == 4 and words[2][2] == "else":
-            branch = words[1] if found.group(1) in self.numbers else words[3]
+            branch = words[1] if exists else words[3]
         elif len(words) == 2:
-            branch = words[1] if found.group(1) in self.numbers else None
+            branch = words[1] if exists else None
         else:
             self.fail(number, "unparsed if")
         if branch is not None:
@@ -710,6 +743,7 @@ class Constraints:
         for word in words:
             if word[2] != "-nocomplain":
                 self.numbers.pop(word[2].lstrip(":"), None)
+                self.names.pop(word[2].lstrip(":"), None)
 
     # A speed grade's file reads the common constraints beside it
     def command_source(self, number, words):
