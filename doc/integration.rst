@@ -13,6 +13,9 @@ at every port and the register map are specified in the qot interface
 specification. These notes give what the chip needs to place, connect, clock,
 reset and supply the block.
 
+Section 14 gives the derivative ``qot32``, with its own outline, pins,
+macros, power and drop, and what differs from ``qot`` for the chip.
+
 One layout serves two speed grades, 1,000 MHz and 850 MHz (qot interface
 specification, section 14). ``signoff/qot_1000.toml`` signs it off at
 1,000 MHz and ``signoff/qot.toml`` at 850 MHz, each with its own functional
@@ -516,3 +519,182 @@ smaller cells. The changes for the chip are listed below.
   netlist.
 * Netlist, parasitics and GDS: new, since every layer inside the block
   changed.
+
+14 qot32
+========
+
+14.1 Block
+----------
+
+``qot32`` is the derivative of ``qot`` whose list holds the 32 largest
+occupants, for ports whose telemetry asks for them. Its function, ports,
+port budgets, clocks, modes, resets, table, hash, issue schedule and
+throughput are those of ``qot``, and sections 3 to 6 of these notes hold for
+it unchanged; its own behaviour is section 15 of the qot interface
+specification. It is signed off at the 850 MHz grade alone, by
+``signoff/qot32.toml``, with ``core_clk`` at 1176.5 ps and ``axi_clk`` at
+2353 ps. Release 3.0 delivers it beside ``qot`` of release 2.1, which is
+unchanged. The tables of this section are generated from ``qot32``'s routed
+block, its functional constraints, its clock reports and its sign-off run
+(``make BLOCK=qot32 integration-doc``, into
+``doc/integration_tables_qot32.rst``).
+
+The two blocks are built from one set of RTL units and differ in their top
+module and ring wrapper. Both ring wrappers are modules named
+``qot_ring_ram``, so a chip that simulates or synthesizes both blocks must
+compile each block's RTL in a library of its own, or use the delivered
+netlists. The top parameters other than ``LIST_DEPTH`` fix each block's
+ring row width and ``ID`` and must not be overridden.
+
+14.2 What differs from qot
+--------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Item
+     - ``qot`` (release 2.1)
+     - ``qot32`` (release 3.0)
+   * - ``LIST_DEPTH``
+     - 24
+     - 32
+   * - ``ID``, ``PARAMS``
+     - 0x514F_5402, 0x0008_0A18
+     - 0x5133_3201, 0x0008_0A20
+   * - Telemetry packet
+     - 25 words, ``tlm_last`` on the 25th
+     - 33 words, ``tlm_last`` on the 33rd; header *n* up to 32 in bits
+       53:48
+   * - Shadow busy after list cycle *t*; earliest next crossing taken
+     - *t* + 1 to *t* + 25; *t* + 26
+     - *t* + 1 to *t* + 17; *t* + 18
+   * - Ring macro
+     - ``fakeram_256x64``, 256 rows of one word
+     - ``fakeram_256x128``, 256 rows of two words, 16.72 x 84.00 um
+   * - Die
+     - 162.000 x 118.800 um
+     - 176.256 x 125.280 um
+   * - Grades
+     - 1,000 and 850 MHz
+     - 850 MHz
+   * - Power for the drop, ring macro
+     - 2 mW
+     - 4 mW
+   * - Hand-off file names
+     - ``qot.*``, ``qot_850_*.lib``, ``qot_func_850.sdc``
+     - ``qot32.*``, ``qot32_850_*.lib``, ``qot32_func_850.sdc``
+
+The telemetry handshake is that of ``qot`` for each word. The ring is read
+a row of two words at a time, and the odd word waits in a row buffer, so
+``tlm_valid`` stays high and ``tlm_data`` and ``tlm_last`` stay stable under
+back-pressure on either word of a row. A core reset between the two words
+of a row cuts the packet as in ``qot``: it ends without ``tlm_last``. A chip
+that parses packets must take the word count from the header's *n* and
+``tlm_last``, never from a fixed 25.
+
+14.3 Outline and pins
+---------------------
+
+The outline is a rectangle with its origin at the lower-left corner of the
+die. The pins keep ``qot``'s edges (enqueue west, dequeue east, AXI,
+telemetry, interrupt and ``axi_phase`` north, test ports south, ``clk`` and
+``rst_n`` at the south-west corner) on a pin table of the block's own, so
+their positions differ from ``qot``'s. The position of every bit is in the
+abstract LEF, ``qot32.lef``.
+
+.. include:: integration_tables_qot32.rst
+   :start-after: .. begin outline
+   :end-before: .. end outline
+
+.. include:: integration_tables_qot32.rst
+   :start-after: .. begin pins
+   :end-before: .. end pins
+
+14.4 Clocks
+-----------
+
+The port budgets are those of ``qot`` at 850 MHz (section 3). The clocks
+and the settings that the block was closed with are below, followed by the
+clock trunk and the insertion delay of the routed block.
+
+.. include:: integration_tables_qot32.rst
+   :start-after: .. begin clocks
+   :end-before: .. end clocks
+
+.. include:: integration_tables_qot32.rst
+   :start-after: .. begin settings
+   :end-before: .. end settings
+
+.. include:: integration_tables_qot32.rst
+   :start-after: .. begin trunk
+   :end-before: .. end trunk
+
+.. include:: integration_tables_qot32.rst
+   :start-after: .. begin insertion
+   :end-before: .. end insertion
+
+14.5 Physical integration
+-------------------------
+
+The supply pins are the block's M9 straps, which the chip's grid must
+connect every one of, as for ``qot``. The grid, the layers and the
+keep-outs are listed below. The ring macro stands upright at the east edge,
+flush with the east and north core edges, with its pins facing west to the
+logic; the table macros stand in facing pairs at the north and south edges
+west of it. The abstract obstructs every layer over the whole outline.
+
+.. include:: integration_tables_qot32.rst
+   :start-after: .. begin supply
+   :end-before: .. end supply
+
+.. include:: integration_tables_qot32.rst
+   :start-after: .. begin grid
+   :end-before: .. end grid
+
+.. include:: integration_tables_qot32.rst
+   :start-after: .. begin layers
+   :end-before: .. end layers
+
+.. include:: integration_tables_qot32.rst
+   :start-after: .. begin keepouts
+   :end-before: .. end keepouts
+
+14.6 Power and drop
+-------------------
+
+The power comes from the sign-off's run of ``qot32``'s own bench at
+``test=workload`` at the typical corner, with 1.5 mW for each table macro
+and 4.0 mW for the ring as the macros' fixed power, and is an estimate for
+the reasons of section 8. With the clock running and no events or register
+access, the block draws 22.51 mW, of which the cells draw 3.03 mW (``make
+BLOCK=qot32 idle-power``, run release-3.0). The drop is computed as for
+``qot`` (section 9).
+
+.. include:: integration_tables_qot32.rst
+   :start-after: .. begin power
+   :end-before: .. end power
+
+.. include:: integration_tables_qot32.rst
+   :start-after: .. begin drop
+   :end-before: .. end drop
+
+14.7 Hand-off and spares
+------------------------
+
+The views are those of section 10 for the one grade: ``qot32.gds``,
+``qot32.lef``, ``qot32_850_slow.lib``, ``qot32_850_typical.lib``,
+``qot32_850_fast.lib``, ``qot32.v``, ``qot32_slow.spef``,
+``qot32_typical.spef``, ``qot32_fast.spef``, ``qot32_func_850.sdc`` and
+``qot32_shift.sdc`` (``make BLOCK=qot32 views``). Timed alone in OpenSTA,
+the delivered netlist, parasitics and constraints give the sign-off's
+worst slacks within 2 ps but for hold in shift, which OpenSTA reads up to
+13.4 ps better for the reason of section 10 (``make BLOCK=qot32
+views-sta-850``, run release-3.0); the chip should use the sign-off's shift
+hold of +6.0 ps at FF. The scan chains are 16 of 618 to 619 flops, none
+inverting, and the block has 582 spare cells, 69 of them flops, 57 on
+``clk`` and 12 on ``axi_clk``, in groups as in section 11. ``make
+BLOCK=qot32 spares-check`` counts and locates them on the routed block;
+their locations in run release-3.0 are listed below.
+
+.. include:: spares_qot32.rst
