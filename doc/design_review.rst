@@ -798,7 +798,9 @@ LEF agrees with the plan's claims on its size, pins and supply stripes.
        roughly double the continuous integration's time.
      - minor
      - Its time is budgeted for both blocks at the first landing that adds
-       ``qot32``.
+       ``qot32``: 20 minutes. In a fresh clone with an empty HOME the
+       continuous integration took 513 s, 247 s for ``qot``'s steps and
+       266 s for ``qot32``'s, while two layouts ran beside it.
      - the continuous integration's run time
    * - J6
      - The plan used the macros' Liberty areas (275.2 and 1,375.9 um2)

@@ -1886,3 +1886,12 @@ Stage margins, RC estimates and every closure setting are kept per block, and
 ``qot``'s keep their values, so its database comes out of the flow
 unchanged. ``qot32``'s start from ``qot``'s values and are measured again on
 its own routed block.
+
+On the routed ``qot32`` of run release-3.0 the stated margins of 240, 85 and
+50 ps cover every endpoint, which needs 161.3, 31.3 and 27.7 ps, and the
+wire estimates lie within 1.3% of OpenROAD's extraction in delay and total
+capacitance at placement and global route (``make BLOCK=qot32 correlate``),
+so ``qot32`` keeps ``qot``'s values in its own files. Its clock tree needed
+two closure settings of its own to bring ``core_clk``'s skew with OCV within
+78 ps: tree buffers of SL cells and a delay stage at the clock pin of each
+register gate that the tree leaves more than 8 ps early (run full-qot32-1).
