@@ -14,6 +14,21 @@ qot,setup_slack_ns,0.15172
 qot,synth_cells,40760
 qot,timed_endpoints,37302
 qot,wire_length_um,368896
+qot32,bench_cycles,5775
+qot32,bench_updates_per_cycle,1.794
+qot32,cell_area_um2,7744.53
+qot32,core_area_um2,20797.4
+qot32,die_area_um2,22081.4
+qot32,excepted_endpoints,9360
+qot32,exceptions,8
+qot32,hold_slack_ns,0.005957
+qot32,max_delays_ns,2.1765
+qot32,period_ns,1.1765
+qot32,power_mw,34.79
+qot32,setup_slack_ns,0.086126
+qot32,synth_cells,46580
+qot32,timed_endpoints,41882
+qot32,wire_length_um,415750
 qot_1000,bench_cycles,5750
 qot_1000,bench_updates_per_cycle,1.781
 qot_1000,cell_area_um2,6862.62
