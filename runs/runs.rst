@@ -285,6 +285,15 @@ without macros. A dash marks a figure that the stage does not give.
      - 0
      - 0
      - 7,850
+   * - release-3.0
+     - qot32 from a clean checkout, GDS, SIGNOFF PASS with release bars; qot rebuilt equal to release-2.1
+     - +106.6
+     - +301.8
+     - 0
+     - +5.9
+     - 0
+     - 0
+     - 7,850
 
 2 Records
 =========
@@ -356,6 +365,12 @@ The runs that decided something have a record of their own.
 - ``full-qot32-1.rst``: qot32 on the frozen floorplan A to the GDS, its
   figures by stage, the clock tree settings that brought its skew within
   the limit, and its sign-off checks.
+- ``release-3.0.rst``: release 3.0 (commit ``f6d32fe``), the verdicts of
+  all three configurations, ``qot``'s database equal to release 2.1's, the
+  own checks' lines of ``qot32`` and its figures beside ``qot`` 2.1's at
+  850 MHz. ``release-3.0-qot32-paths.rst`` gives ``qot32``'s worst path of
+  each group, ``power/release-3.0-qot32`` its power by unit and class, idle
+  power and area, and ``figures-qot32.csv`` the figures of its own checks.
 - ``placement-loss/release-2.1.csv`` and
   ``placement-loss/release-2.0-rebuild.csv``: every endpoint that loses
   more than 100 ps of setup slack from placement to the routed block, with

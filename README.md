@@ -9,6 +9,12 @@ behind AXI4-Lite at half the core clock. The block is one flat level on ASAP7
 with nine SRAM macros. One database serves two speed grades, closed at
 1,000 MHz and at 850 MHz at SS, 0.63 V, 100 C with OCV.
 
+Its derivative `qot32` keeps the 32 largest occupants, the top of the
+statement of work's sizing range, in a ring of 256 rows of two words. It is
+`qot` in function, ports, clocks, modes, table, hash, pipeline and
+throughput, built from the same RTL units and the same stage scripts, with
+its own outline and closed at 850 MHz (section `qot32` below).
+
 ![Routed qot block](doc/images/qot_routed.png)
 
 The picture shows the routed block of release 2.1 from run release-2.1
@@ -16,7 +22,8 @@ The picture shows the routed block of release 2.1 from run release-2.1
 and south edges with the ring macro between the north pairs, and the clock
 enters at the south-west corner.
 
-**Status: signed off, release 2.1, at 1,000 MHz and at 850 MHz.** Each
+**Status: signed off, release 3.0: `qot` of release 2.1 at 1,000 MHz and
+at 850 MHz, and `qot32` at 850 MHz.** Each
 release is named by the commit that it was built from, and its run record
 gives the verdicts of a clean rebuild of that commit.
 
@@ -27,8 +34,9 @@ gives the verdicts of a clean rebuild of that commit.
 | 1.2 | `a861686` | `runs/release-1.2.rst` | interrupt bit `IRQ_STATUS.SATURATED` with `IRQ_ENABLE[2]`, `ID` 0x514F_5402, made as a metal-only ECO on 37 spare cells of 1.1 |
 | 2.0 | `982bdca` | `runs/release-2.0.rst` | the 1,000 MHz grade on one database with the 850 MHz grade; the 1.2 change folded into the RTL; every pin on its 1.2 track; spare flops on both clocks; skew trimmed with OCV |
 | 2.1 | `88ec112` | `runs/release-2.1.rst` | power and area recovered on the 2.0 outline: register gate leaves built by the flow, power aims and recovery, the flow timed on OpenROAD's extraction, a clock model at placement, the routed netlist's proof and the mutant answers in `make signoff` |
+| 3.0 | `f6d32fe` | `runs/release-3.0.rst` | the derivative `qot32` (32-entry list, ring of 256 rows of two words, `ID` 0x5133_3201) from the same RTL units and stage scripts by configuration; `qot`'s database unchanged from 2.1 |
 
-The delivered block is the database of release 2.1, signed off at
+The delivered `qot` is the database of release 2.1, signed off at
 1,000 MHz by `signoff/qot_1000.toml` and at 850 MHz by `signoff/qot.toml`.
 Its function, `ID` 0x514F_5402, outline, pins, clocks and port budgets are
 those of 2.0, and its abstract is the same file; the cells inside were
@@ -45,6 +53,19 @@ Release 2.1 recovered 10.4% of the cells' workload power at 1,000 MHz
 and 93.6 um2 of logic cell area, with skew with OCV now inside the own
 target of 78 ps on both clocks. The placement margin's target of 100 ps
 stays open (see Open items).
+
+Release 3.0 adds `qot32` and leaves `qot` as released. From a clean
+checkout of `f6d32fe` beside the locked files, with an empty build folder,
+`make signoff SIGNOFF_FLAGS=--record` built both blocks, ran every own check
+of each and gave SIGNOFF PASS for `signoff/qot_1000.toml`, `signoff/qot.toml`
+and `signoff/qot32.toml`, and `signoff run --release` then gave SIGNOFF PASS
+for all three (run release-3.0, `runs/release-3.0.rst`). In that build,
+`qot`'s synthesized netlist, routed DEF and routed netlist are byte for byte
+those of a build of release 2.1's commit `88ec112`, and its sign-off figures
+are those of run release-2.1 (the sign-off's `record` check).
+
+Release 2.1 is rebuilt by `make release-2.1` from commit `88ec112`, in the
+same way as the two below.
 
 Release 1.2 is rebuilt by `make release-1.2`: it checks out commit `a861686`
 as a detached work tree under `build/release-1.2/source` and runs that
@@ -107,20 +128,83 @@ class and cause, in `doc/correlation.rst`; every endpoint of that loss is
 listed in `runs/placement-loss`. `runs/release-2.1.rst` gives the verdicts,
 the own checks' lines and every figure of 2.0 and 2.1 at both grades.
 
+## qot32
+
+![Routed qot32 block](doc/images/qot32_routed.png)
+
+The picture shows the routed `qot32` of release 3.0 (`make BLOCK=qot32
+readme-picture`, made from the final database of run full-qot32-1, which
+run release-3.0 rebuilt byte for byte). The ring
+macro stands upright at the east edge with its pins facing west, the table
+macros in facing pairs at the north and south edges west of it, and the
+clock enters at the south-west corner.
+
+`qot32` is built by the same commands as `qot` with `BLOCK=qot32`: its top
+`rtl/qot32.sv` sets `LIST_DEPTH` 32, two words a ring row and its `ID`, and
+selects the ring wrapper `rtl/qot_ring_ram_256x128.sv` of `fakeram_256x128`
+through `design_qot32.json`; every other RTL file is shared with `qot`.
+`flow/blocks/qot32.mk` and `qot32.tcl` give its build folder
+(`build/qot32`), constraints, outline, ring placement, pin table, margins,
+wire estimates and closure settings, and `signoff/qot32.toml` signs it off.
+Its specification is section 15 of the interface specification and section
+16 of the block specification; its bench is `tb_qot32/`, with its cases in
+`tests/cases_qot32/`. The figures below come from run release-3.0 unless
+the table names another.
+
+| Target | Specification | qot32 at 850 MHz (release-3.0) |
+|---|---|---|
+| Core clock | 850 MHz at SS, 35 ps setup and 10 ps hold uncertainty, 5% OCV, hold also at FF | setup +86.1 ps at SS (worst of all modes, scan shift's; functional +106.6 ps), hold +6.0 ps at FF (sign-off) |
+| Paths by group | worst path of each group | `core_clk` setup +106.6 ps (table read data into a bank's result register), hold +5.9 ps; `axi_clk` setup +301.8 ps (core reset synchronizer to AXI read data), hold +9.6 ps (`make BLOCK=qot32 paths`, `runs/release-3.0-qot32-paths.rst`) |
+| Register clock, scan shift | half the core clock; 100 MHz | 425 MHz; shift setup +86.1 ps at SS, hold +6.0 ps at FF (sign-off's shift mode) |
+| Throughput | at least 1.75 updates per cycle | 1.794 (sign-off's workload run, `FIGURE updates_per_cycle`) |
+| Cells | about 47,000 planned at synthesis (ceiling 94,000) | 46,589 at synthesis (46,580 by the sign-off's count); 57,457 logic cells routed, 12,391 added after synthesis (`make BLOCK=qot32 area-report`) |
+| Register clock gating | by the rule of `qot` | 9,608 of 9,962 flops (96.45%) behind a register clock gate (`make BLOCK=qot32 area-report`) |
+| Outline, pins | about 1.4:1 at 53% utilization (within 54% placed); enqueue west, dequeue east, AXI, telemetry, interrupt and `axi_phase` north, test south, clock at the south-west corner | die 176.256 x 125.280 um (core 171.936 x 120.960 um, 1.42:1); 52.9% placed, 55.3% routed; 320 pins on their edges (`make BLOCK=qot32 check-floorplan`) |
+| Insertion delay | 350 ps core, 420 ps register clock, mean within 10 ps, every sink within 40 ps | 349.7 ps (sinks 334.0 to 364.6) and 419.5 ps (413.8 to 423.8) at SS (`make BLOCK=qot32 clock-check`, OpenROAD's extraction) |
+| Skew | 80 ps over every sink of a clock; own target 78 ps | 30.6 and 10.0 ps nominal, 77.7 and 74.9 ps with OCV: limit and own target met |
+| SLVT share | at most 35% of cells | 6.72% at synthesis, 2.41% routed (`make BLOCK=qot32 vt-share`) |
+| Static IR drop | 2% per rail, 1.5 mW a table macro and 4.0 mW for the ring | 0.54% over every M9 strap (sign-off `ir`); 0.566% over every second strap (`make BLOCK=qot32 ir-sparse`, estimates) |
+| Power | no bar | 34.79 mW on the workload, of which cells 9.92 mW (clock network 2.51, registers 3.79, combinational 3.62 mW) and macros 24.88 mW (estimates, `make BLOCK=qot32 power-breakdown`); idle 22.51 mW, of which cells 3.03 mW (`make BLOCK=qot32 idle-power`) |
+| Routing | signals on M1 to M7, M8 and M9 for power; no DRC, LVS clean | 0 router and DRC violations, LVS clean (sign-off `routing`, `drc`, `lvs`) |
+| Correlation | delay and total C within 5% of OpenROAD's extraction; stated margins cover every endpoint | delay +1.26% and +1.03%, C +1.10% and +0.29% (placement, global route); margins 240, 85 and 50 ps stated, 161.3, 31.3 and 27.7 ps needed (`make BLOCK=qot32 correlate`, RESULT 1 and 2 PASS) |
+| Scan, spares | 16 chains, none inverting; spares about 1% with flops on both clocks | 16 chains of 618 to 619 flops, none inverting, shift simulation of the routed netlist passes (`make BLOCK=qot32 scan-shift`); 582 spares (1.01%), 69 flops: 57 on `core_clk`, 12 on `axi_clk` (`make BLOCK=qot32 spares-check`) |
+| Four-state reset, equivalence | no control output unknown after reset; routed netlist equal to the RTL | none unknown, RTL and routed netlist, four sequences (`make BLOCK=qot32 reset-x`, `reset-x-netlist`); sign-off `rtl` and `equiv` pass, own proof of the routed netlist EQUIVALENT (`make BLOCK=qot32 equiv-routed`) |
+| Hand-off views | OpenSTA on the views gives the sign-off's worst slacks within 2 ps, or the difference listed | 12 figures compared, 0 faults; shift hold listed with its cause, up to 13.4 ps better on the views (`make BLOCK=qot32 views-sta-850`) |
+| Coverage, mutants | the sign-off's bars | lines 100%, branches 98.0%; 30 of 30 and 19 of 20 mutants caught, the survivor `qot_bank.sv:251` answered by its proof (`make BLOCK=qot32 mutant-checks`) |
+
+`runs/release-3.0.rst` gives the verdicts, the own checks' lines and the
+figures of `qot32` beside those of `qot` 2.1 at 850 MHz, and
+`runs/release-3.0-qot32-paths.rst` the worst path of each group. The power
+by unit and class, the idle power and the area are in
+`runs/power/release-3.0-qot32`, and the floorplan candidates and the first
+full run in `runs/floorplan-qot32.rst` and `runs/full-qot32-1.rst`. The 468
+endpoints that lose more than 100 ps of setup slack from placement to the
+routed block, 12 of them within 200 ps of the worst routed slack, are
+listed with their class and cause in
+`runs/placement-loss/release-3.0-qot32.csv` (`make BLOCK=qot32
+placement-loss-list`): 331 lose it to hold repair cells, at macro inputs
+and registers, and 90 gate enables to an early gate clock, the causes that
+`qot` has (`doc/correlation.rst`).
+
 ## Building and testing
 
 The test command, which CI runs, is
 
     bash .ci/run
 
-It runs the reference model's tests, the sign-off's function checks (lock,
-design, bench, coverage and mutants), the directed saturation bench, the flow
-through placement with its floorplan and scan checks, the equivalence of the
-placed netlist with the RTL, and the early sign-off of the placed layout, in
-about 10 minutes.
+It runs, for `qot`, the reference model's tests, the depth guard of each
+block, the sign-off's function checks (lock, design, bench, coverage and
+mutants), the directed saturation bench, the flow through placement with
+its floorplan and scan checks, the equivalence of the placed netlist with
+the RTL, and the early sign-off of the placed layout; then the function
+checks, placement, floorplan check, equivalence and early sign-off of
+`qot32`. In a fresh clone with an empty HOME it took 513 s, 247 s for `qot`
+and 266 s for `qot32`, on a machine that was running two layouts beside it.
 
-`make` builds through placement and `make gds` to the finished GDS, at
-1,000 MHz. `make signoff` rebuilds everything, builds release 1.2's views
+`make` builds `qot` through placement and `make gds` to the finished GDS,
+at 1,000 MHz; with `BLOCK=qot32` every target below builds and checks
+`qot32` instead, at 850 MHz, in `build/qot32`. `make signoff` signs off
+`qot` and then `qot32`. For `qot` it rebuilds everything, builds release 1.2's views
 from its commit for the abstract comparison, and runs the project's own
 checks: floorplan and scan targets, spare cells on both clocks, clock
 insertion and skew, scan shift simulation, four-state reset check of the RTL
@@ -130,8 +214,9 @@ stage margins and the placement loss by cause, the drop with a sparser
 supply feed at each grade, the equivalence proof of the routed netlist
 (`equiv-routed`) and the tests and proofs of the surviving mutants
 (`mutant-checks`). It then runs the sign-off of each grade and, after it,
-the views of each grade timed alone in OpenSTA. `SIGNOFF_FLAGS=--record`
-records the sign-offs' figures. `make saturation-hold` runs the directed
+the views of each grade timed alone in OpenSTA. For `qot32` it runs the same
+own checks at its one grade, without the abstract comparison, since the
+block is new. `SIGNOFF_FLAGS=--record` records the sign-offs' figures. `make saturation-hold` runs the directed
 saturation bench. `make power-breakdown GRADE=1000` (or 850), `make
 idle-power GRADE=1000` and `make area-report` measure the power by group,
 unit and class of added cells, the idle power and the area of a routed
@@ -145,7 +230,8 @@ The project needs the sign-off command `signoff`, which judges the block, and
 the synthesis, layout, simulation and equivalence tools listed with their
 versions and steps in [tools/README.rst](tools/README.rst). Only a
 `SIGNOFF PASS` of `signoff run signoff/qot_1000.toml` signs the block off at
-1,000 MHz, and one of `signoff run signoff/qot.toml` at 850 MHz. `build/` is
+1,000 MHz, one of `signoff run signoff/qot.toml` at 850 MHz, and one of
+`signoff run signoff/qot32.toml` signs off `qot32`. `build/` is
 a work folder that the flow fills; nothing in it is committed.
 
 ## Hand-off views
@@ -173,6 +259,14 @@ macro. The integration notes (`doc/integration.rst`) give the outline, pins,
 port budgets, clocks, resets, supplies, power and drop in tables, and what
 changes for the chip from release 1.2 (section 12).
 
+`make BLOCK=qot32 views` writes `qot32`'s views into `build/qot32/views`
+with the same checks: `qot32.gds`, `qot32.lef`, `qot32_850_slow.lib`,
+`qot32_850_typical.lib`, `qot32_850_fast.lib`, `qot32.v`,
+`qot32_slow.spef`, `qot32_typical.spef`, `qot32_fast.spef`,
+`qot32_func_850.sdc` and `qot32_shift.sdc`, timed alone by `make BLOCK=qot32
+views-sta-850`. Section 14 of the integration notes gives what differs for
+the chip, with `qot32`'s generated tables in `doc/integration_tables_qot32.rst`.
+
 ## RTL
 
 The RTL was frozen at commit `ae21146`, with `LIST_DEPTH` 24. It has changed
@@ -188,13 +282,24 @@ the change of release 1.2 to `qot_csr` (interrupt bit `SATURATED` and `ID`
 locked one of release 1.2 (qot block specification, section 13, and design
 review R33 to R40). The 1,000 MHz grade needed no RTL change: no path report
 of its trials called for one (qot block specification, section 14, and
-design review R41 to R48). A later change to `rtl/` needs a reason from a
-report, a review or a failing test.
+design review R41 to R48). For release 3.0 the RTL was made
+configurable for `qot32` (commits `b9ac073` and `a8555dd`): the top's body
+stands in `rtl/qot_top.svh`, which `rtl/qot.sv` and `rtl/qot32.sv` include
+with their own parameters; the snapshot unit takes the ring's row width
+(`ROW_WORDS`) and has the row buffer behind a generate condition; the
+header's *n* takes bits 53:48 and the word and entry counters are sized
+from `LIST_DEPTH` + 1 (design review J1); the elaboration guard checks
+`LIST_DEPTH` against the selected ring; and `qot_csr` takes `ID` as a
+parameter (interface specification, section 15, block specification,
+section 16, and design review J1 to J6 and R56 to R68). At its defaults
+`qot` synthesizes to the netlist of release 2.1, byte for byte (run
+release-3.0). A later change to `rtl/` needs a reason from a report, a
+review or a failing test.
 
 ## Open items
 
-No sign-off check is open in either configuration, `signoff/pending` is
-empty, and no limit misstates the requirements. These weaknesses are known
+No sign-off check is open in any of the three configurations,
+`signoff/pending` is empty, and no limit misstates the requirements. These weaknesses are known
 and stay listed:
 
 - The placement setup margin misses release 2.1's target of at most
@@ -265,19 +370,48 @@ and stay listed:
   figure for which the grid was sized; the judged drop uses the workload's
   gated clocks.
 
+For `qot32` these weaknesses are known and stay listed:
+
+- Its `core_clk` skew with OCV of 77.7 ps meets the own target of 78 ps by
+  0.3 ps. It took two settings of its own, tree buffers of SL cells and a
+  delay stage at the clock pin of each register gate left more than 8 ps
+  early by the tree (33 gates); with `qot`'s settings it came out at
+  80.6 ps (run full-qot32-1, six passes recorded). The `axi_clk` branch's
+  bias of 1.5 ps rests on passes that disagree by up to 13 ps.
+- The ECO stage found nothing to repair on `qot32`, so its repair and
+  rerouting have not run on this block.
+- Its bench is its own and not locked, but it has no directed saturation
+  bench like `qot`'s `make saturation-hold`: the three counter saturation
+  branches (`qot_csr.sv:338`, `:340`, `qot_qstats.sv:32`) are not reached,
+  at 98.0% of branches. The one mutant survivor, `qot_bank.sv:251`, changes
+  no output and is answered by `qot`'s proof of the same bank, which
+  `make BLOCK=qot32 mutant-checks` runs again.
+- The two blocks' RTL must be compiled apart: each has a ring wrapper named
+  `qot_ring_ram`, and every other unit is shared by name (design review
+  R56). The top parameters other than `LIST_DEPTH` fix each block's ring row
+  and `ID` and must not be overridden (R58).
+- `qot32` is closed at 850 MHz only. Its margins and wire estimates are
+  `qot`'s values in files of its own; its final routed run needs 161.3,
+  31.3 and 27.7 ps of the 240, 85 and 50 ps stated (run release-3.0).
+- The ring's behavioural model `sim/fakeram_256x128.v` is the project's
+  own; like the kit's model it reads out the row's old content on a write.
+  Like the table's, the ring has only a typical timing model, so its
+  paths, power and the drop are estimates.
+
 ## Contents
 
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog RTL, one module per file |
-| `sim/` | behavioural models of the two SRAM macros and of the kit cells that the RTL instantiates |
-| `tb/` | self-checking testbench and the port event-order checker |
-| `model/` | Python reference model and the generator of `tests/cases/` |
-| `tests/` | generated cases, scan shift and four-state reset benches, planted faults |
+| `sim/` | behavioural models of the three SRAM macros and of the kit cells that the RTL instantiates |
+| `tb/` | self-checking testbench of `qot` and the port event-order checker |
+| `tb_qot32/` | self-checking testbench of `qot32`, which shares the event-order checker |
+| `model/` | Python reference model and the generator of `tests/cases/` and `tests/cases_qot32/` |
+| `tests/` | generated cases of both blocks, scan shift and four-state reset benches, planted faults |
 | `constraints/` | SDC of the functional and scan shift modes |
-| `flow/` | technology set-up, the layout stages, margins and views |
+| `flow/` | technology set-up, the layout stages and views; each block's settings, margins and estimates in `flow/blocks/` |
 | `scripts/` | the project's own checks and reports |
-| `signoff/` | sign-off configuration, locked limits and open items |
+| `signoff/` | sign-off configurations of both blocks, locked limits and open items |
 | `doc/` | specification, interface, integration notes, correlation, design review |
 | `runs/` | table and records of the runs |
 | `tools/` | everything that names the four tools |
