@@ -199,7 +199,8 @@ its floorplan and scan checks, the equivalence of the placed netlist with
 the RTL, and the early sign-off of the placed layout; then the function
 checks, placement, floorplan check, equivalence and early sign-off of
 `qot32`. In a fresh clone with an empty HOME it took 513 s, 247 s for `qot`
-and 266 s for `qot32`, on a machine that was running two layouts beside it.
+and 266 s for `qot32`, on a machine that was running two layouts beside it,
+and 634 s for commit `33bd8fa`, beside a sign-off run.
 
 `make` builds `qot` through placement and `make gds` to the finished GDS,
 at 1,000 MHz; with `BLOCK=qot32` every target below builds and checks
