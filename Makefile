@@ -28,8 +28,8 @@ include flow/blocks/$(BLOCK).mk
 
 # Each speed grade in MHz has its sign-off configuration, whose run folder
 # under build/signoff takes the configuration's name, and its functional
-# constraints. qot's one database is signed off at 1,000 and 850 MHz, the
-# flow's grade first, and qot32 at 850 MHz alone. The prefix and suffix keep
+# constraints. The one database of each block is signed off at 1,000 and
+# 850 MHz, the flow's grade first. The prefix and suffix keep
 # the block's sign-off folders and run records apart from qot's.
 ifeq ($(BLOCK),qot)
 GRADES            := 1000 850
@@ -42,8 +42,10 @@ MUTANT_SURVIVORS  := tests/mutants/survivors.toml
 CHECK_PREFIX      :=
 RUN_SUFFIX        :=
 else ifeq ($(BLOCK),qot32)
-GRADES            := 850
+GRADES            := 1000 850
+GRADE_CONFIG_1000 := signoff/qot32_1000.toml
 GRADE_CONFIG_850  := signoff/qot32.toml
+GRADE_SDC_1000    := constraints/qot32_func_1000.sdc
 GRADE_SDC_850     := constraints/qot32_func.sdc
 CI_CONFIG         := signoff/qot32.toml
 MUTANT_SURVIVORS  := tests/mutants/survivors_qot32.toml
@@ -373,7 +375,7 @@ early-check: $(LAYOUT_DIR)/place.stamp
 OWN_CHECKS_qot   = check-floorplan spares-check clock-check scan-shift reset-x reset-x-netlist vt-share paths \
                    paths-850 views lef-compare correlate ir-sparse equiv-routed mutant-checks
 OWN_CHECKS_qot32 = check-floorplan spares-check clock-check scan-shift reset-x reset-x-netlist vt-share paths \
-                   views correlate ir-sparse equiv-routed mutant-checks
+                   paths-850 views correlate ir-sparse equiv-routed mutant-checks
 OWN_CHECKS       = $(OWN_CHECKS_$(BLOCK))
 
 # Own checks that read a sign-off's report, one for each speed grade

@@ -7,10 +7,11 @@ DESIGN_JSON := design_qot32.json
 BUILD_DIR   := build/qot32
 
 # Core clock period of the testbench and the workload run, ns
-PERIOD_NS   := 1.1765
+PERIOD_NS   := 1.0
 
-# One speed grade, 850 MHz
-FUNC_SDC        := constraints/qot32_func.sdc
+# Synthesis and layout take the 1,000 MHz grade, which also covers 850 MHz,
+# as for qot.
+FUNC_SDC        := constraints/qot32_func_1000.sdc
 FUNC_SDC_FILES  := $(FUNC_SDC) constraints/qot_func.sdc
 SHIFT_SDC       := constraints/qot32_shift.sdc
 SHIFT_SDC_FILES := $(SHIFT_SDC) constraints/qot_shift.sdc
