@@ -131,3 +131,9 @@ build   = "python3 tests/faults/spares_cluster.py --def build/qot32/layout/final
 command = "make BLOCK=qot32 -o build/qot32/layout/final.stamp spares-check"
 says    = "FAIL  no tile holds more than 20 % of the spares"
 needs   = ["build/qot32/layout/final.def", "build/qot32/layout/spares.txt"]
+
+[[fault]]
+name    = "queue_collision_count_wraps"
+patch   = "tests/faults/queue_collisions_wrap.patch"
+command = "make BLOCK=qot32 saturation-qot32"
+says    = "two collisions one below the queue's largest value: QUEUE_COLLISIONS[12] reads 0x00000000, expected 0x0000ffff"
