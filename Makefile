@@ -338,11 +338,11 @@ ir-sparse: $(LAYOUT_DIR)/final.stamp
 # Model tests, the depth guard, and for each block the sign-off's function
 # checks, the flow through placement with its own checks, equivalence of the
 # placed netlist and the early sign-off of the placed layout; qot also runs
-# the directed saturation bench. The first failing step stops the run, and
+# the directed saturation bench of each block. The first failing step stops the run, and
 # each step prints its time.
 CI_DIR          = build/signoff
 CI_STEPS_qot   := model-test depth-check function-check saturation-hold place check-floorplan equiv early-check
-CI_STEPS_qot32 := function-check place check-floorplan equiv early-check
+CI_STEPS_qot32 := function-check saturation-qot32 place check-floorplan equiv early-check
 CI_STEPS        = $(addprefix qot:,$(CI_STEPS_qot)) $(addprefix qot32:,$(CI_STEPS_qot32))
 
 .PHONY: ci model-test function-check early-check

@@ -127,7 +127,7 @@ release = true
 name    = "slow_figures_in_fast_model"
 build   = "python3 tests/faults/views_slow_model.py --views build/qot32/views --grade 1000 --top qot32"
 command = "make BLOCK=qot32 views-check VIEW_CHECKS=model_1000_fast"
-says    = "views: failed checks: model_850_fast"
+says    = "views: failed checks: model_1000_fast"
 
 [[fault]]
 name    = "spares_in_one_corner"
