@@ -373,7 +373,7 @@ early-check: $(LAYOUT_DIR)/place.stamp
 # failing own check does not stop the others, nor a failing block the next;
 # the target fails at the end.
 OWN_CHECKS_qot   = check-floorplan spares-check clock-check scan-shift reset-x reset-x-netlist vt-share paths \
-                   paths-850 views lef-compare correlate ir-sparse equiv-routed mutant-checks
+                   paths-850 views lef-compare correlate ir-sparse equiv-routed mutant-checks qot-equality
 OWN_CHECKS_qot32 = check-floorplan spares-check clock-check scan-shift reset-x reset-x-netlist vt-share paths \
                    paths-850 views correlate ir-sparse equiv-routed mutant-checks
 OWN_CHECKS       = $(OWN_CHECKS_$(BLOCK))

@@ -1,5 +1,5 @@
 # ==============================================================================
-# release.mk : rebuilds of releases 1.2, 2.0 and 2.1 from their commits
+# release.mk : rebuilds of releases from their commits, qot's equality
 # ==============================================================================
 
 # Release 1.2 is the metal-only ECO on release 1.1, built by the Makefile of
@@ -79,3 +79,58 @@ $(RELEASE_21_DIR)/export.stamp:
 
 release-2.1: $(RELEASE_21_DIR)/export.stamp
 	$(MAKE) -C $(RELEASE_21_SOURCE) signoff RUN_NAME=$(RELEASE_21_RUN) THREADS=$(THREADS) SIGNOFF_FLAGS=--record
+
+# ------------------------------------------------------------------------------
+# Equality of qot with release 2.1
+# ------------------------------------------------------------------------------
+
+# qot's synthesized netlist, routed DEF and routed netlist must equal those
+# of release 2.1 byte for byte. The reference is built through its final
+# stage in the work tree of release-2.1, with that tree's own build folder.
+# The comparison is redone when a file under rtl/, flow/ or constraints/
+# changes, or one of the compared files. EQUALITY_OURS points it at another
+# folder laid out as the build folder.
+
+EQUALITY_DIR       = $(BUILD_DIR)/equality
+EQUALITY_FILES    := synth/qot.v layout/final.def layout/final.v
+EQUALITY_OURS     ?= $(BUILD_DIR)
+EQUALITY_BUILD    := $(RELEASE_21_SOURCE)/build
+EQUALITY_REFERENCE = $(addprefix $(EQUALITY_BUILD)/,$(EQUALITY_FILES))
+EQUALITY_SOURCES   = $(shell find rtl flow constraints -type f | LC_ALL=C sort)
+EQUALITY_COMPARED  = $(addprefix $(EQUALITY_OURS)/,$(EQUALITY_FILES)) $(EQUALITY_REFERENCE)
+
+.PHONY: qot-equality
+
+ifeq ($(BLOCK),qot)
+qot-equality: $(EQUALITY_DIR)/equal.stamp
+else
+qot-equality:
+	@echo "qot-equality: release 2.1 has no $(BLOCK)"; exit 1
+endif
+
+# Synthesis writes the same netlist at any thread count, so the reference
+# synthesizes at THREADS, as its layout runs.
+$(EQUALITY_REFERENCE) &: $(RELEASE_21_DIR)/export.stamp
+	$(MAKE) -C $(RELEASE_21_SOURCE) synth eco THREADS=$(THREADS) SYNTH_THREADS=$(THREADS)
+
+# A compared file that is missing leaves the hash and fails the comparison.
+$(EQUALITY_DIR)/inputs.sha256: $(SYNTH_NETLIST) $(LAYOUT_DIR)/final.stamp $(EQUALITY_REFERENCE) FORCE
+	$(call content_hash,$(EQUALITY_SOURCES) $(wildcard $(EQUALITY_COMPARED)),$(RELEASE_21_COMMIT) $(THREADS))
+
+$(EQUALITY_DIR)/equal.stamp: $(EQUALITY_DIR)/inputs.sha256
+	@rm -f $@
+	@echo "qot-equality: $(EQUALITY_OURS) against release 2.1 ($(RELEASE_21_COMMIT)) in $(EQUALITY_BUILD)"
+	@printf '  %-16s  %-64s  %-64s  %s\n' file "this tree" "release 2.1" result
+	@failed=0; \
+	for file in $(EQUALITY_FILES); do \
+	  ours=missing; theirs=missing; \
+	  test -f $(EQUALITY_OURS)/$$file && ours=$$(sha256sum < $(EQUALITY_OURS)/$$file | cut -d' ' -f1); \
+	  test -f $(EQUALITY_BUILD)/$$file && theirs=$$(sha256sum < $(EQUALITY_BUILD)/$$file | cut -d' ' -f1); \
+	  if [ $$ours = missing ] || [ $$theirs = missing ]; then result=MISSING; \
+	  elif [ $$ours = $$theirs ]; then result=EQUAL; \
+	  else result=DIFFERENT; fi; \
+	  printf '  %-16s  %-64s  %-64s  %s\n' $$file $$ours $$theirs $$result; \
+	  [ $$result = EQUAL ] || failed=$$((failed + 1)); \
+	done; \
+	test $$failed -eq 0 || { echo "qot-equality: $$failed of $(words $(EQUALITY_FILES)) files differ or are missing"; exit 1; }
+	@cp $< $@
