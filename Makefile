@@ -375,7 +375,7 @@ early-check: $(LAYOUT_DIR)/place.stamp
 OWN_CHECKS_qot   = check-floorplan spares-check clock-check scan-shift reset-x reset-x-netlist vt-share paths \
                    paths-850 views lef-compare correlate ir-sparse equiv-routed mutant-checks qot-equality
 OWN_CHECKS_qot32 = check-floorplan spares-check clock-check scan-shift reset-x reset-x-netlist vt-share paths \
-                   paths-850 views correlate ir-sparse equiv-routed mutant-checks
+                   paths-850 views lef-compare correlate ir-sparse equiv-routed mutant-checks
 OWN_CHECKS       = $(OWN_CHECKS_$(BLOCK))
 
 # Own checks that read a sign-off's report, one for each speed grade
@@ -386,9 +386,10 @@ AFTER_CHECKS = $(addprefix views-sta-,$(GRADES))
 SIGNOFF_CONFIGS = $(foreach grade,$(GRADES),$(GRADE_CONFIG_$(grade)))
 
 # What a block's sign-off needs besides its GDS: qot's abstract is compared
-# with that of release 1.2, rebuilt from its commit.
+# with that of release 1.2 and qot32's with that of release 3.0, each rebuilt
+# from its commit.
 SIGNOFF_NEEDS_qot   = release-1.2-views
-SIGNOFF_NEEDS_qot32 =
+SIGNOFF_NEEDS_qot32 = release-3.0-views
 
 # Name of the run under which the own checks' figures go to runs/figures.csv
 # (runs/figures-qot32.csv for qot32), and options of the sign-off runs, such

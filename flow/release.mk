@@ -80,6 +80,32 @@ $(RELEASE_21_DIR)/export.stamp:
 release-2.1: $(RELEASE_21_DIR)/export.stamp
 	$(MAKE) -C $(RELEASE_21_SOURCE) signoff RUN_NAME=$(RELEASE_21_RUN) THREADS=$(THREADS) SIGNOFF_FLAGS=--record
 
+# Release 3.0 brings qot32 beside qot and is rebuilt in the same way from its
+# commit, with a build folder of its own. Its sign-off of both blocks takes
+# about two hours and most of the machine's memory, so `make release-3.0`
+# must run alone, never beside another sign-off. `make release-3.0-views`
+# builds only qot32's hand-off views (its layout first), whose abstract the
+# LEF comparison of qot32 reads.
+
+RELEASE_30_COMMIT := f6d32fe
+RELEASE_30_DIR    := build/release-3.0
+RELEASE_30_SOURCE := $(RELEASE_30_DIR)/source
+RELEASE_30_VIEWS  := $(RELEASE_30_SOURCE)/build/qot32/views
+RELEASE_30_RUN    ?= release-3.0-rebuild
+
+.PHONY: release-3.0 release-3.0-views
+
+$(RELEASE_30_DIR)/export.stamp:
+	@rm -rf $(RELEASE_30_SOURCE) && mkdir -p $(RELEASE_30_DIR) && git worktree prune
+	git worktree add --force --detach $(RELEASE_30_SOURCE) $(RELEASE_30_COMMIT)
+	@echo "$(RELEASE_30_COMMIT)" > $@
+
+release-3.0: $(RELEASE_30_DIR)/export.stamp
+	$(MAKE) -C $(RELEASE_30_SOURCE) signoff RUN_NAME=$(RELEASE_30_RUN) SIGNOFF_FLAGS=--record THREADS=$(THREADS)
+
+release-3.0-views: $(RELEASE_30_DIR)/export.stamp
+	$(MAKE) -C $(RELEASE_30_SOURCE) BLOCK=qot32 views THREADS=$(THREADS)
+
 # ------------------------------------------------------------------------------
 # Equality of qot with release 2.1
 # ------------------------------------------------------------------------------
