@@ -49,8 +49,9 @@ set hold_margin       10.0
 set setup_margin      $stage_margin(cts)
 
 # One unrepeated span from the corner to the centre gave a 130 ps edge at
-# the tap; a repeater every 45 um keeps each edge near 15 ps.
-set trunk_stage       45.0
+# the tap; a repeater every 45 um keeps each edge near 15 ps. A block may
+# space them wider, to leave the latency trim room below a slow tree.
+set trunk_stage       [closure trunk_stage 45.0]
 
 set trunk_buffer  BUFx16f_ASAP7_75t_L
 set delay_stage_masters {}

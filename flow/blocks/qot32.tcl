@@ -30,13 +30,16 @@ set ring_placement east_edge
 set insertion_targets {core_clk 350.0 axi_clk 420.0}
 
 # qot's clock model and tree calibration (flow/blocks/qot.tcl), but for the
-# axi_clk branch, which extraction gave 8.5 ps later than the tree expected
-# with qot's bias of 10 ps (run full-qot32-1, first pass).
+# axi_clk branch. With qot's estimates extraction gave that branch 8.5 ps
+# later than the tree expected at qot's bias of 10 ps (run full-qot32-1), and
+# with qot32's own estimates and the shorter trunk 16.5 ps earlier than at a
+# bias of 1.5 ps, its mean 16.0 ps short of the target after the trims
+# (trial qot32-t2).
 set register_gate_ahead 57.0
 set macro_gate_ahead    61.0
 set tree_ocv_setup      20.0
 set trunk_ratio         0.90
-set axi_branch_bias     1.5
+set axi_branch_bias     18.0
 set core_branch_bias    0.0
 
 # ------------------------------------------------------------------------------
@@ -50,6 +53,15 @@ set core_branch_bias    0.0
 # one alone it was 82.0 and 86.5 ps (run full-qot32-1).
 set closure(tree_buffers)      {BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 set closure(early_gate_offset) 8.0
+
+# The trunk's repeaters are the only cells that take back a tree that comes
+# out slow, by their flavour alone, about 18 ps over five of them. On the
+# placement with qot32's own estimates the builder's tree came out 14.5 ps
+# later than on qot's, and core_clk's mean stayed 13.8 ps over its target
+# with every repeater in SL (trial qot32-t1). One repeater fewer starts the
+# trunk below the target, so that the latency stages of the tree step bring
+# it up and the flavour trim has room both ways.
+set closure(trunk_stage)       50.0
 
 # ------------------------------------------------------------------------------
 # Pins
