@@ -25,7 +25,7 @@ KLAYOUT_TECH  = $(PLATFORM_DIR)/KLayout/asap7.lyt
 # database, which the GDS follows.
 GDS_STAGE    ?= final
 
-.PHONY: cts route finish trim gds eco route-picture clock-check
+.PHONY: cts route finish trim gds eco eco-planted route-picture clock-check
 
 cts:           $(LAYOUT_DIR)/cts_shift.stamp
 route:         $(LAYOUT_DIR)/route.stamp
@@ -173,3 +173,78 @@ clock-check: $(LAYOUT_DIR)/final.stamp
 	  > $(LAYOUT_DIR)/clock_check.log 2>&1 \
 	  || { grep -h 'FLW\|Error' $(LAYOUT_DIR)/clock_check.log; cat $(LAYOUT_DIR)/final.slow.clocks.rpt; exit 1; }
 	@head -n 9 $(LAYOUT_DIR)/final.slow.clocks.rpt
+
+# ------------------------------------------------------------------------------
+# ECO stage on a planted violation
+# ------------------------------------------------------------------------------
+
+# A copy of the trimmed database gets weak drives (tests/faults/eco_weak_drive.tcl)
+# in a scratch folder, where the ECO stage and the final reports then run. The
+# target fails unless the stage reports a violation before the ECO, touches
+# cells and ends with setup, hold and slew met and a clean rule check, and
+# unless the final reports meet setup and hold at both corners. ECO_PLANT
+# names the faults. Left empty, it plants nothing, and the target must fail.
+# With setup alone the target fails as well, a known miss of the stage: its
+# test for work reads the slack of the first path group that the timer
+# returns (the reset synchronizer's max-delay group on qot32), not the worst,
+# and so keeps a design whose core_clk fails. The stage's router asks for 8
+# threads, so taskset holds the session to 4 cores, and the router then runs
+# 4. The scratch LAYOUT_DIR follows ROUTE_ENV's own, so it wins.
+ECO_PLANTED_DIR  = $(BUILD_DIR)/eco_planted
+ECO_PLANT       ?= setup slew
+ECO_CPUS        ?= 0-3
+ECO_PLANTED_ENV  = $(ROUTE_ENV) LAYOUT_DIR=$(abspath $(ECO_PLANTED_DIR)) ECO_PLANT='$(ECO_PLANT)'
+
+eco-planted: $(LAYOUT_DIR)/trimmed.stamp
+	@rm -rf $(ECO_PLANTED_DIR)
+	@mkdir -p $(ECO_PLANTED_DIR)
+	@cp $(LAYOUT_DIR)/trimmed.odb $(ECO_PLANTED_DIR)/trimmed.odb
+	@if [ -n "$(strip $(ECO_PLANT))" ]; then \
+	  start=$$(date +%s); \
+	  $(ECO_PLANTED_ENV) $(PNR) tests/faults/eco_weak_drive.tcl > $(ECO_PLANTED_DIR)/plant.log 2>&1 \
+	    || { tail -n 20 $(ECO_PLANTED_DIR)/plant.log; echo "eco-planted: planting failed, log $(ECO_PLANTED_DIR)/plant.log"; exit 1; }; \
+	  grep -h '^eco_weak_drive:' $(ECO_PLANTED_DIR)/plant.log; \
+	  echo "eco-planted: planting $$(( $$(date +%s) - start )) s, log $(ECO_PLANTED_DIR)/plant.log"; \
+	else \
+	  echo "eco-planted: nothing planted (ECO_PLANT is empty)"; \
+	fi
+	@start=$$(date +%s); \
+	$(ECO_PLANTED_ENV) taskset -c $(ECO_CPUS) $(PNR) flow/eco.tcl > $(ECO_PLANTED_DIR)/eco.log 2>&1 \
+	  || { tail -n 40 $(ECO_PLANTED_DIR)/eco.log; echo "eco-planted: the ECO stage failed, log $(ECO_PLANTED_DIR)/eco.log"; exit 1; }; \
+	echo "eco-planted: ECO stage $$(( $$(date +%s) - start )) s, log $(ECO_PLANTED_DIR)/eco.log"
+	@awk ' \
+	  function slack(value) { if (value !~ /^-?[0-9]+([.][0-9]+)?$$/) unparsed++; return value + 0 } \
+	  /^(Before|After) the ECO/ { part = ($$1 == "Before") ? "before" : "after"; print; next } \
+	  /^Nothing to repair/ { nothing = 1; print; next } \
+	  /^ECO: / { touched = slack($$2); print; next } \
+	  /^Rule check:/ { rules = slack($$3) + slack($$5); checked = 1; print; next } \
+	  part != "" && /^  hold worst slack/ { \
+	    print; holds[part]++; if (slack($$4) < 0 || slack($$6) > 0) failing[part]++; next } \
+	  part != "" && /^  [^ ]+ +worst slack/ { \
+	    print; clocks[part]++; if (slack($$4) < 0) failing[part]++; next } \
+	  END { \
+	    if (!clocks["before"] || !holds["before"]) fault = fault " no timing before the ECO;"; \
+	    else if (!failing["before"]) fault = fault " no violation before the ECO;"; \
+	    if (nothing) fault = fault " the stage found nothing to repair;"; \
+	    if (touched <= 0) fault = fault " no cell touched;"; \
+	    if (!clocks["after"] || !holds["after"]) fault = fault " no timing after the ECO;"; \
+	    else if (failing["after"]) fault = fault " a violation after the ECO;"; \
+	    if (!checked) fault = fault " no rule check;"; \
+	    else if (rules) fault = fault " rule violations after the ECO;"; \
+	    if (unparsed) fault = fault " " unparsed " figures unparsed;"; \
+	    if (fault != "") { print "eco-planted: failed:" fault; exit 1 } \
+	  }' $(ECO_PLANTED_DIR)/eco.log
+	@for corner in slow fast; do \
+	  log=$(ECO_PLANTED_DIR)/final.$$corner.log; \
+	  STAGE=final CORNER=$$corner $(ECO_PLANTED_ENV) $(PNR) flow/report.tcl > $$log 2>&1 \
+	    || { tail -n 20 $$log; echo "eco-planted: report at $$corner failed, log $$log"; exit 1; }; \
+	  awk -v corner=$$corner ' \
+	    /^FIGURE (setup|hold)_slack_/ { \
+	      print "  " $$2, $$3; figures++; \
+	      if ($$3 !~ /^-?[0-9]+([.][0-9]+)?$$/ || $$3 + 0 < 0) missed++ } \
+	    END { \
+	      if (figures < 4 || missed) { print "eco-planted: failed: final report at " corner ", " \
+	                                         figures " slack figures, " missed " missed or unparsed"; exit 1 } \
+	    }' $$log || exit 1; \
+	done
+	@echo "eco-planted: the ECO stage repaired the planted violation, folder $(ECO_PLANTED_DIR)"
