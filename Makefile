@@ -336,10 +336,10 @@ ir-sparse: $(LAYOUT_DIR)/final.stamp
 # -----------------------------------------------------------------------------
 
 # Model tests, the depth guard, and for each block the sign-off's function
-# checks, the flow through placement with its own checks, equivalence of the
-# placed netlist and the early sign-off of the placed layout; qot also runs
-# the directed saturation bench of each block. The first failing step stops the run, and
-# each step prints its time.
+# checks, its directed saturation bench, the flow through placement with its
+# own checks, equivalence of the placed netlist and the early sign-off of the
+# placed layout, for qot32 at both grades. The first failing step stops the
+# run, and each step prints its time.
 CI_DIR          = build/signoff
 CI_STEPS_qot   := model-test depth-check function-check saturation-hold place check-floorplan equiv early-check
 CI_STEPS_qot32 := function-check saturation-qot32 place check-floorplan equiv early-check
@@ -362,8 +362,19 @@ model-test:
 function-check:
 	signoff run $(CI_CONFIG) --only lock,design,bench,coverage,mutants --out $(CI_DIR)/$(CHECK_PREFIX)ci_function
 
+# qot's early sign-off runs at 850 MHz, qot32's at both grades, the flow's
+# first; the 850 MHz run of qot32 goes to a folder of its own.
+EARLY_CONFIGS_qot   = signoff/qot.toml
+EARLY_CONFIGS_qot32 = signoff/qot32_1000.toml signoff/qot32.toml
+
 early-check: $(LAYOUT_DIR)/place.stamp
-	signoff run $(CI_CONFIG) --early $(LAYOUT_DIR)/place.def --out $(CI_DIR)/$(CHECK_PREFIX)ci_early
+	@failed=""; suffix=""; for config in $(EARLY_CONFIGS_$(BLOCK)); do \
+	  name=$$(basename $$config .toml); out=$(CI_DIR)/$(CHECK_PREFIX)ci_early$$suffix; \
+	  echo "signoff run $$config --early $(LAYOUT_DIR)/place.def --out $$out"; \
+	  signoff run $$config --early $(LAYOUT_DIR)/place.def --out $$out || failed="$$failed $$name"; \
+	  suffix=_850; \
+	done; \
+	test -z "$$failed" || { echo "early-check: failed:$$failed"; exit 1; }
 
 # -----------------------------------------------------------------------------
 # Sign-off
@@ -375,7 +386,7 @@ early-check: $(LAYOUT_DIR)/place.stamp
 OWN_CHECKS_qot   = check-floorplan spares-check clock-check scan-shift reset-x reset-x-netlist vt-share paths \
                    paths-850 views lef-compare correlate ir-sparse equiv-routed mutant-checks qot-equality
 OWN_CHECKS_qot32 = check-floorplan spares-check clock-check scan-shift reset-x reset-x-netlist vt-share paths \
-                   paths-850 views lef-compare correlate ir-sparse equiv-routed mutant-checks
+                   paths-850 views lef-compare correlate ir-sparse equiv-routed mutant-checks eco-planted
 OWN_CHECKS       = $(OWN_CHECKS_$(BLOCK))
 
 # Own checks that read a sign-off's report, one for each speed grade

@@ -52,12 +52,13 @@ set fill_masters [lsort -unique $fill_masters]
 # Procedures
 # ------------------------------------------------------------------------------
 
+# One path a group comes back in group order, so the worst is taken by slack.
 proc setup_slack {} {
-  return [get_property [lindex [find_timing_paths -path_delay max -group_path_count 1] 0] slack]
+  return [get_property [lindex [find_timing_paths -path_delay max -group_path_count 1 -sort_by_slack] 0] slack]
 }
 
 proc hold_slack {} {
-  return [get_property [lindex [find_timing_paths -path_delay min -group_path_count 1] 0] slack]
+  return [get_property [lindex [find_timing_paths -path_delay min -group_path_count 1 -sort_by_slack] 0] slack]
 }
 
 proc slew_violations {} {

@@ -183,15 +183,12 @@ clock-check: $(LAYOUT_DIR)/final.stamp
 # target fails unless the stage reports a violation before the ECO, touches
 # cells and ends with setup, hold and slew met and a clean rule check, and
 # unless the final reports meet setup and hold at both corners. ECO_PLANT
-# names the faults. Left empty, it plants nothing, and the target must fail.
-# With setup alone the target fails as well, a known miss of the stage: its
-# test for work reads the slack of the first path group that the timer
-# returns (the reset synchronizer's max-delay group on qot32), not the worst,
-# and so keeps a design whose core_clk fails. The stage's router asks for 8
-# threads, so taskset holds the session to 4 cores, and the router then runs
-# 4. The scratch LAYOUT_DIR follows ROUTE_ENV's own, so it wins.
+# names the faults, setup or slew. Left empty, it plants nothing, and the
+# target must fail. The stage's router asks for 8 threads, so taskset holds
+# the session to 4 cores, and the router then runs 4. The scratch LAYOUT_DIR
+# follows ROUTE_ENV's own, so it wins.
 ECO_PLANTED_DIR  = $(BUILD_DIR)/eco_planted
-ECO_PLANT       ?= setup slew
+ECO_PLANT       ?= setup
 ECO_CPUS        ?= 0-3
 ECO_PLANTED_ENV  = $(ROUTE_ENV) LAYOUT_DIR=$(abspath $(ECO_PLANTED_DIR)) ECO_PLANT='$(ECO_PLANT)'
 
