@@ -137,3 +137,10 @@ name    = "queue_collision_count_wraps"
 patch   = "tests/faults/queue_collisions_wrap.patch"
 command = "make BLOCK=qot32 saturation-qot32"
 says    = "two collisions one below the queue's largest value: QUEUE_COLLISIONS[12] reads 0x00000000, expected 0x0000ffff"
+
+[[fault]]
+name    = "pin_off_track_in_abstract"
+build   = "python3 tests/faults/move_lef_pin.py --lef build/qot32/views/qot32.lef --pin enq_valid"
+command = "make BLOCK=qot32 lef-compare"
+says    = "pins with other port shapes: 1"
+needs   = ["build/qot32/views/qot32.lef", "build/release-3.0/source/build/qot32/views/qot32.lef"]
