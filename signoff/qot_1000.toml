@@ -141,3 +141,10 @@ build   = "python3 tests/faults/move_lef_pin.py --lef build/views/qot.lef --pin 
 command = "make lef-compare"
 says    = "pins with other port shapes: 1"
 needs   = ["build/views/qot.lef", "build/release-1.2/source/build/eco/views/qot.lef"]
+
+[[fault]]
+name    = "routed_def_changed_since_release_2_1"
+build   = "python3 tests/faults/def_comment.py --def build/layout/final.def"
+command = "make -o build/layout/final.stamp qot-equality"
+says    = "qot-equality: 1 of 3 files differ or are missing"
+needs   = ["build/layout/final.def", "build/release-2.1/source/build/layout/final.def"]
