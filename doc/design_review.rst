@@ -78,6 +78,33 @@ to release 2.1's by an equivalence run of its own. Every new register of
 eight bits or more is behind a gate that opens on ``scan_en``. The ring's
 LEF agrees with the plan's claims on its size, pins and supply stripes.
 
+K1 to K6 come from the review of the plan of ``qot32``'s 1,000 MHz grade
+against the statement of work, the locked limits of that grade and the
+records of release 3.0. R69 onwards come from the review of plan section 17
+and of every change made for that grade, made apart from that work: the
+constraints, design description and sign-off configuration of the grade,
+``qot32``'s layout settings, margins and estimates, the clock tree stage,
+the release, abstract comparison and equality targets, and the directed
+saturation bench with its target and planted fault. It was made on the
+builds of trials t0 to t3, the correlation report of t0, the path records
+of the release 3.0 database at both grades and the timing-only sign-off
+runs of that database and of t0. No flow or sign-off was run for the
+review. The following was worked through and holds. The constraints of the
+grade set the 1,000 ps period and the ring's macro before they read
+``qot``'s file, which clears both at its end. The locked limits agree with
+plan section 17 (1.765 and 4.706 mW for the drop, a 1,000 ps bound on the
+reset pins, a size ratio of 1.0, a die goal of 22,085 um2 that the die of
+22,081.4 um2 meets and a die one site wider, 22,088.1 um2, fails) and
+relax no target of the statement of work. The two ``qot32`` configurations
+differ only in their limits, design description, functional constraints
+and the grade of the fast model's planted fault, as ``qot``'s two do. The
+figures of sections 17.1 and 17.3 and the table of section 17.5 agree with
+the path records, the sign-off runs and the flow's reports. The change to
+the clock tree stage gives ``qot`` its 45 um trunk spacing as before. The
+saturation bench takes queue 12's collision counter through 65,540
+collisions to 0xFFFF, fails on the planted wrap, and its coverage step
+fails on an unreached arm and on a missing or garbled coverage file.
+
 .. list-table::
    :header-rows: 1
    :widths: 6 34 9 31 20
@@ -908,3 +935,229 @@ LEF agrees with the plan's claims on its size, pins and supply stripes.
      - Section 13.3 names the control outputs, and ``tlm_data`` and
        ``tlm_last`` are defined only while ``tlm_valid`` is high.
      - four-state reset check, which judges control outputs
+   * - K1
+     - The plan argued that ``qot`` closes the same units at 1,000 MHz, but
+       the release 3.0 database timed at 1,000 ps fails by about 70 ps on
+       table read data, 63 ps in a bank and on a list gate's enable, and 13
+       and 5 ps on two telemetry ports, with 229 um2 left under the
+       placement ceiling, and ``qot32`` still synthesized at 850 MHz.
+     - serious
+     - Plan section 17.1 gives the shortfall by path group from the 3.0
+       database timed with the 1,000 MHz constraints, synthesis and layout
+       of ``qot32`` take ``constraints/qot32_func_1000.sdc``, and section
+       17.3 gives each lever its area. No RTL change was needed. Section
+       17.1 states the rule for an RTL change and the fallback after three
+       missed attempts (R79).
+     - path record of the 3.0 database at 1,000 MHz; trial table of plan
+       section 17.5, t0 placed at +23.5 ps; sign-off of both grades on the
+       release build
+   * - K2
+     - Margins derived from release 3.0, an 850 MHz closure, would leave the
+       first 1,000 MHz run short, values committed after the final run
+       change the release build, and a fit judged on its own run passes by
+       construction.
+     - minor
+     - Trial t0 was built with ``qot``'s margins of 240, 85 and 50 ps and
+       its estimates. ``qot32``'s estimates were fitted and its margins of
+       130, 75 and 45 ps derived on t0, and both were committed before t1.
+       One set is stated, for the 1,000 MHz grade. Results 1 and 2 are
+       judged on the release build (R75).
+     - ``make BLOCK=qot32 correlate`` on the release build
+   * - K3
+     - A shared stage script changed for ``qot32`` can move ``qot``'s routed
+       DEF while its netlist stays equal, and the sign-off's ``record``
+       check allows 2%.
+     - minor
+     - ``make qot-equality`` builds ``88ec112``'s synthesized netlist,
+       routed DEF and routed netlist in its own work tree and compares
+       their sha256 with this tree's, failing on a difference, a missing
+       file or a failed build. It runs among ``qot``'s own checks, gave
+       three equal files again after the changes of the tree and ECO
+       stages, and a planted line in the routed DEF stands in both ``qot``
+       configurations (R72).
+     - ``qot-equality`` in the release record
+   * - K4
+     - ``qot``'s saturation bench deposits into the register file's
+       counters only, and the per-queue collision counter's saturation
+       needs 65,535 collisions on one queue or a deposit.
+     - minor
+     - ``tests/saturation_qot32_tb.sv`` and ``make BLOCK=qot32
+       saturation-qot32``: the two register file counters are deposited
+       near full scale and pushed past it by events, queue 12's collision
+       counter is taken to 0xFFFF by 65,540 collisions, and a coverage run
+       must reach the held arm of all three. A planted wrap of the
+       collision counter stands in both ``qot32`` configurations, and CI
+       runs the bench.
+     - ``saturation-qot32``, three of three held arms reached; fault
+       ``queue_collision_count_wraps`` in both configurations
+   * - K5
+     - ``make release-3.0`` is release 3.0's whole sign-off, three runs of
+       up to 18 GB, and beside a 3.1 sign-off it risks the out-of-memory
+       kills of run release-3.0.
+     - minor
+     - ``make release-3.0-views`` builds only ``qot32``'s hand-off views in
+       3.0's work tree, and ``qot32``'s sign-off needs only that.
+       ``make release-3.0`` stays apart and must run alone.
+     - the release record's run order
+   * - K6
+     - The size check allows 1.5 times ``cells``, 141,000 cells against a
+       plan of 47,000, and a die goal of 22,090 um2 passes a die one site
+       wider (22,088.1 um2).
+     - minor
+     - ``qot32_1000.limits.toml`` sets ``size_ratio`` to 1.0 and the die
+       goal to 22,085 um2. The other three configurations keep their
+       values, and ``qot32`` at 850 MHz judges the same netlist.
+     - sign-off ``size`` and ``goals`` of ``qot32_1000``
+   * - R69
+     - The ECO stage decides whether to repair from the first path that
+       ``find_timing_paths -group_path_count 1`` returns, the first group's
+       and not the worst (``setup_slack`` and ``hold_slack`` in
+       ``flow/eco.tcl``). On ``qot32`` that group is the reset pins'
+       maximum delay at about +850 ps, so with the weak drive on a setup
+       path planted alone, ``core_clk`` near -57 ps, the stage reported
+       nothing to repair and kept the design. ``eco-planted`` passes only
+       because its default also plants the slew fault, and section 17.7's
+       "nothing to repair on every trial" shows nothing.
+     - serious
+     - The stage takes the worst path by slack for setup and hold.
+       ``eco-planted`` plants the setup miss alone, which the stage now
+       repairs (-44.9 to +2.5 ps on a copy of trial qot32-t0) and which
+       fails the target with nothing planted, and it runs among ``qot32``'s
+       own checks. ``qot32``'s final DEF and ``qot``'s routed DEF are
+       unchanged by the fix (``qot-equality``: three equal files).
+     - ``make BLOCK=qot32 eco-planted`` with the setup fault alone and with
+       nothing planted; ``qot-equality``
+   * - R70
+     - The insertion targets are met on one placement only, and not as
+       section 17.4 says. In no trial did the tree start below 350 ps, and
+       the trim had already turned every trunk repeater to SL (t3: 376.8 ps
+       before the trim, 359.8 ps after it with all four, 360.2 ps expected,
+       no latency stage). The core mean of 350.3 ps at extraction rests on
+       the estimates pricing the tree slow by 9.9 ps, an offset that ran
+       from 3.4 to 9.9 ps over the trials, so a tree a few picoseconds
+       slower cannot be taken back. The shorter trunk gave back 11.1 ps,
+       not the 14.5 ps of section 17.5, and one repeater fewer also narrows
+       the trim to about 17 ps. The register clock's mean is set by where
+       its gate hangs (404.0 ps at t2, 427.6 ps at t3, one placement), and
+       its trim moved it by one cell at most. t1 and t2 missed the 10 ps
+       limit in these ways (13.8 ps over, 16.0 ps short).
+     - serious
+     - Not changed. Sections 17.4 and 17.5 give the figures as measured
+       (11.1 ps from the shorter trunk, no latency stage, the offsets of 3.0
+       to 10.0 ps, the register clock's hang on t2 and t3), and the
+       insertion means stand in the open items with their room on the
+       release build. With the offsets seen, t3's tree gives a core mean
+       of 350 to 357 ps.
+     - ``clock-check`` of the release build and of a second placement
+   * - R71
+     - Section 17.5 says that at the hang of t2 the bias of 18 ps would
+       leave the register clock about 8 ps short. t2 and t3 share one
+       placement, the gate moved because the bias moved it, and a linear
+       reading of the two trials puts the upper hang at 18 ps near
+       420.5 ps (404.0 + 16.5). The open items that the paragraph names are
+       listed nowhere, and ``signoff/pending`` is empty.
+     - minor
+     - Section 17.5 gives both trials' figures without the 8 ps, and the
+       register clock's mean, 7.6 ps of its 10 ps, is an open item.
+     - document only; ``clock-check`` of the release build
+   * - R72
+     - ``qot-equality`` has run once, before the commits that changed
+       ``flow/cts.tcl`` and ``flow/route.mk``, and it runs only inside
+       ``make signoff``, so section 17.9's "again whenever a file under
+       ``rtl/``, ``flow/`` or ``constraints/`` changes" does not happen. No
+       planted fault shows it failing on a bad input. The tree stage gives
+       ``qot`` its 45 um trunk as before, so its database should be
+       unchanged, but that is reasoning.
+     - minor
+     - Run again after the changes of the tree and ECO stages: three equal
+       files. A fault that adds one line to the routed DEF stands in both
+       ``qot`` configurations and was seen to fail the comparison. Section
+       17.9 says that ``make signoff`` and ``make qot-equality`` redo it
+       when those files change. Its table goes to the release record.
+     - ``qot-equality`` in the release record; its planted fault
+   * - R73
+     - ``qot32``'s abstract comparison has no planted fault in either
+       ``qot32`` configuration, where both of ``qot``'s plant a pin off its
+       track. A moved ``deq_ready`` was caught once outside the sign-off
+       (one pin of other port shapes), but the ``faults`` check never runs
+       it.
+     - minor
+     - Added to both ``qot32`` configurations: ``enq_valid`` moved in
+       ``qot32.lef``, needing the abstract of release 3.0.
+     - sign-off ``faults`` of both ``qot32`` configurations
+   * - R74
+     - CI's early sign-off of ``qot32`` runs ``signoff/qot32.toml`` alone,
+       the 850 MHz constraints, on a placement made with the 1,000 MHz
+       ones, so the constraints that the flow closes with are never checked
+       early in CI.
+     - minor
+     - CI's ``early-check`` runs both ``qot32`` configurations, the flow's
+       grade first, each into its own folder.
+     - CI's ``early-check`` step
+   * - R75
+     - Section 17.6 reads as if results 1 and 2 had been judged, but no
+       build after t0 was correlated (t3 has no correlation report). The
+       margins were derived with 240, 85 and 50 ps in the flow, and the
+       lower repair targets change the losses, so the 10 ps to spare is not
+       measured.
+     - minor
+     - Section 17.6 says that the allowance is not measured and that the
+       results are judged on the release build, whose record gives them.
+     - ``make BLOCK=qot32 correlate`` on the release build
+   * - R76
+     - Trials t0 to t3 decided the estimates, margins, trunk spacing and
+       bias, but have no row in the runs table and no record. Section 17.5
+       calls them t0 to t3 and "run t0", names that the runs table uses for
+       ``qot``'s 2.0 trials. Section 17.1 cites run release-3.0-1000, which
+       is neither a run in the table nor the name that its path record
+       carries (release-3.0), and the runs' list leaves that record out.
+     - minor
+     - The trials are qot32-t0 to qot32-t3 in the plan and in one record
+       with rows in the runs table, and section 17.1 cites the path record
+       and the sign-off's timing checks of the 3.0 database by what they
+       are.
+     - document only
+   * - R77
+     - Section 17.1's macro to core slacks (+106.6 and -69.9 ps) and the
+       routed setup of t1 to t3, whose worst ``core_clk`` path starts at
+       ``bank[0]``'s table macro, rest on the macros' typical-only timing
+       view, but are not marked as estimates.
+     - minor
+     - Sections 17.1 and 17.5 mark them as estimates on the macros'
+       typical models.
+     - document only
+   * - R78
+     - Section 17.2 takes ``qot``'s 147 ps for a gate's early clock, which
+       is how far the gate's clock runs ahead of its own flops. The budget
+       needs how far it runs ahead of the launching flop, and on t0 that is
+       up to 175.9 ps
+       (``u_issue.group_entry[0].entry_gate``, clock part in the placement
+       loss table of its correlation report), so a core flop has 729 ps to
+       a gate enable, not at least 758 ps.
+     - minor
+     - Section 17.2 gives 176 ps from trial qot32-t0 and 729 ps.
+     - the placement loss table of the release build's correlation report
+   * - R79
+     - Section 17 leaves out two conditions of K1: an RTL change only with
+       the path report that calls for it, selected by ``qot32``'s
+       parameters, keeping every port cycle and run by ``qot32``'s bench,
+       and after three missed attempts the 3.0 database staying the 850 MHz
+       delivery with the miss listed.
+     - minor
+     - Section 17.1 states both.
+     - document only
+   * - R80
+     - ``flow/blocks/qot32.mk`` still says that the margins and estimates
+       are ``qot``'s until ``qot32``'s routed run measures its own, which
+       the fit on t0 has done.
+     - editorial
+     - Reworded: the margins and estimates are ``qot32``'s own.
+     - document only
+   * - R81
+     - Section 17.3 gives the area of synthesis at 1,000 ps from t0
+       (+97.0 um2 placed, 129.1 um2 left) without naming it, where the
+       release build t3 places 7,457.1 um2 (+104.2 um2, 121.9 um2 left).
+     - editorial
+     - Section 17.3 names t0 and gives the placement of t1 to t3,
+       7,457.1 um2 and 121.9 um2 left.
+     - document only

@@ -1293,9 +1293,9 @@ The 1,000 MHz budgets that follow from section 9.1 are listed below.
      - 1000 - 35 + 70 = 1035 ps
    * - reset pin to its synchronizer
      - 1000 ps maximum delay, no hold check
-   * - core flop to a clock gate enable, 60 ps setup, gate hung up to 147 ps
-       early
-     - 965 - 60 - 147 = 758 ps at least
+   * - core flop to a clock gate enable, 60 ps setup, gate clock up to
+       176 ps ahead of the launching flop's (trial qot32-t0)
+     - 965 - 60 - 176 = 729 ps at least
 
 Hold is timed at FF and does not depend on the period. The hold buffers of
 the register gates' branches stand on short paths, and the repair after the
@@ -1895,3 +1895,344 @@ so ``qot32`` keeps ``qot``'s values in its own files. Its clock tree needed
 two closure settings of its own to bring ``core_clk``'s skew with OCV within
 78 ps: tree buffers of SL cells and a delay stage at the clock pin of each
 register gate that the tree leaves more than 8 ps early (run full-qot32-1).
+
+17 qot32 at the 1,000 MHz grade
+===============================
+
+Release 3.1 closes ``qot32`` at 1,000 MHz on the outline, macros, pins and
+function of release 3.0, so that one routed database serves both speed
+grades, as for ``qot`` since release 2.0. The flow builds ``qot32`` at
+1,000 MHz, and the database is signed off by ``signoff/qot32_1000.toml`` at
+1,000 MHz and by ``signoff/qot32.toml`` at 850 MHz. The 1,000 MHz grade of
+``qot32`` has the clocks, uncertainties, port budgets and clock targets of
+``qot``'s (section 14), with the macro power of the drop check scaled to the
+clock: 1.765 mW a table macro and 4.706 mW for the ring. ``qot`` stays the
+database of release 2.1.
+
+17.1 Shortfall
+--------------
+
+The table below gives the worst setup path of each group on the routed
+database of release 3.0, at 850 MHz (run release-3.0) and timed again at the
+same layout with the 1,000 MHz constraints (the run records' worst paths by
+group of the release 3.0 database with the 1,000 MHz constraints). Paths
+inside one core clock domain lose the 176.5 ps of the shorter period, and
+``axi_clk`` paths 353 ps. Paths that start or end at a macro are estimates,
+since the macros have a typical timing model only, which both the flow and
+the sign-off derate by 10%.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 11 11 60
+
+   * - Group
+     - 850 MHz (ps)
+     - 1,000 ps (ps)
+     - Path and lever
+   * - Macro to core
+     - +106.6
+     - -69.9
+     - A table macro's read data (``rdata_out[39]``, 239.8 ps after its
+       clock) through the bank's adder, 27 stages and 741 ps of cells, into
+       ``bank[2].u_bank.result[25]``. The adder was mapped for 1,176.5 ps.
+       Lever: synthesis at 1,000 ps.
+   * - Core to core
+     - +113.6
+     - -62.9
+     - ``bank[3].u_bank.far_hit`` through an OR2 of fanout 39 and the MAJI
+       carry chain into ``result[35]``, 26 stages. Same lever.
+   * - Gate enables
+     - +113.4
+     - -63.1
+     - A result lane register through the list's OAI221 compare chain into
+       the enable of list gate 19, 26 stages, with the gate's clock 126 ps
+       ahead of the lane register's. Lever: synthesis at 1,000 ps; SLVT.
+   * - Telemetry ready
+     - +163.3
+     - -13.2
+     - ``tlm_ready`` through a buffer of fanout 39 and 130.5 ps of three
+       hold buffers into ``u_snapshot.buffer_count[1]``. Lever: the repair
+       at 1,000 ps, which does not stack hold buffers on a path that has no
+       setup slack for them.
+   * - Core to outputs
+     - +171.7
+     - -4.8
+     - The core reset synchronizer's second stage through 11 buffer stages
+       (310 ps) of a tree of fanout 24 to ``tlm_valid``. Lever: the repair
+       at 1,000 ps.
+   * - Event inputs
+     - +184.5
+     - +8.0
+     - No lever needed.
+   * - Test inputs, core to macro
+     - +323.1, +456.1
+     - +146.6, +279.6
+     - No lever needed.
+   * - ``axi_clk``, register gate enables
+     - +693.1, +1839.2
+     - +340.1, +1486.2
+     - No lever needed.
+   * - ``core_clk`` to ``axi_clk``, ``axi_clk`` to ``core_clk``
+     - +301.8, +271.7
+     - +125.3, +95.2
+     - No lever needed.
+
+The sign-off's timing checks of the same database at 1,000 MHz report a
+worst setup slack of -69.9 ps, with 1,171 of 20,819 endpoints failing by
+19.74 ns in all, and pass hold (sign-off timing checks of the release 3.0
+database with the 1,000 MHz configuration). ``qot`` started its
+grade 40 to 58 ps short on its internal groups with its ports passing, so
+``qot32`` needs its internal groups about 12 to 30 ps faster than ``qot``
+did, and two telemetry ports as well.
+
+No change of pipeline depth is allowed, since both benches are locked and
+the interface specification fixes the cycle of every result at the ports.
+An RTL change is taken only with the path report that calls for it, must
+keep every port cycle, must be selected by ``qot32``'s parameters
+(``LIST_DEPTH`` above 24 or two-word ring rows) so that ``qot``'s netlist
+stays that of release 2.1, and is run by ``qot32``'s bench. If three
+different, well-founded attempts miss 1,000 MHz, the database of release 3.0
+stays the delivered ``qot32`` at 850 MHz, and the miss is listed with its
+best figure and its cause.
+
+17.2 Budgets
+------------
+
+The budgets of ``qot`` at 1,000 MHz (section 14.1) hold for ``qot32``
+unchanged, since the ports, clocks, budgets and clock targets are the same.
+They are listed below by clock and interface.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Path
+     - Time for logic and wire
+   * - core flop to core flop
+     - 1000 - 35 = 965 ps
+   * - macro read data to a bank's new word register
+     - 965 - 240 = 725 ps (estimate)
+   * - event or telemetry input to its port register
+     - 1000 - 530 - 35 = 435 ps
+   * - core flop to an output with 470 ps outside
+     - 1000 - 470 - 35 = 495 ps
+   * - AXI input to its ``axi_clk`` flop, or flop to AXI output
+     - 2000 - 1180 - 35 = 785 ps
+   * - ``axi_clk`` flop to core flop
+     - 1000 - 35 - 70 = 895 ps
+   * - core flop to ``axi_clk`` flop
+     - 1000 - 35 + 70 = 1035 ps
+   * - reset pin to its synchronizer
+     - 1000 ps maximum delay, no hold check
+   * - core flop to a clock gate enable, 60 ps setup, gate clock up to
+       176 ps ahead of the launching flop's (trial qot32-t0)
+     - 965 - 60 - 176 = 729 ps at least
+
+The register clock crossing keeps one core period in each direction at
+1,000 / 2,000 ps. ``axi_clk`` is high for one core phase in every two core
+cycles (section 5), so a core flop that launches at a core edge is captured
+at the next ``axi_clk`` edge no sooner than one core period later, and the
+70 ps between the insertion targets of 420 and 350 ps is charged to the
+crossing from ``axi_clk`` and credited to the one into it.
+
+17.3 Area
+---------
+
+Release 3.0 placed 7,352.9 um2 of cells and taps and 3,651.6 um2 of macros in
+a core of 20,797.4 um2, 52.9% (run release-3.0). The floorplan check's
+ceiling of 54% allows 11,230.6 um2, so 226.1 um2 of cells is left for the
+levers. The die, the macros and the pins are frozen. The table below gives
+the cost of each lever on the trials of section 17.5. With ``qot32``'s own
+estimates the placement holds 7,457.1 um2, 53.4%, and leaves 121.9 um2
+(trials qot32-t1 to t3).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 44 28
+
+   * - Lever
+     - Gain
+     - Area
+   * - Synthesis to the 1,000 ps clock
+     - Synthesis maps the adders and compares for speed: 47,583 cells at
+       synthesis against 46,589, with 6,018 SLVT cells against 3,131. Placed
+       slack +23.5 ps at 1,000 ps, against +17.7 ps at 1,176.5 ps for
+       release 3.0 (trial qot32-t0).
+     - +82.7 um2 at synthesis, +97.0 um2 placed (53.4%, trial qot32-t0),
+       leaving 129.1 um2
+   * - SLVT, at most 35% of cells
+     - Taken by synthesis and repair where a path needs it.
+     - none; leakage rises
+   * - Repair to the stage margins after the tree and at global route
+     - Sizing and buffering of the paths that placement leaves short.
+     - 2.0 to 2.5 points of utilization after placement, as in release 3.0
+   * - RTL: adder, comparator or pipeline form
+     - Not needed: no path report of the trials calls for one.
+     - none
+
+17.4 Clock tree
+---------------
+
+The insertion targets stay at 350 and 420 ps, with the mean within 10 ps
+and every sink within 40 ps, and skew with OCV at 80 ps over every sink,
+with the own target of 78 ps. Each sink's own late and early arrivals
+differ by about 55 ps on ``core_clk`` and 68 ps on ``axi_clk`` at these
+targets (section 14.3), so the own target leaves a nominal spread of about
+23 and 10 ps. Release 3.0 met it by 0.3 ps on ``core_clk`` with the
+closure settings of section 16.6, tree buffers of SL cells and a delay
+stage at each register gate that the tree leaves more than 8 ps early. Both
+settings stay, as do the trunk ratio, the gates' hang offsets and the
+branch biases of ``qot32``'s settings.
+
+The latency of the builder's tree below the trunk depends on the placement.
+The tree step adds latency stages only while the expected mean is below the
+target, and the trunk's repeaters are the only cells that take back a tree
+that comes out slow, by their flavour, about 18 ps over five of them. With
+``qot32``'s own estimates (section 17.6) the builder's tree came out 14.5 ps
+later than on the placement with ``qot``'s (387.9 against 373.4 ps before
+the trunk's trim), and ``core_clk``'s mean stayed 13.8 ps over its target
+with every repeater in SL (trial qot32-t1). The trunk of ``qot32``
+therefore takes a repeater every 50 um instead of 45, one fewer on its
+140.6 um, which gave back 11.1 ps (376.8 ps before the trim, trial
+qot32-t2). The tree still starts above the target: with every repeater in
+SL the tree step expects 360.2 ps, and no latency stage is added. The mean
+meets its target on the routed block (350.3 ps) because extraction reads
+the tree 10.0 ps faster than the tree step's estimate. That offset was 3.0,
+6.1, 9.4 and 10.0 ps on trials t0 to t3, so a tree a few ps slower than
+t3's would have nothing left to take it back, and the setting is listed
+with the open items.
+
+17.5 Trials
+-----------
+
+Each trial ran the flow at 1,000 MHz from synthesis on the frozen floorplan
+of release 3.0, and was judged at placement first (SS with the clock model,
+scan flops, clock gates, OCV and uncertainty), where it had to come within
+5% of the period (50 ps), and then on the routed block. The figures are the
+flow's own reports.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 36 10 10 12 22
+
+   * - Run
+     - Change
+     - Placed setup (ps), utilization
+     - Routed setup, hold (ps)
+     - Mean insertion, core and register clock (ps)
+     - Skew with OCV, core and register clock (ps)
+   * - t0
+     - The 3.0 flow with the 1,000 MHz constraints in synthesis and
+       layout, ``qot``'s estimates and margins
+     - +23.5, 53.4%
+     - +62.0, +7.7
+     - 352.0, 419.5
+     - 70.2, 72.8
+   * - t1
+     - ``qot32``'s estimates fitted on t0, margins of 130, 75 and 45 ps
+       derived on t0 (section 17.6)
+     - +13.3, 53.4%
+     - +57.4, not kept
+     - 363.8, 418.4
+     - 75.3, 74.4
+   * - t2
+     - Trunk repeaters every 50 um (section 17.4)
+     - as t1
+     - +56.3, +7.8
+     - 351.2, 404.0
+     - 74.5, 70.6
+   * - t3
+     - Register clock branch bias of 18 ps for the new estimates
+     - as t1
+     - +56.8, +7.9
+     - 350.3, 427.6
+     - 74.3, 75.2
+
+The trials are named qot32-t0 to qot32-t3 in the run records. The routed
+setup and hold above are the flow's own extraction at SS and FF; paths at
+the table macros are estimates on their typical models.
+The sign-off's timing checks of t0 passed at both grades, with setup
++61.8 ps and hold +7.7 ps at 1,000 MHz and setup +238.3 ps at 850 MHz (run
+t0, timing checks only). In every trial the worst routed setup paths are
+those that the 3.0 database failed at 1,000 ps (section 17.1), now with
+positive slack, so no RTL change was taken.
+
+The trials show that the builder's tree moves with the placement. With the
+new estimates (t1) it came out 14.5 ps later before any trim, of which the
+shorter trunk gave back 11.1 ps (t2). The register clock's gate is hung on
+the core tree, and the hang itself moves with the tree: on one placement and
+one tree, the gate hung at an upper-level tree buffer with the bias of
+1.5 ps (t2), where extraction read the register clock's mean 16.5 ps below
+the tree step's estimate, and at a leaf buffer with the bias of 18 ps (t3),
+where it read 1.9 ps above it and the mean came out 7.6 ps over its target.
+The routed trim moves that mean by the flavour of one cell, a few ps. The
+bias of 18 ps is thus measured on one placement, and the two passes that
+disagree (t2 and t3) are listed with the open items.
+
+17.6 Margins and estimates
+--------------------------
+
+The first trial (t0) started from ``qot``'s stage margins of 240, 85 and
+50 ps and its wire estimates, since ``qot``'s placement need rose from 197 to
+370 ps when it moved to 1,000 MHz. ``qot32``'s estimates were then fitted on
+the routed block of t0 (``make BLOCK=qot32 fit-rc``) and its margins derived
+there with them (``make BLOCK=qot32 correlate``): over the endpoints within
+200 ps of the worst routed slack, placement lost up to 115.9 ps, the tree
+65.6 ps and global route 34.0 ps. The stated margins are 130, 75 and 45 ps,
+each 10 to 14 ps over the loss measured on t0, an allowance for the
+placement that the new estimates bring that is not itself measured. Both
+files were committed before the trials that use them. Results 1 and 2 of
+the correlation are judged on the release build, which was never fitted
+on, and their figures are given in the release record. One set is stated,
+for the 1,000 MHz grade that the flow closes.
+
+17.7 ECO stage
+--------------
+
+The scripted ECO stage times the trimmed routed block with its extraction
+and repairs only what fails. Its test for work took the slack of the first
+path group that the timer returned, which on ``qot32`` is the reset pins'
+bound at about +840 ps, so a ``core_clk`` setup miss passed as nothing to
+repair. It now takes the worst path by slack. The fix leaves both blocks'
+final databases as they were, since neither has anything to repair. On
+every trial of ``qot32`` the stage found nothing to repair, so its repair
+path is shown on a copy of the routed database with a planted setup miss
+(``make BLOCK=qot32 eco-planted``): 18 cells on one path into a bank's
+result register swapped to slower cells of the same footprint. The target
+must see the miss, the repair touch cells, the routing come out clean and
+no setup, hold or slew violation remain. On a copy of trial qot32-t0 the
+stage took ``core_clk`` from -44.9 to +2.5 ps with 977 cells touched, most
+of them hold buffers that its hold margin of 5 ps adds. The target runs
+among ``qot32``'s own checks, so the release record gives it on the release
+build.
+
+17.8 Verification
+-----------------
+
+``qot32``'s bench of release 3.0 is locked and unchanged. Its directed
+saturation bench (``make BLOCK=qot32 saturation-qot32``) reaches the three
+counter saturation branches that the locked bench leaves unreached: the
+register file's ``COUNT_SATURATIONS`` and ``TOTAL_SATURATIONS``, whose
+values are deposited near full scale and pushed over it by events, and the
+16-bit collision counter of one queue in the queue statistics unit, which
+65,540 collisions take to 0xFFFF and hold there. The bench checks the held
+value, ``IRQ_STATUS.SATURATED`` and ``irq`` for the first two, and the held
+value, the neighbouring queues and the absence of an interrupt for the
+third. A planted fault that lets the collision counter wrap is caught by it
+in both configurations of ``qot32``.
+
+17.9 Sign-off of both grades
+----------------------------
+
+``make signoff`` builds ``qot32`` once at 1,000 MHz and runs every own check
+of release 3.0 on it, at both grades where the check depends on the period:
+the worst paths by group, the views of both grades timed alone, the
+sparse-feed drop and the power. The abstract must equal release 3.0's, which
+the own check compares with the views of release 3.0 built from its commit
+(``make release-3.0-views``). ``qot``'s synthesized netlist, routed DEF and
+routed netlist are compared by sha256 with those of a build of release 2.1's
+commit (``make qot-equality``). The comparison runs among ``qot``'s own
+checks in ``make signoff``, and its stamp is redone whenever a file under
+``rtl/``, ``flow/`` or ``constraints/`` or a compared file changes, so that
+``make qot-equality`` after a change of a shared script compares again. It
+was seen to fail on a routed DEF with one more comment line.

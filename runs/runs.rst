@@ -294,6 +294,42 @@ without macros. A dash marks a figure that the stage does not give.
      - 0
      - 0
      - 7,850
+   * - qot32-t0
+     - qot32 at 1,000 MHz, final database; sign-off timing passes at both grades
+     - +62.0
+     - +155.4
+     - 0
+     - +7.7
+     - 0
+     - 0
+     - 7,929
+   * - qot32-t1
+     - qot32 with its own estimates and margins, final database; core_clk mean 13.8 ps over its target
+     - +57.4
+     - +157.5
+     - 0
+     - -
+     - 0
+     - 0
+     - 7,916
+   * - qot32-t2
+     - qot32 with the shorter trunk, final database; axi_clk mean 16.0 ps short
+     - +56.3
+     - +124.9
+     - 0
+     - +7.8
+     - 0
+     - 0
+     - 7,940
+   * - qot32-t3
+     - qot32 with the register clock branch bias, final database; clock and sign-off timing pass
+     - +56.8
+     - +130.3
+     - 0
+     - +7.9
+     - 0
+     - 0
+     - 7,945
 
 2 Records
 =========
@@ -371,6 +407,10 @@ The runs that decided something have a record of their own.
   850 MHz. ``release-3.0-qot32-paths.rst`` gives ``qot32``'s worst path of
   each group, ``power/release-3.0-qot32`` its power by unit and class, idle
   power and area, and ``figures-qot32.csv`` the figures of its own checks.
+- ``trials-qot32-1000.rst``: qot32 at 1,000 MHz, trials qot32-t0 to
+  qot32-t3, with the cause of each change. ``release-3.0-qot32-paths-1000.rst``
+  gives the worst path of each group of release 3.0's database with the
+  1,000 MHz constraints, the grade's shortfall.
 - ``placement-loss/release-2.1.csv`` and
   ``placement-loss/release-2.0-rebuild.csv``: every endpoint that loses
   more than 100 ps of setup slack from placement to the routed block, with
