@@ -1101,8 +1101,13 @@ fails on an unreached arm and on a missing or garbled coverage file.
        lower repair targets change the losses, so the 10 ps to spare is not
        measured.
      - minor
-     - Section 17.6 says that the allowance is not measured and that the
-       results are judged on the release build, whose record gives them.
+     - On trial qot32-t3 the tree and global route margins derived on t0
+       held (50.8 of 75 ps, 28.3 of 45 ps) and placement needed 325.6 ps
+       of 130, the AXI address inputs' shift hold pads inside the window.
+       Placement states 335 ps, derived on t3, which changes no database.
+       Section 17.6 says so, and that the release build, which reproduces
+       t3, does not judge the placement margin independently; it stays in
+       the open items.
      - ``make BLOCK=qot32 correlate`` on the release build
    * - R76
      - Trials t0 to t3 decided the estimates, margins, trunk spacing and

@@ -2178,13 +2178,20 @@ The first trial (t0) started from ``qot``'s stage margins of 240, 85 and
 the routed block of t0 (``make BLOCK=qot32 fit-rc``) and its margins derived
 there with them (``make BLOCK=qot32 correlate``): over the endpoints within
 200 ps of the worst routed slack, placement lost up to 115.9 ps, the tree
-65.6 ps and global route 34.0 ps. The stated margins are 130, 75 and 45 ps,
-each 10 to 14 ps over the loss measured on t0, an allowance for the
-placement that the new estimates bring that is not itself measured. Both
-files were committed before the trials that use them. Results 1 and 2 of
-the correlation are judged on the release build, which was never fitted
-on, and their figures are given in the release record. One set is stated,
-for the 1,000 MHz grade that the flow closes.
+65.6 ps and global route 34.0 ps. The margins of 130, 75 and 45 ps, each 10
+to 14 ps over the loss measured on t0, were committed before the trials
+that use them. On trial qot32-t3 the tree and global route needed 50.8 and
+28.3 ps of them, but placement needed 325.6 ps. The AXI address inputs into
+the register file's write selects carry about 350 ps of hold pads that the
+shift stage adds for scan shift, which placement can't time, as in ``qot``
+(section 15.4), and on t3 their routed slack of 211.8 ps (303.1 ps on t0)
+put them inside the window. The placement margin is therefore stated at
+335 ps, derived on t3. Placement has no timing repair, so that figure
+changes no database. Results 1 and 2 of the correlation are judged on the
+release build, which was never fitted on, but the release build reproduces
+t3, so the placement margin is not judged there independently of the run
+that it was derived on. One set is stated, for the 1,000 MHz grade that the
+flow closes.
 
 17.7 ECO stage
 --------------
