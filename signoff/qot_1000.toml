@@ -145,6 +145,8 @@ needs   = ["build/views/qot.lef", "build/release-1.2/source/build/eco/views/qot.
 [[fault]]
 name    = "routed_def_changed_since_release_2_1"
 build   = "python3 tests/faults/def_comment.py --def build/layout/final.def"
-command = "make -o build/layout/final.stamp qot-equality"
+command = "make -o build/synth/qot.v -o build/layout/final.stamp -o build/release-2.1/source/build/synth/qot.v -o build/release-2.1/source/build/layout/final.def -o build/release-2.1/source/build/layout/final.v qot-equality"
 says    = "qot-equality: 1 of 3 files differ or are missing"
-needs   = ["build/layout/final.def", "build/release-2.1/source/build/layout/final.def"]
+needs   = ["build/synth/qot.v", "build/layout/final.def", "build/layout/final.v",
+           "build/release-2.1/source/build/synth/qot.v", "build/release-2.1/source/build/layout/final.def",
+           "build/release-2.1/source/build/layout/final.v"]
