@@ -531,12 +531,15 @@ occupants, for ports whose telemetry asks for them. Its function, ports,
 port budgets, clocks, modes, resets, table, hash, issue schedule and
 throughput are those of ``qot``, and sections 3 to 6 of these notes hold for
 it unchanged; its own behaviour is section 15 of the qot interface
-specification. It is signed off at the 850 MHz grade alone, by
-``signoff/qot32.toml``, with ``core_clk`` at 1176.5 ps and ``axi_clk`` at
-2353 ps. Release 3.0 delivers it beside ``qot`` of release 2.1, which is
-unchanged. The tables of this section are generated from ``qot32``'s routed
-block, its functional constraints, its clock reports and its sign-off run
-(``make BLOCK=qot32 integration-doc``, into
+specification. Since release 3.1 one database serves both speed grades, as
+for ``qot``: ``signoff/qot32_1000.toml`` signs it off at 1,000 MHz, with
+``core_clk`` at 1000 ps and ``axi_clk`` at 2000 ps, and
+``signoff/qot32.toml`` at 850 MHz, with 1176.5 and 2353 ps. Release 3.0
+signed it off at 850 MHz alone (section 15 gives what changed). Release 3.1
+delivers it beside ``qot`` of release 2.1, which is unchanged. The tables of
+this section are generated from ``qot32``'s routed block, its functional
+constraints of the 1,000 MHz grade, its clock reports and its sign-off run
+at that grade (``make BLOCK=qot32 integration-doc``, into
 ``doc/integration_tables_qot32.rst``).
 
 The two blocks are built from one set of RTL units and differ in their top
@@ -577,13 +580,15 @@ ring row width and ``ID`` and must not be overridden.
      - 176.256 x 125.280 um
    * - Grades
      - 1,000 and 850 MHz
-     - 850 MHz
+     - 1,000 and 850 MHz (850 MHz alone in release 3.0)
    * - Power for the drop, ring macro
-     - 2 mW
-     - 4 mW
+     - 2 mW at 850 MHz
+     - 4 mW at 850 MHz, 4.706 mW at 1,000 MHz
    * - Hand-off file names
-     - ``qot.*``, ``qot_850_*.lib``, ``qot_func_850.sdc``
-     - ``qot32.*``, ``qot32_850_*.lib``, ``qot32_func_850.sdc``
+     - ``qot.*``, ``qot_1000_*.lib``, ``qot_850_*.lib``,
+       ``qot_func_1000.sdc``, ``qot_func_850.sdc``
+     - ``qot32.*``, ``qot32_1000_*.lib``, ``qot32_850_*.lib``,
+       ``qot32_func_1000.sdc``, ``qot32_func_850.sdc``
 
 The telemetry handshake is that of ``qot`` for each word. The ring is read
 a row of two words at a time, and the odd word waits in a row buffer, so
@@ -614,9 +619,10 @@ abstract LEF, ``qot32.lef``.
 14.4 Clocks
 -----------
 
-The port budgets are those of ``qot`` at 850 MHz (section 3). The clocks
-and the settings that the block was closed with are below, followed by the
-clock trunk and the insertion delay of the routed block.
+The port budgets are those of ``qot`` (section 3), the same absolute times
+at both grades. The clocks of the 1,000 MHz grade and the settings that the
+block was closed with are below, followed by the clock trunk and the
+insertion delay of the routed block.
 
 .. include:: integration_tables_qot32.rst
    :start-after: .. begin clocks

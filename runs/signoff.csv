@@ -16,19 +16,34 @@ qot,timed_endpoints,37302
 qot,wire_length_um,368896
 qot32,bench_cycles,5775
 qot32,bench_updates_per_cycle,1.794
-qot32,cell_area_um2,7744.53
+qot32,cell_area_um2,7839.32
 qot32,core_area_um2,20797.4
 qot32,die_area_um2,22081.4
 qot32,excepted_endpoints,9360
 qot32,exceptions,8
-qot32,hold_slack_ns,0.005957
+qot32,hold_slack_ns,0.007889
 qot32,max_delays_ns,2.1765
 qot32,period_ns,1.1765
-qot32,power_mw,34.79
-qot32,setup_slack_ns,0.086126
-qot32,synth_cells,46580
+qot32,power_mw,35.0884
+qot32,setup_slack_ns,0.185975
+qot32,synth_cells,47574
 qot32,timed_endpoints,41882
-qot32,wire_length_um,415750
+qot32,wire_length_um,427739
+qot32_1000,bench_cycles,5775
+qot32_1000,bench_updates_per_cycle,1.794
+qot32_1000,cell_area_um2,7839.32
+qot32_1000,core_area_um2,20797.4
+qot32_1000,die_area_um2,22081.4
+qot32_1000,excepted_endpoints,9360
+qot32_1000,exceptions,8
+qot32_1000,hold_slack_ns,0.007889
+qot32_1000,max_delays_ns,1
+qot32_1000,period_ns,1
+qot32_1000,power_mw,41.0512
+qot32_1000,setup_slack_ns,0.056787
+qot32_1000,synth_cells,47574
+qot32_1000,timed_endpoints,41882
+qot32_1000,wire_length_um,427739
 qot_1000,bench_cycles,5750
 qot_1000,bench_updates_per_cycle,1.781
 qot_1000,cell_area_um2,6862.62

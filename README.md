@@ -13,7 +13,8 @@ Its derivative `qot32` keeps the 32 largest occupants, the top of the
 statement of work's sizing range, in a ring of 256 rows of two words. It is
 `qot` in function, ports, clocks, modes, table, hash, pipeline and
 throughput, built from the same RTL units and the same stage scripts, with
-its own outline and closed at 850 MHz (section `qot32` below).
+its own outline. Since release 3.1 it also serves both speed grades from
+one database, closed at 1,000 MHz (section `qot32` below).
 
 ![Routed qot block](doc/images/qot_routed.png)
 
@@ -22,8 +23,8 @@ The picture shows the routed block of release 2.1 from run release-2.1
 and south edges with the ring macro between the north pairs, and the clock
 enters at the south-west corner.
 
-**Status: signed off, release 3.0: `qot` of release 2.1 at 1,000 MHz and
-at 850 MHz, and `qot32` at 850 MHz.** Each
+**Status: signed off, release 3.1: `qot` of release 2.1 and `qot32` of
+release 3.1, each at 1,000 MHz and at 850 MHz.** Each
 release is named by the commit that it was built from, and its run record
 gives the verdicts of a clean rebuild of that commit.
 
@@ -35,6 +36,7 @@ gives the verdicts of a clean rebuild of that commit.
 | 2.0 | `982bdca` | `runs/release-2.0.rst` | the 1,000 MHz grade on one database with the 850 MHz grade; the 1.2 change folded into the RTL; every pin on its 1.2 track; spare flops on both clocks; skew trimmed with OCV |
 | 2.1 | `88ec112` | `runs/release-2.1.rst` | power and area recovered on the 2.0 outline: register gate leaves built by the flow, power aims and recovery, the flow timed on OpenROAD's extraction, a clock model at placement, the routed netlist's proof and the mutant answers in `make signoff` |
 | 3.0 | `f6d32fe` | `runs/release-3.0.rst` | the derivative `qot32` (32-entry list, ring of 256 rows of two words, `ID` 0x5133_3201) from the same RTL units and stage scripts by configuration; `qot`'s database unchanged from 2.1 |
+| 3.1 | `4d98f74` | `runs/release-3.1.rst` | `qot32` closed at 1,000 MHz and signed off at both grades from one database, on 3.0's outline, pins, abstract and function; its directed saturation bench; `qot`'s database unchanged from 2.1, compared by sha256 |
 
 The delivered `qot` is the database of release 2.1, signed off at
 1,000 MHz by `signoff/qot_1000.toml` and at 850 MHz by `signoff/qot.toml`.
@@ -64,8 +66,12 @@ for all three (run release-3.0, `runs/release-3.0.rst`). In that build,
 those of a build of release 2.1's commit `88ec112`, and its sign-off figures
 are those of run release-2.1 (the sign-off's `record` check).
 
-Release 2.1 is rebuilt by `make release-2.1` from commit `88ec112`, in the
-same way as the two below.
+Release 3.0 is rebuilt by `make release-3.0` from commit `f6d32fe`, and
+release 2.1 by `make release-2.1` from commit `88ec112`, in the same way as
+the two below. `make release-3.0` is 3.0's whole sign-off of both blocks,
+about two hours, and must run alone, never beside another sign-off; it was
+not run for release 3.1, whose abstract comparison needs only 3.0's views
+(`make release-3.0-views`).
 
 Release 1.2 is rebuilt by `make release-1.2`: it checks out commit `a861686`
 as a detached work tree under `build/release-1.2/source` and runs that
@@ -197,15 +203,17 @@ block, the sign-off's function checks (lock, design, bench, coverage and
 mutants), the directed saturation bench, the flow through placement with
 its floorplan and scan checks, the equivalence of the placed netlist with
 the RTL, and the early sign-off of the placed layout; then the function
-checks, placement, floorplan check, equivalence and early sign-off of
-`qot32`. In a fresh clone with an empty HOME it took 513 s, 247 s for `qot`
-and 266 s for `qot32`, on a machine that was running two layouts beside it,
-and 634 s for commit `33bd8fa`, beside a sign-off run.
+checks, the directed saturation bench with its coverage, placement,
+floorplan check, equivalence and early sign-off at both grades of `qot32`.
+In a fresh clone with an empty HOME it took 916 s for commit `6c6998a`,
+442 s for `qot`'s steps and 456 s for `qot32`'s, on a machine that was
+running a layout, two sign-off runs and the own checks of a third build
+beside it. The budget is 20 minutes.
 
 `make` builds `qot` through placement and `make gds` to the finished GDS,
 at 1,000 MHz; with `BLOCK=qot32` every target below builds and checks
-`qot32` instead, at 850 MHz, in `build/qot32`. `make signoff` signs off
-`qot` and then `qot32`. For `qot` it rebuilds everything, builds release 1.2's views
+`qot32` instead, also at 1,000 MHz, in `build/qot32`. `make signoff` signs
+off `qot` and then `qot32`. For `qot` it rebuilds everything, builds release 1.2's views
 from its commit for the abstract comparison, and runs the project's own
 checks: floorplan and scan targets, spare cells on both clocks, clock
 insertion and skew, scan shift simulation, four-state reset check of the RTL
@@ -214,11 +222,18 @@ hand-off views, the abstract against release 1.2's, RC correlation with its
 stage margins and the placement loss by cause, the drop with a sparser
 supply feed at each grade, the equivalence proof of the routed netlist
 (`equiv-routed`) and the tests and proofs of the surviving mutants
-(`mutant-checks`). It then runs the sign-off of each grade and, after it,
-the views of each grade timed alone in OpenSTA. For `qot32` it runs the same
-own checks at its one grade, without the abstract comparison, since the
-block is new. `SIGNOFF_FLAGS=--record` records the sign-offs' figures. `make saturation-hold` runs the directed
-saturation bench. `make power-breakdown GRADE=1000` (or 850), `make
+(`mutant-checks`), and compares `qot`'s synthesized netlist, routed DEF and
+routed netlist by sha256 with a build of release 2.1's commit
+(`qot-equality`, redone whenever a file under `rtl/`, `flow/` or
+`constraints/` changes). It then runs the sign-off of each grade and, after
+it, the views of each grade timed alone in OpenSTA. For `qot32` it runs the
+same own checks at both grades, with the abstract compared against release
+3.0's views, built from their commit (`make release-3.0-views`), and the
+ECO stage's repair shown on a copy of the routed database with a planted
+setup miss (`eco-planted`), in place of `qot-equality`.
+`SIGNOFF_FLAGS=--record` records the sign-offs' figures. `make
+saturation-hold` and `make BLOCK=qot32 saturation-qot32` run the directed
+saturation benches. `make power-breakdown GRADE=1000` (or 850), `make
 idle-power GRADE=1000` and `make area-report` measure the power by group,
 unit and class of added cells, the idle power and the area of a routed
 build, and `make power-estimate STAGE=global_route` (or any stage) estimates
@@ -231,8 +246,9 @@ The project needs the sign-off command `signoff`, which judges the block, and
 the synthesis, layout, simulation and equivalence tools listed with their
 versions and steps in [tools/README.rst](tools/README.rst). Only a
 `SIGNOFF PASS` of `signoff run signoff/qot_1000.toml` signs the block off at
-1,000 MHz, one of `signoff run signoff/qot.toml` at 850 MHz, and one of
-`signoff run signoff/qot32.toml` signs off `qot32`. `build/` is
+1,000 MHz, one of `signoff run signoff/qot.toml` at 850 MHz, and those of
+`signoff/qot32_1000.toml` and `signoff/qot32.toml` sign off `qot32` at the
+two grades. `build/` is
 a work folder that the flow fills; nothing in it is committed.
 
 ## Hand-off views
@@ -260,13 +276,16 @@ macro. The integration notes (`doc/integration.rst`) give the outline, pins,
 port budgets, clocks, resets, supplies, power and drop in tables, and what
 changes for the chip from release 1.2 (section 12).
 
-`make BLOCK=qot32 views` writes `qot32`'s views into `build/qot32/views`
-with the same checks: `qot32.gds`, `qot32.lef`, `qot32_850_slow.lib`,
-`qot32_850_typical.lib`, `qot32_850_fast.lib`, `qot32.v`,
-`qot32_slow.spef`, `qot32_typical.spef`, `qot32_fast.spef`,
-`qot32_func_850.sdc` and `qot32_shift.sdc`, timed alone by `make BLOCK=qot32
-views-sta-850`. Section 14 of the integration notes gives what differs for
-the chip, with `qot32`'s generated tables in `doc/integration_tables_qot32.rst`.
+`make BLOCK=qot32 views` writes `qot32`'s views of both grades into
+`build/qot32/views` with the same checks: `qot32.gds`, `qot32.lef` (equal
+to release 3.0's in outline and pins, `make BLOCK=qot32 lef-compare`),
+`qot32_1000_slow.lib`, `qot32_1000_typical.lib`, `qot32_1000_fast.lib`,
+`qot32_850_*.lib`, `qot32.v`, `qot32_slow.spef`, `qot32_typical.spef`,
+`qot32_fast.spef`, `qot32_func_1000.sdc`, `qot32_func_850.sdc` and
+`qot32_shift.sdc`, timed alone by `make BLOCK=qot32 views-sta-1000` and
+`views-sta-850`. Sections 14 and 15 of the integration notes give what
+differs for the chip, with `qot32`'s generated tables in
+`doc/integration_tables_qot32.rst`.
 
 ## RTL
 
@@ -294,12 +313,14 @@ from `LIST_DEPTH` + 1 (design review J1); the elaboration guard checks
 parameter (interface specification, section 15, block specification,
 section 16, and design review J1 to J6 and R56 to R68). At its defaults
 `qot` synthesizes to the netlist of release 2.1, byte for byte (run
-release-3.0). A later change to `rtl/` needs a reason from a report, a
-review or a failing test.
+release-3.0). The 1,000 MHz grade of `qot32` needed no RTL change: no path
+report of its trials called for one (block specification, section 17, and
+design review K1 to K6 and R69 to R81). A later change to `rtl/` needs a
+reason from a report, a review or a failing test.
 
 ## Open items
 
-No sign-off check is open in any of the three configurations,
+No sign-off check is open in any of the four configurations,
 `signoff/pending` is empty, and no limit misstates the requirements. These weaknesses are known
 and stay listed:
 
@@ -373,27 +394,44 @@ and stay listed:
 
 For `qot32` these weaknesses are known and stay listed:
 
-- Its `core_clk` skew with OCV of 77.7 ps meets the own target of 78 ps by
-  0.3 ps. It took two settings of its own, tree buffers of SL cells and a
-  delay stage at the clock pin of each register gate left more than 8 ps
-  early by the tree (33 gates); with `qot`'s settings it came out at
-  80.6 ps (run full-qot32-1, six passes recorded). The `axi_clk` branch's
-  bias of 1.5 ps rests on passes that disagree by up to 13 ps.
-- The ECO stage found nothing to repair on `qot32`, so its repair and
-  rerouting have not run on this block.
-- Its bench is its own and not locked, but it has no directed saturation
-  bench like `qot`'s `make saturation-hold`: the three counter saturation
-  branches (`qot_csr.sv:338`, `:340`, `qot_qstats.sv:32`) are not reached,
-  at 98.0% of branches. The one mutant survivor, `qot_bank.sv:251`, changes
-  no output and is answered by `qot`'s proof of the same bank, which
-  `make BLOCK=qot32 mutant-checks` runs again.
+- Its insertion delay means meet their targets on this placement with
+  little to spare: 350.3 ps on `core_clk` and 427.6 ps on `axi_clk`, 7.6 ps
+  of the 10 ps allowed (run release-3.1). The builder's tree starts above
+  the core target even with every trunk repeater in SL, and the core mean
+  meets it only because extraction reads the tree 10.0 ps faster than the
+  tree step's estimate, an offset that was 3.0 to 10.0 ps over the trials;
+  a slower tree would have nothing left to take it back. The register
+  clock's branch bias of 18 ps was measured on one placement, and its
+  branch's error moved by 18.4 ps between two passes on that placement as
+  its gate's hang moved (trials qot32-t2 and t3, design review R70 and
+  R71). No second placement was tried.
+- Skew with OCV is 74.3 ps on `core_clk` and 75.2 ps on `axi_clk`, inside
+  the own target of 78 ps, with the closure settings of release 3.0 (SL
+  tree cells, delay stages at early register gates) and the shorter trunk.
+- The placement margin of 335 ps was derived on trial qot32-t3, which the
+  release build reproduces byte for byte, so result 2 of the correlation
+  does not judge it independently; the margins of the tree and global
+  route, derived on trial qot32-t0, hold on it (50.8 of 75 ps, 28.3 of
+  45 ps). The need comes from the AXI address inputs' shift hold pads, as
+  in `qot`.
+- The ECO stage found nothing to repair on `qot32`; its repair path runs
+  only on a copy with a planted setup miss (`make BLOCK=qot32 eco-planted`),
+  which adds about 970 hold buffers by its hold margin of 5 ps. The stage's
+  test for work read the first path group rather than the worst until
+  release 3.1 (design review R69).
+- The directed saturation bench deposits `COUNT_SATURATIONS` and
+  `TOTAL_SATURATIONS` near full scale by their register's name and reaches
+  the collision counter's top on one queue only; the other 32-bit counters
+  share the held arm's coverage point and are not tested at their top. Its
+  coverage is counted by Verilator, since the simulator builds no coverage
+  counts (`tools/README.rst`). The locked bench still reaches 98.0% of
+  branches, as the sign-off's coverage check reports.
 - The two blocks' RTL must be compiled apart: each has a ring wrapper named
   `qot_ring_ram`, and every other unit is shared by name (design review
   R56). The top parameters other than `LIST_DEPTH` fix each block's ring row
   and `ID` and must not be overridden (R58).
-- `qot32` is closed at 850 MHz only. Its margins and wire estimates are
-  `qot`'s values in files of its own; its final routed run needs 161.3,
-  31.3 and 27.7 ps of the 240, 85 and 50 ps stated (run release-3.0).
+- `make release-3.0`, the full rebuild of release 3.0, was not run for
+  release 3.1; only its views were built from its commit.
 - The ring's behavioural model `sim/fakeram_256x128.v` is the project's
   own; like the kit's model it reads out the row's old content on a write.
   Like the table's, the ring has only a typical timing model, so its
