@@ -704,3 +704,32 @@ BLOCK=qot32 spares-check`` counts and locates them on the routed block;
 their locations in run release-3.0 are listed below.
 
 .. include:: spares_qot32.rst
+
+15 Release 3.1
+==============
+
+Release 3.1 is a new layout of ``qot32`` at 1,000 MHz with the function,
+``ID`` (0x5133_3201), outline, pins and abstract of release 3.0, whose LEF it
+equals in outline and pins (``make BLOCK=qot32 lef-compare``, run
+release-3.1). The chip places it where 3.0 stood, with the same supply
+connection and keep-outs. The changes for the chip are listed below.
+
+* Timing views: models and constraints of both grades,
+  ``qot32_1000_*.lib`` with ``qot32_func_1000.sdc`` and ``qot32_850_*.lib``
+  with ``qot32_func_850.sdc``, in place of 3.0's 850 MHz set. The port
+  budgets are the same absolute times at both grades. Worst setup slack at
+  SS +56.8 ps at 1,000 MHz and +186.0 ps at 850 MHz, hold at FF +7.9 ps
+  (3.0: +86.1 and +6.0 ps at 850 MHz). Insertion 350.3 and 427.6 ps, skew
+  with OCV 74.3 and 75.2 ps.
+* Power (estimates, typical corner, ``runs/power/release-3.1-qot32``):
+  41.05 mW on the workload at 1,000 MHz and 35.09 mW at 850 MHz (3.0:
+  34.79 mW); idle 26.42 and 22.65 mW (3.0: 22.51 mW). Static drop 0.60%
+  at 1,000 MHz with 1.765 mW a table macro and 4.706 mW for the ring. The
+  chip's supply budget must take the 1,000 MHz figures for the faster bin.
+* Spare cells: 582, 69 of them flops, 57 on ``clk`` and 12 on ``axi_clk``,
+  at new places (``doc/spares_qot32.rst``).
+* Scan chains: 16 of 618 to 619 flops, none inverting, on a new netlist;
+  the scan patterns must be generated again.
+* Netlist, parasitics and GDS: new, since every layer inside the block
+  changed.
+

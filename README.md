@@ -138,12 +138,23 @@ the own checks' lines and every figure of 2.0 and 2.1 at both grades.
 
 ![Routed qot32 block](doc/images/qot32_routed.png)
 
-The picture shows the routed `qot32` of release 3.0 (`make BLOCK=qot32
-readme-picture`, made from the final database of run full-qot32-1, which
-run release-3.0 rebuilt byte for byte). The ring
-macro stands upright at the east edge with its pins facing west, the table
-macros in facing pairs at the north and south edges west of it, and the
-clock enters at the south-west corner.
+The picture shows the routed `qot32` of release 3.1 (`make BLOCK=qot32
+readme-picture`, run release-3.1). The ring macro stands upright at the east
+edge with its pins facing west, the table macros in facing pairs at the
+north and south edges west of it, and the clock enters at the south-west
+corner.
+
+Release 3.1 closes `qot32` at 1,000 MHz on 3.0's outline, pins, abstract
+and function, and signs the one database off at both grades
+(`signoff/qot32_1000.toml`, `signoff/qot32.toml`). At 1,000 MHz: setup
++56.8 ps at SS, hold +7.9 ps at FF; insertion 350.3 and 427.6 ps, skew with
+OCV 74.3 and 75.2 ps; 47,583 cells at synthesis; SLVT 7.97% routed; drop
+0.60% (0.64% every second strap); workload power 41.05 mW, idle 26.42 mW;
+correlation RESULT 1 and 2 PASS with margins of 335, 75 and 45 ps. At
+850 MHz: setup +186.0 ps (shift; functional +233.3 ps), power 35.09 mW,
+idle 22.65 mW. `runs/release-3.1.rst` gives every figure beside 3.0's, and
+`runs/trials-qot32-1000.rst` the trials. The table below is release 3.0's
+database at 850 MHz.
 
 `qot32` is built by the same commands as `qot` with `BLOCK=qot32`: its top
 `rtl/qot32.sv` sets `LIST_DEPTH` 32, two words a ring row and its `ID`, and
