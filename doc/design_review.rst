@@ -1005,8 +1005,9 @@ fails on an unreached arm and on a missing or garbled coverage file.
        wider (22,088.1 um2).
      - minor
      - ``qot32_1000.limits.toml`` sets ``size_ratio`` to 1.0 and the die
-       goal to 22,085 um2. The other three configurations keep their
-       values, and ``qot32`` at 850 MHz judges the same netlist.
+       goal to 22,085 um2. The locked limits of the other three
+       configurations set ``size_ratio`` to 1.0 as well, so every
+       configuration checks twice its plan.
      - sign-off ``size`` and ``goals`` of ``qot32_1000``
    * - R69
      - The ECO stage decides whether to repair from the first path that

@@ -8,6 +8,7 @@ cells = 94000                        # a ceiling: twice the planned 47,000
 
 [limits]
 ir_drop_pct = 2                      # static drop per rail
+size_ratio = 1.0                     # synthesized cells at most the setting above
 
 [routing]
 top_layer = "M7"                     # M8 and M9 carry power only

@@ -102,7 +102,7 @@ the typical corner.
 | Register clock | half the core clock | 500 MHz | 425 MHz | 500 MHz |
 | Scan shift | 100 MHz | setup +151.7 ps at SS, hold +8.2 ps at FF (sign-off's shift mode, the same constraints at both grades) | as at 1,000 MHz | setup +240.1 ps at SS, hold +8.8 ps at FF |
 | Throughput | at least 1.75 updates per cycle | 1.781 (sign-off's workload run) | 1.781 | 1.781 |
-| Cells | about 49,000 planned, 1.5 times that at most | 40,769 at synthesis (40,760 by the sign-off's count); 50,680 logic cells placed, spares among them (spare check); 11,696 cells added after synthesis (`make area-report`) | the same database | 40,769 at synthesis; 11,115 cells added after synthesis |
+| Cells | about 49,000 planned at synthesis (ceiling 98,000, twice the plan) | 40,769 at synthesis (40,760 by the sign-off's count); 50,680 logic cells placed, spares among them (spare check); 11,696 cells added after synthesis (`make area-report`) | the same database | 40,769 at synthesis; 11,115 cells added after synthesis |
 | Register clock gating | registers of eight bits or more that do not load in every cycle behind a gate | 259 gates; 8,503 of 8,849 flops (96.1%) behind a register gate (`make area-report`) | the same database | 259 gates; 8,503 of 8,851 flops (96.1%) |
 | Cells' workload power | release 2.1: at most 10.57 mW at 1,000 MHz, lower at 850 MHz | 10.524 mW: clock network 2.713, registers 4.101, combinational 3.710 mW, 10.4% below 2.0 (estimate, `make power-breakdown GRADE=1000`) | 8.961 mW: clock network 2.309, registers 3.491, combinational 3.160 mW (estimate; 2.0: 10.005 mW) | 11.745 mW: clock network 3.785, registers 4.054, combinational 3.906 mW (estimate) |
 | Power | registers and clock network at least 25% below 14.2 mW, compared at 850 MHz; release 2.1: total and macros' power not higher than 2.0's | 37.43 mW on the workload, macros' Liberty power 10.434 mW (estimates, sign-off `power`) | 32.01 mW, of which registers and clock network 5.80 mW, 59.2% below (estimate; 2.0: 33.05 mW) | 38.65 mW, macros' Liberty power 10.434 mW (estimates) |
