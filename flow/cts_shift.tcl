@@ -49,8 +49,9 @@ set hold_margin 10.0
 # Procedures
 # ------------------------------------------------------------------------------
 
+# One path for each path group, sorted so that the first is the worst.
 proc shift_hold_line {label} {
-  set worst   [find_timing_paths -path_delay min -group_path_count 1]
+  set worst   [find_timing_paths -path_delay min -group_path_count 1 -sort_by_slack]
   set failing [find_timing_paths -path_delay min -group_path_count 100000 \
                  -endpoint_path_count 1 -slack_max 0]
   set slack   [get_property [lindex $worst 0] slack]

@@ -38,12 +38,14 @@ set router_threads     8
 # Procedures
 # ------------------------------------------------------------------------------
 
+# The timer returns one path for each path group, in the order of the groups;
+# sorted by slack, the first is the worst of the design.
 proc setup_slack {} {
-  return [get_property [lindex [find_timing_paths -path_delay max -group_path_count 1] 0] slack]
+  return [get_property [lindex [find_timing_paths -path_delay max -group_path_count 1 -sort_by_slack] 0] slack]
 }
 
 proc hold_slack {} {
-  return [get_property [lindex [find_timing_paths -path_delay min -group_path_count 1] 0] slack]
+  return [get_property [lindex [find_timing_paths -path_delay min -group_path_count 1 -sort_by_slack] 0] slack]
 }
 
 # ------------------------------------------------------------------------------

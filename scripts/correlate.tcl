@@ -273,7 +273,7 @@ if {$reference eq ""} {
       incr missing
       continue
     }
-    set path [lindex [find_timing_paths -path_delay max -from $from -to $to] 0]
+    set path [lindex [find_timing_paths -path_delay max -from $from -to $to -sort_by_slack] 0]
     set same 0
     if {$path ne ""} {
       lassign [path_fields $path] slack arrival delay pins
@@ -293,7 +293,7 @@ if {$reference eq ""} {
         lappend throughs -through $pin
       }
       if {$throughs ne ""} {
-        set through_path [lindex [find_timing_paths -path_delay max -from $from {*}$throughs -to $to] 0]
+        set through_path [lindex [find_timing_paths -path_delay max -from $from {*}$throughs -to $to -sort_by_slack] 0]
         if {$through_path ne ""} {
           set path $through_path
           lassign [path_fields $path] slack arrival delay pins

@@ -117,7 +117,7 @@ foreach name $names {
   if {$endpoint eq ""} {
     utl::error FLW 118 "Endpoint $name is not in $database."
   }
-  set path [lindex [find_timing_paths -path_delay max -to $endpoint] 0]
+  set path [lindex [find_timing_paths -path_delay max -to $endpoint -sort_by_slack] 0]
   if {$path eq ""} {
     utl::error FLW 119 "No setup path reaches $name."
   }
