@@ -384,9 +384,11 @@ early-check: $(LAYOUT_DIR)/place.stamp
 # failing own check does not stop the others, nor a failing block the next;
 # the target fails at the end.
 OWN_CHECKS_qot   = check-floorplan spares-check clock-check scan-shift reset-x reset-x-netlist vt-share paths \
-                   paths-850 views lef-compare correlate ir-sparse equiv-routed mutant-checks qot-equality
+                   paths-850 views lef-compare correlate ir-sparse equiv-routed mutant-checks route-planted \
+                   qot-equality
 OWN_CHECKS_qot32 = check-floorplan spares-check clock-check scan-shift reset-x reset-x-netlist vt-share paths \
-                   paths-850 views lef-compare correlate ir-sparse equiv-routed mutant-checks eco-planted
+                   paths-850 views lef-compare correlate ir-sparse equiv-routed mutant-checks route-planted \
+                   eco-planted
 OWN_CHECKS       = $(OWN_CHECKS_$(BLOCK))
 
 # Own checks that read a sign-off's report, one for each speed grade

@@ -25,7 +25,7 @@ KLAYOUT_TECH  = $(PLATFORM_DIR)/KLayout/asap7.lyt
 # database, which the GDS follows.
 GDS_STAGE    ?= final
 
-.PHONY: cts route finish trim gds eco eco-planted route-picture clock-check
+.PHONY: cts route finish trim gds eco eco-planted route-planted route-picture clock-check
 
 cts:           $(LAYOUT_DIR)/cts_shift.stamp
 route:         $(LAYOUT_DIR)/route.stamp
@@ -245,3 +245,56 @@ eco-planted: $(LAYOUT_DIR)/trimmed.stamp
 	    }' $$log || exit 1; \
 	done
 	@echo "eco-planted: the ECO stage repaired the planted violation, folder $(ECO_PLANTED_DIR)"
+
+# ------------------------------------------------------------------------------
+# Global-route stage on a planted miss
+# ------------------------------------------------------------------------------
+
+# A copy of the tree's database gets a delay chain, longer than the cycle,
+# ahead of the register that ends the worst core_clk path
+# (tests/faults/slow_data_chain.tcl), which repair cannot mend, in a scratch
+# folder, where the global-route stage then runs. The stage must stop with FLW 73, its near-met gate, and the miss that
+# it reports must be at least the worst clock's after repair, which must
+# itself lie below the gate's bound, read from flow/route.tcl. A stage that
+# goes on to detailed routing, stops otherwise or outlasts
+# ROUTE_PLANTED_TIMEOUT fails the target. Cores as for eco-planted.
+ROUTE_PLANTED_DIR     = $(BUILD_DIR)/route_planted
+ROUTE_PLANT_SLACK    ?= -1100.0
+ROUTE_PLANTED_TIMEOUT ?= 3600
+ROUTE_PLANTED_ENV     = $(ROUTE_ENV) LAYOUT_DIR=$(abspath $(ROUTE_PLANTED_DIR)) PLANT_SLACK=$(ROUTE_PLANT_SLACK)
+
+route-planted: $(LAYOUT_DIR)/cts_shift.stamp
+	@rm -rf $(ROUTE_PLANTED_DIR)
+	@mkdir -p $(ROUTE_PLANTED_DIR)
+	@cp $(LAYOUT_DIR)/cts.odb $(ROUTE_PLANTED_DIR)/cts.odb
+	@start=$$(date +%s); \
+	$(ROUTE_PLANTED_ENV) $(PNR) tests/faults/slow_data_chain.tcl > $(ROUTE_PLANTED_DIR)/plant.log 2>&1 \
+	  || { tail -n 20 $(ROUTE_PLANTED_DIR)/plant.log; echo "route-planted: planting failed, log $(ROUTE_PLANTED_DIR)/plant.log"; exit 1; }; \
+	grep -h '^slow_data_chain:' $(ROUTE_PLANTED_DIR)/plant.log; \
+	echo "route-planted: planting $$(( $$(date +%s) - start )) s, log $(ROUTE_PLANTED_DIR)/plant.log"
+	@bound=$$(sed -n 's/^set near_met *\(-\{0,1\}[0-9][0-9.]*\)$$/\1/p' flow/route.tcl); \
+	test -n "$$bound" || { echo "route-planted: failed: no near-met bound in flow/route.tcl"; exit 1; }; \
+	start=$$(date +%s); status=0; \
+	$(ROUTE_PLANTED_ENV) timeout $(ROUTE_PLANTED_TIMEOUT) taskset -c $(ECO_CPUS) $(PNR) flow/route.tcl \
+	  > $(ROUTE_PLANTED_DIR)/route.log 2>&1 || status=$$?; \
+	echo "route-planted: global-route stage $$(( $$(date +%s) - start )) s, exit $$status, log $(ROUTE_PLANTED_DIR)/route.log"; \
+	awk -v status=$$status -v bound=$$bound ' \
+	  function slack(value) { if (value !~ /^-?[0-9]+([.][0-9]+)?$$/) unparsed++; return value + 0 } \
+	  /^Timing at global route, after repair/ { after = 1; print; next } \
+	  after && /^  hold worst slack/ { print; next } \
+	  after && /^  [^ ]+ +worst slack/ { print; value = slack($$4); clocks++; \
+	    if (clocks == 1 || value < worst) worst = value; next } \
+	  /^Global route overflow after repair/ { print; after = 0; next } \
+	  /\[ERROR FLW-0073\]/ { print; if (match($$0, /misses by -?[0-9.]+ ps/)) { \
+	    gated = 1; miss = slack(substr($$0, RSTART + 10, RLENGTH - 13)) } else unparsed++; next } \
+	  END { \
+	    if (status == 124) fault = fault " the stage outlasted its time-out;"; \
+	    else if (status == 0) fault = fault " the stage went on to detailed routing;"; \
+	    if (!clocks) fault = fault " no timing after repair at global route;"; \
+	    else if (worst >= bound) fault = fault " the planted miss did not survive repair (worst " worst " ps);"; \
+	    if (status != 0 && status != 124 && !gated) fault = fault " the stage stopped, but not at FLW 73;"; \
+	    if (gated && clocks && miss < -worst - 0.05) fault = fault " FLW 73 reports " miss " ps, less than the worst clock'\''s miss;"; \
+	    if (unparsed) fault = fault " " unparsed " figures unparsed;"; \
+	    if (fault != "") { print "route-planted: failed:" fault; exit 1 } \
+	  }' $(ROUTE_PLANTED_DIR)/route.log
+	@echo "route-planted: the global-route stage stopped on the planted miss, folder $(ROUTE_PLANTED_DIR)"
