@@ -191,12 +191,8 @@ if {"setup" in $faults} {
 # Slew violation
 # ------------------------------------------------------------------------------
 
-# The stage decides whether to repair on the slack of the first path group
-# that the timer returns, which on qot32 is the reset synchronizer's
-# max-delay group, not core_clk, so a setup violation alone finds nothing to
-# repair. Slew violations are counted in full, so a driver of a heavy data
-# net takes its weakest twin, heaviest net first, until a slew passes its
-# limit by the margin.
+# A driver of a heavy data net takes its weakest twin, heaviest net first,
+# until a slew passes its limit by the margin.
 proc output_net {inst} {
   foreach iterm [$inst getITerms] {
     if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
