@@ -105,6 +105,13 @@ saturation bench takes queue 12's collision counter through 65,540
 collisions to 0xFFFF, fails on the planted wrap, and its coverage step
 fails on an unreached arm and on a missing or garbled coverage file.
 
+R82 to R84 come from a search of every stage and check script for the
+fault of R69, a path taken as the worst that is only the first of one path
+for each path group; the search read every call of ``find_timing_paths``
+under ``flow/``, ``scripts/`` and ``tests/``. The calls restricted to one
+clock's group (``-path_group``) and those that walk every path were found
+to be sound.
+
 .. list-table::
    :header-rows: 1
    :widths: 6 34 9 31 20
@@ -1167,3 +1174,33 @@ fails on an unreached arm and on a missing or garbled coverage file.
      - Section 17.3 names t0 and gives the placement of t1 to t3,
        7,457.1 um2 and 121.9 um2 left.
      - document only
+   * - R82
+     - The global-route stage's ``setup_slack`` and ``hold_slack`` take the
+       first path of ``find_timing_paths -group_path_count 1``, the reset
+       inputs' maximum-delay group with hundreds of ps of slack, so the
+       near-met gate (FLW 73) can never stop on a ``core_clk`` or
+       ``axi_clk`` miss, and the hold figure that it logs can come from
+       the wrong group. A layout that misses at global route is routed in
+       detail and only the sign-off reports it.
+     - serious
+     - Both procedures sort by slack. ``make route-planted`` plants a miss
+       that repair cannot mend in a copy of the tree's database and must
+       see the stage stop with FLW 73; it failed with the procedures as
+       they were (the stage routed on after a miss of 822.5 ps on
+       ``qot32``) and passes with the fix.
+     - ``make route-planted`` of both blocks; the release run's own checks
+   * - R83
+     - The scan-shift tree stage's worst-hold line, which decides FLW 65,
+       takes its worst from the same unsorted form.
+     - serious
+     - The line sorts by slack.
+     - the release run's shift stage logs
+   * - R84
+     - The correlation's lookup of one path between a reference path's
+       start and end points, and the placement-loss report's lookup of the
+       worst path to an endpoint, take the first of one path per group.
+       Between two register pins only one group applies on these blocks,
+       so no figure is wrong, but the form is the same.
+     - minor
+     - Both lookups sort by slack.
+     - ``make correlate`` in the release run

@@ -2197,12 +2197,9 @@ flow closes.
 --------------
 
 The scripted ECO stage times the trimmed routed block with its extraction
-and repairs only what fails. Its test for work took the slack of the first
-path group that the timer returned, which on ``qot32`` is the reset pins'
-bound at about +840 ps, so a ``core_clk`` setup miss passed as nothing to
-repair. It now takes the worst path by slack. The fix leaves both blocks'
-final databases as they were, since neither has anything to repair. On
-every trial of ``qot32`` the stage found nothing to repair, so its repair
+and repairs only what fails. Its test for work takes the worst path by
+slack over every path group, as the global-route stage's near-met gate and
+the scan-shift tree stage's hold line do. On every trial of ``qot32`` the stage found nothing to repair, so its repair
 path is shown on a copy of the routed database with a planted setup miss
 (``make BLOCK=qot32 eco-planted``): 18 cells on one path into a bank's
 result register swapped to slower cells of the same footprint. The target
@@ -2212,6 +2209,14 @@ stage took ``core_clk`` from -44.9 to +2.5 ps with 977 cells touched, most
 of them hold buffers that its hold margin of 5 ps adds. The target runs
 among ``qot32``'s own checks, so the release record gives it on the release
 build.
+
+The global-route stage's gate is shown in the same way (``make
+route-planted``, among both blocks' own checks): a chain of delay buffers
+longer than the cycle, marked don't-touch, goes ahead of the register that
+ends the worst ``core_clk`` path in a copy of the tree's database, and the
+stage must stop at its near-met bound of -25 ps (FLW 73) after repair,
+reporting at least the worst clock's miss, rather than route the copy in
+detail.
 
 17.8 Verification
 -----------------

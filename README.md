@@ -84,6 +84,12 @@ figure came out equal to release 2.0's, and its record measures it again
 with the reports of 2.1 (run release-2.0-rebuild,
 `runs/release-2.0-rebuild.rst`).
 
+The files of release 1.2's metal-only ECO (its RTL and bench patches, the
+gates on the spares, the ECO stage, its make files, scripts and sign-off
+configuration) are kept in `eco/release-1.2/` as they were at commit
+`a861686`, where they run; the current layout needs none of them, and this
+tree's make, sign-off and continuous integration read none of them.
+
 ## Targets and results
 
 Each figure below names the run that made it; the runs are recorded in
@@ -232,8 +238,10 @@ and of the routed netlist, SLVT share, worst paths by group at each grade,
 hand-off views, the abstract against release 1.2's, RC correlation with its
 stage margins and the placement loss by cause, the drop with a sparser
 supply feed at each grade, the equivalence proof of the routed netlist
-(`equiv-routed`) and the tests and proofs of the surviving mutants
-(`mutant-checks`), and compares `qot`'s synthesized netlist, routed DEF and
+(`equiv-routed`), the tests and proofs of the surviving mutants
+(`mutant-checks`) and the global-route stage's stop on a copy of the tree's
+database with a planted setup miss that repair cannot mend
+(`route-planted`, which must end at the stage's near-met gate), and compares `qot`'s synthesized netlist, routed DEF and
 routed netlist by sha256 with a build of release 2.1's commit
 (`qot-equality`, redone whenever a file under `rtl/`, `flow/` or
 `constraints/` changes). It then runs the sign-off of each grade and, after
@@ -427,9 +435,7 @@ For `qot32` these weaknesses are known and stay listed:
   in `qot`.
 - The ECO stage found nothing to repair on `qot32`; its repair path runs
   only on a copy with a planted setup miss (`make BLOCK=qot32 eco-planted`),
-  which adds about 970 hold buffers by its hold margin of 5 ps. The stage's
-  test for work read the first path group rather than the worst until
-  release 3.1 (design review R69).
+  which adds about 970 hold buffers by its hold margin of 5 ps.
 - The directed saturation bench deposits `COUNT_SATURATIONS` and
   `TOTAL_SATURATIONS` near full scale by their register's name and reaches
   the collision counter's top on one queue only; the other 32-bit counters
