@@ -176,7 +176,7 @@ when both are.
        cut at *E* ends without ``tlm_last``.
      - The table, list, totals, counters, ``IRQ_STATUS``, ring and its
        pointers, shadow, time stamp, group buffer, pipeline and refresh
-       pointer are cleared. Core registers read 0 and ``irq`` is low.
+       pointer are cleared. Core registers read 0 and ``irq`` is low from the cycle after *E*.
        ``CTRL``, ``IRQ_ENABLE`` and ``THRESHOLD[q]`` keep their values and can
        be written, and the AXI slave works throughout.
      - From cycle *D* the block writes every table row to zero, all eight
@@ -558,7 +558,7 @@ ring row width and ``ID`` and must not be overridden.
 
    * - Item
      - ``qot`` (release 2.1)
-     - ``qot32`` (release 3.0)
+     - ``qot32`` (release 3.1)
    * - ``LIST_DEPTH``
      - 24
      - 32
@@ -580,7 +580,7 @@ ring row width and ``ID`` and must not be overridden.
      - 176.256 x 125.280 um
    * - Grades
      - 1,000 and 850 MHz
-     - 1,000 and 850 MHz (850 MHz alone in release 3.0)
+     - 1,000 and 850 MHz
    * - Power for the drop, ring macro
      - 2 mW at 850 MHz
      - 4 mW at 850 MHz, 4.706 mW at 1,000 MHz

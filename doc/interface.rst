@@ -209,8 +209,10 @@ events, and the enqueue comes first within a group.
 
 Ready is one flop output for both ports and depends only on the free space of
 the group buffer and on the block being operational. It never depends on
-valid. While every group issues its first step in its earliest cycle (section
-6), ready stays high. Ready is low during a core reset and the 128 clearing
+valid. Outside a core reset and its clearing, ready can be low in a cycle
+only while a group that has steps left, or one that would be accepted in
+that cycle, issues its first step later than its cycle *a* + 3. In which of
+those cycles it is low is free. Ready is low during a core reset and the 128 clearing
 cycles that follow it.
 
 4.2 Event-order rule
@@ -563,10 +565,15 @@ space. Address bits 1:0 are ignored. The rules below apply to every access.
   its byte is selected.
 - The slave handles one transaction at a time. ``s_axi_awready`` and
   ``s_axi_wready`` rise together, once both AW and W are valid.
+  ``s_axi_arready`` rises once AR is valid while AW and W are not both
+  valid, so an idle slave holds every ready low.
+- A write is pending when AW and W are both valid with their readies low,
+  and a read when AR is valid with ``s_axi_arready`` low.
 - When a write and a read are both pending at one ``axi_clk`` edge, the write
   is performed first and the read returns data from after it.
-- A write is performed at the ``axi_clk`` edge at which ``s_axi_bvalid``
-  rises, or would rise in a register reset (section 13.2). A configuration
+- A write is performed at the ``axi_clk`` edge after the one at which it is
+  taken, at which ``s_axi_bvalid`` rises unless a register reset holds it
+  low (section 13.2). A configuration
   register holds the new value from that edge, and the
   core domain sees a write to a core register as a pulse in the core cycle that
   begins at that edge.
@@ -786,8 +793,8 @@ A core reset clears the table, the list, the totals, the counters,
 group buffer, the pipeline and the refresh pointer. The configuration
 registers (``CTRL``, ``IRQ_ENABLE``, ``THRESHOLD[q]``) keep their values and
 can be written during the reset. While the core domain is in reset and while it
-clears, the core-domain registers read as 0 and ``irq`` is low. The AXI slave
-works throughout.
+clears, the core-domain registers read as 0, and ``irq`` is low from cycle
+*E* + 1. The AXI slave works throughout.
 
 ``core_reset`` falls two or three core edges after ``rst_n`` rises. In the first
 cycle *D* in which it is low, the block starts to write every table row to zero,
@@ -819,7 +826,8 @@ on ``axi_reset`` and the rest of the register domain on ``axi_reset`` one
   completes at *R1* is delivered. A response still pending is withdrawn.
 - Every request taken at or before *R1* is performed, and none gets a response
   after *R1*. A write to ``IRQ_STATUS`` or ``COUNTER_CLEAR`` then acts in the
-  core domain, and a write to a configuration register is overridden at *R2*.
+  core domain, one taken at *R1* in the core cycle that begins at *R2*, and a
+  write to a configuration register is overridden at *R2*.
 - At *R2* the rest of the register domain returns to its reset values.
   ``CTRL`` reads 1, ``IRQ_ENABLE`` 0 and every ``THRESHOLD[q]`` 0xFF_FFFF, and
   ``irq`` falls one core cycle later.
@@ -870,8 +878,9 @@ included, in an unknown state.
 In a four-state simulation with a pin held low from power-up, ``axi_phase``
 and ``axi_clk`` are unknown until cycle *F* + 1 of the first release, and the
 register domain until the first ``axi_clk`` edge after that, at *F* + 3, at
-which ``axi_reset`` is still asserted. The core domain's control outputs are known from
-the edge at which ``core_reset`` first asserts. ``tlm_data`` and ``tlm_last`` are
+which ``axi_reset`` is still asserted. ``enq_ready``, ``deq_ready`` and ``tlm_valid`` are
+known from the edge at which ``core_reset`` first asserts, and ``irq`` from the
+edge after it. ``tlm_data`` and ``tlm_last`` are
 defined only while ``tlm_valid`` is high.
 
 14 Speed grades
@@ -935,8 +944,8 @@ for the 32 largest occupants. Ten snapshots of 33 words do not fit the
 rows of two 64-bit words. Its ports, port budgets, clocks, modes, table, hash,
 issue schedule, list rules, registers and resets are those of ``qot``, and
 every section of this specification holds for it with ``LIST_DEPTH`` 32,
-except where this section says otherwise. It is closed at the 850 MHz grade
-only.
+except where this section says otherwise. It is closed at both grades of
+section 14, the 850 MHz and the 1,000 MHz grade.
 
 ``LIST_DEPTH`` is a parameter of the top module ``qot32`` with a default of
 32, and elaboration fails for a value outside 16 to 32. The top modules have
@@ -1027,7 +1036,8 @@ other register is that of section 11.
 15.6 Grade
 ----------
 
-``qot32`` is closed at the 850 MHz grade of section 14, with 1.5 mW for each
-table macro and 4 mW for the ring in the static IR drop, at the outline and
-pins given in its integration notes. Its throughput and every result of this
+``qot32`` is closed at both grades of section 14, at the outline and pins
+given in its integration notes. For the static IR drop each table macro
+draws 1.5 mW at the 850 MHz grade and 1.765 mW at the 1,000 MHz grade, and
+the ring 4 mW and 4.706 mW. Its throughput and every result of this
 specification that is given by cycle are those of ``qot``.

@@ -1684,8 +1684,11 @@ words (``fakeram_256x128``), for ports whose telemetry asks for the 32 largest
 occupants, the top of the sizing range of section 10. Its function is given
 in section 15 of the interface specification. Everything else is that of
 ``qot``: ports, port budgets, clocks, modes, table, hash, issue schedule and
-pipeline depth, and so the throughput. It is closed at the 850 MHz grade
-only, at the targets of section 9 and the limits of its own configuration.
+pipeline depth, and so the throughput. It is closed at both grades, the
+850 MHz and the 1,000 MHz grade, at the targets of section 9 and the limits
+of its own configuration at each grade; for the static IR drop each table
+macro draws 1.5 mW at 850 MHz and 1.765 mW at 1,000 MHz, and the ring 4 mW
+and 4.706 mW.
 
 The two blocks come from one RTL. The port list and body of the top are one
 file that both top modules include, so every unit, instance and register has
