@@ -176,9 +176,10 @@ when both are.
        cut at *E* ends without ``tlm_last``.
      - The table, list, totals, counters, ``IRQ_STATUS``, ring and its
        pointers, shadow, time stamp, group buffer, pipeline and refresh
-       pointer are cleared. Core registers read 0 and ``irq`` is low from the cycle after *E*.
-       ``CTRL``, ``IRQ_ENABLE`` and ``THRESHOLD[q]`` keep their values and can
-       be written, and the AXI slave works throughout.
+       pointer are cleared. Core registers read 0 and ``irq`` is low from
+       the cycle after *E*. ``CTRL``, ``IRQ_ENABLE`` and ``THRESHOLD[q]``
+       keep their values and can be written, and the AXI slave works
+       throughout.
      - From cycle *D* the block writes every table row to zero, all eight
        banks at once, in 128 cycles with ready low. Operational cycle 0 is
        *D* + 128, and an event presented in it is taken. ``axi_phase`` is low
