@@ -411,6 +411,15 @@ The runs that decided something have a record of their own.
   qot32-t3, with the cause of each change. ``release-3.0-qot32-paths-1000.rst``
   gives the worst path of each group of release 3.0's database with the
   1,000 MHz constraints, the grade's shortfall.
+- ``release-3.1.rst``: release 3.1 (commit ``4d98f74``), ``qot32`` at
+  both grades from one database, the verdicts of all four configurations,
+  ``qot`` equal to release 2.1, ``qot32``'s own checks and figures beside
+  3.0's. ``release-3.1-qot32-paths.rst`` and
+  ``release-3.1-qot32-paths-850.rst`` give its worst path of each group.
+- ``release-3.2.rst``: release 3.2 (commit ``d21cfd7``), the flow's stage
+  gates on the worst path of all groups, the verdicts of all four
+  configurations, both databases against releases 2.1 and 3.1, and the
+  global-route gate's planted check before and after the fix.
 - ``placement-loss/release-2.1.csv`` and
   ``placement-loss/release-2.0-rebuild.csv``: every endpoint that loses
   more than 100 ps of setup slack from placement to the routed block, with

@@ -23,7 +23,7 @@ The picture shows the routed block of release 2.1 from run release-2.1
 and south edges with the ring macro between the north pairs, and the clock
 enters at the south-west corner.
 
-**Status: signed off, release 3.1: `qot` of release 2.1 and `qot32` of
+**Status: signed off, release 3.2: `qot` of release 2.1 and `qot32` of
 release 3.1, each at 1,000 MHz and at 850 MHz.** Each
 release is named by the commit that it was built from, and its run record
 gives the verdicts of a clean rebuild of that commit.
@@ -37,6 +37,7 @@ gives the verdicts of a clean rebuild of that commit.
 | 2.1 | `88ec112` | `runs/release-2.1.rst` | power and area recovered on the 2.0 outline: register gate leaves built by the flow, power aims and recovery, the flow timed on OpenROAD's extraction, a clock model at placement, the routed netlist's proof and the mutant answers in `make signoff` |
 | 3.0 | `f6d32fe` | `runs/release-3.0.rst` | the derivative `qot32` (32-entry list, ring of 256 rows of two words, `ID` 0x5133_3201) from the same RTL units and stage scripts by configuration; `qot`'s database unchanged from 2.1 |
 | 3.1 | `4d98f74` | `runs/release-3.1.rst` | `qot32` closed at 1,000 MHz and signed off at both grades from one database, on 3.0's outline, pins, abstract and function; its directed saturation bench; `qot`'s database unchanged from 2.1, compared by sha256 |
+| 3.2 | `d21cfd7` | `runs/release-3.2.rst` | the flow's global-route and scan-shift tree gates judge the worst path of all groups, and a planted miss shows the global-route gate stopping the flow (`route-planted`); every cell ceiling checked at twice the plan; both databases as in 3.1, `qot`'s compared by sha256 with 2.1's |
 
 The delivered `qot` is the database of release 2.1, signed off at
 1,000 MHz by `signoff/qot_1000.toml` and at 850 MHz by `signoff/qot.toml`.
@@ -65,6 +66,19 @@ for all three (run release-3.0, `runs/release-3.0.rst`). In that build,
 `qot`'s synthesized netlist, routed DEF and routed netlist are byte for byte
 those of a build of release 2.1's commit `88ec112`, and its sign-off figures
 are those of run release-2.1 (the sign-off's `record` check).
+
+Release 3.2 changes the flow and its checks, not the blocks. From a clean
+checkout of `d21cfd7` beside the locked files, with an empty build folder,
+`make signoff SIGNOFF_FLAGS=--record` passed every own check of both blocks,
+`route-planted` among them, and gave SIGNOFF PASS for all four
+configurations, and `signoff run --release` then gave SIGNOFF PASS for all
+four with every planted fault caught (run release-3.2,
+`runs/release-3.2.rst`). `qot`'s synthesized netlist, routed DEF and routed
+netlist equal those of release 2.1's build (`qot-equality`), `qot32`'s
+routed DEF begins with the 16 digits of its digest that release 3.1's record
+gives, and every figure of both
+blocks' own checks and sign-offs equals that of release 3.1, so the figures
+below, which name runs release-2.1 and release-3.1, hold for release 3.2.
 
 Release 3.0 is rebuilt by `make release-3.0` from commit `f6d32fe`, and
 release 2.1 by `make release-2.1` from commit `88ec112`, in the same way as
@@ -222,10 +236,10 @@ its floorplan and scan checks, the equivalence of the placed netlist with
 the RTL, and the early sign-off of the placed layout; then the function
 checks, the directed saturation bench with its coverage, placement,
 floorplan check, equivalence and early sign-off at both grades of `qot32`.
-In a fresh clone with an empty HOME it took 916 s for commit `6c6998a`,
-442 s for `qot`'s steps and 456 s for `qot32`'s, on a machine that was
-running a layout, two sign-off runs and the own checks of a third build
-beside it. The budget is 20 minutes.
+In a fresh clone with an empty HOME it took 349 s for commit `cc2de19`,
+129 s for `qot`'s steps and 217 s for `qot32`'s, on a machine that was
+running the own checks and a sign-off of another build beside it (run
+release-3.2). The budget is 20 minutes.
 
 `make` builds `qot` through placement and `make gds` to the finished GDS,
 at 1,000 MHz; with `BLOCK=qot32` every target below builds and checks
@@ -448,7 +462,15 @@ For `qot32` these weaknesses are known and stay listed:
   R56). The top parameters other than `LIST_DEPTH` fix each block's ring row
   and `ID` and must not be overridden (R58).
 - `make release-3.0`, the full rebuild of release 3.0, was not run for
-  release 3.1; only its views were built from its commit.
+  releases 3.1 and 3.2; only its views were built from its commit.
+- Release 3.2's `qot32` is compared with release 3.1's by the first 16
+  digits of its routed DEF's sha256, the only digest that release 3.1's
+  record gives, and by every own-check and sign-off figure; its synthesized
+  and routed netlists have no digest of 3.1 to compare with (run
+  release-3.2). Their full digests are in `runs/release-3.2.rst`.
+- `route-planted` judges the global-route gate with one planted miss far
+  beyond the bound (a delay chain longer than the cycle); a miss just past
+  -25 ps is not planted.
 - The ring's behavioural model `sim/fakeram_256x128.v` is the project's
   own; like the kit's model it reads out the row's old content on a write.
   Like the table's, the ring has only a typical timing model, so its
